@@ -1,0 +1,550 @@
+Interface
+=========
+
+This page gives everything that is seen at the pins and registers of
+``frymburk_rtr``, so that you can drive and check the router without reading
+its RTL. The internal structure is in :doc:`specification`.
+
+Conventions
+-----------
+
+Every port is sampled or driven on the rising edge of its own clock. Link
+ports, the partition interface and the register bus belong to ``clk``, the
+AXI4-Lite port to ``axi_clk``. Every output is driven from a register, and
+every input is sampled by a register, unless a row says otherwise. "Edge n"
+is the n-th rising edge of ``clk`` counted from the edge that samples a
+flit at the receive pins (edge 1).
+
+A parity bit is even parity: the protected bits and the parity bit XOR to 0.
+Counters are 16 bits wide, saturate at 0xFFFF and are cleared by any AXI
+write to their address.
+
+Top ports
+---------
+
+``p`` is the router port, 0 to 7. Pair ``k`` holds ports ``2k`` and ``2k+1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 133 MHz (7.518 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous at the pin
+   * - ``axi_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, ``clk`` divided by 2, rising edges aligned with
+       ``clk`` rising edges
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - AXI4-Lite reset, active low, asynchronous at the pin
+   * - ``rx<p>_valid``
+     - in
+     - 1
+     - a flit is on ``rx<p>_code``, ``rx<p>_type`` and ``rx<p>_vc``
+   * - ``rx<p>_code``
+     - in
+     - 64
+     - SEC-DED codeword, payload in [55:0], check bits in [63:56]
+   * - ``rx<p>_type``
+     - in
+     - 2
+     - flit type
+   * - ``rx<p>_vc``
+     - in
+     - 1
+     - virtual channel
+   * - ``rx<p>_alive``
+     - in
+     - 1
+     - the upstream sender is out of reset (see `Ready, alive and credits`_)
+   * - ``rx<p>_credit``
+     - out
+     - 2
+     - one-cycle pulse on bit ``v`` for each freed buffer slot of VC ``v``
+   * - ``rx<p>_ready``
+     - out
+     - 1
+     - the router accepts flits on this port
+   * - ``tx<p>_valid``
+     - out
+     - 1
+     - a flit is on ``tx<p>_code``, ``tx<p>_type`` and ``tx<p>_vc``
+   * - ``tx<p>_code``
+     - out
+     - 64
+     - codeword, exactly as received
+   * - ``tx<p>_type``
+     - out
+     - 2
+     - flit type, as received
+   * - ``tx<p>_vc``
+     - out
+     - 1
+     - virtual channel, as received
+   * - ``tx<p>_alive``
+     - out
+     - 1
+     - the router's core is out of reset and has seen ``tx<p>_ready`` low
+   * - ``tx<p>_credit``
+     - in
+     - 2
+     - one-cycle pulse on bit ``v`` for each slot that the receiver frees
+   * - ``tx<p>_ready``
+     - in
+     - 1
+     - the receiver accepts flits
+   * - ``s_axi_*``
+     - 
+     - 
+     - AXI4-Lite slave, 16-bit byte address, 32-bit data (see `Register
+       port`_)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, opens every clock gate, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 10
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     - scan chain outputs, tied low in the RTL until the chains are stitched
+
+Flits
+-----
+
+A flit is a (64,56) SEC-DED codeword with a 2-bit type and a VC bit. The
+code is systematic: ``code[55:0]`` is the payload and ``code[63:56]`` holds
+check bits 0 to 7. Payload bit ``i`` belongs to column ``h(i)``, the i-th
+8-bit value of Hamming weight 3 in increasing order (``h(0)`` = 0x07,
+``h(1)`` = 0x0B, ``h(2)`` = 0x0D, ``h(3)`` = 0x0E, ``h(4)`` = 0x13, up to
+``h(55)`` = 0xE0). There are exactly 56 such values. Check bit ``j`` is the XOR of
+every payload bit ``i`` whose column has bit ``j`` set.
+
+The syndrome is the received check bits XOR the check bits computed from the
+received payload. It is classified as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - syndrome
+     - class
+   * - zero
+     - clean
+   * - weight 1 or 3
+     - single-bit error
+   * - any other
+     - multi-bit error
+
+The router never corrects or re-encodes a codeword.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - meaning
+   * - 01
+     - head
+   * - 00
+     - body
+   * - 10
+     - tail
+   * - 11
+     - single-flit packet (head and tail)
+
+The destination ID of a head or single-flit packet is ``code[6:0]``. The
+input port looks it up in its own destination table to find the output
+port. A flit leaves on the same VC that it arrived on.
+
+Packets
+-------
+
+For each input VC the router keeps an open-packet state. A head opens a
+packet, a tail closes it and a single-flit packet leaves it closed. Flits of
+one input VC leave in the order in which they arrived. An output VC is owned
+by one input VC from the head of a packet to its tail, so packets are never
+interleaved on an output VC. Different output VCs and different outputs are
+independent.
+
+The ingress stage handles each arriving flit as follows, in this order. A
+dropped flit changes no packet state and returns no credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - case
+     - outcome
+     - counter
+   * - the core is in reset (including the release delay)
+     - ignored
+     - none
+   * - ``rx<p>_ready`` has been low for more than 8 cycles
+     - dropped
+     - DROP_NOT_READY
+   * - the flit's VC holds 128 flits
+     - dropped
+     - DROP_FULL
+   * - nonzero syndrome
+     - counted, then handled by the rows below
+     - RX_SINGLE or RX_DOUBLE
+   * - body or tail with no open packet
+     - discarded, credit returned
+     - TYPE_ERROR
+   * - head or single-flit packet while a packet is open
+     - the open packet is closed, the new head is handled as usual
+     - TYPE_ERROR
+   * - head or single-flit packet with ID >= ``DEST_ENTRIES``, an invalid
+       entry, an entry whose parity fails, or any nonzero syndrome
+     - the whole packet is discarded (this flit and every flit up to its
+       tail), credits returned
+     - ROUTE_DISCARD once per packet, and TABLE_PARITY for a parity failure
+   * - body or tail of a discarded packet
+     - discarded, credit returned
+     - none
+   * - any other flit
+     - buffered and forwarded
+     - none
+
+A head whose packet was cut short (its input VC still owns another output
+VC) frees that output VC when its descriptor reaches the front of the
+descriptor queue. An output VC is therefore never held by a lost tail for
+longer than the next head on the same input VC takes to arrive.
+
+Latency and throughput
+----------------------
+
+A head flit that meets no contention is sampled at the receive pins at edge 1
+and is driven on the transmit pins after edge 7, so a receiver samples it at
+edge 8 at the latest. Every port can receive and send one flit in every
+cycle. With one packet stream from each input to a distinct output (a
+permutation), every output sends one flit per cycle, with no bubble between
+back-to-back packets.
+
+Ready, alive and credits
+------------------------
+
+Each link direction has a valid, a ready, an alive and a 2-bit credit signal.
+The description below is for the router's receive side (``rx<p>_*``). The
+transmit side (``tx<p>_*``) follows the same rules with the router as the
+sender.
+
+* The sender holds one credit for each free slot of each VC. It sends a flit
+  only with ``valid`` high, while it holds a credit for the flit's VC, and
+  takes one credit for it.
+* The receiver pulses ``credit[v]`` for one cycle for each slot of VC ``v``
+  that it frees. Both bits can pulse in the same cycle. The sender adds each
+  pulse to its credit count, up to 128.
+* The receiver lowers ``ready`` while its logic is in reset, while it
+  prepares or runs memory BIST, and while the sender's ``alive`` is low. It
+  raises ``ready`` only when every buffer of the port is empty and no credit
+  pulse is still owed.
+* When the sender sees ``ready`` rise, it sets its credits to 128 for both
+  VCs. Credit pulses seen while ``ready`` is low, or in the cycle in which it
+  rises, are ignored.
+* The sender stops sending within 8 cycles after ``ready`` falls at its pins.
+  The receiver handles every flit that it samples in those 8 cycles as usual.
+* After its own reset, the sender holds ``alive`` low until it has sampled
+  ``ready`` low, and then raises it. It sends nothing until ``ready`` rises
+  after that.
+* While ``alive`` is low, the receiver holds ``ready`` low and empties its
+  buffers by forwarding their flits as usual. When ``alive`` falls, the
+  receiver closes the open packet of each VC of that port, without a count.
+
+In the router, the receive side forwards its buffered flits to their outputs
+while ``rx<p>_ready`` is low. The transmit side sends only while
+``tx<p>_ready`` is high, and a credit pulse that would take a VC's count past
+128 is ignored and counted in CREDIT_EXCESS.
+
+Resets
+------
+
+``rst_n`` resets the core: the link ports, the partitions, the allocators and
+the register file. ``axi_rst_n`` resets only the AXI4-Lite slave. Each is
+asserted and released through a synchronizer of three stages, so the logic
+behind it enters and leaves reset 3 cycles of its own clock after the pin
+changes, and only just after a clock edge. Both clocks must run while either
+reset is asserted, for at least 4 cycles of ``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - outcome
+   * - ``rst_n`` asserted alone
+     - buffered flits are lost. ``rx<p>_ready``, ``rx<p>_credit``,
+       ``tx<p>_valid`` and ``tx<p>_alive`` go low. Flits at the receive pins
+       are ignored. The AXI4-Lite slave holds ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` low, and ends an access that it
+       has accepted and not answered with SLVERR (read data 0).
+   * - ``rst_n`` released
+     - registers and tables take their reset values. Each link goes through
+       the alive and ready sequence above before flits flow again.
+   * - ``axi_rst_n`` asserted alone
+     - the slave drops an access in progress without a response, as AXI
+       requires of a reset. The core runs on, and a register access that it
+       was serving completes inside the core.
+   * - ``axi_rst_n`` released
+     - the slave accepts nothing until the core has finished the access that
+       was in progress when the reset was asserted. A later read never
+       returns an earlier access's data.
+
+Register port
+-------------
+
+The AXI4-Lite slave has a 16-bit byte address and 32-bit data.
+``s_axi_awprot`` and ``s_axi_arprot`` are accepted and ignored, and so is
+``s_axi_wstrb``: every write writes the whole word. Address bits [1:0] are
+ignored. The slave serves one access at a time. It takes a write when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and raises
+``s_axi_awready`` and ``s_axi_wready`` together. When a write and a read are
+presented in the same cycle, the write is served first, so a read of the same
+register returns the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - response
+     - when
+   * - OKAY (00)
+     - every mapped access, including a write to a read-only register, which
+       is ignored
+   * - SLVERR (10)
+     - an unmapped address, a destination-table entry at or above
+       ``DEST_ENTRIES``, a BIST start that is refused, or an access cut off
+       by a core reset
+
+A read of an unmapped address returns 0.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x52545231
+   * - 0x0004
+     - CTRL
+     - RW
+     - [0] ``cg_force``, opens every clock gate. [2:1] allocation mode: 0
+       lockstep, 1 commit allocator A alone, 2 commit allocator B alone, 3
+       lockstep. Reset 0.
+   * - 0x0008
+     - STATUS
+     - RO, W1C
+     - [0] lockstep fault, sticky, write 1 to clear. [1] parity error,
+       sticky, write 1 to clear. [2] BIST running. [3] BIST done, cleared
+       by a start. [4] BIST failed (any bit of BIST_RESULT). [5] idle:
+       every buffer, descriptor queue and pipeline stage is empty.
+   * - 0x000C
+     - ABORT_COUNT
+     - counter
+     - cycles aborted because the two allocators disagreed
+   * - 0x0010
+     - ILLEGAL_COUNT
+     - counter
+     - cycles aborted by the legality check
+   * - 0x0014
+     - PARITY_COUNT
+     - counter
+     - cycles in which a parity check of the allocator's one-copy state
+       failed
+   * - 0x0018
+     - FAULT_INJECT
+     - RW
+     - fault injection, see below. Reset 0.
+   * - 0x001C
+     - DEST_SIZE
+     - RO
+     - ``DEST_ENTRIES``
+   * - 0x0020
+     - BIST_CTRL
+     - WO
+     - write [0] = 1 to start memory BIST. Reads 0.
+   * - 0x0024
+     - BIST_RESULT
+     - RO
+     - bit ``2p+w`` is set when the macro of port ``p`` holding the low
+       (``w`` = 0) or high (``w`` = 1) word failed. Cleared by a start.
+
+FAULT_INJECT fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - function
+   * - [0]
+     - flip A: for one cycle, invert grant (input, output) of allocator A.
+       Clears itself after that cycle.
+   * - [1]
+     - flip B: the same for allocator B
+   * - [2]
+     - stuck A: invert grant (input, output) of allocator A in every cycle
+       while set
+   * - [3]
+     - stuck B: the same for allocator B
+   * - [4]
+     - priority A: invert one bit of allocator A's priority state once.
+       Clears itself.
+   * - [5]
+     - ownership parity: invert the stored parity of output VC (output, 0)
+       once. Clears itself.
+   * - [6]
+     - credit parity: invert the stored parity of the credit counter of
+       output VC (output, 0) once. Clears itself.
+   * - [7]
+     - queue parity: invert the stored parity of the head entry of the
+       descriptor queue of input VC (input, 0) once. Clears itself.
+   * - [10:8]
+     - input
+   * - [14:12]
+     - output
+
+Port registers
+~~~~~~~~~~~~~~
+
+Port ``p`` has a block of 1 KiB at 0x1000 + 0x400 * ``p``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 56
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - RX_SINGLE
+     - counter
+     - flits received with a single-bit syndrome
+   * - 0x004
+     - RX_DOUBLE
+     - counter
+     - flits received with a multi-bit syndrome
+   * - 0x008
+     - TX_SINGLE
+     - counter
+     - flits sent with a single-bit syndrome
+   * - 0x00C
+     - TX_DOUBLE
+     - counter
+     - flits sent with a multi-bit syndrome
+   * - 0x010
+     - DROP_NOT_READY
+     - counter
+     - flits dropped because ``rx<p>_ready`` was low
+   * - 0x014
+     - DROP_FULL
+     - counter
+     - flits dropped at a full VC
+   * - 0x018
+     - CREDIT_EXCESS
+     - counter
+     - ``tx<p>_credit`` pulses ignored at a count of 128
+   * - 0x01C
+     - TYPE_ERROR
+     - counter
+     - bodies or tails with no open packet, and heads while a packet is open
+   * - 0x020
+     - ROUTE_DISCARD
+     - counter
+     - packets discarded for want of a trustworthy route
+   * - 0x024
+     - TABLE_PARITY
+     - counter
+     - lookups whose entry failed its parity check
+   * - 0x028
+     - POINTER_PARITY
+     - counter
+     - cycles in which a buffer pointer failed its parity check
+   * - 0x02C
+     - PORT_INJECT
+     - WO
+     - [0] invert the stored parity of VC 0's write pointer once. [1] the
+       same for its read pointer. Reads 0.
+   * - 0x030
+     - PORT_STATUS
+     - RO
+     - [0] ``rx<p>_ready``. [1] ``tx<p>_alive``. [2] ``tx<p>_ready`` as
+       sampled. [3] the port holds a flit or owes a credit.
+   * - 0x200 + 4 * e
+     - DEST[e]
+     - RW
+     - [2:0] output port, [8] valid, [16] stored parity (read only). A
+       write with [31] set stores the inverted parity. Reset: every entry
+       invalid with good parity. Entries at or above ``DEST_ENTRIES`` give
+       SLVERR.
+
+Order of meeting requests
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests in the same cycle
+     - outcome
+   * - a table write and a lookup of the same entry
+     - the lookup uses the old entry. Lookups in later cycles use the new
+       one.
+   * - a write and a read of one buffer slot (the SRAM's two ports)
+     - cannot happen: the two addresses are equal only when the VC is empty
+       or full, and then one of the two accesses does not take place. An
+       assertion checks this.
+   * - an AXI write and an AXI read of one register
+     - the write is served first, and the read returns the new value
+   * - a counter increment and a clear by AXI write
+     - the counter reads 0 afterwards: the clear wins and the increment is
+       lost
+   * - a ``tx<p>_credit`` pulse and the rise of ``tx<p>_ready``
+     - the pulse is ignored and the count is 128
+   * - a BIST start and traffic
+     - a start while the router is not idle is refused with SLVERR. An
+       accepted start lowers every ``rx<p>_ready``, accepts flits for the 8
+       cycles of the sender's stop time and forwards them, and begins the
+       test once the router is idle again.
+   * - an abort and a tail grant
+     - nothing is committed. The tail is granted again on a later cycle and
+       frees its output VC only then.
+   * - two writes to one register
+     - served in order of acceptance
+   * - a sticky status bit set and cleared (W1C) in the same cycle
+     - the bit stays set
+
+Memory BIST
+-----------
+
+A start that is accepted first lowers every ``rx<p>_ready``, then waits 8
+cycles and until the router is idle, and then runs a March C- test on all 16
+macros at once through their BIST ports (reads on port B, writes on port A).
+STATUS[2] is high meanwhile. At the end every buffer pointer is reset, the
+buffers count as empty, STATUS[3] rises and BIST_RESULT holds one fail flag
+for each macro. Each link then goes through the ready sequence again.

@@ -1,0 +1,30 @@
+# rtr_port_pair: the port-pair partition, hardened once and placed four times
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# Size ceiling: twice the estimate of 16,000 cells for one partition, since synthesis settings alone move the count by half
+cells = 32000
+
+[limits]
+# Static drop: 2% at 1.25 times full load is 1.6% at the workload's power, of which the partition has 1.0%
+ir_drop_pct = 1.0
+
+[routing]
+# Signals on Metal1 to Metal5, supply grid on Metal5 and TopMetal1
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Core clock, 133 MHz at the slow corner
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 7.518
+uncertainty_ns = [0.05, 0.25]
+
+# Scan shift at 25 MHz, alone in shift mode
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
