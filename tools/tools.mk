@@ -1,0 +1,73 @@
+# Synthesis and layout tools
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BUILD ?= build
+THREADS ?= 4
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export SRAM_NAME := RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_LEF := $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+export CLOCK_GATE_CELL := sg13g2_slgcp_1
+
+# Cells that synthesis leaves alone: the kit's bars except the clock gate, and the scan flops, which the layout swaps in
+export SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dl*
+
+SYNTH_EFFORT ?= 2
+
+# RTL file lists come from each level's design description
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_FILES_rtr_port_pair ?= $(call rtl_files,rtr_port_pair)
+RTL_FILES_frymburk_rtr ?= $(call rtl_files,frymburk_rtr)
+RTL_INCLUDE ?= rtl
+
+PARTITION := rtr_port_pair
+TOP := frymburk_rtr
+PARTITION_LIB := $(BUILD)/$(PARTITION)/views/$(PARTITION)_slow.lib
+PARTITION_LEF := $(BUILD)/$(PARTITION)/views/$(PARTITION).lef
+
+# Synthesis
+GATESYN ?= gatesyn
+SYNTH_RUN = { $(GATESYN) --run-record $(@D)/synth_record.json tools/synth.tcl 2>&1; echo $$? >$(@D)/synth.status; } \
+	| tee $(@D)/synth.log; exit $$(cat $(@D)/synth.status)
+
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_TOP := $(PARTITION)
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_FILES := $(RTL_FILES_$(PARTITION))
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_MACRO_LIBS := $(SRAM_SLOW_LIB)
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_MACRO_LEFS := $(SRAM_LEF)
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_BLACKBOX :=
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_KEEP :=
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_SDC := constraints/$(PARTITION).sdc
+
+# The top keeps the partition as a black box, with its timing view once the partition has been placed
+$(BUILD)/$(TOP)/synth.v: export SYNTH_TOP := $(TOP)
+$(BUILD)/$(TOP)/synth.v: export SYNTH_FILES := $(RTL_FILES_$(TOP))
+$(BUILD)/$(TOP)/synth.v: export SYNTH_MACRO_LIBS := $(wildcard $(PARTITION_LIB))
+$(BUILD)/$(TOP)/synth.v: export SYNTH_MACRO_LEFS := $(wildcard $(PARTITION_LEF))
+$(BUILD)/$(TOP)/synth.v: export SYNTH_BLACKBOX := $(PARTITION)
+$(BUILD)/$(TOP)/synth.v: export SYNTH_KEEP := rtr_sw_alloc
+$(BUILD)/$(TOP)/synth.v: export SYNTH_SDC := constraints/$(TOP).sdc
+
+$(BUILD)/%/synth.v: export SYNTH_OUT = $(@D)
+$(BUILD)/%/synth.v: export SYNTH_THREADS := $(THREADS)
+$(BUILD)/%/synth.v: export SYNTH_EFFORT := $(SYNTH_EFFORT)
+$(BUILD)/%/synth.v: export SYNTH_INCLUDE := $(RTL_INCLUDE)
+
+$(BUILD)/$(PARTITION)/synth.v: tools/synth.tcl constraints/$(PARTITION).sdc $(RTL_FILES_$(PARTITION))
+	mkdir -p $(@D)
+	$(SYNTH_RUN)
+
+$(BUILD)/$(TOP)/synth.v: tools/synth.tcl constraints/$(TOP).sdc $(RTL_FILES_$(TOP))
+	mkdir -p $(@D)
+	$(SYNTH_RUN)
+
+.PHONY: synth-$(PARTITION) synth-$(TOP)
+synth-$(PARTITION): $(BUILD)/$(PARTITION)/synth.v
+synth-$(TOP): $(BUILD)/$(TOP)/synth.v
+
+# Layout: every stage is a Tcl script of OpenROAD commands, run in its own session
+PNR = laypnr -threads $(THREADS) -no_splash -exit
