@@ -1,0 +1,194 @@
+# Floorplan and scan targets
+
+source $::env(FLOW_DIR)/load.tcl
+
+set failures 0
+proc verdict {item ok detail} {
+    if {$ok} {
+        puts "check: PASS $item: $detail"
+    } else {
+        puts "check: FAIL $item: $detail"
+        incr ::failures
+    }
+}
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# Sum cells and macros
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set scan_flops 0
+set unlinked_scan 0
+set macros {}
+set partitions {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        if {[$master getName] eq $::env(SRAM_NAME)} {
+            lappend macros $inst
+        } else {
+            lappend partitions $inst
+        }
+        continue
+    }
+    if {[$master isFiller]} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isSequential] && [$inst findITerm CLK] ne "NULL" && [$master getName] ne $::env(CLOCK_GATE_CELL)} {
+        incr flops
+        if {[string match sg13g2_sdf* [$master getName]]} {
+            incr scan_flops
+            set sources [lmap pin [get_fanin -to [get_pins [$inst getName]/SCE] -startpoints_only -flat -trace_arcs all] {get_full_name $pin}]
+            if {"scan_en" ni $sources} {
+                incr unlinked_scan
+            }
+        }
+    }
+}
+
+# Routing layers held to the specification's limit
+set limits [open signoff/$::env(LEVEL).limits.toml]
+regexp -line {^top_layer = "(\S+)"} [read $limits] -> top_layer
+close $limits
+verdict "routing layers" [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] "flow routes up to $::env(MAX_ROUTING_LAYER), the limit is $top_layer"
+
+# Scan flops
+verdict "scan flops" [expr {$flops > 0 && $scan_flops == $flops && $unlinked_scan == 0}] \
+    "$scan_flops of $flops flops are scan flops, $unlinked_scan without scan_en"
+set stitched 0
+foreach inst [$block getInsts] {
+    set data [$inst findITerm SCD]
+    if {$data eq "NULL"} continue
+    # Walk back over buffers to the cell that drives the scan input
+    set net [$data getNet]
+    set driver "NULL"
+    for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+        set driver "NULL"
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne $inst} {
+        incr stitched
+    }
+}
+verdict "scan chains" [expr {$stitched == $scan_flops && $scan_flops > 0}] "$stitched of $scan_flops scan inputs are stitched into chains"
+
+if {$::env(LEVEL) eq $::env(PARTITION)} {
+    # Utilization of cells and macros over the core
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    verdict "utilization" [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 2.0}] \
+        [format "%.1f%% of the core, target %s%%" $utilization $::env(CORE_UTILIZATION)]
+
+    # Aspect ratio
+    set aspect [expr {[microns [$core dy]] / [microns [$core dx]]}]
+    verdict "aspect ratio" [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) <= 0.05}] [format "%.2f high to 1 wide" $aspect]
+
+    # Macro columns, turned, pins facing the central region, low word south
+    set column_ok [expr {[llength $macros] == 4}]
+    set detail "[llength $macros] macros"
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set orientation [$inst getOrient]
+        set west [expr {[$box xMin] == [$core xMin]}]
+        set east [expr {[$box xMax] <= [$core xMax] && [$core xMax] - [$box xMax] < 0.48 * $dbu}]
+        if {!(($west && $orientation eq "R90") || ($east && $orientation eq "R270"))} {
+            set column_ok 0
+            append detail ", [$inst getName] is $orientation at x [microns [$box xMin]]"
+        }
+    }
+    verdict "macro columns" $column_ok $detail
+
+    # Keep-out around the macros
+    set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {[$cell xMax] > [$box xMin] - $halo && [$cell xMin] < [$box xMax] + $halo \
+                    && [$cell yMax] > [$box yMin] - $halo && [$cell yMin] < [$box yMax] + $halo} {
+                incr intruders
+            }
+        }
+    }
+    verdict "macro keep-out" [expr {$intruders == 0}] "$intruders cells within $::env(MACRO_HALO) um of a macro"
+
+    # Supply pins on TopMetal1
+    set supply_ok 1
+    foreach name {VDD VSS} {
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} {
+            set supply_ok 0
+            continue
+        }
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                    set supply_ok 0
+                }
+            }
+        }
+    }
+    verdict "supply pins" $supply_ok "VDD and VSS pins on TopMetal1"
+}
+
+if {$::env(LEVEL) eq $::env(TOP)} {
+    # Utilization of the top's own cells over the placeable area
+    set blocked 0.0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set blocked [expr {$blocked + [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+    set placeable [expr {$core_area - $macro_area - $blocked}]
+    set utilization [expr {100.0 * $cell_area / $placeable}]
+    verdict "utilization" [expr {abs($utilization - $::env(TOP_UTILIZATION)) <= 3.0}] \
+        [format "%.1f%% of %.0f um2 placeable, target %s%%" $utilization $placeable $::env(TOP_UTILIZATION)]
+
+    # Partitions in a row on the south edge with narrow channels
+    set xs [lsort -real [lmap inst $partitions {microns [[$inst getBBox] xMin]}]]
+    set row_ok [expr {[llength $partitions] == 4}]
+    set widest 0.0
+    set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+    foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
+        set channel [microns [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+        set widest [expr {max($widest, $channel)}]
+        if {[[$left getBBox] yMin] != [[$right getBBox] yMin]} {
+            set row_ok 0
+        }
+    }
+    verdict "partition row" [expr {$row_ok && $widest <= 25.0}] [format "%d partitions, widest channel %.2f um" [llength $partitions] $widest]
+}
+
+# Pin sides: link pins south, all others north
+set wrong {}
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set box [$term getBBox]
+    set south [expr {[$box yMin] == [$die yMin]}]
+    set north [expr {[$box yMax] == [$die yMax]}]
+    if {[regexp {^(rx|tx)\d_} $name]} {
+        if {!$south} { lappend wrong $name }
+    } elseif {!$north} {
+        lappend wrong $name
+    }
+}
+verdict "pin sides" [expr {[llength $wrong] == 0}] "[llength $wrong] pins on the wrong edge [lrange $wrong 0 4]"
+
+puts "check: $failures failed"
+if {$failures > 0} {
+    exit 1
+}

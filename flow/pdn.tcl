@@ -1,0 +1,34 @@
+# Partition power grid
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Supply nets, the macros' array supply on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: rails, Metal5 across and TopMetal1 down, with the supply pins on TopMetal1
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) \
+    -offset $::env(PDN_M5_OFFSET) -spacing $::env(PDN_M5_SPACING)
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) -pitch $::env(PDN_TM1_PITCH) \
+    -offset $::env(PDN_TM1_OFFSET) -spacing $::env(PDN_TM1_SPACING) -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+# Name the rails' tie to Metal5 as well, because without it the grid generator reports the rails beside each Metal5 pair as unconnected channels (PDN-0179).
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+
+# Macro grid: the turned macros' Metal4 supply pins run east to west, so the core grid's TopMetal1 crosses them
+define_pdn_grid -name sram -macro -cells $::env(SRAM_NAME) -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+
+pdngen -failed_via_report $::env(LEVEL_DIR)/pdn_failed_vias.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage $::env(STAGE)
