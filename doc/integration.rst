@@ -1,0 +1,156 @@
+Integration
+===========
+
+The router is delivered as one hard block, ``frymburk_rtr``, of about 4,240 x
+2,000 um, a size that the first synthesis of the top can still change by a few
+tens of micrometres in height. It contains four placed instances of the
+partition ``rtr_port_pair``, and you integrate only the top. Place the block
+with its south edge against the eight link-layer blocks, which abut it, and
+treat it as blocking every layer. The pin behaviour and the registers are
+given on the :doc:`interface` page.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - ``frymburk_rtr``
+     - ``rtr_port_pair``
+   * - GDS
+     - merged with the partitions and the SRAM macros
+     - the partition with its four macros
+   * - LEF
+     - abstract with pins and blockages
+     - abstract used by the top
+   * - Liberty
+     - slow, typical and fast corners
+     - slow, typical and fast corners
+   * - netlist
+     - Verilog, partitions as instances
+     - Verilog
+   * - SPEF
+     - the top's own nets
+     - the partition's nets
+   * - SDC
+     - ``func`` and ``shift`` modes
+     - ``func`` and ``shift`` modes
+
+The partition's views are delivered for timing the top hierarchically. For
+chip integration you need only the top's.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - group
+     - edge
+     - pins
+     - placement
+   * - link ports 0 to 7
+     - south
+     - 1,152
+     - 144 per port, ports 0 to 7 from west to east, each directly below
+       its partition, about 3.5 um pitch
+   * - AXI4-Lite slave
+     - north
+     - 120
+     - grouped near the middle of the edge
+   * - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
+     - north
+     - 4
+     - ``clk`` at the middle of the edge
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - north
+     - 22
+     - beside the clock pins
+   * - ``VDD``, ``VSS``
+     - north
+     - 5 + 5
+     - TopMetal2 taps spread along the edge
+
+Within a port the link pins run from west to east in this order, and the
+bits of a bus in ascending order:
+
+#. ``rx<p>_valid``, ``rx<p>_vc``, ``rx<p>_type[1:0]``, ``rx<p>_code[63:0]``,
+   ``rx<p>_alive``, ``rx<p>_ready``, ``rx<p>_credit[1:0]``
+#. ``tx<p>_valid``, ``tx<p>_vc``, ``tx<p>_type[1:0]``, ``tx<p>_code[63:0]``,
+   ``tx<p>_alive``, ``tx<p>_ready``, ``tx<p>_credit[1:0]``
+
+The link-layer blocks must use the same order from west to east on their
+north edges, so that each link wire is a straight vertical stub.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 133 MHz (7.518 ns). ``axi_clk`` must be ``clk`` divided by 2
+from the same source, with its rising edges aligned with rising edges of
+``clk`` at the block's pins. The paths between the two domains are timed as
+synchronous, and any skew between the two pins uses up part of their 250 ps
+setup and 50 ps hold uncertainty.
+
+``rst_n`` and ``axi_rst_n`` are active low and may change at any time, because
+the block synchronizes both assertion and release internally. Both clocks must
+run while either reset is asserted, for at least 4 cycles of ``axi_clk``. Keep
+the link-layer blocks and the AXI4-Lite master in reset until then, because
+the block's outputs are not defined before its first reset has been held that
+long with both clocks running.
+
+Link neighbours
+---------------
+
+Each link-layer block must follow the rules of the section "Ready, alive
+and credits" on the :doc:`interface` page. The main obligations of a sender
+are these:
+
+* stop sending within 8 cycles after the router's ``rx<p>_ready`` falls at
+  the pins,
+* after its own reset, hold ``rx<p>_alive`` low until it has sampled
+  ``rx<p>_ready`` low,
+* set its credits to 128 per VC when ``rx<p>_ready`` rises, and never send
+  without a credit.
+
+As a receiver, the link-layer block drives ``tx<p>_ready`` and
+``tx<p>_credit`` by the same rules, and it must keep accepting flits for
+8 cycles after it lowers ``tx<p>_ready``.
+
+Scan
+----
+
+Scan shift runs at up to 25 MHz on both clocks, with ``scan_mode`` and
+``scan_en`` high. In functional operation tie both low. In ``scan_mode`` the
+reset pins act on the logic directly, without the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ports
+     - clock
+     - chain
+   * - ``scan_in[2k]``, ``scan_in[2k+1]``
+     - ``clk``
+     - pair k (k = 0 to 3)
+   * - ``scan_in[8]``
+     - ``clk``
+     - top
+   * - ``scan_in[9]``
+     - ``axi_clk``
+     - AXI4-Lite slave
+
+Each ``scan_out`` has the index of its chain's ``scan_in``.
+
+Power
+-----
+
+The block takes its supply only through the five ``VDD`` and five ``VSS`` taps
+on TopMetal2 at its north edge, and you must connect all ten to the chip's
+grid. Inside the block TopMetal2 carries power only. The block's static IR
+budget is 2% at 1.25 times full-load power, measured from the taps. The chip's
+grid must therefore hold the taps at the nominal supply, and its own drop is
+counted separately.
