@@ -44,7 +44,7 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 # Constraints of the functional mode
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Reports and netlist
 report_results > $out/synth_results.txt
@@ -52,4 +52,7 @@ report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 report_wns > $out/synth_wns.txt
 write_netlist $out/synth.v
+
+# Guides for the equivalence check, with the stages and the clock gates
+write_hints $out/hints
 puts "synthesis: wrote $out/synth.v"

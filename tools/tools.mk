@@ -71,3 +71,4 @@ synth-$(TOP): $(BUILD)/$(TOP)/synth.v
 
 # Layout: every stage is a Tcl script of OpenROAD commands, run in its own session
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+include tools/eqcheck.mk
