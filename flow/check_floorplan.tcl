@@ -1,6 +1,7 @@
 # Floorplan and scan targets
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/scan_trace.tcl
 
 set failures 0
 proc verdict {item ok detail} {
@@ -62,28 +63,72 @@ verdict "routing layers" [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] "flow 
 # Scan flops
 verdict "scan flops" [expr {$flops > 0 && $scan_flops == $flops && $unlinked_scan == 0}] \
     "$scan_flops of $flops flops are scan flops, $unlinked_scan without scan_en"
-set stitched 0
-foreach inst [$block getInsts] {
-    set data [$inst findITerm SCD]
-    if {$data eq "NULL"} continue
-    # Walk back over buffers to the cell that drives the scan input
-    set net [$data getNet]
-    set driver "NULL"
-    for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
-        set driver "NULL"
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver [$term getInst]
-            }
-        }
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
-        set net [[$driver findITerm A] getNet]
-    }
-    if {$driver ne $inst} {
-        incr stitched
-    }
+
+# Scan chains: walk each from scan_out back to scan_in over the flops' scan inputs
+set expected 0
+dict for {clock count} $::env(SCAN_CHAINS) {
+    incr expected $count
 }
-verdict "scan chains" [expr {$stitched == $scan_flops && $scan_flops > 0}] "$stitched of $scan_flops scan inputs are stitched into chains"
+set lengths {}
+set chained 0
+set chain_faults {}
+for {set index $::env(SCAN_FIRST_CHAIN)} {$index < $::env(SCAN_FIRST_CHAIN) + $expected} {incr index} {
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_out eq "NULL"} {
+        lappend chain_faults "no scan_out\[$index\]"
+        continue
+    }
+    lassign [data_source [$scan_out getNet]] kind source
+    set length 0
+    set clocks {}
+    set last $source
+    while {$kind eq "inst" && [$source findITerm SCD] ne "NULL" && $length <= $scan_flops} {
+        incr length
+        set clock [clock_source [$source findITerm CLK]]
+        if {$clock ni $clocks} {
+            lappend clocks $clock
+        }
+        lassign [data_source [[$source findITerm SCD] getNet]] kind source
+    }
+    if {$kind ne "port" || $source ne "scan_in\[$index\]"} {
+        lappend chain_faults "chain $index does not start at scan_in\[$index\]"
+    }
+    if {[llength $clocks] != 1} {
+        lappend chain_faults "chain $index mixes clocks $clocks"
+    }
+    if {$length > 0 && [synchronizer_first $last]} {
+        lappend chain_faults "chain $index ends on synchronizer stage [$last getName]"
+    }
+    lappend lengths $length
+    incr chained $length
+}
+set longest [tcl::mathfunc::max 0 {*}$lengths]
+set shortest [tcl::mathfunc::min $scan_flops {*}$lengths]
+verdict "scan chains" [expr {[llength $chain_faults] == 0 && [llength $lengths] == $expected && $chained == $scan_flops}] \
+    "[llength $lengths] of $expected chains hold $chained of $scan_flops scan flops, lengths $lengths [join $chain_faults {, }]"
+verdict "scan chain lengths" [expr {$longest <= $::env(SCAN_MAX_LENGTH) && $longest - $shortest <= 1}] \
+    "longest $longest, shortest $shortest, limit $::env(SCAN_MAX_LENGTH)"
+
+# Scan enable tree: the port drives buffers only, each net within the fanout limit
+set enable_net [[$block findBTerm scan_en] getNet]
+set widest 0
+set pending [list $enable_net]
+set visited 0
+while {[llength $pending] > 0 && $visited < 100000} {
+    set pending [lassign $pending net]
+    incr visited
+    set loads 0
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        incr loads
+        set inst [$term getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm X] getNet]
+        }
+    }
+    set widest [expr {max($widest, $loads)}]
+}
+verdict "scan enable tree" [expr {$widest <= 8}] "largest fanout in the scan_en tree is $widest"
 
 if {$::env(LEVEL) eq $::env(PARTITION)} {
     # Utilization of cells and macros over the core
@@ -95,20 +140,25 @@ if {$::env(LEVEL) eq $::env(PARTITION)} {
     set aspect [expr {[microns [$core dy]] / [microns [$core dx]]}]
     verdict "aspect ratio" [expr {abs($aspect - $::env(CORE_ASPECT_RATIO)) <= 0.05}] [format "%.2f high to 1 wide" $aspect]
 
-    # Macro columns, turned, pins facing the central region, low word south
+    # Macro placement: turned columns on the west and east edges, or an unturned stack
     set column_ok [expr {[llength $macros] == 4}]
-    set detail "[llength $macros] macros"
+    set detail "[llength $macros] macros, $::env(MACRO_LAYOUT)"
     foreach inst $macros {
         set box [$inst getBBox]
         set orientation [$inst getOrient]
-        set west [expr {[$box xMin] == [$core xMin]}]
-        set east [expr {[$box xMax] <= [$core xMax] && [$core xMax] - [$box xMax] < 0.48 * $dbu}]
-        if {!(($west && $orientation eq "R90") || ($east && $orientation eq "R270"))} {
+        if {$::env(MACRO_LAYOUT) eq "columns"} {
+            set west [expr {[$box xMin] == [$core xMin]}]
+            set east [expr {[$box xMax] <= [$core xMax] && [$core xMax] - [$box xMax] < 0.48 * $dbu}]
+            set good [expr {($west && $orientation eq "R90") || ($east && $orientation eq "R270")}]
+        } else {
+            set good [expr {$orientation in {R0 MX} && [$box xMin] == [[[lindex $macros 0] getBBox] xMin]}]
+        }
+        if {!$good} {
             set column_ok 0
             append detail ", [$inst getName] is $orientation at x [microns [$box xMin]]"
         }
     }
-    verdict "macro columns" $column_ok $detail
+    verdict "macro placement" $column_ok $detail
 
     # Keep-out around the macros
     set halo [expr {round($::env(MACRO_HALO) * $dbu)}]

@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-# Size the core for the target utilization, counting the scan flops that replace the plain ones
+# Size the core for the target utilization once placed, counting the scan flops that replace the plain ones
+# and the buffers and tie cells that placement and repair add
 set scan_twin [dict create {*}$::env(SCAN_MAP)]
 set cell_area 0.0
 set macro_area 0.0
@@ -21,10 +22,11 @@ foreach inst [$block getInsts] {
 }
 set utilization $::env(CORE_UTILIZATION)
 set aspect $::env(CORE_ASPECT_RATIO)
+set cell_area [expr {$cell_area * $::env(CORE_REPAIR_GROWTH)}]
 set core_area [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
 set core_width [expr {sqrt($core_area / $aspect)}]
 set core_height [expr {$core_width * $aspect}]
-puts [format "floorplan: cells %.0f um2 after scan, macros %.0f um2, core %.0f x %.0f um at %.0f%%" \
+puts [format "floorplan: cells %.0f um2 after scan and repair, macros %.0f um2, core %.0f x %.0f um at %.0f%%" \
     $cell_area $macro_area $core_width $core_height $utilization]
 
 # Grow the core if the macro column does not fit, and say so, because the utilization target is then missed
@@ -32,7 +34,7 @@ set macro_master [[ord::get_db] findMaster $::env(SRAM_NAME)]
 set macro_length [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_depth [expr {[$macro_master getHeight] / double($dbu)}]
 set column_height [expr {2 * $macro_length + $::env(MACRO_GAP) + 2 * $::env(MACRO_MARGIN_Y)}]
-if {$core_height < $column_height} {
+if {$::env(MACRO_LAYOUT) eq "columns" && $core_height < $column_height} {
     puts [format "floorplan: WARNING core height %.0f um is short of the macro column's %.0f um, so the core grows" \
         $core_height $column_height]
     set core_height $column_height

@@ -20,7 +20,24 @@ if {$::env(IN_DB) eq ""} {
     link_design $::env(LEVEL)
 }
 
+# Read the constraints and fail on any query in them that matches nothing
+set unmatched {}
+proc note_unmatched {command code result operation} {
+    if {$code == 0 && [llength $result] == 0 && "-quiet" ni $command} {
+        lappend ::unmatched $command
+    }
+}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+    trace add execution $query leave note_unmatched
+}
 read_sdc $::env(SDC)
+foreach query $queries {
+    trace remove execution $query leave note_unmatched
+}
+if {[llength $unmatched] > 0} {
+    error "load: [llength $unmatched] queries in $::env(SDC) match nothing: [join $unmatched {; }]"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(IN_DB) ne ""} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -37,27 +37,73 @@ if {[llength [dict keys $macros]] != 2 || [llength [dict keys [dict get $macros 
     error "macros: expected a low and a high word for each local port, found $macros"
 }
 
-# Turn the columns so that the pins face the central region: port 0 on the west edge, port 1 on the east
 set master [[ord::get_db] findMaster $::env(SRAM_NAME)]
 set length [expr {[$master getWidth] / double($dbu)}]
 set depth [expr {[$master getHeight] / double($dbu)}]
 set gap $::env(MACRO_GAP)
-set column_height [expr {2 * $length + $gap}]
-set column_bottom [expr {$core_bottom + floor(($core_top - $core_bottom - $column_height) / 2.0 / 3.78) * 3.78}]
-foreach port {0 1} {
-    if {$port == 0} {
-        set x $core_left
-        set orientation R90
-    } else {
-        set x [expr {floor(($core_right - $depth) / 0.48) * 0.48}]
-        set orientation R270
+
+if {$::env(MACRO_LAYOUT) eq "columns"} {
+    # Turn the columns so that the pins face the central region: port 0 on the west edge, port 1 on the east
+    set column_height [expr {2 * $length + $gap}]
+    set column_bottom [expr {$core_bottom + floor(($core_top - $core_bottom - $column_height) / 2.0 / 3.78) * 3.78}]
+    foreach port {0 1} {
+        if {$port == 0} {
+            set x $core_left
+            set orientation R90
+        } else {
+            set x [expr {floor(($core_right - $depth) / 0.48) * 0.48}]
+            set orientation R270
+        }
+        foreach word {0 1} {
+            set y [expr {$column_bottom + $word * ($length + $gap)}]
+            dict set spots $port $word [list $x $y $orientation]
+        }
     }
+} elseif {$::env(MACRO_LAYOUT) eq "stack"} {
+    # Stack the macros unturned in the middle, four high, each port's pair facing across its own channel
+    set channel $::env(MACRO_CHANNEL)
+    set stack_height [expr {4 * $depth + 2 * $channel + $gap}]
+    set x [expr {$core_left + floor(($core_right - $core_left - $length) / 2.0 / 0.48) * 0.48}]
+    set y [expr {$core_bottom + floor(($core_top - $core_bottom - $stack_height) / 2.0 / 3.78) * 3.78}]
+    foreach port {0 1} {
+        dict set spots $port 0 [list $x $y MX]
+        set y [expr {$y + $depth + $channel}]
+        dict set spots $port 1 [list $x $y R0]
+        set y [expr {$y + $depth + $gap}]
+    }
+} else {
+    error "macros: MACRO_LAYOUT is '$::env(MACRO_LAYOUT)', expected columns or stack"
+}
+
+foreach port {0 1} {
     foreach word {0 1} {
-        set y [expr {$column_bottom + $word * ($length + $gap)}]
+        lassign [dict get $spots $port $word] x y orientation
         set inst [dict get $macros $port $word]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         $inst setPlacementStatus FIRM
         puts [format "macros: %s at (%.2f, %.2f) %s" [$inst getName] $x $y $orientation]
+    }
+}
+
+# Fail on a macro outside the core, off the manufacturing grid or over another
+set grid [$tech getManufacturingGrid]
+set placed [concat [dict values [dict get $macros 0]] [dict values [dict get $macros 1]]]
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macros: [$inst getName] lies outside the core"
+    }
+    foreach value [list [$box xMin] [$box yMin]] {
+        if {$value % $grid != 0} {
+            error "macros: [$inst getName] is off the manufacturing grid"
+        }
+    }
+    foreach other $placed {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            error "macros: [$inst getName] overlaps [$other getName]"
+        }
     }
 }
 

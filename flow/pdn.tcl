@@ -23,9 +23,23 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Name the rails' tie to Metal5 as well, because without it the grid generator reports the rails beside each Metal5 pair as unconnected channels (PDN-0179).
 add_pdn_connect -grid core -layers {Metal1 Metal5}
 
-# Macro grid: the turned macros' Metal4 supply pins run east to west, so the core grid's TopMetal1 crosses them
+# Macro grid: turned macros have their Metal4 supply pins east to west, under the core grid's TopMetal1.
+# Upright ones have them north to south, so Metal5 straps over the macro cross them.
 define_pdn_grid -name sram -macro -cells $::env(SRAM_NAME) -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+set turned 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM_NAME) && [$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+        set turned 1
+    }
+}
+if {$turned} {
+    add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+} else {
+    add_pdn_stripe -grid sram -layer Metal5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) \
+        -offset $::env(PDN_M5_OFFSET) -spacing $::env(PDN_M5_SPACING)
+    add_pdn_connect -grid sram -layers {Metal4 Metal5}
+    add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+}
 
 pdngen -failed_via_report $::env(LEVEL_DIR)/pdn_failed_vias.rpt
 check_power_grid -net VDD

@@ -2,54 +2,99 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-set site_width 0.48
-set row_height 3.78
+proc snap_up {value pitch} {
+    expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+proc units {value} {
+    expr {round($value * $::dbu)}
+}
 
-# Find the partitions by their master
-set partitions {}
+# Look up the cell site
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+# Find the partitions, pair k holding ports 2k and 2k+1
+set names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
-        lappend partitions $inst
+        lappend names [$inst getName]
     }
 }
-set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set partitions [lmap name [lsort -dictionary $names] {$block findInst $name}]
 if {[llength $partitions] != 4} {
     error "top floorplan: expected four instances of $::env(PARTITION), found [llength $partitions]"
 }
 set master [[lindex $partitions 0] getMaster]
-set partition_width [expr {[$master getWidth] / double($dbu)}]
-set partition_height [expr {[$master getHeight] / double($dbu)}]
+set partition_width [microns [$master getWidth]]
+set partition_height [microns [$master getHeight]]
 
-# Row of partitions along the south edge, above the pin strip
-set channel $::env(TOP_CHANNEL)
-set side $::env(TOP_SIDE_MARGIN)
-set strip [expr {ceil($::env(TOP_PIN_STRIP) / $row_height) * $row_height}]
-set row_width [expr {4 * $partition_width + 3 * $channel}]
-set die_width [expr {ceil((2 * $side + $row_width) / $site_width) * $site_width}]
+source $::env(FLOW_DIR)/top_groups.tcl
 
-# Size the logic band for the top's own cells, counting their scan twins, over the placeable area
+# Sum the top's own cells, counting each flop as its scan twin, by where they belong
 set scan_twin [dict create {*}$::env(SCAN_MAP)]
-set cell_area 0.0
+set members [dict create loop 0 pair0 0 pair1 0 pair2 0 pair3 0 free 0]
+set area [dict create loop 0.0 pair0 0.0 pair1 0.0 pair2 0.0 pair3 0.0 free 0.0]
 foreach inst [$block getInsts] {
     set cell [$inst getMaster]
     if {[$cell isBlock]} continue
     if {[dict exists $scan_twin [$cell getName]]} {
         set cell [[ord::get_db] findMaster [dict get $scan_twin [$cell getName]]]
     }
-    set cell_area [expr {$cell_area + [$cell getWidth] * [$cell getHeight] / double($dbu * $dbu)}]
+    set group [cell_group $inst]
+    dict incr members $group
+    dict set area $group [expr {[dict get $area $group] + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
 }
-set band $::env(TOP_ROUTING_BAND)
-set placeable [expr {$cell_area / ($::env(TOP_UTILIZATION) / 100.0)}]
-set side_area [expr {2 * $side * ($partition_height + $band) + ($die_width - 2 * $side) * $strip}]
-set logic_height [expr {max(($placeable - $side_area) / $die_width, 10 * $row_height)}]
-set die_height [expr {$strip + $partition_height + $band + $logic_height}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-puts [format "top floorplan: cells %.0f um2 after scan, logic band %.0f um, die %.1f x %.1f um (%.2f to 1)" \
-    $cell_area $logic_height $die_width $die_height [expr {$die_width / $die_height}]]
+set cell_area [tcl::mathop::+ {*}[dict values $area]]
+dict for {group value} $area {
+    puts [format "top floorplan: %-5s %5d cells %9.0f um2" $group [dict get $members $group] $value]
+}
+
+# Width from the partition row
+set channel $::env(TOP_CHANNEL)
+set side $::env(TOP_SIDE_MARGIN)
+set strip [snap_up $::env(TOP_PIN_STRIP) $row_height]
+set die_width [snap_up [expr {2 * $side + 4 * $partition_width + 3 * $channel}] $site_width]
+set core_width [expr {$die_width - 2 * $side}]
+
+# Logic band: tall enough for the utilization target and for a compact loop fence
+set utilization_height [expr {$cell_area / ($::env(TOP_UTILIZATION) / 100.0) / $core_width}]
+set fence_area [expr {[dict get $area loop] / $::env(TOP_LOOP_DENSITY)}]
+set fence_height [snap_up [expr {sqrt($fence_area / $::env(TOP_LOOP_ASPECT))}] $row_height]
+set fence_width [snap_up [expr {$fence_area / $fence_height}] $site_width]
+set logic_height [snap_up [expr {max($utilization_height, $fence_height)}] $row_height]
+puts [format "top floorplan: logic band %.1f um, %.1f um for %s%% and %.1f um for the loop fence (%.0f x %.0f um)" \
+    $logic_height $utilization_height $::env(TOP_UTILIZATION) $fence_height $fence_width $fence_height]
+
+# Heights from south to north: pin strip, partitions, routing band, logic band
+set core_bottom [expr {$strip + [snap_up $partition_height $row_height]}]
+set band [snap_up $::env(TOP_ROUTING_BAND) $row_height]
+set logic_bottom [expr {$core_bottom + $band}]
+set core_top [expr {$logic_bottom + $logic_height}]
+set die_height [expr {$core_top + [snap_up $::env(TOP_NORTH_MARGIN) $row_height]}]
+puts [format "top floorplan: die %.2f x %.2f um (%.2f to 1), placeable %.0f um2, %.1f%% utilized" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$core_width * $logic_height}] \
+    [expr {100.0 * $cell_area / ($core_width * $logic_height)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list $side $strip [expr {$die_width - $side}] $core_top]
 source $::env(FLOW_DIR)/tracks.tcl
+
+# Keep rows in the routing band and the logic band only, so nothing is placed beside or below the partitions
+set removed 0
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] < [units $core_bottom] - 1} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts "top floorplan: $removed rows beside the partitions removed"
 
 # Place the partitions, pair k from west to east
 set index 0
@@ -60,21 +105,40 @@ foreach inst $partitions {
     puts [format "top floorplan: %s at (%.2f, %.2f)" [$inst getName] $x $strip]
     incr index
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
 
-# Keep the channels free of cells
-set partition_top [expr {$strip + $partition_height}]
+# Let only repeaters into the routing band
+set band_box [odb::dbBlockage_create $block [units $side] [units $core_bottom] [units [expr {$die_width - $side}]] [units $logic_bottom]]
+$band_box setSoft
+puts [format "top floorplan: routing band from %.2f to %.2f um, repeaters only" $core_bottom $logic_bottom]
+
+# Mark out a fence for the allocation loop at the middle of the band's south edge, next to the partitions it serves
+set fence_left [expr {round(($die_width - $fence_width) / 2.0 / $site_width) * $site_width}]
+set fence_right [expr {$fence_left + $fence_width}]
+set fence_top [expr {$logic_bottom + min($fence_height, $logic_height)}]
+set loop [odb::dbRegion_create $block loop]
+odb::dbBox_create $loop [units $fence_left] [units $logic_bottom] [units $fence_right] [units $fence_top]
+puts [format "top floorplan: loop fence (%.2f, %.2f) to (%.2f, %.2f)" $fence_left $logic_bottom $fence_right $fence_top]
+
+# Mark out a strip above each pair for its two crossbar outputs, beside the fence
 set index 0
-foreach inst [lrange $partitions 0 end-1] {
+foreach inst $partitions {
     set box [$inst getBBox]
-    set channel_box [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + round($channel * $dbu)}] [$box yMax]]
+    set left [microns [$box xMin]]
+    set right [microns [$box xMax]]
+    if {$left < $fence_left && $right > $fence_left} {
+        set right $fence_left
+    }
+    if {$left < $fence_right && $right > $fence_right} {
+        set left $fence_right
+    }
+    set group pair$index
+    set slice_height [snap_up [expr {[dict get $area $group] / $::env(TOP_SLICE_DENSITY) / ($right - $left)}] $row_height]
+    set slice_height [expr {max($slice_height, 4 * $row_height)}]
+    set slice [odb::dbRegion_create $block crossbar$index]
+    odb::dbBox_create $slice [units $left] [units $logic_bottom] [units $right] [units [expr {$logic_bottom + $slice_height}]]
+    puts [format "top floorplan: crossbar outputs %d and %d in (%.2f, %.2f) to (%.2f, %.2f)" \
+        [expr {2 * $index}] [expr {2 * $index + 1}] $left $logic_bottom $right [expr {$logic_bottom + $slice_height}]]
     incr index
 }
-
-# Let only repeaters into the routing band above the partitions
-set band_box [odb::dbBlockage_create $block 0 [expr {round($partition_top * $dbu)}] \
-    [expr {round($die_width * $dbu)}] [expr {round(($partition_top + $band) * $dbu)}]]
-$band_box setSoft
-puts [format "top floorplan: routing band from %.1f to %.1f um, repeaters only" $partition_top [expr {$partition_top + $band}]]
 
 save_stage $::env(STAGE)

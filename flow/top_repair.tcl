@@ -1,0 +1,34 @@
+# Top placement repair and timing
+
+source $::env(FLOW_DIR)/load.tcl
+
+# Keep the scan enable tree as built
+foreach inst [$block getInsts] {
+    if {[string match scan_en_tree_* [$inst getName]]} {
+        set_dont_touch [$inst getName]
+        set_dont_touch [[[$inst findITerm X] getNet] getName]
+    }
+}
+set_dont_touch scan_en
+
+# Fix slew, capacitance and fanout, then setup, then legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# Placed timing at the slow corner with ideal clocks
+estimate_parasitics -placement
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew input_pin} \
+    -digits 3 > $reports/top_place_paths.txt
+report_checks -path_delay max -group_path_count 300 -format end -digits 3 > $reports/top_place_ends.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_place_electrical.txt
+report_design_area
+puts "top repair: paths in $reports/top_place_paths.txt"
+
+save_stage $::env(STAGE)
