@@ -1,0 +1,36 @@
+# frymburk-rtr
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+BUILD ?= build
+THREADS ?= 4
+export BUILD THREADS
+
+# Give unchanged sources their recorded dates back, so that a new checkout rebuilds only what changed
+$(shell mkdir -p $(BUILD) && python3 scripts/source_dates.py $(BUILD)/.source_dates >&2)
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+-include model/model.mk
+
+LEVELS := rtr_port_pair frymburk_rtr
+SIGNOFF := signoff run
+
+.PHONY: help bench function early ci signoff
+
+help:
+	@echo "make bench      testbench on the RTL, through the sign-off command"
+	@echo "make function   bench, coverage and mutants at the top"
+	@echo "make early      constraints of every level before routing"
+	@echo "make ci         what continuous integration runs"
+	@echo "make model      the protocol models (outside CI)"
+	@echo "make signoff    every level from a clean checkout to GDS, and every check"
+
+# Testbench on the RTL
+bench:
+	$(SIGNOFF) signoff/frymburk_rtr.toml --only lock,design,bench --out $(BUILD)/signoff-bench/frymburk_rtr
+
+function:
+	$(SIGNOFF) signoff/frymburk_rtr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function/frymburk_rtr

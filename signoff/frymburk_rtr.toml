@@ -1,0 +1,30 @@
+include = "signoff/frymburk_rtr.limits.toml"
+design = "designs/frymburk_rtr.json"
+
+[files]
+synth = "build/frymburk_rtr/synth.v"
+def = "build/frymburk_rtr/final.def"
+gds = "build/frymburk_rtr/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rtr_port_pair"
+lef = "build/rtr_port_pair/views/rtr_port_pair.lef"
+gds = "build/rtr_port_pair/final.gds"
+lib = { slow = "build/rtr_port_pair/views/rtr_port_pair_slow.lib", typical = "build/rtr_port_pair/views/rtr_port_pair_typ.lib", fast = "build/rtr_port_pair/views/rtr_port_pair_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frymburk_rtr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frymburk_rtr.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
