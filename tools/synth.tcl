@@ -44,6 +44,15 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 # Constraints of the functional mode
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SYNTH_SDC)
 
+# Aim setup short of the period, because synthesis spends all spare time on area and the layout's wires need it back
+set setup_margin $::env(SYNTH_SETUP_MARGIN)
+if {$setup_margin > 0} {
+    puts "synthesis: setup aimed $setup_margin ns short of each clock"
+    foreach clock [all_clocks] {
+        set_clock_uncertainty -setup [expr {0.25 + $setup_margin}] $clock
+    }
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Reports and netlist

@@ -42,6 +42,7 @@ $(BUILD)/$(PARTITION)/synth.v: export SYNTH_MACRO_LEFS := $(SRAM_LEF)
 $(BUILD)/$(PARTITION)/synth.v: export SYNTH_BLACKBOX :=
 $(BUILD)/$(PARTITION)/synth.v: export SYNTH_KEEP :=
 $(BUILD)/$(PARTITION)/synth.v: export SYNTH_SDC := constraints/$(PARTITION).sdc
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_SETUP_MARGIN := 0
 
 # The top keeps the partition as a black box, with its timing view once the partition has been placed
 $(BUILD)/$(TOP)/synth.v: export SYNTH_TOP := $(TOP)
@@ -51,6 +52,7 @@ $(BUILD)/$(TOP)/synth.v: export SYNTH_MACRO_LEFS := $(wildcard $(PARTITION_LEF))
 $(BUILD)/$(TOP)/synth.v: export SYNTH_BLACKBOX := $(PARTITION)
 $(BUILD)/$(TOP)/synth.v: export SYNTH_KEEP := rtr_sw_alloc
 $(BUILD)/$(TOP)/synth.v: export SYNTH_SDC := constraints/$(TOP).sdc
+$(BUILD)/$(TOP)/synth.v: export SYNTH_SETUP_MARGIN := 2.0
 
 $(BUILD)/%/synth.v: export SYNTH_OUT = $(@D)
 $(BUILD)/%/synth.v: export SYNTH_THREADS := $(THREADS)
