@@ -611,33 +611,38 @@ module frymburk_rtr
   end
 
   // Allocators, kept as two distinct copies
-  logic                            alloc_enable;
-  logic [PORTS-1:0][VCS-1:0]       request;
-  logic [PORTS-1:0][VCS-1:0][2:0]  request_port;
-  logic                            commit_a;
-  logic                            commit_b;
-  logic                            flip_priority_a;
-  logic [2:0]                      flip_output;
-  logic [PORTS-1:0][PORTS-1:0]     grant_a;
-  logic [PORTS-1:0]                grant_vc_a;
-  logic [PORTS-1:0][2:0]           output_pointer_a;
-  logic [PORTS-1:0]                vc_pointer_a;
-  logic [PORTS-1:0][PORTS-1:0]     grant_b;
-  logic [PORTS-1:0]                grant_vc_b;
-  logic [PORTS-1:0][2:0]           output_pointer_b;
-  logic [PORTS-1:0]                vc_pointer_b;
+  logic                                       alloc_enable;
+  logic [PORTS-1:0][VCS-1:0]                  request_a;
+  logic [PORTS-1:0][VCS-1:0][2:0]             request_port_a;
+  logic [PORTS-1:0][VCS-1:0]                  request_b;
+  logic [PORTS-1:0][VCS-1:0][2:0]             request_port_b;
+  logic                                       commit_a;
+  logic                                       commit_b;
+  logic                                       flip_priority_a;
+  logic [2:0]                                 flip_output;
+  logic [PORTS-1:0][PORTS-1:0]                grant_a;
+  logic [PORTS-1:0]                           grant_vc_a;
+  logic [PORTS-1:0]                           input_vc_a;
+  logic [PORTS-1:0][2:0]                      output_pointer_a;
+  logic [PORTS-1:0]                           vc_pointer_a;
+  logic [PORTS-1:0][PORTS-1:0]                grant_b;
+  logic [PORTS-1:0]                           grant_vc_b;
+  logic [PORTS-1:0]                           input_vc_b;
+  logic [PORTS-1:0][2:0]                      output_pointer_b;
+  logic [PORTS-1:0]                           vc_pointer_b;
 
   rtr_sw_alloc u_alloc_a (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .enable         (alloc_enable),
-    .request        (request),
-    .request_port   (request_port),
+    .request        (request_a),
+    .request_port   (request_port_a),
     .commit         (commit_a),
     .flip_priority  (flip_priority_a),
     .flip_output    (flip_output),
     .grant          (grant_a),
     .grant_vc       (grant_vc_a),
+    .input_vc       (input_vc_a),
     .output_pointer (output_pointer_a),
     .vc_pointer     (vc_pointer_a)
   );
@@ -646,13 +651,14 @@ module frymburk_rtr
     .clk            (clk),
     .rst_n          (core_rst_n),
     .enable         (alloc_enable),
-    .request        (request),
-    .request_port   (request_port),
+    .request        (request_b),
+    .request_port   (request_port_b),
     .commit         (commit_b),
     .flip_priority  (1'b0),
     .flip_output    (flip_output),
     .grant          (grant_b),
     .grant_vc       (grant_vc_b),
+    .input_vc       (input_vc_b),
     .output_pointer (output_pointer_b),
     .vc_pointer     (vc_pointer_b)
   );
@@ -686,18 +692,22 @@ module frymburk_rtr
     .dcredit_reload   (dcredit_reload),
     .dcredit_stop     (dcredit_stop),
     .alloc_enable     (alloc_enable),
-    .request          (request),
-    .request_port     (request_port),
+    .request_a        (request_a),
+    .request_port_a   (request_port_a),
+    .request_b        (request_b),
+    .request_port_b   (request_port_b),
     .commit_a         (commit_a),
     .commit_b         (commit_b),
     .flip_priority_a  (flip_priority_a),
     .flip_output      (flip_output),
     .grant_a          (grant_a),
     .grant_vc_a       (grant_vc_a),
+    .input_vc_a       (input_vc_a),
     .output_pointer_a (output_pointer_a),
     .vc_pointer_a     (vc_pointer_a),
     .grant_b          (grant_b),
     .grant_vc_b       (grant_vc_b),
+    .input_vc_b       (input_vc_b),
     .output_pointer_b (output_pointer_b),
     .vc_pointer_b     (vc_pointer_b),
     .grant_valid      (grant_valid),

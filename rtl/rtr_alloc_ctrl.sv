@@ -23,18 +23,22 @@ module rtr_alloc_ctrl
 
   // Both allocators
   output logic                                alloc_enable,
-  output logic [PORTS-1:0][VCS-1:0]           request,
-  output logic [PORTS-1:0][VCS-1:0][2:0]      request_port,
+  output logic [PORTS-1:0][VCS-1:0]           request_a,
+  output logic [PORTS-1:0][VCS-1:0][2:0]      request_port_a,
+  output logic [PORTS-1:0][VCS-1:0]           request_b,
+  output logic [PORTS-1:0][VCS-1:0][2:0]      request_port_b,
   output logic                                commit_a,
   output logic                                commit_b,
   output logic                                flip_priority_a,
   output logic [2:0]                          flip_output,
   input  logic [PORTS-1:0][PORTS-1:0]         grant_a,
   input  logic [PORTS-1:0]                    grant_vc_a,
+  input  logic [PORTS-1:0]                    input_vc_a,
   input  logic [PORTS-1:0][2:0]               output_pointer_a,
   input  logic [PORTS-1:0]                    vc_pointer_a,
   input  logic [PORTS-1:0][PORTS-1:0]         grant_b,
   input  logic [PORTS-1:0]                    grant_vc_b,
+  input  logic [PORTS-1:0]                    input_vc_b,
   input  logic [PORTS-1:0][2:0]               output_pointer_b,
   input  logic [PORTS-1:0]                    vc_pointer_b,
 
@@ -110,22 +114,20 @@ module rtr_alloc_ctrl
   assign flip_output = inject_output;
 
   // Queue fronts
-  logic [PORTS-1:0][VCS-1:0][2:0] front_port;
-  logic [PORTS-1:0][VCS-1:0]      front_head;
-  logic [PORTS-1:0][VCS-1:0]      front_tail;
-  logic [PORTS-1:0][VCS-1:0]      front_opens;
+  logic [PORTS-1:0][VCS-1:0]            request;
+  logic [PORTS-1:0][VCS-1:0]            front_head;
+  logic [PORTS-1:0][VCS-1:0]            front_tail;
+  logic [PORTS-1:0][VCS-1:0]            front_opens;
   logic [PORTS-1:0][VCS-1:0][PORTS-1:0] request_mask;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       for (int v = 0; v < VCS; v++) begin
-        front_port[i][v] = queue_entry[i][v][0][PORT_LSB +: 3];
         front_head[i][v] = queue_valid[i][v][0] & queue_entry[i][v][0][HEAD_BIT];
         front_tail[i][v] = queue_entry[i][v][0][TAIL_BIT];
         front_opens[i][v] = queue_entry[i][v][0][HEAD_BIT] & ~queue_entry[i][v][0][TAIL_BIT];
-        request_port[i][v] = front_port[i][v];
         for (int o = 0; o < PORTS; o++) begin
-          request_mask[i][v][o] = request[i][v] && (front_port[i][v] == 3'(o));
+          request_mask[i][v][o] = request[i][v] && (queue_entry[i][v][0][PORT_LSB +: 3] == 3'(o));
         end
       end
     end
@@ -165,43 +167,87 @@ module rtr_alloc_ctrl
   assign grant_chosen = use_b ? grant_b_checked : grant_a_checked;
   assign vc_chosen = use_b ? grant_vc_b : grant_vc_a;
 
-  // Compare the copies
-  logic mismatch;
+  // Take each grant's VC from the early VC choice. It equals the masked grant VC in every row that holds one
+  // grant, except for an injected grant in an otherwise empty row, which carries VC 0. Rows that hold more grants
+  // are illegal, so nothing is committed from them.
+  logic [PORTS-1:0][PORTS-1:0] vc_at_a;
+  logic [PORTS-1:0][PORTS-1:0] vc_at_b;
+  logic [PORTS-1:0][PORTS-1:0] vc_at_chosen;
 
-  assign mismatch = lockstep && ((grant_a_checked != grant_b_checked) || (grant_vc_a != grant_vc_b) || priority_differs);
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      for (int o = 0; o < PORTS; o++) begin
+        vc_at_a[i][o] = input_vc_a[i] & ~(inject_mask[i][o] & flip_a);
+        vc_at_b[i][o] = input_vc_b[i] & ~(inject_mask[i][o] & flip_b);
+      end
+    end
+  end
 
-  // Check legality of each copy ahead of the selection, to keep the mux off the loop
-  logic illegal_a;
-  logic illegal_b;
-  logic illegal;
+  assign vc_at_chosen = use_b ? vc_at_b : vc_at_a;
 
+  // Compare the copies, one part for each output column and one input's grant VC
+  logic [PORTS-1:0]            part_differs;
+  logic                        mismatch;
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      logic [PORTS-1:0] column_a;
+      logic [PORTS-1:0] column_b;
+
+      for (int i = 0; i < PORTS; i++) begin
+        column_a[i] = grant_a_checked[i][o];
+        column_b[i] = grant_b_checked[i][o];
+      end
+      part_differs[o] = (column_a != column_b) | (grant_vc_a[o] != grant_vc_b[o]);
+    end
+  end
+
+  assign mismatch = lockstep & ((part_differs != '0) | priority_differs);
+
+  // Check legality of each copy ahead of the selection, one part for each row and column
   function automatic logic more_than_one(input logic [PORTS-1:0] value);
-    return (value & (value - 1'b1)) != '0;
+    logic [3:0] pair_any;
+    logic [3:0] pair_both;
+    logic [1:0] quad_any;
+    logic [1:0] quad_many;
+
+    for (int k = 0; k < 4; k++) begin
+      pair_any[k] = value[2 * k] | value[2 * k + 1];
+      pair_both[k] = value[2 * k] & value[2 * k + 1];
+    end
+    for (int k = 0; k < 2; k++) begin
+      quad_any[k] = pair_any[2 * k] | pair_any[2 * k + 1];
+      quad_many[k] = pair_both[2 * k] | pair_both[2 * k + 1] | (pair_any[2 * k] & pair_any[2 * k + 1]);
+    end
+    return quad_many[0] | quad_many[1] | (quad_any[0] & quad_any[1]);
   endfunction
 
-  function automatic logic grants_illegal(input logic [PORTS-1:0][PORTS-1:0] grant,
-                                          input logic [PORTS-1:0] copy_vc,
-                                          input logic [PORTS-1:0][VCS-1:0][PORTS-1:0] mask);
-    logic bad;
-    bad = 1'b0;
-    for (int i = 0; i < PORTS; i++) begin
+  function automatic logic [PORTS-1:0] parts_illegal(input logic [PORTS-1:0][PORTS-1:0] grant,
+                                                     input logic [PORTS-1:0][PORTS-1:0] vc_at,
+                                                     input logic [PORTS-1:0][VCS-1:0][PORTS-1:0] mask);
+    logic [PORTS-1:0] bad;
+
+    for (int k = 0; k < PORTS; k++) begin
       logic [PORTS-1:0] allowed;
-      allowed = copy_vc[i] ? mask[i][1] : mask[i][0];
-      bad = bad | ((grant[i] & ~allowed) != '0) | more_than_one(grant[i]);
-    end
-    for (int o = 0; o < PORTS; o++) begin
       logic [PORTS-1:0] column;
-      for (int i = 0; i < PORTS; i++) begin
-        column[i] = grant[i][o];
+
+      for (int o = 0; o < PORTS; o++) begin
+        allowed[o] = vc_at[k][o] ? mask[k][1][o] : mask[k][0][o];
       end
-      bad = bad | more_than_one(column);
+      for (int i = 0; i < PORTS; i++) begin
+        column[i] = grant[i][k];
+      end
+      bad[k] = ((grant[k] & ~allowed) != '0) | more_than_one(grant[k]) | more_than_one(column);
     end
     return bad;
   endfunction
 
-  assign illegal_a = grants_illegal(grant_a_checked, grant_vc_a, request_mask);
-  assign illegal_b = grants_illegal(grant_b_checked, grant_vc_b, request_mask);
-  assign illegal = use_b ? illegal_b : illegal_a;
+  logic [PORTS-1:0]            part_illegal;
+  logic                        illegal;
+
+  assign part_illegal = use_b ? parts_illegal(grant_b_checked, vc_at_b, request_mask)
+                              : parts_illegal(grant_a_checked, vc_at_a, request_mask);
+  assign illegal = part_illegal != '0;
 
   // Commit or abort
   logic commit;
@@ -210,7 +256,7 @@ module rtr_alloc_ctrl
   assign commit_a = commit;
   assign commit_b = commit;
 
-  // Grant candidates per input VC and output VC
+  // Grant candidates per input VC and output VC, valid when the cycle commits
   logic [PORTS-1:0]                     row_granted;
   logic [PORTS-1:0][VCS-1:0]            pop_candidate;
   logic [PORTS-1:0][VCS-1:0][PORTS-1:0] hit;
@@ -220,24 +266,27 @@ module rtr_alloc_ctrl
   logic [PORTS-1:0][VCS-1:0][2:0]       take_owner;
 
   always_comb begin
-    for (int i = 0; i < PORTS; i++) begin
-      row_granted[i] = grant_chosen[i] != '0;
-      for (int v = 0; v < VCS; v++) begin
-        pop_candidate[i][v] = row_granted[i] && (vc_chosen[i] == 1'(v));
-      end
-    end
     for (int o = 0; o < PORTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
         take_candidate[o][v] = 1'b0;
         free_candidate[o][v] = 1'b0;
         take_owner[o][v] = '0;
         for (int i = 0; i < PORTS; i++) begin
-          hit[o][v][i] = grant_chosen[i][o] && (vc_chosen[i] == 1'(v));
+          hit[o][v][i] = grant_chosen[i][o] && (vc_at_chosen[i][o] == 1'(v));
           take_candidate[o][v] = take_candidate[o][v] | (hit[o][v][i] & front_opens[i][v]);
           free_candidate[o][v] = free_candidate[o][v] | (hit[o][v][i] & front_tail[i][v]);
           take_owner[o][v] = take_owner[o][v] | ({3{hit[o][v][i]}} & 3'(i));
         end
         spend_candidate[o][v] = hit[o][v] != '0;
+      end
+    end
+    for (int i = 0; i < PORTS; i++) begin
+      row_granted[i] = grant_chosen[i] != '0;
+      for (int v = 0; v < VCS; v++) begin
+        pop_candidate[i][v] = 1'b0;
+        for (int o = 0; o < PORTS; o++) begin
+          pop_candidate[i][v] = pop_candidate[i][v] | hit[o][v][i];
+        end
       end
     end
   end
@@ -339,6 +388,8 @@ module rtr_alloc_ctrl
   logic [PORTS-1:0][VCS-1:0][QUEUE_DEPTH-1:0]                  valid_pop;
   logic [PORTS-1:0][VCS-1:0]                                   queue_parity_hold;
   logic [PORTS-1:0][VCS-1:0]                                   queue_parity_pop;
+  logic [PORTS-1:0][VCS-1:0][PORTS-1:0]                        front_output_hold;
+  logic [PORTS-1:0][VCS-1:0][PORTS-1:0]                        front_output_pop;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
@@ -375,39 +426,66 @@ module rtr_alloc_ctrl
           valid_pop[i][v][k] = valid_shifted[k] | (push[i][v] & slot_free);
         end
         queue_parity_pop[i][v] = queue_parity[i][v] ^ push[i][v] ^ 1'b1;
+
+        // Decode the next front's output
+        for (int o = 0; o < PORTS; o++) begin
+          front_output_hold[i][v][o] = valid_hold[i][v][0] && (entry_hold[i][v][0][PORT_LSB +: 3] == 3'(o));
+          front_output_pop[i][v][o] = valid_pop[i][v][0] && (entry_pop[i][v][0][PORT_LSB +: 3] == 3'(o));
+        end
       end
     end
   end
 
-  // Next requests: eligibility of the next front against the next output VC state
+  // Readiness of each output VC for a head and for a body of each input, without and with the commit
+  logic [PORTS-1:0][VCS-1:0]            head_ready_hold;
+  logic [PORTS-1:0][VCS-1:0]            head_ready_commit;
+  logic [PORTS-1:0][VCS-1:0][PORTS-1:0] body_ready_hold;
+  logic [PORTS-1:0][VCS-1:0][PORTS-1:0] body_ready_commit;
+
+  always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      for (int v = 0; v < VCS; v++) begin
+        head_ready_hold[o][v] = ~dcredit_stop[o] & credit_left_hold[o][v] & ~owned_hold[o][v];
+        head_ready_commit[o][v] = ~dcredit_stop[o] & credit_left_commit[o][v] & ~owned_commit[o][v];
+        for (int i = 0; i < PORTS; i++) begin
+          body_ready_hold[o][v][i] = ~dcredit_stop[o] & credit_left_hold[o][v] & owned_by_hold[o][v][i];
+          body_ready_commit[o][v][i] = ~dcredit_stop[o] & credit_left_commit[o][v] & owned_by_commit[o][v][i];
+        end
+      end
+    end
+  end
+
+  // Next requests: the next front against the next output VC state. The pop select is late, so it picks the
+  // decoded front before the readiness of the output VCs joins in.
   logic [PORTS-1:0][VCS-1:0] request_hold;
-  logic [PORTS-1:0][VCS-1:0] request_keep;
-  logic [PORTS-1:0][VCS-1:0] request_pop;
+  logic [PORTS-1:0][VCS-1:0] request_commit;
 
   always_comb begin
     for (int i = 0; i < PORTS; i++) begin
       for (int v = 0; v < VCS; v++) begin
-        logic [2:0] port_hold;
-        logic [2:0] port_pop;
-        logic       opens_hold;
-        logic       opens_pop;
-        logic       head_hold;
-        logic       head_pop;
-
-        port_hold = entry_hold[i][v][0][PORT_LSB +: 3];
-        head_hold = entry_hold[i][v][0][HEAD_BIT];
-        opens_hold = head_hold;
-        port_pop = entry_pop[i][v][0][PORT_LSB +: 3];
-        head_pop = entry_pop[i][v][0][HEAD_BIT];
-        opens_pop = head_pop;
+        logic             head_hold;
+        logic             head_pop;
+        logic [PORTS-1:0] head_at;
+        logic [PORTS-1:0] body_at;
+        logic [PORTS-1:0] ready_hold;
+        logic [PORTS-1:0] ready_commit;
 
         // Heads need a free output VC, bodies and tails their own
-        request_hold[i][v] = valid_hold[i][v][0] & ~dcredit_stop[port_hold] & credit_left_hold[port_hold][v]
-                             & (opens_hold ? ~owned_hold[port_hold][v] : owned_by_hold[port_hold][v][i]);
-        request_keep[i][v] = valid_hold[i][v][0] & ~dcredit_stop[port_hold] & credit_left_commit[port_hold][v]
-                             & (opens_hold ? ~owned_commit[port_hold][v] : owned_by_commit[port_hold][v][i]);
-        request_pop[i][v] = valid_pop[i][v][0] & ~dcredit_stop[port_pop] & credit_left_commit[port_pop][v]
-                            & (opens_pop ? ~owned_commit[port_pop][v] : owned_by_commit[port_pop][v][i]);
+        head_hold = entry_hold[i][v][0][HEAD_BIT];
+        head_pop = entry_pop[i][v][0][HEAD_BIT];
+        for (int o = 0; o < PORTS; o++) begin
+          ready_hold[o] = head_hold ? head_ready_hold[o][v] : body_ready_hold[o][v][i];
+          if (pop_candidate[i][v]) begin
+            head_at[o] = front_output_pop[i][v][o] & head_pop;
+            body_at[o] = front_output_pop[i][v][o] & ~head_pop;
+          end else begin
+            head_at[o] = front_output_hold[i][v][o] & head_hold;
+            body_at[o] = front_output_hold[i][v][o] & ~head_hold;
+          end
+          ready_commit[o] = (head_at[o] & head_ready_commit[o][v]) | (body_at[o] & body_ready_commit[o][v][i]);
+        end
+        request_hold[i][v] = (front_output_hold[i][v] & ready_hold) != '0;
+        request_commit[i][v] = ready_commit != '0;
       end
     end
   end
@@ -456,7 +534,6 @@ module rtr_alloc_ctrl
       logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] entry_q;
       logic [QUEUE_DEPTH-1:0]                  valid_q;
       logic                                    parity_q;
-      logic                                    request_q;
       logic                                    inject_here;
 
       assign inject_here = inject_queue_parity && (inject_input == 3'(p)) && (v == 0);
@@ -466,26 +543,58 @@ module rtr_alloc_ctrl
           entry_q <= '0;
           valid_q <= '0;
           parity_q <= 1'b0;
-          request_q <= 1'b0;
         end else if (commit && pop_candidate[p][v]) begin
           entry_q <= entry_pop[p][v];
           entry_q[0][PARITY_BIT] <= entry_pop[p][v][0][PARITY_BIT] ^ inject_here;
           valid_q <= valid_pop[p][v];
           parity_q <= queue_parity_pop[p][v];
-          request_q <= request_pop[p][v];
         end else begin
           entry_q <= entry_hold[p][v];
           entry_q[0][PARITY_BIT] <= entry_hold[p][v][0][PARITY_BIT] ^ inject_here;
           valid_q <= valid_hold[p][v];
           parity_q <= queue_parity_hold[p][v];
-          request_q <= commit ? request_keep[p][v] : request_hold[p][v];
         end
       end
 
       assign queue_entry[p][v] = entry_q;
       assign queue_valid[p][v] = valid_q;
       assign queue_parity[p][v] = parity_q;
+
+      // Register the next request and output port once here and once for each allocator, so that no
+      // request bit drives both copies
+      logic       request_q;
+      logic       request_a_q;
+      logic [2:0] port_a_q;
+      logic       request_b_q;
+      logic [2:0] port_b_q;
+
+      always_ff @(posedge port_clk[p] or negedge rst_n) begin
+        if (!rst_n) begin
+          request_q <= 1'b0;
+          request_a_q <= 1'b0;
+          port_a_q <= '0;
+          request_b_q <= 1'b0;
+          port_b_q <= '0;
+        end else if (commit && pop_candidate[p][v]) begin
+          request_q <= request_commit[p][v];
+          request_a_q <= request_commit[p][v];
+          port_a_q <= entry_pop[p][v][0][PORT_LSB +: 3];
+          request_b_q <= request_commit[p][v];
+          port_b_q <= entry_pop[p][v][0][PORT_LSB +: 3];
+        end else begin
+          request_q <= commit ? request_commit[p][v] : request_hold[p][v];
+          request_a_q <= commit ? request_commit[p][v] : request_hold[p][v];
+          port_a_q <= entry_hold[p][v][0][PORT_LSB +: 3];
+          request_b_q <= commit ? request_commit[p][v] : request_hold[p][v];
+          port_b_q <= entry_hold[p][v][0][PORT_LSB +: 3];
+        end
+      end
+
       assign request[p][v] = request_q;
+      assign request_a[p][v] = request_a_q;
+      assign request_port_a[p][v] = port_a_q;
+      assign request_b[p][v] = request_b_q;
+      assign request_port_b[p][v] = port_b_q;
     end
 
     logic                grant_valid_q;

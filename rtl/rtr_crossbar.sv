@@ -19,37 +19,52 @@ module rtr_crossbar
   output logic [PORTS-1:0]                    xout_vc
 );
 
-  logic [PORTS-1:0][PORTS-1:0] select;
+  // Each output carries 68 bits, and each copy of its select drives a quarter of them
+  localparam int LANE_WIDTH = CODE_WIDTH + 4;
+  localparam int COPIES = 4;
+  localparam int SLICE_WIDTH = LANE_WIDTH / COPIES;
 
-  // Register the select beside each output
+  logic [PORTS-1:0][LANE_WIDTH-1:0] lane_in;
+  logic [PORTS-1:0][LANE_WIDTH-1:0] lane_out;
+
+  // Pack each input as one lane
+  always_comb begin
+    for (int i = 0; i < PORTS; i++) begin
+      lane_in[i] = {xin_valid[i], xin_vc[i], xin_type[i], xin_code[i]};
+    end
+  end
+
+  // Register the select beside each output, once for each slice of the lane. The copies are kept apart so
+  // that one flop drives 17 AND-OR gates rather than 68.
   for (genvar o = 0; o < PORTS; o++) begin : g_select
-    logic [PORTS-1:0] select_q;
+    (* keep *) logic [COPIES-1:0][PORTS-1:0] select_q;
 
     always_ff @(posedge port_clk[o] or negedge rst_n) begin
       if (!rst_n) begin
         select_q <= '0;
       end else begin
-        select_q <= select_next[o];
+        select_q <= {COPIES{select_next[o]}};
       end
     end
 
-    assign select[o] = select_q;
-    assign select_active[o] = select_q != '0;
+    assign select_active[o] = select_q[0] != '0;
+
+    // Select with a one-hot AND-OR
+    always_comb begin
+      lane_out[o] = '0;
+      for (int c = 0; c < COPIES; c++) begin
+        for (int i = 0; i < PORTS; i++) begin
+          lane_out[o][c * SLICE_WIDTH +: SLICE_WIDTH] = lane_out[o][c * SLICE_WIDTH +: SLICE_WIDTH]
+                                                       | ({SLICE_WIDTH{select_q[c][i]}} & lane_in[i][c * SLICE_WIDTH +: SLICE_WIDTH]);
+        end
+      end
+    end
   end
 
-  // Select with a one-hot AND-OR
+  // Unpack the lanes
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
-      xout_valid[o] = 1'b0;
-      xout_code[o] = '0;
-      xout_type[o] = '0;
-      xout_vc[o] = 1'b0;
-      for (int i = 0; i < PORTS; i++) begin
-        xout_valid[o] = xout_valid[o] | (select[o][i] & xin_valid[i]);
-        xout_code[o] = xout_code[o] | ({CODE_WIDTH{select[o][i]}} & xin_code[i]);
-        xout_type[o] = xout_type[o] | ({2{select[o][i]}} & xin_type[i]);
-        xout_vc[o] = xout_vc[o] | (select[o][i] & xin_vc[i]);
-      end
+      {xout_valid[o], xout_vc[o], xout_type[o], xout_code[o]} = lane_out[o];
     end
   end
 

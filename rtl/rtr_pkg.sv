@@ -3,7 +3,7 @@
 package rtr_pkg;
 
   // Sizing
-  localparam int DEST_ENTRIES = 64;
+  localparam int DEST_ENTRIES = 52;
   localparam int DEST_WIDTH = $clog2(DEST_ENTRIES);
   localparam int PORTS = 8;
   localparam int PAIRS = 4;
