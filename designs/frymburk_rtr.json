@@ -51,6 +51,7 @@
     "top": "frymburk_rtr_tb",
     "files": [
       "model/rtr_ref_model.sv",
+      "tb/rtr_tb_pkg.sv",
       "tb/frymburk_rtr_tb.sv"
     ],
     "inc": [
@@ -76,6 +77,9 @@
   "macros": [
     {
       "name": "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    },
+    {
+      "name": "rtr_port_pair"
     }
   ],
   "platform": "ihp-sg13g2",

@@ -39,6 +39,7 @@
       "rtl/rtr_bist_ctrl.sv",
       "rtl/frymburk_rtr.sv",
       "model/rtr_ref_model.sv",
+      "tb/rtr_tb_pkg.sv",
       "tb/frymburk_rtr_tb.sv"
     ],
     "inc": [

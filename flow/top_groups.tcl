@@ -5,8 +5,8 @@ proc register_group {name} {
     if {[regexp {^u_alloc_(a|b)/|^u_alloc_ctrl\.} $name]} {
         return 1
     }
-    if {[regexp {^u_crossbar\.select\[(\d+)\]} $name -> bit]} {
-        return [expr {2 << ($bit / 16)}]
+    if {[regexp {^u_crossbar\.g_select\[(\d+)\]} $name -> output]} {
+        return [expr {2 << ($output / 2)}]
     }
     return 64
 }
