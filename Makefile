@@ -13,6 +13,7 @@ $(shell mkdir -p $(BUILD) && python3 scripts/source_dates.py $(BUILD)/.source_da
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include tools/checks.mk
 -include model/model.mk
 
 LEVELS := rtr_port_pair frymburk_rtr

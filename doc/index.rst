@@ -18,3 +18,4 @@ Start with the :doc:`specification` for the design, and use the
    design_review
    integration
    models
+   checks

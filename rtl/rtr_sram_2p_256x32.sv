@@ -68,14 +68,14 @@ module rtr_sram_2p_256x32 (
 
   // Port A writes and port B reads never meet on one address, because the
   // two pointers are equal only when the VC is empty or full.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_enable && read_enable && (write_address == read_address)));
 
   // Enables only on access cycles of the selected side
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(bist_enable && functional_access));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(!bist_enable && (bist_write || bist_read)));
 
   // No access one cycle before and after BIST_EN changes. The previous
@@ -94,7 +94,7 @@ module rtr_sram_2p_256x32 (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !((bist_enable != previous_enable) && (any_access || previous_access)));
 
 endmodule
