@@ -62,14 +62,15 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=two_ports +seed=2",
-      "+test=idle",
-      "+test=contention +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=errors +seed=5",
-      "+test=lockstep +seed=6",
-      "+test=resets +seed=7",
-      "+test=bist +seed=8",
-      "+test=cg_override +seed=9"
+      "+test=idle +seed=3",
+      "+test=contention +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=errors +seed=6",
+      "+test=lockstep +seed=7",
+      "+test=resets +seed=8",
+      "+test=bist +seed=9",
+      "+test=cg_override +seed=10",
+      "+test=mixed +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
