@@ -14,7 +14,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include tools/checks.mk
--include model/model.mk
+include model/model.mk
 
 LEVELS := rtr_port_pair frymburk_rtr
 SIGNOFF := signoff run

@@ -254,8 +254,12 @@ sender.
   pulse to its credit count, up to 128.
 * The receiver lowers ``ready`` while its logic is in reset, while it
   prepares or runs memory BIST, and while the sender's ``alive`` is low. It
-  raises ``ready`` only when every buffer of the port is empty and no credit
-  pulse is still owed.
+  raises ``ready`` only when every buffer of the port is empty, no credit
+  pulse is still owed and ``ready`` has been low for at least 8 cycles. The
+  last condition lets every flit that the sender launched before it saw
+  ``ready`` fall land first, so that the credit reload never counts a slot
+  that such a flit fills. The router meets it because its shortest core
+  reset, at 4 cycles of ``axi_clk``, already lasts 8 cycles of ``clk``.
 * When the sender sees ``ready`` rise, it sets its credits to 128 for both
   VCs. Credit pulses seen while ``ready`` is low, or in the cycle in which it
   rises, are ignored.

@@ -261,7 +261,7 @@ module frymburk_rtr_tb;
     if (error_count >= ERROR_LIMIT) begin
       $display("stopping after %0d errors", error_count);
       $display("BENCH FAIL");
-      $finish;
+      $fatal(1, "bench failed");
     end
   endfunction
 
@@ -282,7 +282,7 @@ module frymburk_rtr_tb;
       if (edge_count > watchdog_edges) begin
         $display("ERROR [edge %0d] watchdog: the run did not finish within %0d cycles", edge_count, watchdog_edges);
         $display("BENCH FAIL");
-        $finish;
+        $fatal(1, "bench failed");
       end
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -1957,6 +1957,7 @@ module frymburk_rtr_tb;
     end else begin
       $display("%0d errors", error_count);
       $display("BENCH FAIL");
+      $fatal(1, "bench failed");
     end
     $finish;
   endtask
