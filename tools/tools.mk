@@ -73,4 +73,13 @@ synth-$(TOP): $(BUILD)/$(TOP)/synth.v
 
 # Layout: every stage is a Tcl script of OpenROAD commands, run in its own session
 PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Options of the layout tool's own tree builder: a bound on skew, without which it spends skew on timing, and a
+# slew aim. Its default gave the partition about 3,000 buffers in 12 levels, 0.18 ns gave 700 in 8 but 0.09 ns
+# more delay below the root clock gates, whose enables come from the north pins; 0.12 ns gave 1,300 in 9.
+export CTS_TOOL_ARGS := -max_skew 0.15 -max_slew 0.12
 include tools/eqcheck.mk
+
+# The layout tool's repair on route parasitics touches only the failing paths; OpenROAD's own repair
+# has no such option and then rebuffers the whole top (5,512 buffers on one run)
+export TOP_ROUTE_REPAIR_OPTIONS := -few_cells
