@@ -7,23 +7,47 @@ export TOP_PIN_STRIP := 10.08
 export TOP_ROUTING_BAND := 170.0
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
+# Cell area grows by this factor from the scan netlist to the repaired placement
+export TOP_REPAIR_GROWTH := 1.16
 
 # Allocation loop fence: cell density inside it and width over height
-export TOP_LOOP_DENSITY := 0.50
+export TOP_LOOP_DENSITY := 0.48
 export TOP_LOOP_ASPECT := 2.5
 export TOP_SLICE_DENSITY := 0.45
 
 # Pins
 export TOP_NORTH_PIN_PITCH := 3.84
 
+# Power grid: TopMetal1 down, TopMetal2 across, a TopMetal2 supply bus and its taps on the north edge
+export TOP_PDN_TM1_WIDTH := 5.0
+export TOP_PDN_TM1_SPACING := 5.0
+export TOP_PDN_TM1_PITCH := 34.0
+export TOP_PDN_TM1_OFFSET := 10.0
+export TOP_PDN_TM2_WIDTH := 10.0
+export TOP_PDN_TM2_SPACING := 5.0
+export TOP_PDN_TM2_PITCH := 60.0
+export TOP_PDN_NORTH_INSET := 5.0
+export TOP_PDN_FEEDS := 8
+export TOP_PDN_FEED_WIDTH := 10.0
+export TOP_PDN_BUS_WIDTH := 20.0
+export TOP_PDN_TAPS := 5
+export TOP_PDN_TAP_WIDTH := 15.0
+export TOP_PDN_TAP_HEIGHT := 10.0
+
 # Placement
 export TOP_PLACE_DENSITY := 0.62
 export TOP_SCAN_FANOUT := 8
 export TOP_SCAN_BUFFER := sg13g2_buf_4
+export TOP_RESET_FANOUT := 8
+export TOP_RESET_BUFFER := sg13g2_buf_8
+
+# Global route: options of the setup repair that are the router's own come from tools/
+TOP_ROUTE_REPAIR_OPTIONS ?=
+export TOP_ROUTE_REPAIR_OPTIONS
 
 TOP_STAGE_SDC := constraints/$(TOP).sdc
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(PARTITION_LIB) $(PARTITION_LEF) flow/load.tcl flow/top_floorplan.tcl flow/top_groups.tcl flow/tracks.tcl
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(PARTITION_LIB) $(PARTITION_LEF) flow/top.mk flow/load.tcl flow/top_floorplan.tcl flow/top_groups.tcl flow/tracks.tcl
 	$(call run_stage,$(TOP),,flow/top_floorplan.tcl)
 $(TOP_DIR)/pins.odb: $(TOP_DIR)/floorplan.odb flow/top_pins.tcl
 	$(call run_stage,$(TOP),$<,flow/top_pins.tcl)
@@ -31,20 +55,23 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/pins.odb flow/scan_swap.tcl
 	$(call run_stage,$(TOP),$<,flow/scan_swap.tcl)
 $(TOP_DIR)/regions.odb: $(TOP_DIR)/scan.odb flow/top_regions.tcl flow/top_groups.tcl
 	$(call run_stage,$(TOP),$<,flow/top_regions.tcl)
-$(TOP_DIR)/global_place.odb: $(TOP_DIR)/regions.odb flow/top_place.tcl $(TOP_STAGE_SDC)
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/regions.odb flow/top_pdn.tcl
+	$(call run_stage,$(TOP),$<,flow/top_pdn.tcl)
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/pdn.odb flow/top_place.tcl flow/top_fences.tcl $(TOP_STAGE_SDC)
 	$(call run_stage,$(TOP),$<,flow/top_place.tcl)
-$(TOP_DIR)/stitch.odb: $(TOP_DIR)/global_place.odb flow/top_scan_stitch.tcl
+$(TOP_DIR)/stitch.odb: $(TOP_DIR)/global_place.odb flow/top_scan_stitch.tcl flow/top_trees.tcl
 	$(call run_stage,$(TOP),$<,flow/top_scan_stitch.tcl)
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/stitch.odb flow/top_repair.tcl $(TOP_STAGE_SDC)
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/stitch.odb flow/top_repair.tcl flow/top_fences.tcl $(TOP_STAGE_SDC)
 	$(call run_stage,$(TOP),$<,flow/top_repair.tcl)
-$(TOP_DIR)/global_route.odb: $(TOP_DIR)/placed.odb flow/top_route.tcl
+$(TOP_DIR)/global_route.odb: $(TOP_DIR)/placed.odb flow/top_route.tcl flow/top_fences.tcl
 	$(call run_stage,$(TOP),$<,flow/top_route.tcl)
 
-.PHONY: top-floorplan top-pins top-scan top-regions top-global-place top-stitch top-place top-route
+.PHONY: top-floorplan top-pins top-scan top-regions top-pdn top-global-place top-stitch top-place top-route
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pins: $(TOP_DIR)/pins.odb
 top-scan: $(TOP_DIR)/scan.odb
 top-regions: $(TOP_DIR)/regions.odb
+top-pdn: $(TOP_DIR)/pdn.odb
 top-global-place: $(TOP_DIR)/global_place.odb
 top-stitch: $(TOP_DIR)/stitch.odb
 top-place: $(TOP_DIR)/placed.odb
@@ -60,17 +87,19 @@ top-utilization: $(TOP_UTILIZATION_DB) flow/top_utilization.tcl
 
 # Pictures, drawn by OpenROAD from the DEF
 .PHONY: top-picture
-top-picture: $(TOP_DIR)/placed.odb flow/picture.tcl
+top-picture: $(TOP_DIR)/placed.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_DEF=$(TOP_DIR)/placed.def \
-	PICTURE_PNG=$(TOP_DIR)/top_place.png PICTURE_RESOLUTION=2.5 openroad -no_splash -exit flow/picture.tcl
+	PICTURE_PNG=$(TOP_DIR)/top_place.png PICTURE_RESOLUTION=3.2 openroad -no_splash -exit flow/top_picture.tcl
 
 # Early sign-off on the placed top
 .PHONY: top-early
 top-early: $(TOP_DIR)/placed.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/placed.def --out $(BUILD)/signoff-early/$(TOP)
 
-# Floorplan and scan targets of the placed top
+# Floorplan and scan targets of the placed top, whose own chains are 8 on clk and 9 on axi_clk
 .PHONY: check-floorplan-$(TOP)
+check-floorplan-$(TOP): export SCAN_CHAINS := clk 1 axi_clk 1
+check-floorplan-$(TOP): export SCAN_FIRST_CHAIN := 8
 check-floorplan-$(TOP): $(TOP_DIR)/placed.odb flow/check_floorplan.tcl flow/scan_trace.tcl
 	LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) IN_DB=$< SDC=$(TOP_STAGE_SDC) \
 	MACRO_LEFS="$(MACRO_LEFS_$(TOP))" MACRO_LIBS="$(MACRO_LIBS_$(TOP))" MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(TOP)) \

@@ -63,8 +63,12 @@ set strip [snap_up $::env(TOP_PIN_STRIP) $row_height]
 set die_width [snap_up [expr {2 * $side + 4 * $partition_width + 3 * $channel}] $site_width]
 set core_width [expr {$die_width - 2 * $side}]
 
-# Logic band: tall enough for the utilization target and for a compact loop fence
-set utilization_height [expr {$cell_area / ($::env(TOP_UTILIZATION) / 100.0) / $core_width}]
+# Size by the placed cells, which repair makes larger than the synthesized ones
+set growth $::env(TOP_REPAIR_GROWTH)
+set density [expr {$::env(TOP_UTILIZATION) / 100.0}]
+
+# Logic band: tall enough for the utilization target over the whole width and for a compact loop fence
+set utilization_height [expr {$cell_area * $growth / $density / $core_width}]
 set fence_area [expr {[dict get $area loop] / $::env(TOP_LOOP_DENSITY)}]
 set fence_height [snap_up [expr {sqrt($fence_area / $::env(TOP_LOOP_ASPECT))}] $row_height]
 set fence_width [snap_up [expr {$fence_area / $fence_height}] $site_width]
@@ -78,18 +82,17 @@ set band [snap_up $::env(TOP_ROUTING_BAND) $row_height]
 set logic_bottom [expr {$core_bottom + $band}]
 set core_top [expr {$logic_bottom + $logic_height}]
 set die_height [expr {$core_top + [snap_up $::env(TOP_NORTH_MARGIN) $row_height]}]
-puts [format "top floorplan: die %.2f x %.2f um (%.2f to 1), placeable %.0f um2, %.1f%% utilized" \
-    $die_width $die_height [expr {$die_width / $die_height}] [expr {$core_width * $logic_height}] \
-    [expr {100.0 * $cell_area / ($core_width * $logic_height)}]]
+puts [format "top floorplan: die %.2f x %.2f um (%.2f to 1)" $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $side $strip [expr {$die_width - $side}] $core_top]
 source $::env(FLOW_DIR)/tracks.tcl
 
-# Keep rows in the routing band and the logic band only, so nothing is placed beside or below the partitions
+# Keep rows in the routing band and the logic band only, so nothing is placed beside or below the partitions.
+# The band's first row stays empty too, because its lower rail would lie on the partitions' edge.
 set removed 0
 foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] < [units $core_bottom] - 1} {
+    if {[lindex [$row getOrigin] 1] < [units [expr {$core_bottom + $row_height}]] - 1} {
         odb::dbRow_destroy $row
         incr removed
     }
@@ -106,6 +109,11 @@ foreach inst $partitions {
     incr index
 }
 
+# Block the channels between the partitions, which hold no logic
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+    odb::dbBlockage_create $block [[$left getBBox] xMax] [units $strip] [[$right getBBox] xMin] [units $core_bottom]
+}
+
 # Let only repeaters into the routing band
 set band_box [odb::dbBlockage_create $block [units $side] [units $core_bottom] [units [expr {$die_width - $side}]] [units $logic_bottom]]
 $band_box setSoft
@@ -119,26 +127,65 @@ set loop [odb::dbRegion_create $block loop]
 odb::dbBox_create $loop [units $fence_left] [units $logic_bottom] [units $fence_right] [units $fence_top]
 puts [format "top floorplan: loop fence (%.2f, %.2f) to (%.2f, %.2f)" $fence_left $logic_bottom $fence_right $fence_top]
 
-# Mark out a strip above each pair for its two crossbar outputs, beside the fence
+# Where the fence sets the band's height, give the free logic a column of that height beside it,
+# and keep only low wings elsewhere for the crossbar outputs, so that the band is not filled with empty rows
+set column_left $fence_left
+set column_right $fence_right
+set cut [expr {$fence_height > $utilization_height + $row_height}]
+if {$cut} {
+    set beside [snap_up [expr {[dict get $area free] * $growth / $density / $logic_height / 2.0}] $site_width]
+    set column_left [expr {$fence_left - $beside}]
+    set column_right [expr {$fence_right + $beside}]
+    puts [format "top floorplan: free logic column (%.2f, %.2f) to (%.2f, %.2f)" $column_left $logic_bottom $column_right $core_top]
+}
+
+# Mark out a strip above each pair for its two crossbar outputs, outside the column. Each strip reaches
+# to the middle of the channels beside it, and the rows above it are blocked when the band is cut.
 set index 0
 foreach inst $partitions {
     set box [$inst getBBox]
-    set left [microns [$box xMin]]
-    set right [microns [$box xMax]]
-    if {$left < $fence_left && $right > $fence_left} {
-        set right $fence_left
+    set left [expr {$index == 0 ? $side : [microns [$box xMin]] - $channel / 2.0}]
+    set right [expr {$index == 3 ? $die_width - $side : [microns [$box xMax]] + $channel / 2.0}]
+    set left [expr {round($left / $site_width) * $site_width}]
+    set right [expr {round($right / $site_width) * $site_width}]
+    if {$left >= $column_left && $right <= $column_right} {
+        error "top floorplan: the crossbar outputs of pair $index would lie under the loop's column"
     }
-    if {$left < $fence_right && $right > $fence_right} {
-        set left $fence_right
+    if {$left < $column_left && $right > $column_left} {
+        set right $column_left
+    }
+    if {$left < $column_right && $right > $column_right} {
+        set left $column_right
     }
     set group pair$index
-    set slice_height [snap_up [expr {[dict get $area $group] / $::env(TOP_SLICE_DENSITY) / ($right - $left)}] $row_height]
+    set slice_density [expr {$cut ? $density / $growth : $::env(TOP_SLICE_DENSITY)}]
+    set slice_height [snap_up [expr {[dict get $area $group] / $slice_density / ($right - $left)}] $row_height]
     set slice_height [expr {max($slice_height, 4 * $row_height)}]
+    set slice_top [expr {$logic_bottom + $slice_height}]
     set slice [odb::dbRegion_create $block crossbar$index]
-    odb::dbBox_create $slice [units $left] [units $logic_bottom] [units $right] [units [expr {$logic_bottom + $slice_height}]]
+    odb::dbBox_create $slice [units $left] [units $logic_bottom] [units $right] [units $slice_top]
     puts [format "top floorplan: crossbar outputs %d and %d in (%.2f, %.2f) to (%.2f, %.2f)" \
-        [expr {2 * $index}] [expr {2 * $index + 1}] $left $logic_bottom $right [expr {$logic_bottom + $slice_height}]]
+        [expr {2 * $index}] [expr {2 * $index + 1}] $left $logic_bottom $right $slice_top]
+    if {$cut} {
+        odb::dbBlockage_create $block [units $left] [units $slice_top] [units $right] [units $core_top]
+    }
     incr index
 }
+
+# Placeable area: rows less the routing band and the blocked wings
+set placeable 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [microns [$box yMin]]
+    if {$y < $logic_bottom - 1e-3} continue
+    set placeable [expr {$placeable + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [microns [$box yMin]] < $logic_bottom - 1e-3} continue
+    set placeable [expr {$placeable - [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+puts [format "top floorplan: placeable %.0f um2, %.1f%% by synthesis and %.1f%% by %.2f times that" \
+    $placeable [expr {100.0 * $cell_area / $placeable}] [expr {100.0 * $cell_area * $growth / $placeable}] $growth]
 
 save_stage $::env(STAGE)

@@ -1,6 +1,7 @@
 # Top global placement
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/top_fences.tcl
 
 # Close the routing band to logic while cells spread, because global placement treats a soft blockage as free space
 set closed {}
@@ -15,19 +16,7 @@ foreach blockage [$block getBlockages] {
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # Give each fence the free cells that placement drew into it, so legalization does not push them into the band
-foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $region addInst $inst
-            incr joined
-        }
-    }
-    puts "top place: $joined free cells join [$region getName]"
-}
+join_fences all
 
 # Open the band again to the repeaters of the later repairs
 foreach blockage $closed {

@@ -1,20 +1,26 @@
 # Top placement repair and timing
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/top_fences.tcl
 
-# Keep the scan enable tree as built
+# Keep the scan enable and reset trees as built, but let repair buffer a reset's root, which spans the band
 foreach inst [$block getInsts] {
-    if {[string match scan_en_tree_* [$inst getName]]} {
+    if {[string match scan_en_tree_* [$inst getName]] || [string match reset_tree_* [$inst getName]]} {
         set_dont_touch [$inst getName]
         set_dont_touch [[[$inst findITerm X] getNet] getName]
     }
 }
 set_dont_touch scan_en
 
-# Fix slew, capacitance and fanout, then setup, then legalize
+# Fix slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Keep new logic in the fences and out of the routing band
+join_fences logic
+detailed_placement
+clear_band
 detailed_placement
 check_placement -verbose
 
@@ -30,5 +36,8 @@ report_checks -path_delay max -group_path_count 300 -format end -digits 3 > $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_place_electrical.txt
 report_design_area
 puts "top repair: paths in $reports/top_place_paths.txt"
+
+# Tie the new cells to the supply nets
+global_connect
 
 save_stage $::env(STAGE)

@@ -1,6 +1,7 @@
 # Top scan chains
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/top_trees.tcl
 
 proc centre {term} {
     set box [$term getBBox]
@@ -129,82 +130,34 @@ foreach pair {0 1 2 3} {
 }
 puts "top scan: partition chains on scan_out\[7:0\]"
 
-# Split loads into groups of at most the fanout limit, halving along the longer side
-proc cluster {loads limit} {
-    if {[llength $loads] <= $limit} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-    set half [expr {[llength $loads] / 2}]
-    concat [cluster [lrange $loads 0 $half-1] $limit] [cluster [lrange $loads $half end] $limit]
-}
-
-# Gather the loads of a net behind any buffers that placement put on it, and take those buffers out
-proc unbuffered_loads {net} {
-    set loads {}
-    foreach term [$net getITerms] {
-        if {![$term isInputSignal]} continue
-        set inst [$term getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm X] getNet]
-            lappend loads {*}[unbuffered_loads $output]
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $output
-        } else {
-            lappend loads $term
-        }
-    }
-    return $loads
-}
-
 # Drive scan_en through a tree of buffers, each placed at the middle of its loads
-set scan_en [$block findNet scan_en]
-set buffer_master [[ord::get_db] findMaster $::env(TOP_SCAN_BUFFER)]
-set limit $::env(TOP_SCAN_FANOUT)
-set loads {}
-foreach term [unbuffered_loads $scan_en] {
-    $term disconnect
-    $term connect $scan_en
-    lappend loads [list $term {*}[centre $term]]
-}
-puts "top scan: scan_en has [llength $loads] loads"
-set level 0
-set buffers 0
-while {[llength $loads] > $limit} {
-    set next {}
-    set index 0
-    foreach group [cluster $loads $limit] {
-        set name scan_en_tree_${level}_$index
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
-        [$buffer findITerm X] connect $net
-        set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set regions [lsort -unique [lmap load $group {[[lindex $load 0] getInst] getRegion}]]
-        if {[llength $regions] == 1 && $regions ne "NULL"} {
-            $regions addInst $buffer
-        }
-        foreach load $group {
-            set term [lindex $load 0]
-            $term disconnect
-            $term connect $net
-        }
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr index
-        incr buffers
+lassign [build_tree [$block findNet scan_en] scan_en_tree $::env(TOP_SCAN_BUFFER) $::env(TOP_SCAN_FANOUT)] loads buffers levels
+puts "top scan: scan_en has $loads loads and drives $buffers buffers in $levels levels"
+
+# Drive each reset the same way, found from the flops' reset pins through any buffers that placement added
+set roots {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    foreach load $next {
-        [lindex $load 0] connect $scan_en
+    if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] && $net ni $roots} {
+        lappend roots $net
     }
-    set loads $next
-    incr level
 }
-puts "top scan: scan_en drives $buffers buffers in $level levels"
+set index 0
+foreach net $roots {
+    set name [$net getName]
+    lassign [build_tree $net reset_tree_$index $::env(TOP_RESET_BUFFER) $::env(TOP_RESET_FANOUT)] loads buffers levels
+    puts "top scan: reset $name has $loads loads and drives $buffers buffers in $levels levels"
+    incr index
+}
+
+# Tie the new cells to the supply nets
+global_connect
 
 save_stage $::env(STAGE)

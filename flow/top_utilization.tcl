@@ -37,7 +37,7 @@ if {[llength $bands] != 1} {
 }
 set band [lindex $bands 0]
 
-# Placeable area: rows outside the routing band and outside hard blockages
+# Placeable area: rows outside the routing band, less what hard blockages cover of them
 set rows [$block getRows]
 if {[llength $rows] == 0} {
     error "utilization: the design has no rows"
@@ -53,8 +53,15 @@ foreach row $rows {
     }
 }
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        set placeable [expr {$placeable - [area [$blockage getBBox]]}]
+    if {[$blockage isSoft]} continue
+    set blocked [$blockage getBBox]
+    foreach row $rows {
+        set box [$row getBBox]
+        set dx [expr {min([$box xMax], [$blocked xMax]) - max([$box xMin], [$blocked xMin])}]
+        set dy [expr {min([$box yMax], [$blocked yMax]) - max([$box yMin], [$blocked yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set placeable [expr {$placeable - [microns $dx] * [microns $dy]}]
+        }
     }
 }
 

@@ -1,0 +1,50 @@
+# Fence upkeep of the top
+
+# Give each fence the free cells that placement or repair put inside it, so legalization keeps them there.
+# After repair only logic joins, and new buffers may still go to the routing band.
+proc join_fences {cells} {
+    foreach region [$::block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set joined 0
+        foreach inst [$::block getInsts] {
+            set master [$inst getMaster]
+            if {[$inst getRegion] ne "NULL" || [$master isBlock]} continue
+            if {$cells eq "logic" && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $region addInst $inst
+                incr joined
+            }
+        }
+        puts "top fences: $joined free $cells cells join [$region getName]"
+    }
+}
+
+# Lift logic that legalization left in the routing band to the logic band above it, into the fence there if any
+proc clear_band {} {
+    set band NULL
+    foreach blockage [$::block getBlockages] {
+        if {[$blockage isSoft]} {
+            set band [$blockage getBBox]
+        }
+    }
+    if {$band eq "NULL"} {
+        error "top fences: no routing band"
+    }
+    set lifted 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+        lassign [$inst getLocation] x y
+        if {$y < [$band yMin] || $y >= [$band yMax] || $x < [$band xMin] || $x >= [$band xMax]} continue
+        $inst setLocation $x [$band yMax]
+        foreach region [$::block getRegions] {
+            set box [lindex [$region getBoundaries] 0]
+            if {$x >= [$box xMin] && $x < [$box xMax] && [$box yMin] == [$band yMax] && [$inst getRegion] eq "NULL"} {
+                $region addInst $inst
+            }
+        }
+        incr lifted
+    }
+    puts "top fences: $lifted logic cells lifted out of the routing band"
+}

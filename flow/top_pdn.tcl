@@ -1,0 +1,229 @@
+# Top power grid
+
+source $::env(FLOW_DIR)/load.tcl
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+proc units {value} {
+    expr {round($value * $::dbu)}
+}
+proc snap {value} {
+    expr {round($value * 100.0) / 100.0}
+}
+
+# Supply nets of the cells and the partitions
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Find the partitions' north edge and the core
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set north 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
+        set north [expr {max($north, [[$inst getBBox] yMax])}]
+    }
+}
+if {$north == 0} {
+    error "top grid: no instance of $::env(PARTITION)"
+}
+set north [microns $north]
+set core_bottom [microns [$core yMin]]
+
+# TopMetal2 straps: one pair across the partitions just inside their north edge, where it feeds their TopMetal1 pins,
+# pairs at an even pitch over the band from just outside that edge, and the supply bus one tap height below the die edge
+set width $::env(TOP_PDN_TM2_WIDTH)
+set spacing $::env(TOP_PDN_TM2_SPACING)
+set pair [expr {2 * $width + $spacing}]
+set inside [expr {$north - $::env(TOP_PDN_NORTH_INSET) - $pair}]
+set first [expr {$north + $::env(TOP_PDN_NORTH_INSET)}]
+set bus_width $::env(TOP_PDN_BUS_WIDTH)
+set bus_pair [expr {2 * $bus_width + $spacing}]
+set bus [expr {[microns [$die yMax]] - $::env(TOP_PDN_TAP_HEIGHT) - $bus_pair}]
+set count [expr {int(floor(($bus - $spacing - $pair - $first) / $::env(TOP_PDN_TM2_PITCH)))}]
+set pitch [expr {floor(($bus - $spacing - $pair - $first) / $count * 100.0) / 100.0}]
+puts [format "top grid: TopMetal2 pair at %.2f um inside the partitions, %d pairs from %.2f um at a pitch of %.2f um, bus at %.2f um" \
+    $inside [expr {$count + 1}] $first $pitch $bus]
+
+# Core grid: rails, TopMetal1 down and TopMetal2 across; an offset places a strap's centre line, and counts are of pairs
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP_PDN_TM1_WIDTH) -pitch $::env(TOP_PDN_TM1_PITCH) \
+    -spacing $::env(TOP_PDN_TM1_SPACING) -offset $::env(TOP_PDN_TM1_OFFSET)
+add_pdn_stripe -grid core -layer TopMetal2 -width $width -spacing $spacing -pitch [expr {2 * $pair}] \
+    -offset [snap [expr {$inside + $width / 2.0 - $core_bottom}]] -number_of_straps 1
+add_pdn_stripe -grid core -layer TopMetal2 -width $width -spacing $spacing -pitch $pitch \
+    -offset [snap [expr {$first + $width / 2.0 - $core_bottom}]] -number_of_straps [expr {$count + 1}]
+add_pdn_stripe -grid core -layer TopMetal2 -width $bus_width -spacing $spacing -pitch [expr {2 * $bus_pair}] \
+    -offset [snap [expr {$bus + $bus_width / 2.0 - $core_bottom}]] -number_of_straps 1 -allow_out_of_core
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions: their TopMetal1 pins join the TopMetal2 pair that crosses them at their north end, and nothing else
+define_pdn_grid -name partitions -macro -cells $::env(PARTITION) -halo {0 0}
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen -failed_via_report $::env(LEVEL_DIR)/pdn_failed_vias.rpt
+
+set tm2 [$tech findLayer TopMetal2]
+
+# Find the TopMetal2 strap of a net whose lower edge lies at y, as its box
+proc strap_at {name y} {
+    foreach swire [[$::block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $::tm2 && [$box yMin] == [units $y]} {
+                return $box
+            }
+        }
+    }
+    error "top grid: no TopMetal2 strap of $name at $y um"
+}
+
+# Find the free spot nearest a target for a stub that passes through a strap of another net, away from its vias
+# and from the stubs already drawn
+set taken {}
+proc free_spot {name y target stub} {
+    set low [units $y]
+    set high [expr {$low + [units $::width]}]
+    set vias {}
+    foreach swire [[$::block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [$box yMax] > $low && [$box yMin] < $high} {
+                lappend vias [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set half [expr {$stub / 2.0 + $::spacing}]
+    for {set step 0} {$step < 200} {incr step} {
+        set centre [expr {$target + ($step % 2 ? 1 : -1) * ($step / 2) * 0.48}]
+        set left [units [expr {$centre - $half}]]
+        set right [units [expr {$centre + $half}]]
+        set clear 1
+        foreach span [concat $vias $::taken] {
+            if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend ::taken [list $left $right]
+            return $centre
+        }
+    }
+    error "top grid: no room for a stub through $name at $y um near $target um"
+}
+
+# Cut a strap of a net where a stub of the other net passes
+proc cut_gap {name y centre stub} {
+    set box [strap_at_x $name $y $centre]
+    set swire [$box getSWire]
+    set half [expr {$stub / 2.0 + $::spacing}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set type [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $::tm2 $x0 $y0 [units [expr {$centre - $half}]] $y1 $type
+    odb::dbSBox_create $swire $::tm2 [units [expr {$centre + $half}]] $y0 $x1 $y1 $type
+}
+proc strap_at_x {name y x} {
+    foreach swire [[$::block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $::tm2 && [$box yMin] == [units $y] \
+                    && [$box xMin] < [units $x] && [$box xMax] > [units $x]} {
+                return $box
+            }
+        }
+    }
+    error "top grid: no TopMetal2 strap of $name at $y um across $x um"
+}
+
+# Draw a TopMetal2 stub of a net across the straps
+proc add_stub {name centre stub bottom top} {
+    set swire [lindex [[$::block findNet $name] getSWires] 0]
+    odb::dbSBox_create $swire $::tm2 [units [expr {$centre - $stub / 2.0}]] [units $bottom] \
+        [units [expr {$centre + $stub / 2.0}]] [units $top] STRIPE
+}
+
+# Join the inside pair to the band's first pair by TopMetal2 feeds over each partition. VDD runs up from the inside VDD
+# strap through a gap in the inside VSS strap, and VSS from the inside VSS strap through a gap in the band's first VDD strap.
+set feed $::env(TOP_PDN_FEED_WIDTH)
+set feeds $::env(TOP_PDN_FEEDS)
+set inside_vss [expr {$inside + $width + $spacing}]
+set band_vss [expr {$first + $width + $spacing}]
+set drawn 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
+    set left [microns [[$inst getBBox] xMin]]
+    set span [microns [[$inst getBBox] getDX]]
+    for {set index 0} {$index < $feeds} {incr index} {
+        set target [snap [expr {$left + ($index + 0.25) * $span / $feeds}]]
+        set centre [free_spot VSS $inside_vss $target $feed]
+        cut_gap VSS $inside_vss $centre $feed
+        add_stub VDD $centre $feed $inside [expr {$first + $width}]
+
+        set target [snap [expr {$left + ($index + 0.75) * $span / $feeds}]]
+        set centre [free_spot VDD $first $target $feed]
+        cut_gap VDD $first $centre $feed
+        add_stub VSS $centre $feed $inside_vss [expr {$band_vss + $width}]
+        incr drawn 2
+    }
+}
+puts "top grid: $drawn TopMetal2 feeds from the band into the partitions' north ends"
+
+# Make the supply ports
+foreach name {VDD VSS} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        set term [odb::dbBTerm_create [$block findNet $name] $name]
+    }
+    $term setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+    $term setIoType INOUT
+    $term setSpecial
+}
+
+# Place five taps of each net on the north edge, alternating, each a TopMetal2 stub from the edge to its own bus strap.
+# The VDD stubs pass through gaps cut in the VSS strap, which lies above the VDD strap.
+set tap $::env(TOP_PDN_TAP_WIDTH)
+set taps $::env(TOP_PDN_TAPS)
+set die_left [microns [$die xMin]]
+set die_top [microns [$die yMax]]
+set step [expr {[microns [$die getDX]] / (2.0 * $taps)}]
+set bus_vss [expr {$bus + $bus_width + $spacing}]
+set width $bus_width
+set taken {}
+set sources {}
+for {set index 0} {$index < 2 * $taps} {incr index} {
+    set target [snap [expr {$die_left + ($index + 0.5) * $step}]]
+    if {$index % 2 == 0} {
+        set name VDD
+        set centre [free_spot VSS $bus_vss $target $tap]
+        cut_gap VSS $bus_vss $centre $tap
+        set bottom $bus
+    } else {
+        set name VSS
+        set centre [snap $target]
+        set bottom $bus_vss
+    }
+    add_stub $name $centre $tap $bottom $die_top
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $pin $tm2 [units [expr {$centre - $tap / 2.0}]] [units $bottom] \
+        [units [expr {$centre + $tap / 2.0}]] [units $die_top]
+    $pin setPlacementStatus FIRM
+    lappend sources [list $name [snap $centre] [snap [expr {$die_top - 1.0}]]]
+}
+
+# Report the taps as the feed points of the drop analysis
+foreach source $sources {
+    lassign $source name x y
+    puts [format "top grid: tap %s on TopMetal2 at (%.2f, %.2f)" $name $x $y]
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage $::env(STAGE)
