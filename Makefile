@@ -35,3 +35,17 @@ bench:
 
 function:
 	$(SIGNOFF) signoff/frymburk_rtr.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function/frymburk_rtr
+
+# Continuous integration: function at both levels, the partition through stitched placement with its
+# floorplan, scan and equivalence checks, the constraints of both levels before routing, and the own
+# checks with the bad case of each
+ci:
+	$(SIGNOFF) signoff/frymburk_rtr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function-frymburk_rtr
+	$(SIGNOFF) signoff/rtr_port_pair.toml --only lock,design,bench --out $(BUILD)/ci/function-rtr_port_pair
+	$(MAKE) ci-rtr_port_pair
+	$(MAKE) early-rtr_port_pair
+	$(MAKE) synth-frymburk_rtr
+	$(SIGNOFF) signoff/frymburk_rtr.toml --early $(BUILD)/frymburk_rtr/synth.v --out $(BUILD)/signoff-early/frymburk_rtr-synth
+	$(MAKE) check-scan-rtr_port_pair check-gating-rtr_port_pair check-gating-chip check-sram-enables
+	$(MAKE) check-bad-cases
+	@echo "ci: every step passed"

@@ -28,3 +28,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# The chip grid feeds the block at its ten TopMetal2 taps on the north edge
+[power]
+sources.VDD = [["TopMetal2", 215.42, 2236.76], ["TopMetal2", 1065.12, 2236.76], ["TopMetal2", 1915.30, 2236.76], ["TopMetal2", 2765.47, 2236.76], ["TopMetal2", 3584.93, 2236.76]]
+sources.VSS = [["TopMetal2", 634.75, 2236.76], ["TopMetal2", 1481.09, 2236.76], ["TopMetal2", 2327.42, 2236.76], ["TopMetal2", 3173.76, 2236.76], ["TopMetal2", 4020.10, 2236.76]]
