@@ -4,22 +4,26 @@ Design review
 The plan went through two design reviews. The first worked by reading and by
 arithmetic from the kit's Liberty and LEF views, and the second by reading.
 Each case below is a fault that a review showed with a concrete failing case.
-Cases R1 to R11 come from the first review and S1 to S6 from the second. Each
-fix is part of the :doc:`specification` and, where it is seen at the pins or
-registers, of the :doc:`interface` page.
+Cases R1 to R11 come from the first review and S1 to S6 from the second.
+Cases M1 to M3 come from the two protocol models described on the
+:doc:`models` page, and no review found them. Each fix is part of the
+:doc:`specification` and, where it is seen at the pins or registers, of the
+:doc:`interface` page.
 
-Tests named in the last column are runs of the top-level testbench with
-``+test=NAME``. The other entries are runs of the flow or of sign-off.
+Tests named in the table are runs of the top-level testbench with
+``+test=NAME``. The other entries are runs of the flow, of the project's
+netlist checks or of sign-off, and run records are cited by their titles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 34 18
+   :widths: 5 28 7 26 14 20
 
    * - case
      - failing case
      - severity
      - fix
      - covered by
+     - status
    * - R1
      - A flit whose descriptor must wait has nowhere to keep its route.
        Input 2 sends a 40-flit packet to output 5 while input 0 holds that
@@ -29,8 +33,8 @@ Tests named in the last column are runs of the top-level testbench with
      - high
      - A slot store of type, output port and parity for each of the 256
        slots of a port, and a descriptor sender per VC with its own pointer.
-       The partition grows by about 0.12 to 0.16 mm2.
      - ``contention``
+     - passes on the RTL
    * - R2
      - A reset of the core alone breaks the link credits. The upstream keeps
        its 84 credits and sends into a port in reset, its 44 outstanding
@@ -41,15 +45,20 @@ Tests named in the last column are runs of the top-level testbench with
        reloaded when ready rises and flits that arrive while it is low
        dropped and counted.
      - ``resets``
+     - passes on the RTL
    * - R3
      - The crossbar does not fit a top strip sized at 54%. About 714 wires
        cross the middle of a 141 to 169 um strip that offers 671 to 805 raw
        horizontal tracks.
      - high
-     - A routing band of about 170 um with a placement blockage that admits
-       only repeaters, and 54% measured over the placeable area. The top
-       becomes about 2.1 to 1.
-     - top global route with no overflow, the utilization script
+     - A routing band of 170 um with a placement blockage that admits only
+       repeaters, and 54% measured over the placeable area. As built, the
+       logic band above it takes the loop fence's height only over a central
+       column, and the top is 1.89 to 1.
+     - top global route, the utilization script
+     - no overflow at global route, 52.7% of the placeable area (*Top
+       timing at global route*, *Top floorplan against the 54% target*).
+       Detailed routing not run yet.
    * - R4
      - The drop along each partition's TopMetal1, about 24 mV (2.0%) when
        fed from the north alone, is counted at neither level, because the
@@ -57,9 +66,10 @@ Tests named in the last column are runs of the top-level testbench with
        only pin currents.
      - high
      - The partition's analysis takes its sources at the north ends of its
-       TopMetal1 straps, TopMetal1 is sized for that run, and the 1.6% is
-       split 1.0% to the partition and 0.6% to the top.
-     - signoff ir at both levels
+       TopMetal1 straps, the top feeds the partitions only there, and the
+       1.6% is split 1.0% to the partition and 0.6% to the top.
+     - sign-off IR drop at both levels
+     - no result yet at either level
    * - R5
      - An upset in one-copy state is neither detected nor contained. A
        flipped ownership bit blocks an output VC for good, and a flipped VC
@@ -69,7 +79,8 @@ Tests named in the last column are runs of the top-level testbench with
      - Predicted parity on ownership, credit counters and descriptor queues
        into a sticky error and a counter. A flit at a full VC is dropped and
        counted, and an excess credit pulse is ignored and counted.
-     - ``errors``, ``lockstep``
+     - ``errors``, ``lockstep``, ``backpressure``
+     - passes on the RTL
    * - R6
      - Degraded mode could commit only allocator A, so a stuck fault in A is
        committed, misrouting a flit, starving an input or popping an empty
@@ -78,13 +89,16 @@ Tests named in the last column are runs of the top-level testbench with
      - Degraded mode commits either copy, and a legality check aborts and
        counts an illegal commit.
      - ``lockstep``
+     - passes on the RTL
    * - R7
      - BIST started in mid-traffic overwrites buffered flits with zeros,
        which pass both syndrome checks as valid codewords.
      - medium
      - A start is refused with SLVERR unless the router is idle, ready stays
        low while the test runs, and the pointers are reset at its end.
-     - ``bist``, the netlist BIST simulation
+     - ``bist``, the netlist BIST checks
+     - passes on the RTL, on the stitched partition netlist and on the
+       placed top (:doc:`checks`). Not run yet on the final netlists.
    * - R8
      - ``grant<l>`` drives the read-pointer select and SRAM port B within
        the cycle, which breaks the rule that partition inputs drive only
@@ -94,33 +108,46 @@ Tests named in the last column are runs of the top-level testbench with
      - ``grant<l>`` is the one stated exception, split 40% top and 60%
        partition, and a register added between SA and XB is mirrored in the
        crossbar select.
-     - placed timing at the slow corner, flat timing across the hierarchy,
-       ``workload``
+     - ``workload``, timing of both levels, flat timing across the
+       hierarchy
+     - ``workload`` passes with a latency of 7. The top meets timing at
+       global route against the partition's views (estimate). Flat timing
+       not run yet.
    * - R9
      - The allocation loop as first drawn takes about 8.05 ns at the slow
        corner against 7.518 ns, with the next-priority compare and the
        availability logic inside it.
      - medium
      - The registered priority states are compared at the start of the
-       cycle, output VC availability is registered ahead, and the commit
-       select is buffered as a tree.
-     - placed timing at the slow corner
+       cycle. As built, output VC readiness is folded into request registers
+       computed after the commit, each allocator has its own request
+       registers, pointers are held decoded, compare and legality are split
+       by output, synthesis aims 2 ns short of the period and the loop is
+       fenced at placement.
+     - top timing at the slow corner
+     - +0.367 ns placed and +0.179 ns at global route after repair, ideal
+       clocks, estimates (*Top timing at global route*). Clock tree not
+       built yet.
    * - R10
      - A 15% partition share (0.88 ns) cannot carry the crossbar path from
        XO registers spread along 1.4 mm of macro edge to the north pins,
        which takes 0.91 to 1.05 ns.
      - medium
-     - The split starts at 30% partition, 50% top and 20% partition, and
-       the specification derives it.
+     - The split is 30% partition, 50% top and 20% partition, and the
+       partition's constraints apply it.
      - flat timing across the hierarchy
+     - not run yet
    * - R11
      - With turned macros and 0.30 to 0.36 mm2 of cells, a 960 x 1,540 um
        partition is only 46 to 50% utilized.
      - medium
-     - The core is sized from 52% after the first synthesis. The slot stores
-       of R1 bring the cells to about 0.45 to 0.50 mm2. Unturned macros
-       remain the alternative.
-     - the utilization script
+     - The core is sized from 52% after synthesis, with a growth factor for
+       the cells that repair and tie cells add. The turned columns were
+       kept over an unturned stack after a comparison at global route.
+     - the floorplan and scan check
+     - measured at every stitched placement in CI, with no run record of the
+       figure yet (*Partition macro layout at global route* for the
+       comparison)
    * - S1
      - Resetting the core alone leaves its transmit credits wrong and can
        overrun a slow receiver. With 100 flits still unread downstream the
@@ -132,6 +159,7 @@ Tests named in the last column are runs of the top-level testbench with
        credits when ready rises. The receiver holds ready low and empties
        its buffers while alive is low.
      - ``resets``
+     - passes on the RTL
    * - S2
      - A packet that loses its tail locks an output VC for good. The tail is
        lost to an upstream reset, or an upset turns type 10 into 00, since
@@ -142,6 +170,7 @@ Tests named in the last column are runs of the top-level testbench with
        an output VC still owned by its input VC. Bodies and tails with no
        open packet are discarded and counted, and their credits returned.
      - ``errors``
+     - passes on the RTL
    * - S3
      - Starting BIST drops flits that the sender launched legally before it
        saw ready fall, because ready is registered in the router and again
@@ -151,6 +180,7 @@ Tests named in the last column are runs of the top-level testbench with
        sender's 8-cycle stop time, and begins the test only when the router
        is idle again.
      - ``bist``
+     - passes on the RTL
    * - S4
      - An AXI access in flight hangs or gets the wrong response. After a core
        reset alone the slave waits for a reply that never comes. After an
@@ -161,9 +191,10 @@ Tests named in the last column are runs of the top-level testbench with
        interrupted access ends with SLVERR. After an AXI reset the slave
        accepts nothing until the core has finished the old request.
      - ``resets``
+     - passes on the RTL
    * - S5
      - A head without a trustworthy route has no outcome and no discard
-       path: ID 100 against 64 entries, an invalid entry, a table parity
+       path: an ID beyond the table (100), an invalid entry, a table parity
        error, or a single-bit error that turns ID 4 into 5.
      - high
      - The whole packet is discarded and counted when the ID is out of
@@ -171,6 +202,7 @@ Tests named in the last column are runs of the top-level testbench with
        is nonzero. Discard credits wait in a pending counter, so that none
        merges with a read credit on the same wire.
      - ``errors``
+     - passes on the RTL
    * - S6
      - Asynchronous reset assertion changes signals that logic still running
        samples at arbitrary times, such as the core's reply to the AXI side
@@ -179,22 +211,69 @@ Tests named in the last column are runs of the top-level testbench with
      - Both resets are asserted and released through three-stage
        synchronizers, so the logic behind each reset changes only just after
        its own clock edge, and those paths are timed.
-     - ``resets``, placed timing at the slow corner (recovery, removal and
-       paths between the domains)
+     - ``resets``, timing at the slow corner (recovery, removal and paths
+       between the domains)
+     - ``resets`` passes on the RTL. Recovery at the top is +3.8 ns at
+       placement, with the resets built as buffer trees (*Top timing at
+       global route*). Removal has no result yet.
+   * - M1
+     - A downstream resets for a few cycles while a head is on the wire to
+       it, and raises ready with its buffers empty before the head lands.
+       The router reloads 128 credits, the head then fills a slot that the
+       reload counted, and the VC can be overfilled. A core reset of the
+       router shorter than the stop time does the same on its receive side.
+     - high
+     - Every receiver holds ready low for at least 8 cycles each time it
+       lowers it. The router's receive side meets this after a core reset
+       and a BIST start, but not when ready falls because
+       ``rx<p>_alive`` fell, where it can rise after 3 cycles.
+     - ``resets`` (a 2-cycle downstream reset while a flit is on ``tx3``)
+     - passes on the RTL. The receive side's case of a falling alive is open
+       and has no test.
+   * - M2
+     - Inputs 0 and 1 each receive a head on VC 0 to output 0, which has one
+       downstream credit, and both descriptors reach their queues on the same
+       edge. SA grants input 0, and with availability loaded from the
+       ownership and credit registers alone, SA grants input 1 in the next
+       cycle as well. Its head takes an output VC that input 0 owns, or with
+       single-flit packets overflows the downstream VC.
+     - high
+     - The next requests are computed from the output VC state after each
+       commit. The model checked the fix as availability masked with the
+       grant register, and the RTL's form is not model-checked.
+     - ``contention`` (heads from inputs 3 and 6 to output 4 VC 0 meeting
+       in consecutive cycles, once with one credit left)
+     - passes on the RTL
+   * - M3
+     - Input 0's upstream sends a head to output 5 on VC 0, then resets in
+       mid-packet and stays down. The router closes the open packet when
+       ``rx0_alive`` falls, but output VC 5 (VC 0) stays owned by input 0,
+       because only a new head on that input VC frees it, and packets from
+       every other input to that output VC wait.
+     - medium
+     - None adopted. The output VC is freed when that upstream sends a head
+       again, or by a core reset.
+     - none
+     - open
 
 The first review also put the two-port power estimate at 35 to 38% of full
-load against the limit of 40%. That is not a fault, but the margin is small,
-so the figure is measured on the first routed top. The review worked through
-these cases without finding a fault: the 4-entry queue against its 3-cycle
-round trip, the SRAM read into the XO register, SRAM input setup, the root
-clock-gate enables, the link port budgets, pin pitches on both edges, the
-vertical tracks of the central region, scan chain lengths, the cell estimate
-per partition, a transient mismatch, an abort on a tail grant, and the
-release of both levels from one reset synchronizer.
+load against the limit of 40%. That is not a fault, but the margin is small.
+It has not been measured yet, because the top has not been routed in detail.
+The review worked through these cases without finding a fault: the 4-entry
+queue against its 3-cycle round trip, the SRAM read into the XO register, SRAM
+input setup, the root clock-gate enables, the link port budgets, pin pitches on
+both edges, the vertical tracks of the central region, scan chain lengths, the
+cell estimate per partition, a transient mismatch, an abort on a tail grant,
+and the release of both levels from one reset synchronizer.
 
 Status
 ------
 
-All tests and runs in the table are planned, and none has been run yet, so
-each case is covered only by a planned test at this point. A case's status
-changes here when its test or run has passed.
+The eleven runs that the testbench's own description (*Router testbench*)
+lists were run on the RTL with Verilator, and every one ends with ``BENCH
+PASS``. The layout figures in
+the table come from placement and global route with ideal clocks and the
+partition's timing views, so they are estimates. These have not been run yet:
+static IR drop at the top, flat timing across the hierarchy, memory BIST on the
+final netlists, the top's clock tree and detailed routing, and the power
+measurements. A case's status changes here when its test or run has passed.

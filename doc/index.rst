@@ -19,3 +19,4 @@ Start with the :doc:`specification` for the design, and use the
    integration
    models
    checks
+   runs

@@ -1,13 +1,14 @@
 Integration
 ===========
 
-The router is delivered as one hard block, ``frymburk_rtr``, of about 4,240 x
-2,000 um, a size that the first synthesis of the top can still change by a few
-tens of micrometres in height. It contains four placed instances of the
-partition ``rtr_port_pair``, and you integrate only the top. Place the block
-with its south edge against the eight link-layer blocks, which abut it, and
-treat it as blocking every layer. The pin behaviour and the registers are
-given on the :doc:`interface` page.
+The router is delivered as one hard block, ``frymburk_rtr``. In the floorplan
+of the top's recorded runs it is 4,231.68 x 2,237.76 um. Its size follows the
+partition's, so it changes by some tens of micrometres whenever the partition
+is sized again. The block contains
+four placed instances of the partition ``rtr_port_pair``, and you integrate
+only the top. Place the block with its south edge against the eight link-layer
+blocks, which abut it, and treat it as blocking every layer. The pin behaviour
+and the registers are given on the :doc:`interface` page.
 
 Views
 -----
@@ -39,7 +40,8 @@ Views
      - ``func`` and ``shift`` modes
 
 The partition's views are delivered for timing the top hierarchically. For
-chip integration you need only the top's.
+chip integration you need only the top's. None of the top's views has been
+built yet, because the top has been taken only to global route.
 
 Pins
 ----
@@ -60,27 +62,30 @@ Pins
    * - AXI4-Lite slave
      - north
      - 120
-     - grouped near the middle of the edge
+     - in one group of 146 pins at 3.84 um pitch, from x = 1,873.92 to
+       2,430.72 um
    * - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
      - north
      - 4
-     - ``clk`` at the middle of the edge
+     - in the same group, ``clk`` at x = 2,115.84 um, the middle of the
+       edge
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - north
      - 22
-     - beside the clock pins
+     - in the same group
    * - ``VDD``, ``VSS``
      - north
      - 5 + 5
-     - TopMetal2 taps spread along the edge
+     - TopMetal2 taps along the edge (see `Power`_)
 
-Within a port the link pins run from west to east in this order, and the
-bits of a bus in ascending order:
+The positions are those of the top's recorded runs. Within a port the link
+pins run from west to east in this order, and the bits of a bus in ascending
+order:
 
 #. ``rx<p>_valid``, ``rx<p>_vc``, ``rx<p>_type[1:0]``, ``rx<p>_code[63:0]``,
    ``rx<p>_alive``, ``rx<p>_ready``, ``rx<p>_credit[1:0]``
-#. ``tx<p>_valid``, ``tx<p>_vc``, ``tx<p>_type[1:0]``, ``tx<p>_code[63:0]``,
-   ``tx<p>_alive``, ``tx<p>_ready``, ``tx<p>_credit[1:0]``
+#. ``tx<p>_ready``, ``tx<p>_credit[1:0]``, ``tx<p>_alive``, ``tx<p>_valid``,
+   ``tx<p>_vc``, ``tx<p>_type[1:0]``, ``tx<p>_code[63:0]``
 
 The link-layer blocks must use the same order from west to east on their
 north edges, so that each link wire is a straight vertical stub.
@@ -116,8 +121,14 @@ are these:
   without a credit.
 
 As a receiver, the link-layer block drives ``tx<p>_ready`` and
-``tx<p>_credit`` by the same rules, and it must keep accepting flits for
-8 cycles after it lowers ``tx<p>_ready``.
+``tx<p>_credit`` by the same rules. It must keep accepting flits for 8 cycles
+after it lowers ``tx<p>_ready``, and it must hold ``tx<p>_ready`` low for at
+least 8 cycles each time it lowers it, also after a short reset of its own.
+
+A link-layer block that stops in mid-packet and stays in reset leaves the
+output VC of that packet owned by its input VC. Traffic from the other inputs
+to that output VC then waits until the block sends a head on the same VC
+again or the router's core is reset.
 
 Scan
 ----
@@ -150,7 +161,23 @@ Power
 
 The block takes its supply only through the five ``VDD`` and five ``VSS`` taps
 on TopMetal2 at its north edge, and you must connect all ten to the chip's
-grid. Inside the block TopMetal2 carries power only. The block's static IR
-budget is 2% at 1.25 times full-load power, measured from the taps. The chip's
-grid must therefore hold the taps at the nominal supply, and its own drop is
-counted separately.
+grid. Each tap is a TopMetal2 stub 15 um wide at the die edge. In the
+floorplan of the top's recorded runs the taps are centred at these distances
+from the west edge (run record *Top power grid*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - net
+     - x (um)
+   * - ``VDD``
+     - 215.42, 1,065.12, 1,915.30, 2,765.47, 3,584.93
+   * - ``VSS``
+     - 634.75, 1,481.09, 2,327.42, 3,173.76, 4,020.10
+
+The positions move with the die, so take them from the block's LEF once it
+is delivered. Inside the block TopMetal2 carries power only. The block's
+static IR budget is 2% at 1.25 times full-load power, measured from the taps,
+and it has not been analysed yet. The chip's grid must therefore hold the taps
+at the nominal supply, and its own drop is counted separately.

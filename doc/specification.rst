@@ -11,9 +11,10 @@ its grants take effect. The router runs at 133 MHz (7.518 ns) on IHP SG13G2.
 
 This page describes how the router is built. What you see at its pins and
 registers, including the flit format, the link protocol, the resets and the
-register map, is given on the :doc:`interface` page and is not repeated
-here. The faults found in the design review and their fixes are listed on
-the :doc:`design_review` page, and case numbers such as R1 or S2 refer to it.
+register map, is given on the :doc:`interface` page and is not repeated here.
+The faults found in the design reviews and by the protocol models, and their
+fixes, are listed on the :doc:`design_review` page, and case numbers such as
+R1, S2 or M1 refer to it.
 
 Levels and units
 ----------------
@@ -42,13 +43,15 @@ controller.
    * - top
      - ``rtr_alloc_ctrl``
      - 1
-     - descriptor queues, output VC ownership, downstream credit counters,
-       grant compare, legality check, commit or abort, parity of the
-       one-copy state
+     - descriptor queues, request registers of each allocator, output VC
+       ownership, downstream credit counters, grant compare, legality check,
+       commit or abort, parity of the one-copy state, root clock-gate
+       enables of the top
    * - top
      - ``rtr_crossbar``
      - 1
-     - 8x8 crossbar of 68 bits with valid
+     - 8x8 crossbar of 68 bits with valid, each output's select registered
+       in four copies
    * - top
      - ``rtr_axil_slave``
      - 1
@@ -65,7 +68,8 @@ controller.
    * - top
      - ``rtr_reset_sync``
      - 2
-     - three-stage synchronizers of ``rst_n`` and ``axi_rst_n``
+     - three-stage synchronizers of ``rst_n`` and ``axi_rst_n``, passing
+       the pin straight through in scan mode
    * - pair
      - ``rtr_in_port``
      - 2
@@ -100,19 +104,41 @@ controller.
      - port registers and counters on the register bus
    * - both
      - ``rtr_clock_gate``
-     - as needed
-     - wrapper of ``sg13g2_slgcp_1`` with its test enable on ``scan_mode``
-   * - both
-     - ``rtr_sync``
-     - as needed
-     - synchronizer flops
+     - 3 per pair, 8 at the top
+     - wrapper of ``sg13g2_slgcp_1`` with its test enable on ``scan_mode``,
+       used for the root gates. Synthesis adds the fine-grained gates.
 
 The number of destination-table entries is ``DEST_ENTRIES`` in the package
-``rtr_pkg``. It is 64 until the first synthesis and may then be set between
-32 and 128. Change it in the package and never through a parameter override,
-because both levels and the testbench must see the same value. The planned
-sizes are estimates of 16,000 cells per partition and 16,000 at the top,
-which the first synthesis replaces with counts.
+``rtr_pkg``, and it is 52. The statement of work planned 64 and accepted 32
+to 128 after trial synthesis. The partition was synthesized at 32, 48, 52,
+56, 64 and 128 entries, and 52 brings it nearest 16,000 cells (run record
+*Destination-table size*). A head whose destination ID is 52 or more is
+discarded as a route error. Change the size in the package and never through
+a parameter override, because both levels and the testbench must see the
+same value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - level
+     - cells
+     - area
+   * - partition
+     - 16,011
+     - 0.37 mm2 of standard cells and 0.385 mm2 of macros
+   * - top's own logic
+     - 19,233
+     - 0.26 mm2 of standard cells, 0.29 mm2 with each flop counted as its
+       scan twin
+
+Both rows are from synthesis at the slow corner. The partition's is the
+52-entry run of the run record *Destination-table size*, and the top's is the
+synthesis in *Top timing at global route*. The scan-twin area is the
+floorplan's sum in *Top floorplan against the 54% target*. The top is
+synthesized with its setup aimed 2 ns short of the period, which costs cells
+(see `Allocation loop`_), and it comes to about a fifth more than the
+statement of work's estimate of 16,000 cells.
 
 Pipeline
 --------
@@ -163,11 +189,12 @@ Edge 1 is the edge that samples it at the receive pins.
 
 A head flit that meets no contention is sampled at edge 1 and driven after
 edge 7, and the receiver samples it at edge 8. That is 7 cycles of latency
-against the specification's limit of 8. The spare cycle is kept for one
-pipeline register that timing may still need. If that register lies between SA
-and XB, the crossbar select gets one more stage as well, because the select is
-the grant delayed by two registers at the top and must stay aligned with the
-data (case R8).
+against the specification's limit of 8, and the testbench's ``workload`` run
+measures 7. The spare cycle is kept for one pipeline register that timing may
+still need, and none has been added so far. If such a register lies between
+SA and XB, the crossbar select gets one more stage as well, because the select
+is the grant delayed by two registers at the top and must stay aligned with
+the data (case R8).
 
 RD and XO sit in the partition because the SRAM read takes most of a cycle.
 At the slow corner the macro's rising-edge delay from ``B_CLK`` to
@@ -251,26 +278,32 @@ wire, so that two credits never merge into one pulse (case S5).
 Allocation loop
 ---------------
 
-The allocation loop takes one cycle, from the registered requests
-through both allocators, the grant compare and the commit or abort, to the
-registered grants, priorities and state. It is the most critical logic of
-the router and the first unit to be written.
+The allocation loop takes one cycle, from the registered requests through both
+allocators, the grant compare and the commit or abort, to the registered
+grants, priorities and state. It is the most critical logic of the router.
+
+Each input VC's request is registered three times, once for
+``rtr_alloc_ctrl`` and once for each allocator together with the request's
+output port, so that no request bit drives both copies. A request register is
+set only where the front of the input VC's queue can be granted in the next
+cycle. A head needs a free output VC, and a body or tail needs the output VC
+that its own input VC owns. Both need a downstream credit and an output whose
+``dcredit<l>_stop`` is low.
 
 Each allocator picks one VC per input by round robin and then one input per
-output by round robin, and keeps its own priority registers. A request can win
-only where its output VC is available, which means free or already owned by
-the requesting input VC, and holding a credit. Availability is a registered
-bit for each output VC and each input that may request it. It is written at
-the end of each cycle from the committed outcome, the credits returned in that
-cycle and a registered flag per credit counter that says whether the counter
-holds at least two credits. No counter compare or ownership compare then lies
-inside the loop (case R9).
+output by round robin, and keeps its own priority registers. Each output
+pointer is also held decoded, as one bit per input that is set when the input
+lies below the pointer, so that the output arbiter compares the inputs in pairs
+with no decoder inside the loop.
 
-``rtr_alloc_ctrl`` compares the two grant matrices. It also compares the two
+``rtr_alloc_ctrl`` compares the two grant matrices one output column at a
+time, together with each input's granted VC. It also compares the two
 priority states as they stand in their registers at the start of the cycle,
 so that no next-state compare lies on the loop. Beside the compare, a
-legality check tests the grants that would be committed: each grant has a
-request, and there is at most one grant per input and one per output.
+legality check tests the grants of the copy that would be committed, one row
+and one column at a time. Each grant must have a request for that output on
+the granted VC, and there may be at most one grant per input and one per
+output.
 
 .. list-table::
    :header-rows: 1
@@ -298,16 +331,41 @@ all modes and catches a stuck fault in the committed copy before it misroutes
 a flit or pops an empty queue (case R6). FAULT_INJECT lets the testbench reach
 each abort path.
 
-The commit is a final 2:1 selection between the two copies' outcomes. Its
-select, which fans out to all state registers of the loop, is buffered as a
-tree. The hierarchy and registers of ``u_alloc_a`` and ``u_alloc_b`` are kept
-through synthesis, because synthesis would otherwise merge the two copies.
-Equivalence checking then compares them register by register.
+Every state register of the loop has its next value computed twice, once for
+an abort and once for a commit, and the commit signal picks one of the two at
+the end of the cycle. The next requests are computed in the same way, from the
+next front of each queue against the state of the output VCs after this
+cycle's outcome, including the credits that arrive in the cycle. A request
+registered at the start of a cycle therefore already includes the commit of
+the cycle before. The allocation pipeline model showed that an availability
+loaded from the ownership and credit registers alone misses that commit, so
+that two heads granted in consecutive cycles could take one output VC or
+spend one credit twice (case M2).
 
-When a head reaches the front of its input VC's queue while that input VC
-still owns an output VC, the old ownership is freed before the head is
-granted. This ends a packet that lost its tail to an upstream reset or to an
-upset of its type bits, which the code does not cover (case S2).
+The grant register of each output reaches the crossbar select through two
+more registers at the top. The last of them sits in ``rtr_crossbar`` and is
+held in four copies per output, each driving 17 of the 68 bits, because one
+register driving all 68 AND-OR gates was too slow at global route
+(run record *Allocation loop at the top*).
+
+The hierarchy and registers of ``u_alloc_a`` and ``u_alloc_b`` are kept
+through synthesis, because synthesis would otherwise merge the two copies,
+and equivalence checking can then compare them register by register. The top
+is synthesized with its setup aimed 2 ns short of the period, because
+synthesis otherwise spends all spare time on area and the routed loop needs
+that time back. At placement the loop is fenced at the centre of the logic
+band (see `Floorplan of the top`_). With ideal clocks at the slow corner the
+top met timing at placement with +0.367 ns and at global route, after the
+route step's repair, with +0.179 ns (run record *Top timing at global route*).
+These figures use the partition's timing views, so they are estimates until
+the clock tree is built and the hierarchy is timed flat.
+
+When a head is at the front of its input VC's queue while that input VC
+still owns an output VC, the old ownership is freed on that edge, whether the
+cycle commits or aborts. This ends a packet that lost its tail to an upstream
+reset or to an upset of its type bits, which the code does not cover (case
+S2). An output VC whose owner's upstream dies in mid-packet and stays down is
+not freed this way, because no new head arrives on that input VC (case M3).
 
 Protection of one-copy state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -524,11 +582,13 @@ request level and an acknowledge level. A level handshake works whichever
 leaves it in a known state. A path from ``clk`` to ``axi_clk`` has one ``clk``
 period in the worst phase, and so does a path back.
 
-``clk`` enters at the north edge and runs as a trunk along the top's logic
-band to each partition's clock pin at the middle of its north edge and to
-the top's own registers. The top's registers are balanced to the insertion
-delay that the partition's timing views give, so the interface budgets below
-hold with the clock arriving together at the registers of both levels.
+``clk`` enters at the middle of the top's north edge, above the loop fence,
+and runs as a trunk along the logic band to each partition's clock pin at the
+middle of its north edge and to the top's own registers. The top's registers
+are to be balanced to the insertion delay that the partition's timing views
+give, so that the interface budgets below hold with the clock arriving
+together at the registers of both levels. The top's clock tree has not been
+built yet.
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~
@@ -567,10 +627,42 @@ path.
      - 50% (3.759 ns)
      - 20% (1.504 ns)
 
+The partition's constraints apply exactly these shares as delays outside the
+partition, against the mean clock arrival at its registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - outside the partition
+     - inside the partition
+   * - link pins
+     - 3.1 ns
+     - the rest of the period
+   * - ``grant<l>_*``, ``rst_n``
+     - 40% (3.007 ns)
+     - 60%
+   * - ``xin<l>_*``
+     - 70% (5.263 ns)
+     - 30%
+   * - ``xout<l>_*``
+     - 80% (6.014 ns)
+     - 20%
+   * - every other port except ``clk``, the scan ports included
+     - 70% (5.263 ns)
+     - 30%
+
+In shift mode every port gets 40% of the 40 ns period outside. The sign-off
+configuration of the partition holds its constraints to at least these
+delays.
+
 The grant path is split 40% to the top and 60% to the partition because the
 partition's side is the longer one (case R8). The top's side is the grant
-register's clock-to-output and an estimated 1.9 mm of buffered wire from the
-middle of the logic band to the farthest pair. In the partition the grant
+register's clock-to-output and the buffered wire from the loop fence at the
+centre of the logic band, through the routing band, to the pair's north pins.
+From the floorplan that wire is about 1.4 to 2.1 mm long to pairs 0 and 3,
+which is an estimate until the top is routed. In the partition the grant
 travels about 1.1 mm from the north pin down the central region to the address
 pins of the low-word macro, through the read-pointer select and a fanout to
 two macros. The macro's setup at the slow corner is negative on ``B_ADDR``,
@@ -586,7 +678,9 @@ horizontal run of up to about 3.5 mm from the westmost pair to the eastmost
 output, the 8:1 selection and the drop to the output partition. The last
 share covers the wire from the north pin to the output register, which is
 placed near the north edge, and its setup. These wire and gate delays are
-estimates until the first placement.
+estimates. At the top's global route two crossbar paths into pair 2 failed
+before the route step's repair and none after it (run record *Top timing at
+global route*). Flat timing across the hierarchy has not been run yet.
 
 At the link pins the partition uses 3.1 ns of input and output delay, which
 is the top's 3.0 ns and 0.1 ns for the short vertical stub through the pin
@@ -619,20 +713,54 @@ the synchronizer, the clocks must run during reset, for at least 4 cycles of
 ``axi_clk`` while a reset is asserted. In ``scan_mode`` each synchronizer
 output is replaced by its reset pin, so that shifting the synchronizer's own
 flops cannot clear the logic behind it and the tester controls reset directly.
+The synchronizer stages have no clear of their own, so in simulation the
+synchronized reset stays unknown until three edges of its clock have passed
+with the pin low.
 
 The outcome of each reset alone at the pins is on the :doc:`interface`
 page.
+
+Ready and the stop time
+-----------------------
+
+Every receiver must hold ``ready`` low for at least 8 cycles each time it
+lowers it. A flit that the sender launched before it saw ``ready`` fall then
+lands before the sender reloads its credits, and the reload never counts a
+slot that such a flit fills (case M1). The router's receive side lowers
+``rx<p>_ready`` for three reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reason
+     - how long ``rx<p>_ready`` stays low
+   * - core reset
+     - the whole reset, at least 8 cycles of ``clk``, because the shortest
+       reset lasts 4 cycles of ``axi_clk``
+   * - BIST start
+     - 12 cycles, then until the router is idle, then the whole test
+   * - ``rx<p>_alive`` low
+     - until the sampled ``rx<p>_alive`` is high again and the port is
+       empty, which can be as few as 3 cycles
+
+The RTL does not count the 8 cycles in the third case, so that case falls
+short of the rule and is open (case M1).
 
 Clock gating and power
 ----------------------
 
 Each port has a slice of logic at both levels, and each slice is behind a root
-clock gate. The top's root gates serve the input VCs' descriptor queues and
-request registers of one port, and they open when ``busy<l>`` or ``wake<l>``
-is high. Both signals come from registers at the partition's north pins and
-cross the boundary early in the cycle, and the top's root gates sit beside
-those pins. The pin registers, ``busy<l>`` and ``wake<l>`` stay outside the
-root gates.
+clock gate. The top has one root gate per router port. It clocks the port's
+descriptor queues, request registers, grant and queue credit registers, the
+ownership and credit state of the port's output VCs, and the crossbar select
+registers of its output. It opens when ``busy<l>`` or ``wake<l>`` is high or
+when the port's own state at the top is active, for example a queued
+descriptor, a request aimed at the output or a select in flight. Every term of
+the enable comes from a register. ``busy<l>`` and ``wake<l>`` come from
+registers at the partition's north pins and cross the boundary early in the
+cycle. The pin registers, ``busy<l>`` and ``wake<l>`` stay outside the root
+gates.
 
 In the partition the root gate of a port covers both its input side and its
 output side. Its enable takes the port's own activity, including the
@@ -640,23 +768,44 @@ registered receive valid, because the gate must be open at the RC edge of a
 flit that arrives at an idle port. It also takes ``xout<l>_valid`` and a valid
 flit in the output register, because the output side receives flits from any
 input while its own input may be idle, and the valid bit must fall after the
-last flit. Table writes and BIST open it too. At the top, the ownership and
-credit state of an output is behind gates enabled by its own updates, for the
-same reason. The other register banks are behind fine-grained gates made from
-their register enables. ``cg_force`` and ``scan_mode`` open every gate.
+last flit. Table writes and BIST open it too. A third root gate in each pair
+clocks the port registers and the BIST collar. The other register banks,
+including both allocators, are behind fine-grained gates that synthesis makes
+from their register enables. ``cg_force`` and ``scan_mode`` open every gate.
 
-At least 95% of the flops must be behind a gate. The flops outside any gate
-are about 5 pin registers and 2 enable registers per port, the reset
-synchronizers and the handshake flops, fewer than 100 in all. Against an
-estimated 21,500 flops (about 5,000 per pair, mostly the 3,072 flops of the
-slot stores, and 1,500 at the top), that puts more than 99% behind a gate.
+At least 95% of the flops must be behind a gate. The netlist checks count the
+flops of the synthesized netlists whose clock comes from a gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - netlist
+     - flops behind a gate
+     - share
+   * - partition
+     - 4,643 of 4,663
+     - 99.57%
+   * - top's own logic
+     - 1,655 of 1,915
+     - 86.42%
+   * - whole router
+     - 20,227 of 20,567
+     - 98.35%
+
+The router as a whole meets the target, and the top's own logic alone does
+not. Of the top's 260 ungated flops, 140 are in the register file and 92 in
+the AXI4-Lite slave, whose register sets synthesis left ungated because each
+set is small or its enable arrives late. The rest are the allocators' VC
+pointers, BIST control, the six synchronizer stages and one parity flag (see
+the :doc:`checks` page).
 
 Standard-cell power at idle must be at most 15% of full-load power, and with
 two ports busy at most 40%. Full load is all eight ports busy with random
 payload. At idle only the clock trunk up to the root gates, the ungated flops
 and leakage remain. The two-port case was estimated at 35 to 38% of full load
-in the design review, close to its limit, and it is therefore measured on the
-first routed top.
+in the design review, close to its limit. Neither case has been measured yet,
+because the top has not been routed in detail.
 
 Scan
 ----
@@ -670,30 +819,32 @@ Full scan uses ten chains, and no chain mixes clock domains.
    * - chain
      - ports
      - domain
-     - length (estimate)
+     - length
    * - pair k, first
      - ``scan_in[2k]``, ``scan_out[2k]``
      - ``clk``
-     - about 2,500
+     - 2,331
    * - pair k, second
      - ``scan_in[2k+1]``, ``scan_out[2k+1]``
      - ``clk``
-     - about 2,500
+     - 2,332
    * - top core
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - about 1,400
+     - 1,820
    * - top AXI4-Lite
      - ``scan_in[9]``, ``scan_out[9]``
      - ``axi_clk``
-     - about 150
+     - 95
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after global placement. No chain ends on the first stage of a synchronizer,
 where it would drive a scan output, because that stage must see a small load
-to keep the time it has to settle. In the longest chain a shift takes about
-2,500 x 40 ns = 100 us. The scan ports stand in the RTL with their outputs
-tied low until the chains are stitched.
+to keep the time it has to settle. The lengths above are those traced and
+shifted by the scan check on the stitched partition and the placed top (see
+the :doc:`checks` page), against a limit of 2,500 per chain. In the longest
+chain a shift takes 2,332 x 40 ns = 93 us. The scan ports stand in the RTL
+with their outputs tied low until the chains are stitched.
 
 Memory BIST
 -----------
@@ -718,19 +869,54 @@ Power grid
 ----------
 
 The partition's grid has Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps, and its supply pins are the TopMetal1 straps. In the turned
-macros the Metal4 supply stripes run east-west, parallel to Metal5. They are
-joined from the TopMetal1 straps that cross them through stacked vias.
-``VDDARRAY`` of each macro is tied to ``VDD``.
+TopMetal1 straps, and its supply pins are the TopMetal1 straps. The rails are
+tied to TopMetal1 only, through via stacks two columns wide, because a tie
+from each rail to the parallel Metal5 straps would become a via wall that no
+Metal2 or Metal4 route can cross. In the turned macros the Metal4 supply
+stripes run east-west, parallel to Metal5. They are joined from the TopMetal1
+straps that cross them through stacked vias. ``VDDARRAY`` of each macro is
+tied to ``VDD``.
 
 The top feeds each partition only at the north ends of its TopMetal1 straps.
-Five ``VDD`` and five ``VSS`` taps on TopMetal2 at the north edge feed a wide
-TopMetal2 bus over the logic band. From the bus, TopMetal1 straps cross the
-routing band and continue each partition's straps at its north edge. All of a
-partition's current therefore runs south in its own TopMetal1. The routing
-band has no Metal5 straps, which leaves Metal5 to the crossbar, and its
-repeater rows take their rails from the TopMetal1 straps. TopMetal2 carries
-power only.
+TopMetal2 carries power only and runs east-west in 10 um straps, 5 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - shape
+     - placement
+   * - inside pair
+     - one ``VDD`` and ``VSS`` pair across all four partitions, ending 5 um
+       below their north edge, and the only TopMetal2 over them. It is joined
+       to the partitions' TopMetal1 pins and to nothing else inside them.
+   * - band pairs
+     - nine pairs over the routing and logic bands, at a pitch of 60.57 um,
+       the first 5 um above the partitions' north edge
+   * - feeds
+     - 10 um TopMetal2 stubs, eight of each net over every partition, that
+       join the inside pair to the band's first pair through gaps in the
+       strap that each crosses
+   * - supply bus
+     - two 20 um straps, ``VDD`` below ``VSS``, whose top lies 10 um below
+       the north die edge
+   * - taps
+     - five ``VDD`` and five ``VSS`` stubs, 15 um wide, from the north die
+       edge to their own bus strap, alternating along the edge
+
+Metal1 rails follow the top's own rows, and TopMetal1 straps, 5 um wide and
+5 um apart, repeat every 34 um over the core and stop at the partitions'
+outlines. The core grid joins Metal1 to TopMetal1 and TopMetal1 to TopMetal2.
+All of a partition's current therefore enters at the inside pair and runs
+south in its own TopMetal1. The routing band has no Metal5 straps, which
+leaves Metal5 to the crossbar, and its repeater rows take their rails from the
+TopMetal1 straps.
+
+The feeds are needed because no single TopMetal1 pitch lines up with the pins
+of every partition. The partitions repeat every 1,057.92 um, which is not a
+multiple of the 34 um pitch, and a first grid that relied on TopMetal1 straps
+in the 20 um channels left the partitions cut off from the taps (run record
+*Top power grid*).
 
 Static IR drop may be 2% at 1.25 times full-load power. Drop scales with
 current, which makes this 2% / 1.25 = 1.6% at the workload's power. It is
@@ -739,17 +925,24 @@ because the partition's analysis starts at the north ends of its straps and
 the top's ends there. The partition's analysis therefore places its sources at
 those north ends and not along the whole pin, and its TopMetal1 is sized for
 the run from north to south (case R4). The strap widths follow from the first
-power figures and are not derived here.
+power figures and are not derived here. No drop analysis of either level,
+and no check of current density in the feeds and taps, has a recorded result
+yet.
 
 Floorplan of the partition
 --------------------------
 
 The partition is a rectangle 1.6 high to 1 wide, and its core is sized for
-52% utilization of cells and macros.
+52% utilization of cells and macros. The floorplan step counts every flop of
+the synthesized netlist as its scan twin and multiplies the cell area by a
+growth factor (``CORE_REPAIR_GROWTH`` in the flow settings) for the tie cells,
+port buffers and high-fanout buffers that placement and repair add. The
+figures below are those of the partition whose views the top's runs used,
+with a growth of 1.10.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 44
+   :widths: 26 30 44
 
    * - item
      - value
@@ -757,112 +950,209 @@ The partition is a rectangle 1.6 high to 1 wide, and its core is sized for
    * - macros
      - 0.385 mm2
      - 4 x 96,267 um2, each 702.83 x 136.97 um
-   * - cells (estimate)
-     - 0.45 to 0.50 mm2
-     - after scan and repair, with 0.12 to 0.16 mm2 of slot stores
+   * - cells
+     - 0.476 mm2
+     - 0.433 mm2 synthesized, with scan twins, times 1.10
    * - core area
-     - 1.61 to 1.70 mm2
-     - (0.385 + cells) / 0.52
+     - 1.656 mm2
+     - (0.385 + 0.476) / 0.52
    * - core
-     - 1,020 x 1,644 um
-     - 1.68 mm2, 52% at 0.49 mm2 of cells
+     - 1,017.60 x 1,629.18 um
+     - 1.6 to 1, rounded up to whole sites and rows
    * - die
-     - 1,040 x 1,664 um
-     - core and 10 um on each side, 1.6 to 1
+     - 1,037.76 x 1,651.86 um
+     - core and a margin of 10.08 um at the sides and 11.34 um at the top and
+       bottom
    * - macro column
-     - 137 x 1,416 um
-     - two turned macros and a 10 um gap
+     - 136.97 x 1,410.66 um
+     - two turned macros and a 5 um gap, centred in the core's height
    * - central region
-     - about 706 um wide
-     - 1,020 - 2 x 137 - 2 x 20 um keep-out on the pin sides
+     - 743.35 um wide
+     - between the columns, of which about 723 um lie outside the 10 um
+       halos
    * - south strip
-     - about 208 um high
-     - 1,644 - 1,416 - 20 um north margin
+     - 105.84 um high
+     - from the core's south edge to the columns
+   * - north strip
+     - 112.68 um high
+     - from the columns to the core's north edge
 
-The cell area is an estimate until the first synthesis, whose count
-replaces it, and the core is then sized again from 52% (case R11).
+The floorplan step grows the core, and says so, if the macro columns do not
+fit its height. The floorplan and scan check measures the utilization of every
+stitched placement (case R11).
 
 The macros are turned 90 degrees into two columns. Port 0's column stands at
-the west edge and port 1's at the east edge, each two macros high with the low
-word south and the high word north, and the pin edges of all macros face the
-central region. The columns start 20 um below the north edge. Because the
-macros block Metal1 to Metal4, all vertical traffic runs in the central region
-on every layer: ingress from the south pins up to the macros, the XO buses
-north to the crossbar, and the output flits from the north down to the
-transmit pins. The write registers, XO registers and slot stores sit against
-the macros' pin edges, and the ingress checks and destination tables sit in
-the south strip near the receive pins. This floorplan is a first proposal, and
-the alternative with unturned macros, four high, is judged against it at
-global route before it is fixed.
+the west edge (R90) and port 1's at the east edge (R270), each two macros high
+with the low word south and the high word north, and the pin edges of all
+macros face the central region. Because the macros block Metal1 to Metal4, all
+vertical traffic runs in the central region on every layer: ingress from the
+south pins up to the macros, the XO buses north to the crossbar, and the output
+flits from the north down to the transmit pins. The XO registers are held
+beside their macro pins through placement.
 
-The 288 link pins lie along the south edge at about 3.5 um pitch, port 0's
-to the west and port 1's to the east. The 401 north pins lie over the
-central region at about 1.8 um pitch, with the crossbar buses in the middle
-and the clock pin at the centre. Signals use Metal1 to Metal5.
+An unturned stack of all four macros in the middle of the core was compared
+with the columns through global route on the same netlist (run record
+*Partition macro layout at global route*). The stack lengthened every path
+between the south pins, the macros and the north pins, because each port's
+traffic had to pass the 703 um wide stack at its sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - columns
+     - stack
+   * - WNS after stitching, placement estimate
+     - +0.478 ns
+     - -0.123 ns
+   * - global route wire length
+     - 3,176,847 um
+     - 3,525,711 um
+   * - global route overflow
+     - 34,230
+     - 37,630
+
+The columns were kept, with a 10 um halo, because a 20 um halo gained nothing
+in overflow and lost timing. Both layouts overflowed at global route, mostly
+where tie cells that each served many tied macro pins ran long nets along the
+pin edges. The floorplan step therefore now gives every tied pin a tie cell of
+its own, placed beside it.
+
+The 288 link pins lie on Metal4 along the south edge at about 3.5 um pitch,
+port 0's under the west half and port 1's under the east half. The 401 north
+pins lie at about 2.5 um pitch, with port 0's 154 pins to the west, the 93
+common pins in the middle and the clock pin at their centre, and port 1's 154
+pins to the east. Signals use Metal1 to Metal5.
 
 Floorplan of the top
 --------------------
 
 The top is the four partitions in a row along its south edge, a pin strip
-below them, and its own area above them in two bands.
+below them, and its own area above them in two bands. The routing band
+carries the crossbar and admits only repeaters. The logic band holds the top's
+own cells, and its height is set by the allocation loop, which must be fenced
+in a compact area to meet timing. The figures below are those of the top's
+recorded runs, which used the partition views of 1,037.76 x 1,651.86 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 44
+   :widths: 26 26 48
 
    * - item
      - value
      - derivation
    * - partition die
-     - 1,040 x 1,664 um
+     - 1,037.76 x 1,651.86 um
      - from the partition's floorplan
    * - width
-     - about 4,240 um
-     - 4 x 1,040 + 3 channels of 20 um + 2 x 10 um
+     - 4,231.68 um
+     - 4 x 1,037.76 + 3 channels of 20.16 + 2 x 10.08 um
    * - pin strip
-     - 10 um
+     - 11.34 um
      - link pins on the die edge, partition pins just above
    * - routing band
-     - 170 um
+     - 170.1 um
      - crossbar inputs and control buses on Metal3 and Metal5
-   * - logic band (estimate)
-     - 132 to 158 um
-     - 0.30 to 0.36 mm2 of cells / 0.54 / 4,220 um
+   * - loop fence
+     - 977 x 397 um
+     - 186,094 um2 of loop cells at a density of 0.48 and 2.5 to 1
+   * - logic band
+     - 396.9 um
+     - the fence's height, above the 148.2 um that 54% over the whole width
+       would need
    * - height
-     - about 2,000 um
-     - 10 + 1,664 + 170 + logic band + 10 um
+     - 2,237.76 um
+     - 11.34 + 1,651.86 + 170.1 + 396.9 + 7.56 um north margin
    * - aspect
-     - about 2.1 to 1
-     - 4,240 / 2,000
+     - 1.89 to 1
+     - 4,231.68 / 2,237.76
 
-The channels between partitions are 20 um, within the specification's 25 um,
-and hold no logic. The allocators and ``rtr_alloc_ctrl`` sit in the middle of
-the logic band, the register file and the AXI4-Lite slave near the north pins,
-and each output's slice of the crossbar above its own partition. The top's
-cells are estimated at 16,000 cells of 19 to 22 um2 each, the partition's
-average before its slot stores.
+Only part of the logic band is used at its full height. The floorplan divides
+it as follows, sizing every region for 54% at a growth of 1.16 from the
+synthesized cells (with scan twins) to the repaired placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - region
+     - size and place
+     - contents
+   * - loop fence
+     - 977 x 397 um at the centre of the band
+     - both allocators, ``rtr_alloc_ctrl`` and the logic that reaches only
+       them
+   * - free column
+     - 1,353.6 um wide at the full band height, with the fence at its centre
+     - the register file, the AXI4-Lite slave, BIST control and other logic
+       of no single group (69,423 um2)
+   * - crossbar strips
+     - 18.9 um high over pairs 0 and 3, 52.9 um over the parts of pairs 1
+       and 2 outside the column
+     - each pair's crossbar output registers and select logic (8,669 to
+       8,840 um2 a pair)
+   * - wings
+     - the rows above the crossbar strips
+     - hard placement blockages
+
+The channels between partitions are 20.16 um, within the specification's
+25 um, and hard blockages keep logic out of them. The placeable area is the
+logic band's rows less the blocked wings, 617,190 um2, and the placed top's
+own cells fill 52.7% of it against the specification's 54% (run record *Top
+floorplan against the 54% target*). The growth of 1.16 is measured from those
+runs, not derived, and it must be checked again once the top has a clock tree
+and detailed routes.
+
+A compact fence is needed because the loop's high-fanout nets must span it
+within one cycle. Without a fence, the first placement spread the loop along a
+band 82 um tall and nearly 3.9 mm wide and missed the period by 14 ns (run
+record *Allocation loop at the top*). A band of the fence's height across the
+whole width would have held the top's cells at 20%, and a flatter fence (5 to
+1) lowered the die by about 120 um but left the routed loop 0.40 ns short
+after repair. The wings above the crossbar strips are therefore empty apart
+from the power grid and the wires to the north pins, which costs about 1.05
+mm2 of die.
 
 The routing band carries each crossbar input to all outputs. Because the
-output slices are spread along the logic band, each pair's XO buses run the
-full width of the band, and the middle of the band is crossed by 8 x 68 = 544
+output slices are spread along the band, each pair's XO buses run the full
+width of the band, and the middle of the band is crossed by 8 x 68 = 544
 crossbar wires and the control and register buses, about 714 wires in all
 (case R3). At the 0.42 um pitch of Metal3 and Metal5, 714 wires on two layers
 need 714 / 2 x 0.42 = 150 um, and the 170 um band offers about 809 raw tracks.
-A placement blockage in the band admits only repeaters. The logic band is
-sized for 54% utilization of the top's own cells over the placeable area,
-which is the die less the partitions, the channels, the pin strip and the
-routing band.
+A soft placement blockage in the band admits only repeaters, which fill 2.7%
+of its rows. Global route of the top ended without overflow, although the
+router estimates that 5.4% of the die asks for more than detailed routing can
+fill, with the tightest spot in the loop fence (run record *Top timing at
+global route*). The top has not been routed in detail yet.
 
 The 1,152 link pins (8 ports x 144) lie on the south edge directly below their
 partition's pins, and each link wire at the top is a short vertical stub. The
-pitch is about 3.5 um. The AXI4-Lite, clock, reset and test pins and the ten
-supply taps lie on the north edge. Signals use at most TopMetal1. The
-project's utilization script measures the utilization of both levels.
+146 signal pins of the north edge lie in one group at 3.84 um pitch from
+x = 1,873.92 to 2,430.72 um, with ``clk`` at 2,115.84 um, the middle of the
+die, so that the clock trunk starts above the loop fence. The ten supply taps
+lie along the north edge (see `Power grid`_). Signals use at most TopMetal1.
 
 Models
 ------
 
 Flit order, credit flow and the abort-and-replay rule are model-checked in
 two small models, one of the messages and one of the allocation pipeline.
-The :doc:`models` page describes them, what they leave out, and what they
-found.
+The :doc:`models` page describes them, what they leave out, and the choices
+that the RTL and the testbench follow.
+
+The message model found that a receiver could raise ``ready`` before the
+sender's stop time had run out, so that a flit still in flight landed in a
+slot that the credit reload had already counted. Every receiver must now hold
+``ready`` low for at least 8 cycles (see `Ready and the stop time`_, case M1).
+
+The pipeline model found that an availability loaded from the ownership and
+credit registers misses the commit of the cycle before. The RTL computes the
+next requests from the state after each commit instead (see `Allocation
+loop`_, case M2). The model checked the fix in another form, availability
+masked with the grant register, and the RTL's form has not been model-checked.
+
+An output VC held by a packet whose upstream died in mid-packet stays owned
+until that input VC sends a head again, and traffic from other inputs to that
+VC waits until then (case M3). The models accept this only because the
+upstream can still send, and no fix has been adopted.
