@@ -8,6 +8,7 @@ gds = "build/rtr_port_pair/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_2p_256x32_model.sv"]
 
 [[mode]]
 name = "func"

@@ -16,6 +16,9 @@ module frymburk_rtr_tb;
   localparam int NEVER = 32'h7FFF_FFFF;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [PORTS-1:0] READ_POINTER_PORTS = 8'b0101_1001;
+  localparam int MEETING_INPUTS [2] = '{3, 6};
+  localparam int STALE_INPUTS [2] = '{2, 4};
 
   // Clocks and resets
   real period_ns;
@@ -1048,6 +1051,39 @@ module frymburk_rtr_tb;
       fail($sformatf("after the release input 0 delivered %0d of 200 and input 2 VC 0 %0d of 52",
                      delivered_from[0][0], delivered_from[2][0]));
     end
+
+    // Meet two heads at output 4 VC 0, with one credit and then with many
+    meeting_heads(1, 1);
+    meeting_heads(3, 1);
+    meeting_heads(3, SLOTS_PER_VC);
+  endtask
+
+  // Send heads from inputs 3 and 6 at the same edge to output 4 VC 0
+  task automatic meeting_heads(input int length, input int credits);
+    int start_count;
+    int first_edge;
+    note($sformatf("two heads of %0d-flit packets for one output VC holding %0d credits", length, credits));
+    receivers[4].hold = 1'b1;
+    if (credits < SLOTS_PER_VC) begin
+      senders[0].queue_packet(1'b0, 4, SLOTS_PER_VC - credits);
+      wait_until_received(4, 0, SLOTS_PER_VC - credits, 3000);
+      wait_cycles(20);
+    end
+    start_count = receivers[4].received_vc[0];
+    first_edge = edge_count + 4;
+    foreach (MEETING_INPUTS[i]) begin
+      senders[MEETING_INPUTS[i]].queue_packet(1'b0, 4, length);
+      for (int k = 0; k < senders[MEETING_INPUTS[i]].script.size(); k++) begin
+        senders[MEETING_INPUTS[i]].script[k].not_before = first_edge;
+      end
+    end
+    wait_cycles(60);
+    if (receivers[4].received_vc[0] - start_count != ((credits < 2 * length) ? credits : 2 * length)) begin
+      fail($sformatf("output 4 VC 0 sent %0d flits of two %0d-flit packets on %0d credits",
+                     receivers[4].received_vc[0] - start_count, length, credits));
+    end
+    receivers[4].hold = 1'b0;
+    wait_drained(4000);
   endtask
 
   // Slow receivers, a sender past its credits, credits beyond the slots
@@ -1119,6 +1155,25 @@ module frymburk_rtr_tb;
     end
     receivers[6].hold = 1'b0;
     wait_drained(4000);
+
+    // Pulse credits as tx ready falls, while it is low and as it rises
+    note("credit pulses around a tx ready low period");
+    for (int q = 0; q < PORTS; q++) begin
+      receivers[q].stray_on_fall = 1'b1;
+      receivers[q].stray_while_low = 1'b1;
+      receivers[q].stray_on_rise = 1'b1;
+      receivers[q].stray_sent = 0;
+      receivers[q].pause_cycles = 4;
+    end
+    wait_cycles(2 * STOP_CYCLES + 10);
+    for (int q = 0; q < PORTS; q++) begin
+      if (receivers[q].stray_sent != 3 || !receivers[q].link_up()) begin
+        fail($sformatf("bench: receiver %0d sent %0d of 3 credit pulses around its ready low period", q,
+                       receivers[q].stray_sent));
+      end
+      check_reg(port_address(q, int'(PREG_CREDIT_EXCESS)), 32'(model.expected_count(q, CNT_CREDIT_EXCESS)),
+                32'hFFFF_FFFF, $sformatf("CREDIT_EXCESS of port %0d after pulses with tx ready low", q));
+    end
   endtask
 
   // Flit error classes, table faults and pointer parity
@@ -1295,6 +1350,21 @@ module frymburk_rtr_tb;
     expect_model(1, CNT_TYPE_ERROR, 5);
     check_port_counters("after the type errors", 1, 1);
 
+    // Send one single and one multi-bit body to every output
+    note("egress errors at every output");
+    for (int q = 0; q < PORTS; q++) begin
+      int source;
+      source = (q + 3) % PORTS;
+      error_flit(source, 1'(q % 2), TYPE_HEAD, senders[source].pick_id(q), 64'h0);
+      error_flit(source, 1'(q % 2), TYPE_BODY, -1, 64'h0000_0000_1000_0000 << (3 * q));
+      error_flit(source, 1'(q % 2), TYPE_BODY, -1, 64'h0300_0000_0000_0000 << (q % 7));
+      error_flit(source, 1'(q % 2), TYPE_TAIL, -1, 64'h0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      settle(p);
+    end
+    check_port_counters("after the egress errors", 0, PORTS - 1);
+
     // Rewrite tables during traffic
     note("table writes during traffic");
     start_traffic(0, 8'hFF, 1, 6, 800);
@@ -1316,18 +1386,25 @@ module frymburk_rtr_tb;
 
     // Inject pointer parity errors
     note("pointer parity");
-    reg_write(port_address(7, int'(PREG_PORT_INJECT)), 32'h1);
-    model.pointer_parity_injected[7] = 1'b1;
-    reg_write(port_address(6, int'(PREG_PORT_INJECT)), 32'h2);
-    model.pointer_parity_injected[6] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      check_reg(port_address(p, int'(PREG_POINTER_PARITY)), 32'h0, 32'hFFFF_FFFF,
+                $sformatf("POINTER_PARITY of port %0d before the injections", p));
+    end
+
+    // Inject the read pointer on ports 0, 3, 4 and 6, the write pointer on the others
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_address(p, int'(PREG_PORT_INJECT)), READ_POINTER_PORTS[p] ? 32'h2 : 32'h1);
+      model.pointer_parity_injected[p] = 1'b1;
+    end
     check_reg(port_address(7, int'(PREG_PORT_INJECT)), 32'h0, 32'hFFFF_FFFF, "PORT_INJECT after a write");
     wait_cycles(20);
-    check_port_counters("after the pointer parity injections", 6, 7);
-    check_reg(port_address(5, int'(PREG_POINTER_PARITY)), 32'h0, 32'hFFFF_FFFF, "POINTER_PARITY of port 5");
-    senders[7].queue_packet(1'b0, 2, 5);
-    senders[6].queue_packet(1'b0, 3, 5);
-    settle(7);
-    settle(6);
+    check_port_counters("after the pointer parity injections", 0, PORTS - 1);
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].queue_packet(1'b0, (p + 5) % PORTS, 5);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      settle(p);
+    end
 
     // Clear counters by writes
     note("counter clear");
@@ -1403,6 +1480,33 @@ module frymburk_rtr_tb;
     end
   endtask
 
+  // A second injection restores the stored parity, so the count must stop
+  task automatic idle_parity_case(input int bits, input int output_port, input string name);
+    int first_count;
+    int second_count;
+    int third_count;
+    logic [31:0] status;
+    read_counter(REG_PARITY_COUNT, first_count);
+    reg_write(REG_FAULT_INJECT, fault_value(bits, 0, output_port));
+    wait_cycles(10);
+    reg_read(REG_STATUS, status);
+    reg_write(REG_FAULT_INJECT, fault_value(bits, 0, output_port));
+    wait_cycles(10);
+    read_counter(REG_PARITY_COUNT, second_count);
+    wait_cycles(10);
+    read_counter(REG_PARITY_COUNT, third_count);
+    if (status[1] !== 1'b1 || second_count <= first_count) begin
+      fail($sformatf("%s at idle output %0d: STATUS %08h, PARITY_COUNT from %0d to %0d", name, output_port, status,
+                     first_count, second_count));
+    end
+    if (third_count != second_count) begin
+      fail($sformatf("%s at idle output %0d: PARITY_COUNT still rises after the second injection (%0d, %0d)", name,
+                     output_port, second_count, third_count));
+    end
+    reg_write(REG_STATUS, 32'h2);
+    check_reg(REG_STATUS, 32'h0, 32'h2, $sformatf("STATUS after %s at output %0d", name, output_port));
+  endtask
+
   task automatic core_reset_clean();
     stop_traffic();
     wait_drained(4000);
@@ -1414,6 +1518,7 @@ module frymburk_rtr_tb;
     int value;
     int least;
     int most;
+    int start_count;
     receivers_full_speed();
     lockstep_traffic();
     wait_cycles(100);
@@ -1482,6 +1587,37 @@ module frymburk_rtr_tb;
     expected_illegal = value;
     check_flowing("after the illegal grants in B", 200, 100);
 
+    // Grant idle input VCs whose last packet went to the granted output
+    stop_traffic();
+    wait_drained(4000);
+    foreach (STALE_INPUTS[i]) begin
+      note($sformatf("commit B alone with a grant to idle input %0d, whose last packet went to output 5",
+                     STALE_INPUTS[i]));
+      senders[STALE_INPUTS[i]].queue_packet(1'b0, 5, 6);
+      settle(STALE_INPUTS[i]);
+      start_count = delivered_total();
+      stuck_fault(32'h8, STALE_INPUTS[i], 5, 60, least, most);
+      read_counter(REG_ILLEGAL_COUNT, value);
+      check_range($sformatf("ILLEGAL_COUNT, commit B with a grant to idle input %0d", STALE_INPUTS[i]),
+                  value - expected_illegal, least, most);
+      expected_illegal = value;
+      if (delivered_total() != start_count) begin
+        fail($sformatf("%0d flits left the idle router under a grant with no request",
+                       delivered_total() - start_count));
+      end
+    end
+
+    // Starve one input by stuck B while another input streams on VC 1
+    note("commit B alone with stuck B removing the grant of a waiting input");
+    reg_write(REG_FAULT_INJECT, fault_value(32'h8, 2, 3));
+    senders[2].queue_packet(1'b0, 3, 4);
+    senders[6].queue_packet(1'b1, 5, 40);
+    wait_until_received(5, 1, 40, 400);
+    reg_write(REG_FAULT_INJECT, 32'h0);
+    wait_drained(2000);
+    read_counter(REG_ILLEGAL_COUNT, expected_illegal);
+    lockstep_traffic();
+
     // Return to lockstep
     reg_write(REG_CTRL, 32'h0);
     read_counter(REG_ABORT_COUNT, expected_abort);
@@ -1489,6 +1625,18 @@ module frymburk_rtr_tb;
     check_reg(REG_STATUS, 32'h0, 32'h3, "STATUS back in lockstep");
     check_flowing("back in lockstep", 200, 100);
     check_reg(REG_ABORT_COUNT, 32'(expected_abort), 32'hFFFF_FFFF, "ABORT_COUNT back in lockstep");
+
+    // Inject each one-copy parity error at every idle output, then undo it
+    note("ownership and credit parity at idle outputs");
+    stop_traffic();
+    wait_drained(4000);
+    for (int q = 0; q < PORTS; q++) begin
+      idle_parity_case(32'h20, q, "ownership parity");
+      idle_parity_case(32'h40, q, "credit parity");
+    end
+    read_counter(REG_PARITY_COUNT, expected_parity);
+    lockstep_traffic();
+    wait_cycles(100);
 
     // Inject each one-copy parity error alone
     note("ownership parity");
@@ -1578,17 +1726,23 @@ module frymburk_rtr_tb;
     int falls;
     receivers_full_speed();
 
-    // Reset the core with output 2 holding flits
+    // Reset the core with output 2 holding flits and input 7 streaming to output 6
     note("rst_n alone in mid-traffic");
-    for (int p = 0; p < PORTS; p++) begin
-      start_traffic(p, 8'hFF, 1, 8, 700);
+    for (int p = 0; p < PORTS - 1; p++) begin
+      start_traffic(p, 8'hBF, 1, 8, 700);
     end
+    start_traffic(7, 8'h40, 4, 16, 1000);
     reg_write(REG_CTRL, 32'h1);
     receivers[2].hold = 1'b1;
     wait_cycles(300);
     note($sformatf("output 2 holds %0d and %0d unread flits", receivers[2].occupancy[0], receivers[2].occupancy[1]));
     if (receivers[2].router_credits[0] >= SLOTS_PER_VC && receivers[2].router_credits[1] >= SLOTS_PER_VC) begin
       fail("bench: output 2 holds no unread flits before the core reset");
+    end
+    start_count = delivered_from[7][0] + delivered_from[7][1];
+    wait_cycles(4);
+    if (delivered_from[7][0] + delivered_from[7][1] - start_count < 3) begin
+      fail("bench: input 7 is not being read out just before the core reset");
     end
     senders[4].generate_enable = 1'b0;
     senders[4].abandon();
@@ -1757,10 +1911,41 @@ module frymburk_rtr_tb;
     end
     stop_traffic();
     wait_drained(4000);
+
+    // Reset a downstream receiver for 2 cycles while a flit is on tx3
+    note("short downstream receiver reset with a flit in flight");
+    start_traffic(1, 8'h08, 8, 16, 1000);
+    start_traffic(5, 8'h08, 8, 16, 1000);
+    wait_cycles(100);
+    while (tx_valid[3] !== 1'b1) begin
+      @(posedge clk);
+    end
+    start_edge = edge_count;
+    receivers[3].start_reset(2);
+    stop_traffic();
+    wait_cycles(4);
+    while (!receivers[3].link_up()) begin
+      @(posedge clk);
+    end
+    note($sformatf("tx3_ready rose again %0d cycles after the receiver's reset began", edge_count - start_edge));
+    wait_drained(4000);
+
+    // Fill output 3 VC 0 after the reload
+    receivers[3].hold = 1'b1;
+    start_count = receivers[3].received_vc[0];
+    senders[2].queue_packet(1'b0, 3, 2 * SLOTS_PER_VC);
+    wait_until_received(3, 0, SLOTS_PER_VC, 3000);
+    wait_cycles(60);
+    if (receivers[3].received_vc[0] - start_count != SLOTS_PER_VC) begin
+      fail($sformatf("output 3 sent %0d flits on VC 0 after its reload, which holds 128 slots",
+                     receivers[3].received_vc[0] - start_count));
+    end
+    receivers[3].hold = 1'b0;
+    wait_drained(4000);
   endtask
 
   // Memory BIST
-  task automatic run_bist_to_done(input string name);
+  task automatic run_bist_to_done(input string name, input logic [15:0] result = 16'h0);
     logic [31:0] status;
     bit seen_running;
     int polls;
@@ -1785,12 +1970,13 @@ module frymburk_rtr_tb;
     if (!seen_running) begin
       fail($sformatf("%s: STATUS[2] never read high while BIST ran", name));
     end
-    check_reg(REG_STATUS, 32'h08, 32'h1C, {name, ": STATUS after BIST"});
-    check_reg(REG_BIST_RESULT, 32'h0, 32'hFFFF, {name, ": BIST_RESULT"});
+    check_reg(REG_STATUS, (result != 0) ? 32'h18 : 32'h08, 32'h1C, {name, ": STATUS after BIST"});
+    check_reg(REG_BIST_RESULT, 32'(result), 32'hFFFF, {name, ": BIST_RESULT"});
   endtask
 
   task automatic test_bist();
     logic [1:0] response;
+    logic [15:0] bist_result;
     logic [31:0] status;
     send_flit_t flit;
     int falls [PORTS];
@@ -1868,14 +2054,45 @@ module frymburk_rtr_tb;
     wait_cycles(400);
     stop_traffic();
     wait_drained(4000);
-    note("second BIST");
+    // Stick a bit in macros 11 and 12 where the memory model allows it
+    if (sram_fault_hook) begin
+      note("second BIST, with stuck bits in macros 11 and 12");
+      stick_sram_bit(11, 5, 1'b1);
+      stick_sram_bit(12, 30, 1'b0);
+      bist_result = 16'h1800;
+    end else begin
+      note("second BIST, without stuck bits: the memory model has no fault hook");
+      bist_result = 16'h0;
+    end
     reg_write_response(REG_BIST_CTRL, 32'h1, response);
     if (response !== RESP_OKAY) begin
       fail($sformatf("second BIST start answered %02b", response));
     end
     check_reg(REG_STATUS, 32'h0, 32'h18, "STATUS just after the second start");
-    run_bist_to_done("second BIST");
+    run_bist_to_done("second BIST", bist_result);
+    clear_sram_faults();
     wait_links_up(LINK_TIMEOUT);
+
+    // Start BIST with flits only at the end of the stop window
+    note("third BIST, with flits in the last two cycles of the stop window");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        flit = senders[p].make_flit(1'(i), TYPE_SINGLE, senders[p].pick_id((p + 3 + i) % PORTS), -1);
+        flit.wait_low = STOP_CYCLES - 2 + i;
+        senders[p].script.push_back(flit);
+      end
+    end
+    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("third BIST start answered %02b", response));
+    end
+    check_reg(REG_STATUS, 32'h0, 32'h18, "STATUS just after the third start");
+    run_bist_to_done("third BIST");
+    wait_links_up(LINK_TIMEOUT);
+    wait_drained(2000);
+    if (model.dropped != 1) begin
+      fail($sformatf("%0d flits dropped in all, expected only the one sent late at the first start", model.dropped));
+    end
     for (int p = 0; p < PORTS; p++) begin
       start_traffic(p, 8'hFF, 1, 8, 800);
     end

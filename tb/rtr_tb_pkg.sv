@@ -5,6 +5,31 @@ package rtr_tb_pkg;
   import rtr_pkg::*;
   import rtr_ref_model::*;
 
+  // Stuck data bits of the buffer macros, read by their bench model. A macro
+  // is numbered as its bit in BIST_RESULT, 2 * port + word.
+  typedef struct {
+    int macro;
+    int bit_index;
+    logic value;
+  } stuck_bit_t;
+
+  stuck_bit_t sram_stuck_bits [$];
+
+  // Set by the bench model of the macro, which the kit's model does not do
+  bit sram_fault_hook = 1'b0;
+
+  function automatic void stick_sram_bit(input int macro, input int bit_index, input logic value);
+    stuck_bit_t entry;
+    entry.macro = macro;
+    entry.bit_index = bit_index;
+    entry.value = value;
+    sram_stuck_bits.push_back(entry);
+  endfunction
+
+  function automatic void clear_sram_faults();
+    sram_stuck_bits.delete();
+  endfunction
+
   // One flit waiting in a sender
   typedef struct {
     logic vc;
@@ -357,6 +382,11 @@ package rtr_tb_pkg;
     int excess_pending [VCS];
     int excess_counted;
     int reset_cycles;
+    int pause_cycles;
+    bit stray_on_fall;
+    bit stray_while_low;
+    bit stray_on_rise;
+    int stray_sent;
     bit alive_seen;
     bit may_send;
     int received;
@@ -375,6 +405,11 @@ package rtr_tb_pkg;
       pulse_delay = 0;
       excess_counted = 0;
       reset_cycles = 0;
+      pause_cycles = 0;
+      stray_on_fall = 1'b0;
+      stray_while_low = 1'b0;
+      stray_on_rise = 1'b0;
+      stray_sent = 0;
       alive_seen = 1'b0;
       may_send = 1'b0;
       received = 0;
@@ -406,11 +441,14 @@ package rtr_tb_pkg;
 
     // Drive ready and credits for edge now
     function void drive(input int now, output bit ready_out, output bit [1:0] credit_out);
+      bit falling;
       credit_out = 2'b00;
       rising = 1'b0;
-      if (reset_cycles > 0 || !alive_seen) begin
+      falling = 1'b0;
+      if (reset_cycles > 0 || pause_cycles > 0 || !alive_seen) begin
+        falling = ready;
         ready = 1'b0;
-      end else if (!ready && drained()) begin
+      end else if (!ready && drained() && ready_low_cycles >= STOP_CYCLES) begin
         ready = 1'b1;
         rising = 1'b1;
         router_credits[0] = SLOTS_PER_VC;
@@ -437,6 +475,21 @@ package rtr_tb_pkg;
           end
         end
       end
+
+      // Pulse both credit bits where the router must ignore them
+      if ((falling && stray_on_fall) || (!ready && !falling && ready_low_cycles == 3 && stray_while_low) ||
+          (rising && stray_on_rise)) begin
+        credit_out = 2'b11;
+        stray_sent++;
+        if (falling) begin
+          stray_on_fall = 1'b0;
+        end else if (rising) begin
+          stray_on_rise = 1'b0;
+        end else begin
+          stray_while_low = 1'b0;
+        end
+      end
+
       ready_low_before = ready_low_cycles;
       ready_low_cycles = ready ? 0 : ready_low_cycles + 1;
       if (ready && !rising) begin
@@ -473,6 +526,11 @@ package rtr_tb_pkg;
         may_send = 1'b0;
       end
       alive_seen = alive;
+
+      // Hold ready low for a pause
+      if (pause_cycles > 0) begin
+        pause_cycles--;
+      end
 
       // Free slots at the drain rate
       if (reset_cycles > 0) begin
