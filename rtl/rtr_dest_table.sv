@@ -26,9 +26,13 @@ module rtr_dest_table
   output logic read_parity
 );
 
-  logic [DEST_ENTRIES-1:0] entry_valid;
-  logic [2:0] entry_port [DEST_ENTRIES];
-  logic [DEST_ENTRIES-1:0] entry_parity;
+  // Size the arrays to the whole index range, so that no read passes their end; entries past the table
+  // read as invalid, and lookups of them are discarded for their ID anyway
+  localparam int INDEX_RANGE = 2 ** DEST_WIDTH;
+
+  logic [INDEX_RANGE-1:0] entry_valid;
+  logic [2:0] entry_port [INDEX_RANGE];
+  logic [INDEX_RANGE-1:0] entry_parity;
 
   // Store entries, reset invalid with good parity
   for (genvar e = 0; e < DEST_ENTRIES; e++) begin : gen_entry
@@ -43,6 +47,13 @@ module rtr_dest_table
         entry_parity[e] <= write_parity;
       end
     end
+  end
+
+  // Tie the entries past the table
+  for (genvar e = DEST_ENTRIES; e < INDEX_RANGE; e++) begin : gen_unused
+    assign entry_valid[e] = 1'b0;
+    assign entry_port[e] = 3'd0;
+    assign entry_parity[e] = 1'b0;
   end
 
   // Read both ports from the old contents

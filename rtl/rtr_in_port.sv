@@ -435,7 +435,9 @@ module rtr_in_port
   logic ready_next;
 
   assign port_empty = (&empty) && (owed_credit == '0) && (discard_pending == '0) && !in_valid;
-  assign ready_next = alive && !bist_hold && !bist_busy && (rx_ready || port_empty);
+  // Rise only once the stop window has run out, so that a flit launched before the sender saw ready
+  // fall has landed before the sender reloads its credits
+  assign ready_next = alive && !bist_hold && !bist_busy && (rx_ready || (port_empty && (stop_count == 4'(STOP_CYCLES))));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -199,6 +199,17 @@ module rtr_port_pair
     .gated_clk(common_clk)
   );
 
+  // Register the BIST hold at the pin, because the input ports' clock-gate enables read it
+  logic bist_hold_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_hold_q <= 1'b0;
+    end else begin
+      bist_hold_q <= bist_hold;
+    end
+  end
+
   // Port 0 input
   rtr_in_port u_in_port0 (
     .clk(clk),
@@ -234,7 +245,7 @@ module rtr_port_pair
     .xin_code(xin0_code),
     .xin_type(xin0_type),
     .xin_vc(xin0_vc),
-    .bist_hold(bist_hold),
+    .bist_hold(bist_hold_q),
     .bist_busy(bist_busy),
     .bist_capture(bist_capture),
     .bist_clear(bist_clear),
@@ -368,7 +379,7 @@ module rtr_port_pair
     .xin_code(xin1_code),
     .xin_type(xin1_type),
     .xin_vc(xin1_vc),
-    .bist_hold(bist_hold),
+    .bist_hold(bist_hold_q),
     .bist_busy(bist_busy),
     .bist_capture(bist_capture),
     .bist_clear(bist_clear),

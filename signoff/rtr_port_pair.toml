@@ -83,3 +83,8 @@ output_ns = [0.0, 5.263]
 [[timing.port]]
 name = "wake*"
 output_ns = [0.0, 5.263]
+
+[[allow]]
+what = "unread_input"
+names = ["rb_wdata"]
+reason = "the pair's registers take write-data bits 0 to 2, 8 and 31 only; the bus carries the whole register word"

@@ -326,8 +326,9 @@ module frymburk_rtr_tb;
       fail("AXI response with no access outstanding");
     end
 
-    // Check the register port stays closed in core reset
-    if (now >= core_reset_from + 4 && (core_reset_to == NEVER || now <= core_reset_to - 2)) begin
+    // Check the register port stays closed in core reset, once the AXI4-Lite reset of the power-up has
+    // also acted, since a netlist starts from any state
+    if (now >= core_reset_from + 4 && now >= 10 && (core_reset_to == NEVER || now <= core_reset_to - 2)) begin
       if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) begin
         fail("the AXI4-Lite slave takes an access while the core is in reset");
       end
@@ -366,6 +367,10 @@ module frymburk_rtr_tb;
       if (credit_pin[v] === 1'b1 && !model.credit_returned(p, v)) begin
         fail($sformatf("rx%0d_credit[%0d] pulsed at edge %0d with no flit of that VC held", p, v, now));
       end
+    end
+    // Check that ready stayed low for the stop time before it rose again
+    if (ready_pin === 1'b1 && !rx_ready_before[p] && rx_ready_falls[p] > 0 && rx_low_cycles[p] < STOP_CYCLES) begin
+      fail($sformatf("rx%0d_ready rose at edge %0d after only %0d cycles low", p, now, rx_low_cycles[p]));
     end
     rx_low_cycles[p] = (ready_pin === 1'b1) ? 0 : rx_low_cycles[p] + 1;
     if (ready_pin === 1'b1 && !rx_ready_before[p]) begin
@@ -1895,6 +1900,16 @@ module frymburk_rtr_tb;
     stop_traffic();
     wait_drained(4000);
     receivers_full_speed();
+
+    // Reset an idle upstream sender briefly, so that only the stop time holds ready low
+    note("short upstream sender reset on an idle port");
+    falls = rx_ready_falls[2];
+    senders[2].start_reset(2);
+    wait_cycles(40);
+    if (rx_ready_falls[2] == falls) begin
+      fail("rx2_ready did not fall after a short drop of rx2_alive");
+    end
+    wait_links_up(4000);
 
     // Reset a downstream receiver
     note("downstream receiver reset");
