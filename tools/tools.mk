@@ -76,7 +76,7 @@ PNR = laypnr -threads $(THREADS) -no_splash -exit
 
 # Options of the layout tool's own tree builder: a bound on skew, without which it spends skew on timing, and a
 # slew aim. Its default gave the partition about 3,000 buffers in 12 levels, 0.18 ns gave 700 in 8 but 0.09 ns
-# more delay below the root clock gates, whose enables come from the north pins; 0.12 ns gave 1,300 in 9.
+# more delay below the root clock gates, whose enables come from the north pins; 0.12 ns gave about 1,200 in 9.
 export CTS_TOOL_ARGS := -max_skew 0.15 -max_slew 0.12
 include tools/eqcheck.mk
 
