@@ -11,9 +11,19 @@ if {$::env(IN_DB) ne ""} {
         read_lef $lef
     }
 }
-read_liberty $::env(SLOW_LIB)
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+# Read one corner, or each corner that TIMING_CORNERS names with its own libraries
+if {[info exists ::env(TIMING_CORNERS)] && $::env(TIMING_CORNERS) ne ""} {
+    define_corners {*}$::env(TIMING_CORNERS)
+    foreach corner $::env(TIMING_CORNERS) {
+        foreach lib [concat $::env(LIB_$corner) $::env(MACRO_LIBS_$corner)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    read_liberty $::env(SLOW_LIB)
+    foreach lib $::env(MACRO_LIBS) {
+        read_liberty $lib
+    }
 }
 if {$::env(IN_DB) eq ""} {
     read_verilog $::env(NETLIST)
@@ -31,9 +41,17 @@ set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
     trace add execution $query leave note_unmatched
 }
+# Time a built tree as propagated, with the port budgets counted from its mean arrival
+set tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT) eq "1"}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 foreach query $queries {
     trace remove execution $query leave note_unmatched
+}
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
 }
 if {[llength $unmatched] > 0} {
     error "load: [llength $unmatched] queries in $::env(SDC) match nothing: [join $unmatched {; }]"
@@ -53,4 +71,21 @@ proc save_stage {name} {
     write_db $path.odb
     write_def $path.def
     puts "save: $path.odb and $path.def"
+}
+
+# Print the worst setup and hold path ends of each timing corner
+proc report_corner_slacks {tag} {
+    set corners {}
+    if {[info exists ::env(TIMING_CORNERS)]} {
+        set corners $::env(TIMING_CORNERS)
+    }
+    foreach corner $corners {
+        puts "$tag: corner $corner"
+        report_checks -corner $corner -path_delay max -format end -group_path_count 3 -digits 3
+        report_checks -corner $corner -path_delay min -format end -group_path_count 3 -digits 3
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -max -digits 3
+    report_tns -min -digits 3
 }

@@ -18,10 +18,10 @@ add_pdn_stripe -grid core -layer Metal5 -width $::env(PDN_M5_WIDTH) -pitch $::en
     -offset $::env(PDN_M5_OFFSET) -spacing $::env(PDN_M5_SPACING)
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) -pitch $::env(PDN_TM1_PITCH) \
     -offset $::env(PDN_TM1_OFFSET) -spacing $::env(PDN_TM1_SPACING) -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Tie the rails to TopMetal1 only, with narrow via stacks. Rails and Metal5 straps run parallel, so a tie
+# between them becomes a via wall along every strap that no Metal2 or Metal4 route can cross.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
-# Name the rails' tie to Metal5 as well, because without it the grid generator reports the rails beside each Metal5 pair as unconnected channels (PDN-0179).
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 
 # Macro grid: turned macros have their Metal4 supply pins east to west, under the core grid's TopMetal1.
 # Upright ones have them north to south, so Metal5 straps over the macro cross them.

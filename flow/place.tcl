@@ -51,6 +51,42 @@ foreach macro [$block getInsts] {
 }
 puts "place: [llength $anchored] read data registers held beside their SRAM pins"
 
+# Hold each root clock gate, one with more loads than a cluster of the tree, two rows below the core's top edge
+# under the north pins that reach its enable, until the tree is built. Those pins get 30% of the period here,
+# less the tree's delay below the gate, so the wire to the gate must be short, and the tree builder would
+# otherwise move the gate to the middle of its loads.
+set core_top [expr {[$core yMax] / double($dbu)}]
+set clock_net [[$block findBTerm clk] getNet]
+set held 0
+foreach term [$clock_net getITerms] {
+    set gate [$term getInst]
+    if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    if {[llength [[[$gate findITerm GCLK] getNet] getITerms]] <= $::env(CTS_CLUSTER_SIZE) + 1} continue
+    set pins_x {}
+    foreach start [get_fanin -to [get_pins [$gate getName]/GATE] -startpoints_only -flat] {
+        set port [$block findBTerm [get_full_name $start]]
+        if {$port eq "NULL" || [get_full_name $start] in $::env(TEST_CONTROL_PORTS)} continue
+        set box [$port getBBox]
+        if {[$box yMax] == [[$block getDieArea] yMax]} {
+            lappend pins_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        }
+    }
+    if {[llength $pins_x] == 0} continue
+    set x [expr {[tcl::mathop::+ {*}$pins_x] / [llength $pins_x] + 10.0 * $held}]
+    incr held
+    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    set y [expr {$core_bottom + floor(($core_top - $core_bottom) / $row_height - 2) * $row_height}]
+    set y_dbu [expr {round($y * $dbu)}]
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y_dbu} {
+            $gate setOrient [$row getOrient]
+        }
+    }
+    $gate setLocation [expr {round($x * $dbu)}] $y_dbu
+    $gate setPlacementStatus FIRM
+    puts [format "place: root clock gate %s held at (%.2f, %.2f) under %d north pins" [$gate getName] $x $y [llength $pins_x]]
+}
+
 # Spread the cells, with timing and routability driving the density
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 foreach flop $anchored {

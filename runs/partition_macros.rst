@@ -82,3 +82,7 @@ Metal2 and Metal4. With lighter adjustments (Metal2 and Metal3 at 0.3) the
 overflow falls only to 27,482, with the same hot spots. A tie cell beside
 each tied pin is the next step to try. No detailed route has been run on
 either layout.
+
+The overflow came from the power grid, not from the tie cells. The record
+"Partition global route overflow from the power grid" gives the cause and
+the fix.
