@@ -41,9 +41,29 @@ export TOP_SCAN_BUFFER := sg13g2_buf_4
 export TOP_RESET_FANOUT := 8
 export TOP_RESET_BUFFER := sg13g2_buf_8
 
+# Setup margin of the repairs ahead of detailed routing, for what the extracted wires at the slow corner cost over
+# the estimates
+TOP_SETUP_MARGIN ?= 0.5
+export TOP_SETUP_MARGIN
+
+# Clock tree: the partitions' own chains from the port, a buffer every so many um, and the chains that delay the
+# top's registers to the partitions' registers and axi_clk to clk at the crossing registers
+export TOP_CLOCK_TRUNK_BUFFER := sg13g2_buf_8
+export TOP_CLOCK_TRUNK_SPACING := 300
+export TOP_CLOCK_DELAY_BUFFER := sg13g2_buf_2
+# On the routed layout the top's registers are clocked this much after the latest partition's registers
+export TOP_CLOCK_LINK_MARGIN := 0.15
+
 # Global route: options of the setup repair that are the router's own come from tools/
 TOP_ROUTE_REPAIR_OPTIONS ?=
 export TOP_ROUTE_REPAIR_OPTIONS
+
+# Extraction: capacitance at each corner against the kit's nominal rules
+export TOP_RC_SCALES := slow 1.12 fast 0.88
+
+# Repair on the routed layout: the command comes from tools/, and the stage stops without one
+TOP_ECO_REPAIR ?=
+export TOP_ECO_REPAIR
 
 TOP_STAGE_SDC := constraints/$(TOP).sdc
 
@@ -66,7 +86,27 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/stitch.odb flow/top_repair.tcl flow/top_fences
 $(TOP_DIR)/global_route.odb: $(TOP_DIR)/placed.odb flow/top_route.tcl flow/top_fences.tcl
 	$(call run_stage,$(TOP),$<,flow/top_route.tcl)
 
-.PHONY: top-floorplan top-pins top-scan top-regions top-pdn top-global-place top-stitch top-place top-route
+# Every stage from the clock tree on is timed at the slow and fast corners, each with the partition's own view,
+# and every stage after it with propagated clocks
+TOP_PARTITION_FAST_LIB = $(patsubst %_slow.lib,%_fast.lib,$(PARTITION_LIB))
+TOP_CORNERS = TIMING_CORNERS="slow fast" MACRO_LIBS_slow=$(PARTITION_LIB) MACRO_LIBS_fast=$(TOP_PARTITION_FAST_LIB)
+TOP_TREE = $(TOP_CORNERS) CLOCK_TREE_BUILT=1
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/global_route.odb $(TOP_PARTITION_FAST_LIB) flow/top_cts.tcl flow/top_balance.tcl flow/top_latency.tcl flow/top_fences.tcl $(TOP_STAGE_SDC)
+	$(call run_stage,$(TOP),$<,flow/top_cts.tcl,$(TOP_CORNERS))
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb flow/top_groute.tcl flow/top_fences.tcl
+	$(call run_stage,$(TOP),$<,flow/top_groute.tcl,$(TOP_TREE))
+$(TOP_DIR)/droute.odb: $(TOP_DIR)/groute.odb flow/top_droute.tcl flow/top_extract.tcl
+	$(call run_stage,$(TOP),$<,flow/top_droute.tcl,$(TOP_TREE))
+$(TOP_DIR)/fill.odb: $(TOP_DIR)/droute.odb flow/top_fill.tcl
+	$(call run_stage,$(TOP),$<,flow/top_fill.tcl,$(TOP_TREE))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/fill.odb flow/top_eco.tcl flow/top_balance.tcl flow/top_extract.tcl
+	$(call run_stage,$(TOP),$<,flow/top_eco.tcl,$(TOP_TREE))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top_final.tcl flow/top_extract.tcl
+	$(call run_stage,$(TOP),$<,flow/top_final.tcl,$(TOP_TREE))
+
+.PHONY: top-floorplan top-pins top-scan top-regions top-pdn top-global-place top-stitch top-place top-route top-cts \
+	top-groute top-droute top-fill top-eco top-final
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pins: $(TOP_DIR)/pins.odb
 top-scan: $(TOP_DIR)/scan.odb
@@ -76,6 +116,24 @@ top-global-place: $(TOP_DIR)/global_place.odb
 top-stitch: $(TOP_DIR)/stitch.odb
 top-place: $(TOP_DIR)/placed.odb
 top-route: $(TOP_DIR)/global_route.odb
+top-cts: $(TOP_DIR)/cts.odb
+top-groute: $(TOP_DIR)/groute.odb
+top-droute: $(TOP_DIR)/droute.odb
+top-fill: $(TOP_DIR)/fill.odb
+top-eco: $(TOP_DIR)/eco.odb
+top-final: $(TOP_DIR)/final.odb
+
+# Stream the final layout with the kit's cells, the SRAM and the partition's own GDS
+TOP_PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_PARTITION_GDS) flow/top_gds.py
+	klayout -zz -r flow/top_gds.py -rd design=$(TOP_DIR)/final.def -rd gds=$@ -rd partition=$(PARTITION) \
+		-rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF))" -rd cells="$(GDS_CELLS)" \
+		-rd blocks=$(abspath $(TOP_PARTITION_GDS)) -rd layer_map=$(GDS_LAYER_MAP) \
+		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	tail -3 $(TOP_DIR)/logs/gds.log
+
+.PHONY: top-gds
+top-gds: $(TOP_DIR)/final.gds
 
 # Utilization of the top's own cells over its placeable area
 TOP_UTILIZATION_DB ?= $(TOP_DIR)/placed.odb
@@ -90,6 +148,13 @@ top-utilization: $(TOP_UTILIZATION_DB) flow/top_utilization.tcl
 top-picture: $(TOP_DIR)/placed.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_DEF=$(TOP_DIR)/placed.def \
 	PICTURE_PNG=$(TOP_DIR)/top_place.png PICTURE_RESOLUTION=3.2 openroad -no_splash -exit flow/top_picture.tcl
+
+# Picture of the routed top, coarse enough to stay a small file
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_DEF=$(TOP_DIR)/final.def \
+	PICTURE_PNG=$@ PICTURE_RESOLUTION=4.5 openroad -no_splash -exit flow/top_picture.tcl
+.PHONY: top-picture-route
+top-picture-route: $(TOP_DIR)/final.png
 
 # Early sign-off on the placed top
 .PHONY: top-early

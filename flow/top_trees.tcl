@@ -52,7 +52,7 @@ proc build_tree {root prefix master_name limit} {
         foreach group [cluster $loads $limit] {
             set name ${prefix}_${level}_$index
             set buffer [odb::dbInst_create $::block $master $name]
-            set net [odb::dbNet_create $::block $name]
+            set net [odb::dbNet_create $::block ${name}_output]
             [$buffer findITerm X] connect $net
             set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]

@@ -1,0 +1,68 @@
+# Top timing repair on the routed layout
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/top_balance.tcl
+set reports $::env(LEVEL_DIR)/reports
+file mkdir $reports
+
+# Take the fill out, so that the repair has room
+remove_fillers
+
+# Time the routed wires as extracted
+source $::env(FLOW_DIR)/top_extract.tcl
+report_corner_slacks "top eco: before repair"
+
+# Pad the clocks of the partitions that the routed chains clock early up to the latest one
+set partition_clocks [partition_clock_pins]
+puts "top eco: [pad_early_partitions $partition_clocks {}] pads at the partitions' pins"
+
+# Balance the clocks again on the extracted wires, because the balance of the tree stage rests on estimates. Aim
+# against the latest partition, and clock the top's registers a little later, because the partitions' link inputs
+# keep less hold margin than their link outputs.
+set register_clocks [register_clock_pins clk]
+set tree_delay [partition_tree_delay]
+set trunk_loads [lmap pin $partition_clocks {string cat [get_full_name [get_cells -of_objects $pin]] _clock_0}]
+set latest_clock [lindex $partition_clocks 0]
+foreach pin $partition_clocks {
+    if {[get_property $pin arrival_max_rise] > [get_property $latest_clock arrival_max_rise]} {
+        set latest_clock $pin
+    }
+}
+set offset [expr {$tree_delay + $::env(TOP_CLOCK_LINK_MARGIN)}]
+lassign [balance_partitions $partition_clocks [list $latest_clock] $register_clocks $offset $trunk_loads {}] pads chain
+puts [format "top eco: %d pads at the partitions and %d buffers ahead of the registers of clk, at %.3f ns against\
+    %.3f ns at the latest partition's pin and %.3f ns in it" \
+    $pads $chain [mean_arrival $register_clocks] [mean_arrival [list $latest_clock]] $tree_delay]
+lassign [crossing_clock_pins] clk_side axi_side
+set chain [balance_chain axi_clk axi_clk_delay "" $clk_side $axi_side 0.0 {}]
+puts [format "top eco: %d buffers ahead of axi_clk, crossing registers at %.3f ns on clk and %.3f ns on axi_clk" \
+    $chain [mean_arrival $clk_side] [mean_arrival $axi_side]]
+report_corner_slacks "top eco: balanced"
+detailed_placement
+
+# Repair setup and hold on the extracted wires and route what changed, with the router's own repair of routed timing,
+# which extracts and routes in rounds and undoes a round that loses. The tools include names it.
+if {$::env(TOP_ECO_REPAIR) eq ""} {
+    error "top eco: TOP_ECO_REPAIR names no repair of routed timing"
+}
+{*}$::env(TOP_ECO_REPAIR)
+check_antennas
+
+# Fail on a signal net that has pins to join and no wire
+set open {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend open [$net getName]
+    }
+}
+if {[llength $open] > 0} {
+    error "top eco: [llength $open] nets have no wire, such as [lrange $open 0 4]"
+}
+
+# Fill the rows again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+save_stage $::env(STAGE)
