@@ -502,8 +502,8 @@ Port ``p`` has a block of 1 KiB at 0x1000 + 0x400 * ``p``.
    * - 0x200 + 4 * e
      - DEST[e]
      - RW
-     - [2:0] output port, [8] valid, [16] stored parity (read only). A
-       write with [31] set stores the inverted parity. Reset: every entry
+     - [2:0] output port, [8] valid, [16] stored parity, even over [8] and
+       [2:0] (read only). A write with [31] set stores the inverted parity. Reset: every entry
        invalid with good parity. Entries at or above ``DEST_ENTRIES`` give
        SLVERR.
 

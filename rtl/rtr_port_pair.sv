@@ -179,8 +179,23 @@ module rtr_port_pair
   logic [7:0] sram_read_address1;
   logic [CODE_WIDTH-1:0] sram_read_data1;
 
+  // Register the BIST hold and the gate override at the pins, because the root clock-gate enables read them
+  // and a gate is clocked from the root of the tree, ahead of the registers that set the pins' budgets
+  logic bist_hold_q;
+  logic cg_force_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_hold_q <= 1'b0;
+      cg_force_q <= 1'b0;
+    end else begin
+      bist_hold_q <= bist_hold;
+      cg_force_q <= cg_force;
+    end
+  end
+
   for (genvar l = 0; l < 2; l++) begin : gen_slice_gate
-    assign slice_enable[l] = cg_force || in_active[l] || out_active[l] || table_write[l] || inject_write_parity[l] || inject_read_parity[l] || bist_busy || bist_clear;
+    assign slice_enable[l] = cg_force_q || in_active[l] || out_active[l] || table_write[l] || inject_write_parity[l] || inject_read_parity[l] || bist_busy || bist_clear;
 
     rtr_clock_gate u_gate (
       .clk(clk),
@@ -190,7 +205,7 @@ module rtr_port_pair
     );
   end
 
-  assign common_enable = cg_force || rb_req || bist_start || regs_active || collar_active;
+  assign common_enable = cg_force_q || rb_req || bist_start || regs_active || collar_active;
 
   rtr_clock_gate u_gate_common (
     .clk(clk),
@@ -199,16 +214,6 @@ module rtr_port_pair
     .gated_clk(common_clk)
   );
 
-  // Register the BIST hold at the pin, because the input ports' clock-gate enables read it
-  logic bist_hold_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_hold_q <= 1'b0;
-    end else begin
-      bist_hold_q <= bist_hold;
-    end
-  end
 
   // Port 0 input
   rtr_in_port u_in_port0 (

@@ -1211,6 +1211,47 @@ module frymburk_rtr_tb;
     end
   endfunction
 
+  // Sweep every table entry: distinct contents read back, a write past the table, and the reset value
+  task automatic table_sweep();
+    logic [31:0] data;
+    logic [31:0] expected;
+    note("table sweep");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < DEST_ENTRIES; e++) begin
+        data = ((e % 5 != 4) ? 32'h100 : 32'h0) | 32'((e * 3 + p) % PORTS);
+        reg_write(dest_address(p, e), data);
+        model.table_write(p, e, data);
+      end
+    end
+    refresh_routes();
+
+    // Write past the table, at an address whose low bits name entry 6
+    for (int p = 0; p < PORTS; p++) begin
+      check_slverr(dest_address(p, 70), 1'b1, 1'b0, "DEST beyond DEST_ENTRIES");
+    end
+
+    // Read every entry back with its parity
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < DEST_ENTRIES; e++) begin
+        data = ((e % 5 != 4) ? 32'h100 : 32'h0) | 32'((e * 3 + p) % PORTS);
+        expected = data | (32'(^{data[8], data[2:0]}) << 16);
+        check_reg(dest_address(p, e), expected, 32'h0001_0107, $sformatf("DEST[%0d] of port %0d", e, p));
+      end
+    end
+
+    // Reset the core and read every entry as invalid with good parity
+    stop_traffic();
+    wait_drained(4000);
+    pulse_core_reset(RESET_CYCLES);
+    wait_links_up(LINK_TIMEOUT);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int e = 0; e < DEST_ENTRIES; e++) begin
+        check_reg(dest_address(p, e), 32'h0, 32'h0001_0107, $sformatf("DEST[%0d] of port %0d after a core reset", e, p));
+      end
+    end
+    restart_after_core_reset(LINK_TIMEOUT);
+  endtask
+
   task automatic test_errors();
     logic [31:0] value;
     logic [31:0] good;
@@ -1221,6 +1262,7 @@ module frymburk_rtr_tb;
     int id_out7;
     int id_out0;
     receivers_full_speed();
+    table_sweep();
 
     // Check the register map
     note("register map");
