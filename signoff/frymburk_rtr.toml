@@ -32,5 +32,5 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 
 # The chip grid feeds the block at its ten TopMetal2 taps on the north edge
 [power]
-sources.VDD = [["TopMetal2", 215.42, 2236.76], ["TopMetal2", 1065.12, 2236.76], ["TopMetal2", 1915.30, 2236.76], ["TopMetal2", 2765.47, 2236.76], ["TopMetal2", 3584.93, 2236.76]]
-sources.VSS = [["TopMetal2", 634.75, 2236.76], ["TopMetal2", 1481.09, 2236.76], ["TopMetal2", 2327.42, 2236.76], ["TopMetal2", 3173.76, 2236.76], ["TopMetal2", 4020.10, 2236.76]]
+sources.VDD = [["TopMetal2", 216.67, 2278.34], ["TopMetal2", 1068.96, 2278.34], ["TopMetal2", 1950.05, 2278.34], ["TopMetal2", 2802.82, 2278.34], ["TopMetal2", 3683.42, 2278.34]]
+sources.VSS = [["TopMetal2", 650.02, 2278.34], ["TopMetal2", 1516.70, 2278.34], ["TopMetal2", 2383.39, 2278.34], ["TopMetal2", 3250.08, 2278.34], ["TopMetal2", 4116.77, 2278.34]]
