@@ -49,3 +49,14 @@ ci:
 	$(MAKE) check-scan-rtr_port_pair check-gating-rtr_port_pair check-gating-chip check-sram-enables
 	$(MAKE) check-bad-cases
 	@echo "ci: every step passed"
+
+# Every level from a clean checkout to GDS, the sign-off command at each level, then the own checks; every
+# step runs even when one before it fails, and the target fails if any did
+signoff:
+	status=0; \
+	$(MAKE) gds-rtr_port_pair views-rtr_port_pair || status=1; \
+	$(SIGNOFF) signoff/rtr_port_pair.toml --out $(BUILD)/signoff/rtr_port_pair || status=1; \
+	$(MAKE) top-gds || status=1; \
+	$(SIGNOFF) signoff/frymburk_rtr.toml --out $(BUILD)/signoff/frymburk_rtr || status=1; \
+	$(MAKE) check-netlists || status=1; \
+	exit $$status

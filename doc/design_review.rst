@@ -224,12 +224,12 @@ netlist checks or of sign-off, and run records are cited by their titles.
        router shorter than the stop time does the same on its receive side.
      - high
      - Every receiver holds ready low for at least 8 cycles each time it
-       lowers it. The router's receive side meets this after a core reset
-       and a BIST start, but not when ready falls because
-       ``rx<p>_alive`` fell, where it can rise after 3 cycles.
-     - ``resets`` (a 2-cycle downstream reset while a flit is on ``tx3``)
-     - passes on the RTL. The receive side's case of a falling alive is open
-       and has no test.
+       lowers it. The router's input port counts the stop window from every
+       fall of ready, and raises ready only once it has run out.
+     - ``resets`` (a 2-cycle downstream reset while a flit is on ``tx3``,
+       and a 2-cycle drop of an idle sender's alive)
+     - passes on the RTL. The RTL before the fix raised ``rx2_ready`` after
+       3 cycles low in the second case, which the bench reports.
    * - M2
      - Inputs 0 and 1 each receive a head on VC 0 to output 0, which has one
        downstream credit, and both descriptors reach their queues on the same

@@ -741,11 +741,12 @@ slot that such a flit fills (case M1). The router's receive side lowers
    * - BIST start
      - 12 cycles, then until the router is idle, then the whole test
    * - ``rx<p>_alive`` low
-     - until the sampled ``rx<p>_alive`` is high again and the port is
-       empty, which can be as few as 3 cycles
+     - until the sampled ``rx<p>_alive`` is high again, the port is empty
+       and the stop window of 8 cycles has run out
 
-The RTL does not count the 8 cycles in the third case, so that case falls
-short of the rule and is open (case M1).
+The input port counts the stop window from the fall of ``ready`` in every
+case, and ``ready`` rises only once the count has run out. The bench's
+``resets`` run drops an idle sender's ``alive`` for 2 cycles to show it.
 
 Clock gating and power
 ----------------------

@@ -187,12 +187,12 @@ check-floorplan-$(PARTITION): $(PARTITION_DIR)/7_stitch.odb flow/check_floorplan
 .PHONY: picture-$(PARTITION)
 picture-$(PARTITION): $(PARTITION_DIR)/7_stitch.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" PICTURE_DEF=$(PARTITION_DIR)/7_stitch.def \
-	PICTURE_PNG=$(PARTITION_DIR)/place.png PICTURE_RESOLUTION=1.0 openroad -no_splash -exit flow/picture.tcl
+	PICTURE_PNG=$(PARTITION_DIR)/place.png PICTURE_RESOLUTION=3.0 openroad -no_splash -exit flow/picture.tcl
 
 .PHONY: picture-route-$(PARTITION)
 picture-route-$(PARTITION): $(PARTITION_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" PICTURE_DEF=$(PARTITION_DIR)/final.def \
-	PICTURE_PNG=$(PARTITION_DIR)/route.png PICTURE_RESOLUTION=1.0 openroad -no_splash -exit flow/picture.tcl
+	PICTURE_PNG=$(PARTITION_DIR)/route.png PICTURE_RESOLUTION=3.0 openroad -no_splash -exit flow/picture.tcl
 
 # Early sign-off of the stitched partition
 .PHONY: early-$(PARTITION)
