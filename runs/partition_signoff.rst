@@ -1,0 +1,103 @@
+Partition sign-off runs
+=======================
+
+The partition was run through the whole sign-off command three times, on
+the layouts of runs P4, P5 and P6 in the run table. Each run rebuilt the
+partition from its RTL with ``make gds-rtr_port_pair views-rtr_port_pair``
+and then ran ``signoff run signoff/rtr_port_pair.toml``.
+
+P4: first closure
+-----------------
+
+.. code-block:: text
+
+   FAIL  slack      setup/func/slow_1p08V_125C: -0.19777 ns, bist_hold to
+                    gen_slice_gate[0].u_gate.u_cell/GATE; 2 of 11075 endpoints miss
+   FAIL  structure  unread_input: 27 unread inputs not listed: rb_wdata[10] ...
+   FAIL  rtl        sync/rst_n: the design's JSON says "sync": true, but rst_n
+                    resets registers only asynchronously
+   FAIL  gatesim    22 of 22 fail from ones: ERROR [edge 4] the AXI4-Lite slave
+                    takes an access while the core is in reset
+   FAIL  mutants    all: 73.333 % (at least 85), 22 of 30 caught
+
+DRC, LVS, routing, antennas, grid, IR drop, hold and the electrical checks
+passed. The setup miss came from a partition input that reached the root
+clock-gate enables through logic: a gate is clocked at the root of the tree,
+so the tree's 1.4 to 1.6 ns below it came off a path that the pin budget
+already gave 70% of the period. The BIST hold is now registered at the pin.
+The unread write-data bits are listed with their reason, the partition's
+reset is described as asynchronous, and the bench judges the register port
+only once the power-up resets have acted, since a netlist run starts from
+any state.
+
+P5: BIST hold registered
+------------------------
+
+.. code-block:: text
+
+   FAIL  slack      setup/func/slow_1p08V_125C: -0.017478 ns, cg_force to
+                    gen_slice_gate[0].u_gate.u_cell/GATE; 2 of 11077 endpoints miss
+   FAIL  mutants    all: 73.333 % (at least 85), 22 of 30 caught
+   SIGNOFF FAIL rtr_port_pair: 26 passed; failed: mutants, slack
+
+The same path remained from the gate-override pin, which is now registered
+at the pin as well. The partition's own mutant draw left eight survivors in
+the destination tables and their register access, because no run wrote or
+read most entries. The errors run now writes every entry of every port,
+reads each back with its parity, writes past the table at an address whose
+low bits name a real entry, and reads every entry after a core reset.
+
+P6: gate override registered
+----------------------------
+
+The run on the sources of commit 3efba09 gives SIGNOFF PASS. It took 33
+minutes on 8 threads, of which the DRC deck with the kit's extra rules took
+most. The figures it wrote are in ``runs/signoff.csv``, which later runs are
+held to.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+         note: static, with ideal supplies: VDD at the 31 points of power.sources;
+         VSS at the 31 points of power.sources
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 1969 s
+         note: density was not checked
+   figures: synth_cells=16008 power_mw=18.875 setup_slack_ns=0.028741 hold_slack_ns=0.12499
+   SIGNOFF PASS rtr_port_pair: 28 passed; not applicable: frozen, rebuilt, levels, goals,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P4
+     - P5
+     - P6
+   * - worst setup slack (ns)
+     - -0.198
+     - -0.017
+     - +0.029
+   * - worst hold slack (ns)
+     - +0.122
+     - +0.119
+     - +0.125
+   * - static IR drop, fed at the strap ends
+     - 0.149% (a separate run)
+     - 0.148%
+     - 0.154%
+   * - utilization with fill and ties (sign-off)
+     - 53.4%
+     - 53.5%
+     - 53.3%
+   * - power in the workload (mW)
+     - 18.7
+     - 18.9
+     - 18.9
+   * - mutants caught, all and control
+     - 73% and 70%
+     - 73% and 70%
+     - 93% and 80%

@@ -1,0 +1,162 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold) with 5% OCV and the setup uncertainty;
+"flow" figures are the layout tool's own, "sign-off" figures come from the
+sign-off command. Area is standard cells and macros unless the row says
+otherwise. The record named in the last column gives the paths and reports.
+
+Partition ``rtr_port_pair``
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1, first real RTL (64 table entries)
+     - 62b27b0
+     - placement
+     - +0.478 (flow)
+     - 0
+     -
+     -
+     -
+     - 759,440 after synthesis
+     - partition_macros
+   * - P2, turned columns against an unturned stack
+     - 62b27b0
+     - global route
+     - -0.134 / -0.442 (flow)
+     - -0.134 / -0.829
+     -
+     - 34,230 / 37,630
+     -
+     -
+     - partition_macros
+   * - P3, grid straps moved off the rails
+     - 8b15e7c
+     - global route
+     -
+     -
+     -
+     - 34,823 to 1
+     -
+     -
+     - partition_grid_congestion
+   * - P4, first closure to GDS
+     - 8b15e7c
+     - sign-off
+     - -0.198 (sign-off)
+     -
+     - +0.122
+     - 0
+     - 0
+     - 931,012
+     - partition_route, partition_signoff
+   * - P5, BIST hold registered, ready rule, table ties
+     - c232fdb
+     - sign-off
+     - -0.017 (sign-off)
+     -
+     - +0.119
+     - 0
+     - 0
+     - 932,364
+     - partition_signoff
+   * - P6, gate override registered
+     - 3efba09
+     - sign-off
+     - +0.029 (sign-off, PASS)
+     -
+     - +0.125
+     - 0
+     - 0
+     - 929,205
+     - partition_signoff
+
+Top ``frymburk_rtr``
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - top's own area (um2)
+     - record
+   * - T1, first RTL, stand-in partition views, no fence
+     - d8cb596
+     - placement
+     - -14.143 (flow)
+     - -6,714.9
+     -
+     -
+     -
+     - 233,010 after synthesis
+     - top_loop_timing
+   * - T2, loop fenced, stand-in views
+     - 62b27b0
+     - global route
+     - -1.567 (flow)
+     -
+     -
+     - 0
+     -
+     -
+     - top_loop_timing
+   * - T3, shorter loop RTL, real views, cut wings
+     - 0251bf1
+     - global route
+     - +0.179 (flow, after repair)
+     - 0
+     -
+     - 0
+     -
+     - 344,634
+     - top_floorplan, top_route
+   * - T4, clock tree, routing and ECO
+     - 3d8be24
+     - GDS
+     - +0.510 (sign-off slack group)
+     - 0
+     - +0.074
+     - 0
+     - 0 (router)
+     - 430,951
+     - top_clock_route
+
+   * - T5, T4's scripts on the P6 partition views
+     - 3efba09
+     - GDS
+     - -0.617 (sign-off slack group)
+     - -20.57
+     - +0.091
+     - 0
+     - 0 (router)
+     - 362,201
+     - this table
+
+T4 used partition views written from the P4 layout, and its routed ECO
+closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
+``make top-gds`` gives on the last partition: the same ECO stopped after
+its fourth round for too little gain, and 125 crossbar endpoints miss setup
+(worst ``u_pair2/xin1_code[33]`` to ``u_pair0/xout0_code[33]``). Its sign-off
+groups at the top also show 9 partition scan outputs over the slew limit,
+1,224 link ports with no buffer, and one antenna violation
+(``u_pair0/xout0_code[63]``, ratio 262 against 200).
