@@ -65,6 +65,23 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# Give each cut layer its resistance from the technology LEF again. The platform's RC file sets the vias to a tenth
+# of it, and the extracted wires then ran up to 1 ns fast on the top's long nets against the kit's extraction.
+set lef [open $::env(TECH_LEF)]
+set cut_layer ""
+foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+        set cut_layer ""
+        set layer_name $name
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut_layer $layer_name
+    } elseif {$cut_layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        [$tech findLayer $cut_layer] setResistance $ohms
+        set cut_layer ""
+    }
+}
+close $lef
+
 # Save the stage as a database and as DEF for the open tools
 proc save_stage {name} {
     set path $::env(LEVEL_DIR)/$name
