@@ -34,6 +34,9 @@ export MACRO_HALO := 10.0
 export PIN_LAYER := Metal4
 export PIN_EDGE_SPACE := 20.0
 
+# Extraction: capacitance at each corner against the kit's nominal rules; a corner not named keeps them
+export RC_SCALES := slow 1.12 fast 0.88
+
 # Power grid
 export PDN_M5_WIDTH := 1.8
 export PDN_M5_SPACING := 1.98
@@ -42,7 +45,8 @@ export PDN_M5_PITCH := 60.48
 export PDN_M5_OFFSET := 5.67
 export PDN_TM1_WIDTH := 5.0
 export PDN_TM1_SPACING := 5.0
-export PDN_TM1_PITCH := 34.0
+# TopMetal1 pitch is a whole number of sites, so that the top's straps can continue the partition's below it
+export PDN_TM1_PITCH := 33.6
 export PDN_TM1_OFFSET := 10.0
 export PDN_RAIL_VIA_COLUMNS := 2
 
@@ -95,7 +99,7 @@ MAX_ROUTING_LAYER_rtr_port_pair := Metal5
 MAX_ROUTING_LAYER_frymburk_rtr := TopMetal1
 
 # Partition stages
-$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_DIR)/synth.v flow/load.tcl flow/floorplan.tcl flow/tracks.tcl
+$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_DIR)/synth.v flow/flow.mk flow/load.tcl flow/floorplan.tcl flow/tracks.tcl
 	$(call run_stage,$(PARTITION),,flow/floorplan.tcl)
 $(PARTITION_DIR)/2_macros.odb: $(PARTITION_DIR)/1_floorplan.odb flow/macros.tcl
 	$(call run_stage,$(PARTITION),$<,flow/macros.tcl)

@@ -80,10 +80,21 @@ dict for {clock count} $::env(SCAN_CHAINS) {
             }
         }
 
-        # Take scan_out off its tie cell and onto the last flop
+        # Take scan_out off its tie cell and onto a buffer of its own at the pin. The last flop can drive a
+        # functional port too, and a net that reaches two ports gave both a slew over the limit at the top.
         set tied [$scan_out getNet]
         $scan_out disconnect
-        $scan_out connect $previous
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)] "scan_out_buffer_$index"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $port_net
+        $scan_out connect $port_net
+        set pin [lindex [$scan_out getBPins] 0]
+        set core [$block getCoreArea]
+        set x [expr {min(max([[$pin getBBox] xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max([[$pin getBBox] yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
             set loads 0
             foreach iterm [$tied getITerms] {

@@ -1,9 +1,12 @@
 # Layout stages of the top
 
-# Floorplan
-export TOP_CHANNEL := 20.16
+# Floorplan: the channels follow from the partition's width and the TopMetal1 pitch, and must stay within this
+export TOP_CHANNEL_MAX := 25.0
 export TOP_SIDE_MARGIN := 10.08
-export TOP_PIN_STRIP := 10.08
+# Pin strip: a margin below the rows, and rows for the link ports' buffers
+export TOP_PORT_MARGIN := 3.78
+export TOP_PORT_ROWS := 3
+export TOP_PORT_BUFFER := sg13g2_buf_2
 export TOP_ROUTING_BAND := 170.0
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
@@ -19,14 +22,17 @@ export TOP_SLICE_DENSITY := 0.45
 export TOP_NORTH_PIN_PITCH := 3.84
 
 # Power grid: TopMetal1 down, TopMetal2 across, a TopMetal2 supply bus and its taps on the north edge
-export TOP_PDN_TM1_WIDTH := 5.0
-export TOP_PDN_TM1_SPACING := 5.0
-export TOP_PDN_TM1_PITCH := 34.0
-export TOP_PDN_TM1_OFFSET := 10.0
+# TopMetal1 straps continue the partitions' own, so they share their width, spacing and pitch
+export TOP_PDN_TM1_WIDTH := $(PDN_TM1_WIDTH)
+export TOP_PDN_TM1_SPACING := $(PDN_TM1_SPACING)
+export TOP_PDN_TM1_PITCH := $(PDN_TM1_PITCH)
 export TOP_PDN_TM2_WIDTH := 10.0
 export TOP_PDN_TM2_SPACING := 5.0
 export TOP_PDN_TM2_PITCH := 60.0
-export TOP_PDN_NORTH_INSET := 5.0
+export TOP_PDN_INSET := 5.0
+# A narrower pair over the pin strip's three rows
+export TOP_PDN_STRIP_WIDTH := 4.0
+export TOP_PDN_STRIP_SPACING := 3.0
 export TOP_PDN_FEEDS := 8
 export TOP_PDN_FEED_WIDTH := 10.0
 export TOP_PDN_BUS_WIDTH := 20.0
@@ -58,8 +64,6 @@ export TOP_CLOCK_LINK_MARGIN := 0.15
 TOP_ROUTE_REPAIR_OPTIONS ?=
 export TOP_ROUTE_REPAIR_OPTIONS
 
-# Extraction: capacitance at each corner against the kit's nominal rules
-export TOP_RC_SCALES := slow 1.12 fast 0.88
 
 # Repair on the routed layout: the command comes from tools/, and the stage stops without one
 TOP_ECO_REPAIR ?=

@@ -12,7 +12,7 @@ write_spef $spef
 set file [open $spef]
 set text [read $file]
 close $file
-foreach {corner scale} $::env(TOP_RC_SCALES) {
+foreach {corner scale} $::env(RC_SCALES) {
     set corner_spef [file rootname $spef]_$corner.spef
     set file [open $corner_spef w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]

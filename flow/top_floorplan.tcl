@@ -56,10 +56,21 @@ dict for {group value} $area {
     puts [format "top floorplan: %-5s %5d cells %9.0f um2" $group [dict get $members $group] $value]
 }
 
-# Width from the partition row
-set channel $::env(TOP_CHANNEL)
+# Width from the partition row. Each partition starts a whole number of TopMetal1 pitches after the one before, so
+# that the top's straps below and above the row continue the partitions' own.
+set pitch $::env(TOP_PDN_TM1_PITCH)
+set channel [snap_up [expr {[snap_up $partition_width $pitch] - $partition_width}] $site_width]
+if {$channel > $::env(TOP_CHANNEL_MAX)} {
+    error [format "top floorplan: channels of %.2f um at a partition width of %.2f um, over %s um" $channel \
+        $partition_width $::env(TOP_CHANNEL_MAX)]
+}
+puts [format "top floorplan: channels of %.2f um" $channel]
 set side $::env(TOP_SIDE_MARGIN)
-set strip [snap_up $::env(TOP_PIN_STRIP) $row_height]
+
+# Pin strip: a margin for the pins' wires, then rows for the link ports' buffers and an empty row below the
+# partitions, because a rail on their edge would run into their own first rail
+set margin [snap_up $::env(TOP_PORT_MARGIN) $row_height]
+set strip [expr {$margin + ($::env(TOP_PORT_ROWS) + 1) * $row_height}]
 set die_width [snap_up [expr {2 * $side + 4 * $partition_width + 3 * $channel}] $site_width]
 set core_width [expr {$die_width - 2 * $side}]
 
@@ -85,24 +96,30 @@ set die_height [expr {$core_top + [snap_up $::env(TOP_NORTH_MARGIN) $row_height]
 puts [format "top floorplan: die %.2f x %.2f um (%.2f to 1)" $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $side $strip [expr {$die_width - $side}] $core_top]
+    -core_area [list $side $margin [expr {$die_width - $side}] $core_top]
 source $::env(FLOW_DIR)/tracks.tcl
 
-# Keep rows in the routing band and the logic band only, so nothing is placed beside or below the partitions.
+# Keep rows in the pin strip, the routing band and the logic band only, so nothing is placed beside the partitions.
 # The band's first row stays empty too, because its lower rail would lie on the partitions' edge.
 set removed 0
 foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] < [units [expr {$core_bottom + $row_height}]] - 1} {
+    set y [lindex [$row getOrigin] 1]
+    if {$y >= [units [expr {$strip - $row_height}]] - 1 && $y < [units [expr {$core_bottom + $row_height}]] - 1} {
         odb::dbRow_destroy $row
         incr removed
     }
 }
 puts "top floorplan: $removed rows beside the partitions removed"
 
+# Keep the pin strip for the link ports' buffers
+set ports [odb::dbRegion_create $block ports]
+odb::dbBox_create $ports [units $side] [units $margin] [units [expr {$die_width - $side}]] [units [expr {$strip - $row_height}]]
+puts [format "top floorplan: pin strip rows from %.2f to %.2f um" $margin [expr {$strip - $row_height}]]
+
 # Place the partitions, pair k from west to east
 set index 0
 foreach inst $partitions {
-    set x [expr {round(($side + $index * ($partition_width + $channel)) / $site_width) * $site_width}]
+    set x [expr {$side + $index * round(($partition_width + $channel) / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $strip] -orientation R0
     $inst setPlacementStatus FIRM
     puts [format "top floorplan: %s at (%.2f, %.2f)" [$inst getName] $x $strip]

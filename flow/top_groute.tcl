@@ -22,20 +22,28 @@ proc add_diode {net x y region} {
     incr ::diodes
 }
 
-# Find the lowest row above the partitions, where the diodes of their north pins go
+# Find the lowest row above the partitions, where the diodes of their north pins go, and the highest row below them
+# in the pin strip, where those of their south pins go
 set partition_top 0
+set partition_bottom inf
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
         set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+        set partition_bottom [expr {min($partition_bottom, [[$inst getBBox] yMin])}]
     }
 }
 set diode_row_y inf
+set south_row_y -inf
 foreach row [$block getRows] {
     set y [lindex [$row getOrigin] 1]
     if {$y >= $partition_top && $y < $diode_row_y} {
         set diode_row_y $y
     }
+    if {$y + [[$row getSite] getHeight] <= $partition_bottom && $y > $south_row_y} {
+        set south_row_y $y
+    }
 }
+set partition_middle [expr {($partition_top + $partition_bottom) / 2}]
 
 # Put a diode beside each partition input that the top's logic drives, and beside each gate that a partition drives.
 # The database's antenna check sees only what the partition's abstract states, while the merged layout can break
@@ -49,7 +57,11 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
         if {[$term isInputSignal]} {
             set box [$term getBBox]
-            add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] $diode_row_y NULL
+            if {[$box yMin] < $partition_middle} {
+                add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] $south_row_y [$block findRegion ports]
+            } else {
+                add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] $diode_row_y NULL
+            }
             incr inputs
         } elseif {[$term isOutputSignal]} {
             foreach sink [$net getITerms] {

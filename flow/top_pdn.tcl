@@ -22,9 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set north 0
+set partitions {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(PARTITION)} {
         set north [expr {max($north, [[$inst getBBox] yMax])}]
+        lappend partitions $inst
     }
 }
 if {$north == 0} {
@@ -38,8 +40,8 @@ set core_bottom [microns [$core yMin]]
 set width $::env(TOP_PDN_TM2_WIDTH)
 set spacing $::env(TOP_PDN_TM2_SPACING)
 set pair [expr {2 * $width + $spacing}]
-set inside [expr {$north - $::env(TOP_PDN_NORTH_INSET) - $pair}]
-set first [expr {$north + $::env(TOP_PDN_NORTH_INSET)}]
+set inside [expr {$north - $::env(TOP_PDN_INSET) - $pair}]
+set first [expr {$north + $::env(TOP_PDN_INSET)}]
 set bus_width $::env(TOP_PDN_BUS_WIDTH)
 set bus_pair [expr {2 * $bus_width + $spacing}]
 set bus [expr {[microns [$die yMax]] - $::env(TOP_PDN_TAP_HEIGHT) - $bus_pair}]
@@ -48,17 +50,50 @@ set pitch [expr {floor(($bus - $spacing - $pair - $first) / $count * 100.0) / 10
 puts [format "top grid: TopMetal2 pair at %.2f um inside the partitions, %d pairs from %.2f um at a pitch of %.2f um, bus at %.2f um" \
     $inside [expr {$count + 1}] $first $pitch $bus]
 
+# Line the TopMetal1 straps up with the westmost partition's, which begin with a ground strap, so that the straps
+# below the partitions (over the pin strip) and above them join the partitions' own end to end
+set west [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions] 0]
+set ground_left {}
+foreach pin [[[$west getMaster] findMTerm VSS] getMPins] {
+    foreach box [$pin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+            lappend ground_left [$box xMin]
+        }
+    }
+}
+if {[llength $ground_left] == 0} {
+    error "top grid: [$west getName] has no TopMetal1 ground strap"
+}
+set strap_centre [expr {[microns [[$west getBBox] xMin]] + [microns [tcl::mathfunc::min {*}$ground_left]] \
+    + $::env(TOP_PDN_TM1_WIDTH) / 2.0}]
+set tm1_offset [snap [expr {fmod($strap_centre - [microns [$core xMin]], $::env(TOP_PDN_TM1_PITCH))}]]
+puts [format "top grid: TopMetal1 ground straps from %.2f um, in line with %s" $tm1_offset [$west getName]]
+
 # Core grid: rails, TopMetal1 down and TopMetal2 across; an offset places a strap's centre line, and counts are of pairs
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(TOP_PDN_TM1_WIDTH) -pitch $::env(TOP_PDN_TM1_PITCH) \
-    -spacing $::env(TOP_PDN_TM1_SPACING) -offset $::env(TOP_PDN_TM1_OFFSET)
+    -spacing $::env(TOP_PDN_TM1_SPACING) -offset $tm1_offset -starts_with GROUND
 add_pdn_stripe -grid core -layer TopMetal2 -width $width -spacing $spacing -pitch [expr {2 * $pair}] \
     -offset [snap [expr {$inside + $width / 2.0 - $core_bottom}]] -number_of_straps 1
 add_pdn_stripe -grid core -layer TopMetal2 -width $width -spacing $spacing -pitch $pitch \
     -offset [snap [expr {$first + $width / 2.0 - $core_bottom}]] -number_of_straps [expr {$count + 1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $bus_width -spacing $spacing -pitch [expr {2 * $bus_pair}] \
     -offset [snap [expr {$bus + $bus_width / 2.0 - $core_bottom}]] -number_of_straps 1 -allow_out_of_core
+
+# Pin strip: a narrow TopMetal2 pair over its rows, and a pair across the partitions just inside their south edge
+set south [microns [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]]
+set south_inside [expr {$south + $::env(TOP_PDN_INSET)}]
+set strip_box [lindex [[$block findRegion ports] getBoundaries] 0]
+set strip_width $::env(TOP_PDN_STRIP_WIDTH)
+set strip_spacing $::env(TOP_PDN_STRIP_SPACING)
+set strip_pair [expr {2 * $strip_width + $strip_spacing}]
+set strip_vdd [snap [expr {([microns [$strip_box yMin]] + [microns [$strip_box yMax]] - $strip_pair) / 2.0}]]
+add_pdn_stripe -grid core -layer TopMetal2 -width $strip_width -spacing $strip_spacing -pitch [expr {2 * $strip_pair}] \
+    -offset [snap [expr {$strip_vdd + $strip_width / 2.0 - $core_bottom}]] -number_of_straps 1
+add_pdn_stripe -grid core -layer TopMetal2 -width $width -spacing $spacing -pitch [expr {2 * $pair}] \
+    -offset [snap [expr {$south_inside + $width / 2.0 - $core_bottom}]] -number_of_straps 1
+puts [format "top grid: TopMetal2 pair at %.2f um over the pin strip and at %.2f um inside the partitions" $strip_vdd $south_inside]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -85,9 +120,12 @@ proc strap_at {name y} {
 # Find the free spot nearest a target for a stub that passes through a strap of another net, away from its vias
 # and from the stubs already drawn
 set taken {}
-proc free_spot {name y target stub} {
+proc free_spot {name y target stub {height 0}} {
+    if {$height == 0} {
+        set height $::width
+    }
     set low [units $y]
-    set high [expr {$low + [units $::width]}]
+    set high [expr {$low + [units $height]}]
     set vias {}
     foreach swire [[$::block findNet $name] getSWires] {
         foreach box [$swire getWires] {
@@ -174,6 +212,30 @@ foreach inst [$block getInsts] {
     }
 }
 puts "top grid: $drawn TopMetal2 feeds from the band into the partitions' north ends"
+
+# Join the pin strip's pair to the south inside pair the same way. VDD runs up from the strip's VDD strap through a
+# gap in its VSS strap, and VSS from the strip's VSS strap through a gap in the inside VDD strap.
+set strip_vss [expr {$strip_vdd + $strip_width + $strip_spacing}]
+set south_vss [expr {$south_inside + $width + $spacing}]
+set taken {}
+set drawn 0
+foreach inst $partitions {
+    set left [microns [[$inst getBBox] xMin]]
+    set span [microns [[$inst getBBox] getDX]]
+    for {set index 0} {$index < $feeds} {incr index} {
+        set target [snap [expr {$left + ($index + 0.25) * $span / $feeds}]]
+        set centre [free_spot VSS $strip_vss $target $feed $strip_width]
+        cut_gap VSS $strip_vss $centre $feed
+        add_stub VDD $centre $feed $strip_vdd [expr {$south_inside + $width}]
+
+        set target [snap [expr {$left + ($index + 0.75) * $span / $feeds}]]
+        set centre [free_spot VDD $south_inside $target $feed]
+        cut_gap VDD $south_inside $centre $feed
+        add_stub VSS $centre $feed $strip_vss [expr {$south_vss + $width}]
+        incr drawn 2
+    }
+}
+puts "top grid: $drawn TopMetal2 feeds from the pin strip into the partitions' south ends"
 
 # Make the supply ports
 foreach name {VDD VSS} {

@@ -96,6 +96,10 @@ proc drive_scan_out {port_name source} {
 # Stitch the top's two chains, one per clock domain
 foreach {root index} {clk 8 axi_clk 9} {
     set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set port_buffer [lindex [$scan_in getITerms] 0]
+    if {[llength [$scan_in getITerms]] == 1 && [[$port_buffer getInst] findITerm X] ne "NULL"} {
+        set scan_in [[[$port_buffer getInst] findITerm X] getNet]
+    }
     set flops [order_chain [dict get $chains $root] [centre [$block findBTerm "scan_in\[$index\]"]]]
 
     # End the chain on no synchronizer's first stage, whose output must see a small load

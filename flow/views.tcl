@@ -5,9 +5,20 @@ source $::env(FLOW_DIR)/load.tcl
 set views $::env(LEVEL_DIR)/views
 file mkdir $views
 
-# Time the routed partition at this session's one corner, with the extracted wires
-read_spef $::env(SPEF)
+# Time the routed partition at this session's one corner, with the extracted wires scaled as the top's are
 set corner $::env(TIMING_CORNERS)
+set scale 1.0
+if {[dict exists $::env(RC_SCALES) $corner]} {
+    set scale [dict get $::env(RC_SCALES) $corner]
+}
+set file [open $::env(SPEF)]
+set text [read $file]
+close $file
+set corner_spef $::env(LEVEL_DIR)/views/final_$corner.spef
+set file [open $corner_spef w]
+puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+close $file
+read_spef $corner_spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

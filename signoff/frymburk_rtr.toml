@@ -32,5 +32,5 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 
 # The chip grid feeds the block at its ten TopMetal2 taps on the north edge
 [power]
-sources.VDD = [["TopMetal2", 216.67, 2278.34], ["TopMetal2", 1068.96, 2278.34], ["TopMetal2", 1950.05, 2278.34], ["TopMetal2", 2802.82, 2278.34], ["TopMetal2", 3683.42, 2278.34]]
-sources.VSS = [["TopMetal2", 650.02, 2278.34], ["TopMetal2", 1516.70, 2278.34], ["TopMetal2", 2383.39, 2278.34], ["TopMetal2", 3250.08, 2278.34], ["TopMetal2", 4116.77, 2278.34]]
+sources.VDD = [["TopMetal2", 215.45, 2285.90], ["TopMetal2", 1086.84, 2285.90], ["TopMetal2", 1929.91, 2285.90], ["TopMetal2", 2800.82, 2285.90], ["TopMetal2", 3674.14, 2285.90]]
+sources.VSS = [["TopMetal2", 646.34, 2285.90], ["TopMetal2", 1508.14, 2285.90], ["TopMetal2", 2369.93, 2285.90], ["TopMetal2", 3231.72, 2285.90], ["TopMetal2", 4093.51, 2285.90]]

@@ -91,5 +91,5 @@ reason = "the pair's registers take write-data bits 0 to 2, 8 and 31 only; the b
 
 # Written by flow/power_sources.py from the routed partition
 [power]
-sources.VDD = [["TopMetal1", 30.08, 1690.94], ["TopMetal1", 64.08, 1690.94], ["TopMetal1", 98.08, 1690.94], ["TopMetal1", 132.08, 1690.94], ["TopMetal1", 166.08, 1690.94], ["TopMetal1", 200.08, 1690.94], ["TopMetal1", 234.08, 1690.94], ["TopMetal1", 268.08, 1690.94], ["TopMetal1", 302.08, 1690.94], ["TopMetal1", 336.08, 1690.94], ["TopMetal1", 370.08, 1690.94], ["TopMetal1", 404.08, 1690.94], ["TopMetal1", 438.08, 1690.94], ["TopMetal1", 472.08, 1690.94], ["TopMetal1", 506.08, 1690.94], ["TopMetal1", 540.08, 1690.94], ["TopMetal1", 574.08, 1690.94], ["TopMetal1", 608.08, 1690.94], ["TopMetal1", 642.08, 1690.94], ["TopMetal1", 676.08, 1690.94], ["TopMetal1", 710.08, 1690.94], ["TopMetal1", 744.08, 1690.94], ["TopMetal1", 778.08, 1690.94], ["TopMetal1", 812.08, 1690.94], ["TopMetal1", 846.08, 1690.94], ["TopMetal1", 880.08, 1690.94], ["TopMetal1", 914.08, 1690.94], ["TopMetal1", 948.08, 1690.94], ["TopMetal1", 982.08, 1690.94], ["TopMetal1", 1016.08, 1690.94], ["TopMetal1", 1050.08, 1690.94]]
-sources.VSS = [["TopMetal1", 20.08, 1690.94], ["TopMetal1", 54.08, 1690.94], ["TopMetal1", 88.08, 1690.94], ["TopMetal1", 122.08, 1690.94], ["TopMetal1", 156.08, 1690.94], ["TopMetal1", 190.08, 1690.94], ["TopMetal1", 224.08, 1690.94], ["TopMetal1", 258.08, 1690.94], ["TopMetal1", 292.08, 1690.94], ["TopMetal1", 326.08, 1690.94], ["TopMetal1", 360.08, 1690.94], ["TopMetal1", 394.08, 1690.94], ["TopMetal1", 428.08, 1690.94], ["TopMetal1", 462.08, 1690.94], ["TopMetal1", 496.08, 1690.94], ["TopMetal1", 530.08, 1690.94], ["TopMetal1", 564.08, 1690.94], ["TopMetal1", 598.08, 1690.94], ["TopMetal1", 632.08, 1690.94], ["TopMetal1", 666.08, 1690.94], ["TopMetal1", 700.08, 1690.94], ["TopMetal1", 734.08, 1690.94], ["TopMetal1", 768.08, 1690.94], ["TopMetal1", 802.08, 1690.94], ["TopMetal1", 836.08, 1690.94], ["TopMetal1", 870.08, 1690.94], ["TopMetal1", 904.08, 1690.94], ["TopMetal1", 938.08, 1690.94], ["TopMetal1", 972.08, 1690.94], ["TopMetal1", 1006.08, 1690.94], ["TopMetal1", 1040.08, 1690.94]]
+sources.VDD = [["TopMetal1", 30.08, 1690.94], ["TopMetal1", 63.68, 1690.94], ["TopMetal1", 97.28, 1690.94], ["TopMetal1", 130.88, 1690.94], ["TopMetal1", 164.48, 1690.94], ["TopMetal1", 198.08, 1690.94], ["TopMetal1", 231.68, 1690.94], ["TopMetal1", 265.28, 1690.94], ["TopMetal1", 298.88, 1690.94], ["TopMetal1", 332.48, 1690.94], ["TopMetal1", 366.08, 1690.94], ["TopMetal1", 399.68, 1690.94], ["TopMetal1", 433.28, 1690.94], ["TopMetal1", 466.88, 1690.94], ["TopMetal1", 500.48, 1690.94], ["TopMetal1", 534.08, 1690.94], ["TopMetal1", 567.68, 1690.94], ["TopMetal1", 601.28, 1690.94], ["TopMetal1", 634.88, 1690.94], ["TopMetal1", 668.48, 1690.94], ["TopMetal1", 702.08, 1690.94], ["TopMetal1", 735.68, 1690.94], ["TopMetal1", 769.28, 1690.94], ["TopMetal1", 802.88, 1690.94], ["TopMetal1", 836.48, 1690.94], ["TopMetal1", 870.08, 1690.94], ["TopMetal1", 903.68, 1690.94], ["TopMetal1", 937.28, 1690.94], ["TopMetal1", 970.88, 1690.94], ["TopMetal1", 1004.48, 1690.94], ["TopMetal1", 1038.08, 1690.94]]
+sources.VSS = [["TopMetal1", 20.08, 1690.94], ["TopMetal1", 53.68, 1690.94], ["TopMetal1", 87.28, 1690.94], ["TopMetal1", 120.88, 1690.94], ["TopMetal1", 154.48, 1690.94], ["TopMetal1", 188.08, 1690.94], ["TopMetal1", 221.68, 1690.94], ["TopMetal1", 255.28, 1690.94], ["TopMetal1", 288.88, 1690.94], ["TopMetal1", 322.48, 1690.94], ["TopMetal1", 356.08, 1690.94], ["TopMetal1", 389.68, 1690.94], ["TopMetal1", 423.28, 1690.94], ["TopMetal1", 456.88, 1690.94], ["TopMetal1", 490.48, 1690.94], ["TopMetal1", 524.08, 1690.94], ["TopMetal1", 557.68, 1690.94], ["TopMetal1", 591.28, 1690.94], ["TopMetal1", 624.88, 1690.94], ["TopMetal1", 658.48, 1690.94], ["TopMetal1", 692.08, 1690.94], ["TopMetal1", 725.68, 1690.94], ["TopMetal1", 759.28, 1690.94], ["TopMetal1", 792.88, 1690.94], ["TopMetal1", 826.48, 1690.94], ["TopMetal1", 860.08, 1690.94], ["TopMetal1", 893.68, 1690.94], ["TopMetal1", 927.28, 1690.94], ["TopMetal1", 960.88, 1690.94], ["TopMetal1", 994.48, 1690.94], ["TopMetal1", 1028.08, 1690.94]]
