@@ -70,6 +70,7 @@ dict for {clock count} $::env(SCAN_CHAINS) {
     incr expected $count
 }
 set lengths {}
+set domain_lengths {}
 set chained 0
 set chain_faults {}
 for {set index $::env(SCAN_FIRST_CHAIN)} {$index < $::env(SCAN_FIRST_CHAIN) + $expected} {incr index} {
@@ -100,14 +101,20 @@ for {set index $::env(SCAN_FIRST_CHAIN)} {$index < $::env(SCAN_FIRST_CHAIN) + $e
         lappend chain_faults "chain $index ends on synchronizer stage [$last getName]"
     }
     lappend lengths $length
+    dict lappend domain_lengths [lindex $clocks 0] $length
     incr chained $length
 }
 set longest [tcl::mathfunc::max 0 {*}$lengths]
-set shortest [tcl::mathfunc::min $scan_flops {*}$lengths]
+
+# Balance the chains of each clock domain, since a domain's chains shift together
+set spread 0
+dict for {clock domain} $domain_lengths {
+    set spread [expr {max($spread, [tcl::mathfunc::max {*}$domain] - [tcl::mathfunc::min {*}$domain])}]
+}
 verdict "scan chains" [expr {[llength $chain_faults] == 0 && [llength $lengths] == $expected && $chained == $scan_flops}] \
     "[llength $lengths] of $expected chains hold $chained of $scan_flops scan flops, lengths $lengths [join $chain_faults {, }]"
-verdict "scan chain lengths" [expr {$longest <= $::env(SCAN_MAX_LENGTH) && $longest - $shortest <= 1}] \
-    "longest $longest, shortest $shortest, limit $::env(SCAN_MAX_LENGTH)"
+verdict "scan chain lengths" [expr {$longest <= $::env(SCAN_MAX_LENGTH) && $spread <= 1}] \
+    "longest $longest, limit $::env(SCAN_MAX_LENGTH), widest spread within a clock domain $spread"
 
 # Scan enable tree: the port drives buffers only, each net within the fanout limit
 set enable_net [[$block findBTerm scan_en] getNet]
