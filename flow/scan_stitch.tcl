@@ -14,6 +14,20 @@ foreach inst [$block getInsts] {
     dict lappend domains $clock $inst
 }
 
+# Tell whether a flop's reset pin comes from logic rather than a tie cell
+proc cleared_by_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    foreach driver [[$pin getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Order flops down one strip and back up the next, row by row, alternating along each row
 proc snake {flops downward} {
     set rows {}
@@ -60,6 +74,15 @@ dict for {clock count} $::env(SCAN_CHAINS) {
             }
         }
         set order [concat $synchronizers $others]
+
+        # End on a flop that the reset clears, so that scan_out is known once the core is out of reset
+        for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+            if {[cleared_by_reset [lindex $order $last]]} break
+        }
+        if {$last < 0} {
+            error "scan: chain $index has no flop that the reset clears"
+        }
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
         # Wire scan_in through every flop to scan_out
         set scan_in [$block findBTerm "scan_in\[$index\]"]

@@ -102,8 +102,9 @@ foreach name $order {
 puts [format "top pins: %d pins on the north edge from x %.2f to %.2f um, clk at %.2f um" [llength $order] \
     $first [expr {$first + ([llength $order] - 1) * $pitch}] [expr {$first + [llength $write] * $pitch}]]
 
-# Buffer each north port but the clocks and test controls in the top row, unless it meets only a buffer already. An input's loads
-# move behind the buffer, and an output port moves off its net, which may also feed the top's own logic.
+# Buffer each north port but the clocks and test controls in the top row, unless it meets only a buffer already. The
+# port keeps its net, so that the netlist and the parasitics name it alike, and every other pin on it moves behind
+# the buffer.
 set top_row NULL
 foreach row [$block getRows] {
     if {$top_row eq "NULL" || [lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
@@ -135,10 +136,12 @@ foreach name $order {
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm X] connect $inner_net
     } else {
-        $term disconnect
-        $term connect $inner_net
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm X] connect $inner_net
+        foreach pin [$port_net getITerms] {
+            $pin disconnect
+            $pin connect $inner_net
+        }
+        [$buffer findITerm A] connect $inner_net
+        [$buffer findITerm X] connect $port_net
     }
     set box [lindex [$term getBPins] 0]
     set x [[$box getBBox] xMin]
@@ -147,7 +150,7 @@ foreach name $order {
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
     if {![string match scan_in* $name]} {
-        [$term getNet] setDoNotTouch 1
+        $port_net setDoNotTouch 1
     }
     incr buffered
 }
