@@ -2,9 +2,9 @@ Integration
 ===========
 
 The router is delivered as one hard block, ``frymburk_rtr``. In the floorplan
-of the top's recorded runs it is 4,231.68 x 2,237.76 um. Its size follows the
-partition's, so it changes by some tens of micrometres whenever the partition
-is sized again. The block contains
+of the last recorded run (T6 of the run table) it is 4,308.96 x 2,286.90 um.
+Its size follows the partition's, so it changes by some tens of micrometres
+whenever the partition is sized again. The block contains
 four placed instances of the partition ``rtr_port_pair``, and you integrate
 only the top. Place the block with its south edge against the eight link-layer
 blocks, which abut it, and treat it as blocking every layer. The pin behaviour
@@ -62,12 +62,12 @@ Pins
    * - AXI4-Lite slave
      - north
      - 120
-     - in one group of 146 pins at 3.84 um pitch, from x = 1,873.92 to
-       2,430.72 um
+     - in one group of 146 pins at 3.84 um pitch, from x = 1,912.56 to
+       2,469.36 um
    * - ``clk``, ``rst_n``, ``axi_clk``, ``axi_rst_n``
      - north
      - 4
-     - in the same group, ``clk`` at x = 2,115.84 um, the middle of the
+     - in the same group, ``clk`` at x = 2,154.48 um, the middle of the
        edge
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - north
@@ -78,7 +78,9 @@ Pins
      - 5 + 5
      - TopMetal2 taps along the edge (see `Power`_)
 
-The positions are those of the top's recorded runs. Within a port the link
+The positions are those of run T6. Every signal port but the clocks,
+``scan_en`` and ``scan_mode`` meets exactly one buffer (``sg13g2_buf_2``)
+inside the block, so its load and drive are that buffer's. Within a port the link
 pins run from west to east in this order, and the bits of a bus in ascending
 order:
 

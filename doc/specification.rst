@@ -880,6 +880,9 @@ tied to ``VDD``.
 
 The top feeds each partition only at the north ends of its TopMetal1 straps.
 TopMetal2 carries power only and runs east-west in 10 um straps, 5 um apart.
+The rows of the pin strip below the partitions take their supply from the
+partitions' south ends, so their small current runs through the partitions'
+straps.
 
 .. list-table::
    :header-rows: 1
@@ -898,6 +901,14 @@ TopMetal2 carries power only and runs east-west in 10 um straps, 5 um apart.
      - 10 um TopMetal2 stubs, eight of each net over every partition, that
        join the inside pair to the band's first pair through gaps in the
        strap that each crosses
+   * - south inside pair
+     - one pair across all four partitions, 5 um above their south edge,
+       joined to their TopMetal1 pins
+   * - strip pair
+     - 4 um straps, 3 um apart, over the three rows of the pin strip
+   * - strip feeds
+     - 10 um stubs, eight of each net under every partition, that join the
+       strip pair to the south inside pair
    * - supply bus
      - two 20 um straps, ``VDD`` below ``VSS``, whose top lies 10 um below
        the north die edge
@@ -906,18 +917,20 @@ TopMetal2 carries power only and runs east-west in 10 um straps, 5 um apart.
        edge to their own bus strap, alternating along the edge
 
 Metal1 rails follow the top's own rows, and TopMetal1 straps, 5 um wide and
-5 um apart, repeat every 34 um over the core and stop at the partitions'
-outlines. The core grid joins Metal1 to TopMetal1 and TopMetal1 to TopMetal2.
+5 um apart, repeat every 33.6 um (70 sites) over the rows, a ground strap
+first. The core grid joins Metal1 to TopMetal1 and TopMetal1 to TopMetal2.
 All of a partition's current therefore enters at the inside pair and runs
 south in its own TopMetal1. The routing band has no Metal5 straps, which
 leaves Metal5 to the crossbar, and its repeater rows take their rails from the
 TopMetal1 straps.
 
-The feeds are needed because no single TopMetal1 pitch lines up with the pins
-of every partition. The partitions repeat every 1,057.92 um, which is not a
-multiple of the 34 um pitch, and a first grid that relied on TopMetal1 straps
-in the 20 um channels left the partitions cut off from the taps (run record
-*Top power grid*).
+Both levels use the same TopMetal1 width, spacing and pitch, and the
+partitions repeat every 1,075.2 um, exactly 32 pitches, so the top's straps
+lie in line with the partitions' own. They stop one row short of the
+partitions, because the rows next to the partitions are removed, and the
+TopMetal2 feeds join the two. A first grid that relied on TopMetal1 straps in
+the channels left the partitions cut off from the taps (run record *Top power
+grid*).
 
 Static IR drop may be 2% at 1.25 times full-load power. Drop scales with
 current, which makes this 2% / 1.25 = 1.6% at the workload's power. It is
@@ -938,8 +951,9 @@ The partition is a rectangle 1.6 high to 1 wide, and its core is sized for
 the synthesized netlist as its scan twin and multiplies the cell area by a
 growth factor (``CORE_REPAIR_GROWTH`` in the flow settings) for the tie cells,
 port buffers and high-fanout buffers that placement and repair add. The
-figures below are those of the partition whose views the top's runs used,
-with a growth of 1.10.
+figures below are those of the first full-size partition, with a growth of
+1.10. The current partition has 0.520 mm2 of cells after scan and repair, a
+core of 1,043 x 1,668 um and a die of 1,063.20 x 1,693.44 um.
 
 .. list-table::
    :header-rows: 1
@@ -1030,11 +1044,12 @@ Floorplan of the top
 --------------------
 
 The top is the four partitions in a row along its south edge, a pin strip
-below them, and its own area above them in two bands. The routing band
-carries the crossbar and admits only repeaters. The logic band holds the top's
-own cells, and its height is set by the allocation loop, which must be fenced
-in a compact area to meet timing. The figures below are those of the top's
-recorded runs, which used the partition views of 1,037.76 x 1,651.86 um.
+below them, and its own area above them in two bands. The pin strip holds a
+buffer for each link port. The routing band carries the crossbar and admits
+only repeaters. The logic band holds the top's own cells, and its height is
+set by the allocation loop, which must be fenced in a compact area to meet
+timing. The figures below are those of the current partition views, 1,063.20
+x 1,693.44 um.
 
 .. list-table::
    :header-rows: 1
@@ -1044,30 +1059,35 @@ recorded runs, which used the partition views of 1,037.76 x 1,651.86 um.
      - value
      - derivation
    * - partition die
-     - 1,037.76 x 1,651.86 um
+     - 1,063.20 x 1,693.44 um
      - from the partition's floorplan
+   * - channel
+     - 12.00 um
+     - up to the next whole TopMetal1 pitch of 33.6 um after a partition,
+       1,075.20 - 1,063.20 um
    * - width
-     - 4,231.68 um
-     - 4 x 1,037.76 + 3 channels of 20.16 + 2 x 10.08 um
+     - 4,308.96 um
+     - 4 x 1,063.20 + 3 channels of 12.00 + 2 x 10.08 um
    * - pin strip
-     - 11.34 um
-     - link pins on the die edge, partition pins just above
+     - 18.90 um
+     - a 3.78 um margin for the pins' wires, three rows of port buffers and
+       one empty row below the partitions
    * - routing band
      - 170.1 um
      - crossbar inputs and control buses on Metal3 and Metal5
    * - loop fence
-     - 977 x 397 um
-     - 186,094 um2 of loop cells at a density of 0.48 and 2.5 to 1
+     - 984 x 397 um
+     - 187,409 um2 of loop cells at a density of 0.48 and 2.5 to 1
    * - logic band
      - 396.9 um
      - the fence's height, above the 148.2 um that 54% over the whole width
        would need
    * - height
-     - 2,237.76 um
-     - 11.34 + 1,651.86 + 170.1 + 396.9 + 7.56 um north margin
+     - 2,286.90 um
+     - 18.90 + 1,693.44 + 170.1 + 396.9 + 7.56 um north margin
    * - aspect
-     - 1.89 to 1
-     - 4,231.68 / 2,237.76
+     - 1.88 to 1
+     - 4,308.96 / 2,286.90
 
 Only part of the logic band is used at its full height. The floorplan divides
 it as follows, sizing every region for 54% at a growth of 1.16 from the
@@ -1081,29 +1101,29 @@ synthesized cells (with scan twins) to the repaired placement.
      - size and place
      - contents
    * - loop fence
-     - 977 x 397 um at the centre of the band
+     - 984 x 397 um at the centre of the band
      - both allocators, ``rtr_alloc_ctrl`` and the logic that reaches only
        them
    * - free column
-     - 1,353.6 um wide at the full band height, with the fence at its centre
+     - 1,359.4 um wide at the full band height, with the fence at its centre
      - the register file, the AXI4-Lite slave, BIST control and other logic
-       of no single group (69,423 um2)
+       of no single group (69,301 um2)
    * - crossbar strips
-     - 18.9 um high over pairs 0 and 3, 52.9 um over the parts of pairs 1
+     - 18.9 um high over pairs 0 and 3, 49.1 um over the parts of pairs 1
        and 2 outside the column
-     - each pair's crossbar output registers and select logic (8,669 to
-       8,840 um2 a pair)
+     - each pair's crossbar output registers and select logic (8,609 to
+       8,689 um2 a pair)
    * - wings
      - the rows above the crossbar strips
      - hard placement blockages
 
-The channels between partitions are 20.16 um, within the specification's
+The channels between partitions are 12.00 um, within the specification's
 25 um, and hard blockages keep logic out of them. The placeable area is the
-logic band's rows less the blocked wings, 617,190 um2, and the placed top's
-own cells fill 52.7% of it against the specification's 54% (run record *Top
-floorplan against the 54% target*). The growth of 1.16 is measured from those
-runs, not derived, and it must be checked again once the top has a clock tree
-and detailed routes.
+logic band's rows less the blocked wings, 618,817 um2, and the rows of the pin
+strip. The floorplan and scan check measures the placed top's own cells at
+51.4% of 683,664 um2 against the specification's 54% (run T6 of the run
+table). The growth of 1.16 is measured from the runs of the run record *Top
+floorplan against the 54% target*, not derived.
 
 A compact fence is needed because the loop's high-fanout nets must span it
 within one cycle. Without a fence, the first placement spread the loop along a
@@ -1121,17 +1141,17 @@ width of the band, and the middle of the band is crossed by 8 x 68 = 544
 crossbar wires and the control and register buses, about 714 wires in all
 (case R3). At the 0.42 um pitch of Metal3 and Metal5, 714 wires on two layers
 need 714 / 2 x 0.42 = 150 um, and the 170 um band offers about 809 raw tracks.
-A soft placement blockage in the band admits only repeaters, which fill 2.7%
-of its rows. Global route of the top ended without overflow, although the
-router estimates that 5.4% of the die asks for more than detailed routing can
-fill, with the tightest spot in the loop fence (run record *Top timing at
-global route*). The top has not been routed in detail yet.
+A soft placement blockage in the band admits only repeaters. The top routes
+without overflow and without router violations (run T6).
 
 The 1,152 link pins (8 ports x 144) lie on the south edge directly below their
-partition's pins, and each link wire at the top is a short vertical stub. The
-146 signal pins of the north edge lie in one group at 3.84 um pitch from
-x = 1,873.92 to 2,430.72 um, with ``clk`` at 2,115.84 um, the middle of the
-die, so that the clock trunk starts above the loop fence. The ten supply taps
+partition's pins, and each link wire runs up to its port buffer in the pin
+strip and on to the partition's pin. The 146 signal pins of the north edge lie
+in one group at 3.84 um pitch from x = 1,912.56 to 2,469.36 um, with ``clk``
+at 2,154.48 um, the middle of the die, so that the clock trunk starts above
+the loop fence. Each north port but the clocks, ``scan_en`` and
+``scan_mode`` has a buffer in the top row, and the scan enable drives its own
+buffer tree. The ten supply taps
 lie along the north edge (see `Power grid`_). Signals use at most TopMetal1.
 
 Models

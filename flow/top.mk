@@ -173,3 +173,37 @@ check-floorplan-$(TOP): $(TOP_DIR)/placed.odb flow/check_floorplan.tcl flow/scan
 	LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) IN_DB=$< SDC=$(TOP_STAGE_SDC) \
 	MACRO_LEFS="$(MACRO_LEFS_$(TOP))" MACRO_LIBS="$(MACRO_LIBS_$(TOP))" MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(TOP)) \
 	$(PNR) -log $(TOP_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# Hand-off views of the top, one corner a session, in func mode, with the partitions timed by their own views
+$(TOP_DIR)/views/view.sdc: constraints/$(TOP).sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+top_view_session = LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) IN_DB=$(TOP_DIR)/final.odb SDC=$(TOP_DIR)/views/view.sdc \
+	SPEF=$(TOP_DIR)/final.spef MACRO_LEFS="$(MACRO_LEFS_$(TOP))" MACRO_LIBS= TIMING_CORNERS=$(1) \
+	MACRO_LIBS_$(1)=$(PARTITION_DIR)/views/$(PARTITION)_$(1).lib CLOCK_TREE_BUILT=1 VIEW_LEF=$(2) \
+	MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(TOP)) SIGNOFF_MODE=func \
+	$(PNR) -log $(TOP_DIR)/logs/views_$(1).log flow/views.tcl
+
+TOP_VIEW_INPUTS = $(TOP_DIR)/final.odb $(TOP_DIR)/views/view.sdc flow/views.tcl
+$(TOP_DIR)/views/$(TOP)_slow.lib $(TOP_DIR)/views/$(TOP).lef &: $(TOP_VIEW_INPUTS) $(PARTITION_LIB)
+	$(call top_view_session,slow,$(TOP_DIR)/views/$(TOP).lef)
+$(TOP_DIR)/views/$(TOP)_typ.lib: $(TOP_VIEW_INPUTS) $(PARTITION_DIR)/views/$(PARTITION)_typ.lib
+	$(call top_view_session,typ,)
+$(TOP_DIR)/views/$(TOP)_fast.lib: $(TOP_VIEW_INPUTS) $(TOP_PARTITION_FAST_LIB)
+	$(call top_view_session,fast,)
+
+.PHONY: views-$(TOP)
+views-$(TOP): $(TOP_DIR)/views/$(TOP)_slow.lib $(TOP_DIR)/views/$(TOP)_typ.lib $(TOP_DIR)/views/$(TOP)_fast.lib
+
+# Collect the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+handoff: views-$(TOP) views-$(PARTITION) $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(PARTITION)
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/views/*.lef $(TOP_DIR)/views/*.lib \
+		constraints/$(TOP).sdc $(HANDOFF_DIR)/$(TOP)/
+	cp $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef $(PARTITION_DIR)/views/*.lef \
+		$(PARTITION_DIR)/views/*.lib constraints/$(PARTITION).sdc $(HANDOFF_DIR)/$(PARTITION)/
+	ls -l $(HANDOFF_DIR)/*

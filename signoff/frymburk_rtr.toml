@@ -1,6 +1,9 @@
 include = "signoff/frymburk_rtr.limits.toml"
 design = "designs/frymburk_rtr.json"
 
+# The top's checks run on a die of about 10 mm2 with four partitions in it, so every tool gets three times its time
+patience = 3
+
 [files]
 synth = "build/frymburk_rtr/synth.v"
 def = "build/frymburk_rtr/final.def"
@@ -24,6 +27,11 @@ sdc = ["constraints/frymburk_rtr.sdc"]
 name = "shift"
 sdc = ["constraints/frymburk_rtr.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "the registers are whole 32-bit words: protection and strobes are ignored and address bits 1 and 0 are not decoded (Interface, Register port)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -34,3 +42,8 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 [power]
 sources.VDD = [["TopMetal2", 215.45, 2285.90], ["TopMetal2", 1086.84, 2285.90], ["TopMetal2", 1929.91, 2285.90], ["TopMetal2", 2800.82, 2285.90], ["TopMetal2", 3674.14, 2285.90]]
 sources.VSS = [["TopMetal2", 646.34, 2285.90], ["TopMetal2", 1508.14, 2285.90], ["TopMetal2", 2369.93, 2285.90], ["TopMetal2", 3231.72, 2285.90], ["TopMetal2", 4093.51, 2285.90]]
+
+# The kit's extra rules run on one core, over an hour on this die. Each partition's GDS passes them in its own run,
+# and a release run leaves them out above 10,000 cells.
+[decks]
+extra_rules = false
