@@ -14,6 +14,8 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 include tools/checks.mk
+include tools/flat.mk
+include tools/power.mk
 include model/model.mk
 
 LEVELS := rtr_port_pair frymburk_rtr
@@ -56,7 +58,13 @@ signoff:
 	status=0; \
 	$(MAKE) gds-rtr_port_pair views-rtr_port_pair || status=1; \
 	$(SIGNOFF) signoff/rtr_port_pair.toml --out $(BUILD)/signoff/rtr_port_pair || status=1; \
-	$(MAKE) top-gds || status=1; \
+	$(MAKE) top-gds handoff || status=1; \
 	$(SIGNOFF) signoff/frymburk_rtr.toml --out $(BUILD)/signoff/frymburk_rtr || status=1; \
-	$(MAKE) check-netlists || status=1; \
+	$(MAKE) check-routed || status=1; \
+	$(MAKE) check-routed-bad-cases || status=1; \
 	exit $$status
+
+# The own checks of the routed router, and their bad cases
+.PHONY: check-routed check-routed-bad-cases
+check-routed: check-netlists check-flat-timing check-power-workloads
+check-routed-bad-cases: check-flat-timing-bad-case check-power-workloads-bad-case
