@@ -83,6 +83,16 @@ Partition ``rtr_port_pair``
      - 0
      - 929,205
      - partition_signoff
+   * - P7, scan outputs buffered, TopMetal1 pitch 33.6 um
+     - ca67bbb
+     - sign-off
+     - +0.125 (sign-off, PASS)
+     -
+     - +0.119
+     - 0
+     - 0
+     - 931,152
+     - partition_signoff
 
 Top ``frymburk_rtr``
 --------------------
