@@ -63,19 +63,28 @@ module rtr_sram_2p_256x32 (
   logic functional_access;
   logic any_access;
 
+  // Judge the macro pins only once the wrapper has seen its reset. The
+  // reset synchronizers have no clear, so the state before the first reset
+  // is arbitrary, and only the assertions read this flag.
+  logic reset_seen = 1'b0;
+
+  always_ff @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   assign functional_access = write_enable || read_enable;
   assign any_access = functional_access || bist_write || bist_read;
 
   // Port A writes and port B reads never meet on one address, because the
   // two pointers are equal only when the VC is empty or full.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(write_enable && read_enable && (write_address == read_address)));
 
   // Enables only on access cycles of the selected side
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(bist_enable && functional_access));
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(!bist_enable && (bist_write || bist_read)));
 
   // No access one cycle before and after BIST_EN changes. The previous
@@ -94,7 +103,7 @@ module rtr_sram_2p_256x32 (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !((bist_enable != previous_enable) && (any_access || previous_access)));
 
 endmodule
