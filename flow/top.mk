@@ -106,11 +106,18 @@ $(TOP_DIR)/fill.odb: $(TOP_DIR)/droute.odb flow/top_fill.tcl
 	$(call run_stage,$(TOP),$<,flow/top_fill.tcl,$(TOP_TREE))
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/fill.odb flow/top_eco.tcl flow/top_balance.tcl flow/top_extract.tcl
 	$(call run_stage,$(TOP),$<,flow/top_eco.tcl,$(TOP_TREE))
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb flow/top_final.tcl flow/top_extract.tcl
+$(TOP_DIR)/antenna_nets.txt: $(TOP_DIR)/eco.odb flow/antenna_nets.tcl
+	IN_DEF=$(TOP_DIR)/eco.def OUT_NETS=$@ MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \
+		openroad -no_splash -exit flow/antenna_nets.tcl > $(TOP_DIR)/logs/antenna_nets.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/logs/antenna_nets.log; exit 1; }
+	tail -1 $(TOP_DIR)/logs/antenna_nets.log
+$(TOP_DIR)/antenna.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/antenna_nets.txt flow/top_antenna.tcl
+	$(call run_stage,$(TOP),$<,flow/top_antenna.tcl,$(TOP_TREE) ANTENNA_NETS=$(TOP_DIR)/antenna_nets.txt)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/antenna.odb flow/top_final.tcl flow/top_extract.tcl
 	$(call run_stage,$(TOP),$<,flow/top_final.tcl,$(TOP_TREE))
 
 .PHONY: top-floorplan top-pins top-scan top-regions top-pdn top-global-place top-stitch top-place top-route top-cts \
-	top-groute top-droute top-fill top-eco top-final
+	top-groute top-droute top-fill top-eco top-antenna top-final
 top-floorplan: $(TOP_DIR)/floorplan.odb
 top-pins: $(TOP_DIR)/pins.odb
 top-scan: $(TOP_DIR)/scan.odb
@@ -125,6 +132,7 @@ top-groute: $(TOP_DIR)/groute.odb
 top-droute: $(TOP_DIR)/droute.odb
 top-fill: $(TOP_DIR)/fill.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-antenna: $(TOP_DIR)/antenna.odb
 top-final: $(TOP_DIR)/final.odb
 
 # Stream the final layout with the kit's cells, the SRAM and the partition's own GDS
