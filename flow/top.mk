@@ -47,6 +47,11 @@ export TOP_SCAN_BUFFER := sg13g2_buf_4
 export TOP_RESET_FANOUT := 8
 export TOP_RESET_BUFFER := sg13g2_buf_8
 
+# Slew and capacitance margins of the placement repair in percent, because the routes are not repaired for them
+# again and came out up to 3% over the limits on some layouts
+export TOP_SLEW_MARGIN := 20
+export TOP_CAP_MARGIN := 20
+
 # Setup margin of the repairs ahead of detailed routing, for what the extracted wires at the slow corner cost over
 # the estimates
 TOP_SETUP_MARGIN ?= 0.5

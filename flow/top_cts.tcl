@@ -116,7 +116,7 @@ report_corner_slacks "top cts: before repair"
 
 # Repair limits, then setup with a margin for what the routed wires cost over these estimates, then hold with the
 # margin that hold into the partitions keeps at sign-off
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

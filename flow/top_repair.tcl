@@ -12,9 +12,9 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch scan_en
 
-# Fix slew, capacitance and fanout, then setup
+# Fix slew, capacitance and fanout with a margin that the routes will use up, then setup
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
 repair_timing -setup -repair_tns 100
 
 # Keep new logic in the fences and out of the routing band

@@ -37,11 +37,30 @@ proc unbuffered_loads {net} {
 proc build_tree {root prefix master_name limit} {
     set master [[ord::get_db] findMaster $master_name]
     set loads {}
+    set pin_buffers 0
     foreach term [unbuffered_loads $root] {
         $term disconnect
         $term connect $root
         set box [$term getBBox]
-        lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # Drive a partition's pin from a buffer of its own beside it, because a leaf shared with cells in the band
+        # left the pin's slew at the limit
+        if {[[[$term getInst] getMaster] isBlock]} {
+            set name ${prefix}_pin_$pin_buffers
+            set buffer [odb::dbInst_create $::block $master $name]
+            set net [odb::dbNet_create $::block ${name}_output]
+            [$buffer findITerm X] connect $net
+            $term disconnect
+            $term connect $net
+            [$buffer findITerm A] connect $root
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set term [$buffer findITerm A]
+            incr pin_buffers
+        }
+        lappend loads [list $term $x $y]
     }
     set count [llength $loads]
     set level 0
@@ -77,5 +96,5 @@ proc build_tree {root prefix master_name limit} {
         set loads $next
         incr level
     }
-    list $count $buffers $level
+    list $count [expr {$buffers + $pin_buffers}] $level
 }
