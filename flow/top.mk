@@ -10,11 +10,13 @@ export TOP_PORT_BUFFER := sg13g2_buf_2
 export TOP_ROUTING_BAND := 170.0
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
-# Cell area grows by this factor from the scan netlist to the repaired placement
-export TOP_REPAIR_GROWTH := 1.16
+# Cell area grows by this factor from the scan netlist to the routed layout after its ECO (1.47 measured on the
+# routed top: clock tree, hold buffers, routed repairs and diodes)
+export TOP_REPAIR_GROWTH := 1.50
 
-# Allocation loop fence: cell density inside it and width over height
-export TOP_LOOP_DENSITY := 0.48
+# Allocation loop fence: density of its synthesized cells and width over height. At 0.48 the routed fence ended
+# near 70% and the top's own logic at 64% of its placeable area.
+export TOP_LOOP_DENSITY := 0.36
 export TOP_LOOP_ASPECT := 2.5
 export TOP_SLICE_DENSITY := 0.45
 

@@ -3,14 +3,15 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/top_fences.tcl
 
-# Keep the scan enable and reset trees as built, but let repair buffer a reset's root, which spans the band
+# Keep the test control and reset trees as built, but let repair buffer a reset's root, which spans the band
 foreach inst [$block getInsts] {
-    if {[string match scan_en_tree_* [$inst getName]] || [string match reset_tree_* [$inst getName]]} {
+    if {[regexp {^(scan_en_tree|scan_mode_tree|reset_tree)_} [$inst getName]]} {
         set_dont_touch [$inst getName]
         set_dont_touch [[[$inst findITerm X] getNet] getName]
     }
 }
 set_dont_touch scan_en
+set_dont_touch scan_mode
 
 # Fix slew, capacitance and fanout with a margin that the routes will use up, then setup
 estimate_parasitics -placement

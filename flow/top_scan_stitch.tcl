@@ -138,6 +138,10 @@ puts "top scan: partition chains on scan_out\[7:0\]"
 lassign [build_tree [$block findNet scan_en] scan_en_tree $::env(TOP_SCAN_BUFFER) $::env(TOP_SCAN_FANOUT)] loads buffers levels
 puts "top scan: scan_en has $loads loads and drives $buffers buffers in $levels levels"
 
+# Drive scan_mode the same way, because repair sees it held constant and leaves its slew alone
+lassign [build_tree [$block findNet scan_mode] scan_mode_tree $::env(TOP_SCAN_BUFFER) $::env(TOP_SCAN_FANOUT)] loads buffers levels
+puts "top scan: scan_mode has $loads loads and drives $buffers buffers in $levels levels"
+
 # Drive each reset the same way, found from the flops' reset pins through any buffers that placement added
 set roots {}
 foreach inst [$block getInsts] {

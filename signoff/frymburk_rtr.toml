@@ -40,8 +40,8 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 
 # The chip grid feeds the block at its ten TopMetal2 taps on the north edge
 [power]
-sources.VDD = [["TopMetal2", 215.45, 2285.90], ["TopMetal2", 1086.84, 2285.90], ["TopMetal2", 1929.91, 2285.90], ["TopMetal2", 2800.82, 2285.90], ["TopMetal2", 3674.14, 2285.90]]
-sources.VSS = [["TopMetal2", 646.34, 2285.90], ["TopMetal2", 1508.14, 2285.90], ["TopMetal2", 2369.93, 2285.90], ["TopMetal2", 3231.72, 2285.90], ["TopMetal2", 4093.51, 2285.90]]
+sources.VDD = [["TopMetal2", 215.45, 2346.38], ["TopMetal2", 1086.84, 2346.38], ["TopMetal2", 1929.91, 2346.38], ["TopMetal2", 2800.82, 2346.38], ["TopMetal2", 3674.14, 2346.38]]
+sources.VSS = [["TopMetal2", 646.34, 2346.38], ["TopMetal2", 1508.14, 2346.38], ["TopMetal2", 2369.93, 2346.38], ["TopMetal2", 3231.72, 2346.38], ["TopMetal2", 4093.51, 2346.38]]
 
 # The kit's extra rules run on one core, over an hour on this die. Each partition's GDS passes them in its own run,
 # and a release run leaves them out above 10,000 cells.
