@@ -144,12 +144,70 @@ lines. ``make check-bad-cases`` runs all of them.
      - ``port A enabled without a write`` in all 16 wrappers, while none of
        the wrapper's own assertions fired
 
+Checks of the routed router
+---------------------------
+
+Two more checks read each level's final netlist and the parasitics that the
+flow extracted, so they need both levels routed. ``make check-routed`` runs
+them after the netlist checks, and ``make signoff`` runs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - what it checks
+   * - ``check-flat-timing``
+     - Times the whole router flat, the top's netlist with four copies of the
+       partition's netlist, each read with its own parasitics (``-path
+       u_pairN``), in ``func`` and ``shift`` at the slow and fast corners,
+       one session each. The partition's nominal parasitics get the
+       capacitance scale of the top's corners (1.12 slow, 0.88 fast).
+       Setup, hold, recovery and removal must not be negative, no endpoint
+       may be unconstrained, and every loaded net must carry parasitics. A
+       second session of each mode and corner times the top on the
+       partition's views and compares the slack at every partition pin. The
+       registers one stage from the link and AXI4-Lite ports must each lie
+       within 0.5 ns of their mean clock arrival (3% of the period where that
+       is more), which is the sign-off command's window for blocks with
+       macros.
+   * - ``check-power-workloads``
+     - Runs the bench's ``workload``, ``two_ports`` and ``idle`` runs on the
+       final netlists, dumps the activity of every net over each run's
+       measurement window (the dump module in ``checks/power_workloads.sv``),
+       and times it at the typical corner with the extracted parasitics.
+       Standard-cell power, the total less the 16 SRAMs, must be at most 15%
+       of full load at idle and 40% with two ports busy. At least 90% of the
+       pins must take their activity from the dump.
+
+Both checks fail on a missing input, an unparsed report line and any tool
+warning that is not listed with its reason in their make include. Their bad
+cases run with ``make check-routed-bad-cases``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - target
+     - bad input
+     - seen
+   * - ``check-flat-timing-bad-case``
+     - the partition's parasitics with ``xin0_code[33]`` at 100 times its
+       capacitance (``flat_heavy_net.sed``)
+     - flat setup -1.367 ns from partition to partition while the
+       view-based session passes, ``FLAT FAIL``
+   * - ``check-power-workloads-bad-case``
+     - the enables of the ports' root clock gates tied high in the top and
+       the partition (``power_gates_open.sed``)
+     - idle at 43.0 mW, 32.0% of full load, ``POWER FAIL``
+
 Results
 -------
 
-These results are from the stitched partition netlist and the placed top
-database. The partition netlist has 4,663 scan flops and the top 1,915. Times
-are wall-clock times of the whole target with 4 threads.
+These results are from the final netlists of both levels at commit
+``4373970`` (partition run P8, top run T7). The partition netlist has 4,665
+scan flops and the top 1,915. Times are wall-clock times of the whole target
+with 4 threads, while other runs shared the machine.
 
 .. list-table::
    :header-rows: 1
@@ -161,51 +219,59 @@ are wall-clock times of the whole target with 4 threads.
      - time
    * - ``check-scan-rtr_port_pair``
      - pass
-     - chains of 2,331 and 2,332, measured as traced
-     - 6 s
+     - chains of 2,332 and 2,333
+     - 
    * - ``check-scan-frymburk_rtr``
      - pass
-     - eight partition chains of 2,331 and 2,332, chain 8 of 1,820, chain 9
+     - eight partition chains of 2,332 and 2,333, chain 8 of 1,820, chain 9
        of 95
-     - 25 s
-   * - ``check-xprop``, RTL
+     - 
+   * - ``check-xprop``, RTL and netlist
      - pass
-     - 83 output bits known for 400 cycles
-     - 5 s for both
-   * - ``check-xprop``, netlist
-     - fail
-     - ``scan_out[1]``, ``[3]``, ``[5]`` and ``[7]`` unknown
+     - 83 control output bits known for 400 cycles in both
      - 
    * - ``check-gating-rtr_port_pair``
      - pass
-     - 4,643 of 4,663 flops gated, 99.57%
-     - 3 s
+     - 4,643 of 4,665 flops gated, 99.53%
+     - 
    * - ``check-gating-frymburk_rtr``
      - fail
      - 1,655 of 1,915 flops gated, 86.42%
-     - 3 s
+     - 
    * - ``check-gating-chip``
      - pass
-     - 20,227 of 20,567 flops gated, 98.35%
-     - 6 s
-   * - ``check-bist-netlist-rtr_port_pair``
+     - 20,227 of 20,575 flops gated, 98.31%
+     - 3 s
+   * - ``check-bist-netlist-rtr_port_pair``, ``check-bist-netlist-frymburk_rtr``
      - pass
      - both BIST runs done, BIST_RESULT 0 three times
-     - 12 s
-   * - ``check-bist-netlist-frymburk_rtr``
-     - pass
-     - both BIST runs done, BIST_RESULT 0 three times
-     - 9 s
+     - 31 s for both with the gating and SRAM checks
    * - ``check-sram-enables``
      - pass
-     - about 4,300 writes and as many reads in each macro of pair 0 in the
-       workload, none at idle, no fault
-     - 5 s
+     - no fault in any macro in the three workloads, none accessed at idle
+     - 
+   * - ``check-flat-timing``
+     - pass
+     - ``func`` slow: setup +0.520, hold +0.390, recovery +0.858 ns; ``func``
+       fast: hold +0.122 ns; ``shift`` slow and fast pass. Port registers:
+       1,160 on ``clk`` spread over 0.222 ns (slow) and 0.080 ns (fast), 90
+       on ``axi_clk`` over 0.010 ns. Partition pins: the view and the flat
+       run differ by at most 0.123 ns at the slow corner (``scan_out[1]``)
+       and 0.060 ns at the fast
+     - about 70 s
+   * - ``check-power-workloads``
+     - pass
+     - standard cells 134.4 mW at full load, 38.9 mW with two ports (29.0%),
+       6.4 mW at idle (4.8%); SRAMs 129.0, 32.3 and 0.003 mW
+     - about 150 s
 
-The unknown scan outputs come from the partition's second chain, which ends
-on a bit of ``u_out_port1.tx_code`` (bit 1 in this netlist). That register has
-no reset, so its output stays unknown until a flit passes through port 1. At the top 260 flops are
-ungated: 140 in ``u_csr`` and 92 in ``u_axil_slave``, whose enables were not
-made into gates, 8 in each allocator's ``vc_pointer``, 5 in ``u_bist_ctrl``,
-the six synchronizer stages and one parity flag. The chip as a whole meets
-95%, but falls short of the 99% that the specification estimates.
+At the top 260 flops are ungated: 140 in ``u_csr`` and 92 in
+``u_axil_slave``, whose enables were not made into gates, 8 in each
+allocator's ``vc_pointer``, 5 in ``u_bist_ctrl``, the six synchronizer stages
+and one parity flag. The chip as a whole meets 95%, but falls short of the 99%
+that the specification estimates.
+
+The power figures rest on the SRAM's typical Liberty and on a simulation
+without delays, so glitches are left out, and they are estimates. Flat timing
+uses the flow's extraction, not the sign-off command's, and has no typical
+corner.

@@ -2,7 +2,7 @@ Integration
 ===========
 
 The router is delivered as one hard block, ``frymburk_rtr``. In the floorplan
-of the last recorded run (T6 of the run table) it is 4,308.96 x 2,286.90 um.
+of the last recorded run (T7 of the run table) it is 4,308.96 x 2,347.38 um.
 Its size follows the partition's, so it changes by some tens of micrometres
 whenever the partition is sized again. The block contains
 four placed instances of the partition ``rtr_port_pair``, and you integrate
@@ -40,8 +40,13 @@ Views
      - ``func`` and ``shift`` modes
 
 The partition's views are delivered for timing the top hierarchically. For
-chip integration you need only the top's. None of the top's views has been
-built yet, because the top has been taken only to global route.
+chip integration you need only the top's. ``make handoff`` builds both levels
+and collects their views in ``build/handoff``. Each Liberty file is written in
+a session with only its own corner loaded, from the SDC without its
+``set_driving_cell`` lines, and the top's timing model holds the partitions
+through their own views, in ``func`` mode. The SPEF is the flow's extraction
+at nominal capacitance; the sign-off command scales it by 1.12 at the slow
+corner and 0.88 at the fast.
 
 Pins
 ----
@@ -78,7 +83,7 @@ Pins
      - 5 + 5
      - TopMetal2 taps along the edge (see `Power`_)
 
-The positions are those of run T6. Every signal port but the clocks,
+The positions are those of run T7. Every signal port but the clocks,
 ``scan_en`` and ``scan_mode`` meets exactly one buffer (``sg13g2_buf_2``)
 inside the block, so its load and drive are that buffer's. Within a port the link
 pins run from west to east in this order, and the bits of a bus in ascending
@@ -163,9 +168,8 @@ Power
 
 The block takes its supply only through the five ``VDD`` and five ``VSS`` taps
 on TopMetal2 at its north edge, and you must connect all ten to the chip's
-grid. Each tap is a TopMetal2 stub 15 um wide at the die edge. In the
-floorplan of the top's recorded runs the taps are centred at these distances
-from the west edge (run record *Top power grid*):
+grid. Each tap is a TopMetal2 stub 15 um wide at the die edge. In run T7 the
+taps are centred at these distances from the west edge:
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +178,14 @@ from the west edge (run record *Top power grid*):
    * - net
      - x (um)
    * - ``VDD``
-     - 215.42, 1,065.12, 1,915.30, 2,765.47, 3,584.93
+     - 215.45, 1,086.84, 1,929.91, 2,800.82, 3,674.14
    * - ``VSS``
-     - 634.75, 1,481.09, 2,327.42, 3,173.76, 4,020.10
+     - 646.34, 1,508.14, 2,369.93, 3,231.72, 4,093.51
 
-The positions move with the die, so take them from the block's LEF once it
-is delivered. Inside the block TopMetal2 carries power only. The block's
-static IR budget is 2% at 1.25 times full-load power, measured from the taps,
-and it has not been analysed yet. The chip's grid must therefore hold the taps
-at the nominal supply, and its own drop is counted separately.
+The positions move with the die, so take them from the block's LEF. Inside
+the block TopMetal2 carries power only. The block's static IR budget is 2% at
+1.25 times full-load power, of which 1.0% belongs to the partitions and 0.6%
+to the top at the workload's power. In run T7 the top dropped 0.286% from the
+taps and each partition 0.154% from the north ends of its straps. The chip's
+grid must therefore hold the taps at the nominal supply, and its own drop is
+counted separately.

@@ -939,9 +939,9 @@ because the partition's analysis starts at the north ends of its straps and
 the top's ends there. The partition's analysis therefore places its sources at
 those north ends and not along the whole pin, and its TopMetal1 is sized for
 the run from north to south (case R4). The strap widths follow from the first
-power figures and are not derived here. No drop analysis of either level,
-and no check of current density in the feeds and taps, has a recorded result
-yet.
+power figures and are not derived here. The sign-off runs measure 0.154% in
+the partition (P8) and 0.286% in the top (T7) at the workload's power.
+Current density in the feeds and taps has not been checked.
 
 Floorplan of the partition
 --------------------------
@@ -1076,22 +1076,24 @@ x 1,693.44 um.
      - 170.1 um
      - crossbar inputs and control buses on Metal3 and Metal5
    * - loop fence
-     - 984 x 397 um
-     - 187,409 um2 of loop cells at a density of 0.48 and 2.5 to 1
+     - 1,130 x 457 um
+     - 185,981 um2 of loop cells at a density of 0.36 and 2.5 to 1
    * - logic band
      - 396.9 um
      - the fence's height, above the 148.2 um that 54% over the whole width
        would need
    * - height
-     - 2,286.90 um
-     - 18.90 + 1,693.44 + 170.1 + 396.9 + 7.56 um north margin
+     - 2,347.38 um
+     - 18.90 + 1,693.44 + 170.1 + 457.38 + 7.56 um north margin
    * - aspect
-     - 1.88 to 1
-     - 4,308.96 / 2,286.90
+     - 1.84 to 1
+     - 4,308.96 / 2,347.38
 
 Only part of the logic band is used at its full height. The floorplan divides
-it as follows, sizing every region for 54% at a growth of 1.16 from the
-synthesized cells (with scan twins) to the repaired placement.
+it as follows, sizing every region for 54% at a growth of 1.50 from the
+synthesized cells (with scan twins) to the routed layout after its ECO. The
+routed top of run T6 had grown 1.47 times, through repair buffers, diodes,
+clock and hold buffers and resized logic.
 
 .. list-table::
    :header-rows: 1
@@ -1101,29 +1103,29 @@ synthesized cells (with scan twins) to the repaired placement.
      - size and place
      - contents
    * - loop fence
-     - 984 x 397 um at the centre of the band
+     - 1,130 x 457 um at the centre of the band
      - both allocators, ``rtr_alloc_ctrl`` and the logic that reaches only
        them
    * - free column
-     - 1,359.4 um wide at the full band height, with the fence at its centre
+     - 1,554.2 um wide at the full band height, with the fence at its centre
      - the register file, the AXI4-Lite slave, BIST control and other logic
-       of no single group (69,301 um2)
+       of no single group (69,722 um2)
    * - crossbar strips
-     - 18.9 um high over pairs 0 and 3, 49.1 um over the parts of pairs 1
+     - 22.7 um high over pairs 0 and 3, 83.2 um over the parts of pairs 1
        and 2 outside the column
-     - each pair's crossbar output registers and select logic (8,609 to
-       8,689 um2 a pair)
+     - each pair's crossbar output registers and select logic (8,608 to
+       8,624 um2 a pair)
    * - wings
      - the rows above the crossbar strips
      - hard placement blockages
 
 The channels between partitions are 12.00 um, within the specification's
 25 um, and hard blockages keep logic out of them. The placeable area is the
-logic band's rows less the blocked wings, 618,817 um2, and the rows of the pin
-strip. The floorplan and scan check measures the placed top's own cells at
-51.4% of 683,664 um2 against the specification's 54% (run T6 of the run
-table). The growth of 1.16 is measured from the runs of the run record *Top
-floorplan against the 54% target*, not derived.
+logic band's rows less the blocked wings, 808,954 um2, and the 48,635 um2 of
+the pin strip's rows. On the routed layout of run T7 the top's own cells fill
+53.1% of it against the specification's 54% (``make top-utilization`` on the
+final database), and 38.6% after placement. A fence at 0.48, as first sized,
+ended at 64.1% once routed.
 
 A compact fence is needed because the loop's high-fanout nets must span it
 within one cycle. Without a fence, the first placement spread the loop along a
@@ -1132,7 +1134,7 @@ record *Allocation loop at the top*). A band of the fence's height across the
 whole width would have held the top's cells at 20%, and a flatter fence (5 to
 1) lowered the die by about 120 um but left the routed loop 0.40 ns short
 after repair. The wings above the crossbar strips are therefore empty apart
-from the power grid and the wires to the north pins, which costs about 1.05
+from the power grid and the wires to the north pins, which costs about 1.15
 mm2 of die.
 
 The routing band carries each crossbar input to all outputs. Because the
@@ -1142,7 +1144,7 @@ crossbar wires and the control and register buses, about 714 wires in all
 (case R3). At the 0.42 um pitch of Metal3 and Metal5, 714 wires on two layers
 need 714 / 2 x 0.42 = 150 um, and the 170 um band offers about 809 raw tracks.
 A soft placement blockage in the band admits only repeaters. The top routes
-without overflow and without router violations (run T6).
+without overflow and without router violations (run T7).
 
 The 1,152 link pins (8 ports x 144) lie on the south edge directly below their
 partition's pins, and each link wire runs up to its port buffer in the pin

@@ -65,7 +65,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Sum the top's own cells by where they sit, and find any logic in the routing band
+# Sum the top's own cells by where they sit, and find any logic in the routing band. Repeaters and the diodes of
+# the partitions' north pins belong there.
 set logic 0.0
 set repeaters 0.0
 set strays {}
@@ -84,7 +85,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax]} {
         set repeaters [expr {$repeaters + $size}]
-        if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        if {![regexp {^sg13g2_(buf_|inv_|antennanp)} [$master getName]]} {
             lappend strays [$inst getName]
         }
     } else {

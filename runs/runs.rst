@@ -93,6 +93,16 @@ Partition ``rtr_port_pair``
      - 0
      - 931,152
      - partition_signoff
+   * - P8, P7's layout with the SRAM wrapper's assertions waiting for reset
+     - 863f2c1
+     - sign-off
+     - +0.125 (sign-off, PASS)
+     -
+     - +0.119
+     - 0
+     - 0
+     - 931,152
+     - partition_signoff
 
 Top ``frymburk_rtr``
 --------------------
@@ -161,6 +171,26 @@ Top ``frymburk_rtr``
      - 0 (router)
      - 362,201
      - this table
+   * - T6, ports buffered, vias at the LEF's resistance
+     - ca67bbb
+     - sign-off, FAIL (antenna, gatesim, levels)
+     - +0.355 (sign-off)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 455,783
+     - top_signoff
+   * - T7, regions sized for the routed growth
+     - 4373970
+     - sign-off, PASS
+     - +0.542 (sign-off)
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 476,113
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -170,3 +200,10 @@ its fourth round for too little gain, and 125 crossbar endpoints miss setup
 groups at the top also show 9 partition scan outputs over the slew limit,
 1,224 link ports with no buffer, and one antenna violation
 (``u_pair0/xout0_code[63]``, ratio 262 against 200).
+
+T6 and T7 are whole sign-off runs of the top, each beside a passing run of
+the partition (P7 and P8). The record *Top to sign-off* gives what changed
+between T5 and T7: the flow's via resistance, a buffer at every port, the pin
+strip's grid, the antenna stage after the ECO, and regions sized for the
+routed growth. T7 gives SIGNOFF PASS, with the top's own logic at 53.1% of
+its placeable area on the routed layout.

@@ -1,0 +1,160 @@
+Top to sign-off
+===============
+
+Run T5 left the top with a setup miss of 0.617 ns on crossbar paths, 1,224
+ports with no buffer, nine partition pins over the slew limit and one antenna
+net. The flow's own timing of the same layout read -0.114 ns, so the first
+step was to find why the flow and sign-off disagreed by half a nanosecond.
+
+Extraction against sign-off
+---------------------------
+
+Both extract the routed wires with the kit's OpenRCX rules, and both gave the
+worst net the same capacitance (0.217 and 0.220 pF). Its resistance was
+483.5 ohm in the flow's SPEF and 1,174.3 ohm in sign-off's. The platform's RC
+file, which every stage sources, sets the via layers to a tenth of the
+technology LEF's resistance (2 ohm a cut against 20 for Via1 to Via4), and the
+extraction takes the vias from the database. A weak inverter on that net then
+took 1.88 ns in the flow and 2.89 ns in sign-off::
+
+   0.515    0.807    0.586    4.573 ^ rebuffer10216/Y (sg13g2_inv_4)     flow
+   0.255    1.380    1.882    6.455 v rebuffer10217/Y (sg13g2_inv_1)     flow
+   0.510    0.567    0.409    4.406 ^ rebuffer10216/Y (sg13g2_inv_4)     sign-off
+   0.258    1.603    2.894    7.300 v rebuffer10217/Y (sg13g2_inv_1)     sign-off
+
+Every stage now gives the cut layers the LEF's resistance again after the RC
+file. The flow's routed slack then came within 5 ps of sign-off's (-0.076 and
+-0.079 ns), and the repairs of the later stages see the real vias. The views of
+the partition are also timed with the wires scaled per corner as the top's are
+(1.12 slow, 0.88 fast), where they had been written from the nominal SPEF; the
+flat timing check had shown them up to 0.25 ns optimistic at the slow corner,
+and after the change the views and the flat run agree within 0.02 ns.
+
+Ports
+-----
+
+Sign-off wants a buffer or pad at every port that switches. The link ports
+met the partitions' pins directly, because the pin strip below the partitions
+had no rows. The strip now has three rows for 1,152 ``sg13g2_buf_2``, one for
+each link port, placed at its pin by a fence, and an empty row between them
+and the partitions, whose own first rail would otherwise run into the strip's
+last. The 72 north ports met logic directly as well, and each of them but the
+clocks and the two test controls now has a buffer in the top row. Repair must
+keep all of them, so they and their port nets are not touched by later stages.
+
+The strip's rails reach the grid through a narrow TopMetal2 pair over the
+strip and 64 TopMetal2 feeds into a second pair just inside the partitions'
+south edge, the mirror of the north feeds. The TopMetal1 pitch is now 33.6 um
+(70 sites) at both levels, and the channels follow from it (12.00 um, down
+from 20.16 um), so that the top's straps lie in line with the partitions'.
+The diodes of the partitions' south input pins go into the strip; in the first
+run they went to the row above the partitions, and 576 link nets climbed the
+channels to reach them, which global route could not fit.
+
+Each partition chain now ends on a buffer of its own at its ``scan_out``
+pin. The last flop of chain 0 also drove ``rb_rdata[17]``, and the two pins on
+one net gave both a slew of 0.98 ns against 0.75 ns at the top. The chain also
+ends on a flop that the reset clears, because ``scan_out[1]`` of every pair
+was unknown after reset in the four-state run of the top's netlist.
+
+Other misses of the first whole run
+-----------------------------------
+
+The first whole sign-off run of the top (T6, commit ca67bbb) passed 27
+checks and failed three:
+
+.. code-block:: text
+
+   FAIL  antenna   nets: 1 nets break an antenna rule: net3668 on Metal4 at
+                   u_pair2/xout0_code[61] (ratio 254.25, at most 200.00)
+   FAIL  gatesim   synth/test=workload,seed=1: fails from ones: %Error:
+                   rtr_sram_2p_256x32.sv:97: Assertion failed in
+                   frymburk_rtr_tb.dut.u_u_pair0.u_sram0_low
+   FAIL  levels    rtr_port_pair: build/signoff/rtr_port_pair/report.json says
+                   PASS, but changed since: rtl/rtr_sram_2p_256x32.sv
+
+The layout tool's antenna check does not count the Metal4 that joins a
+partition's input pin ahead of its diode, so its repairs never saw that net.
+An OpenROAD check of the routed DEF now names such pins after the ECO, and a
+stage gives each a diode beside the pin and routes its net again (one to four
+pins a layout). The simulation from an all-ones start failed at the first edge,
+because the reset synchronizers start released and the SRAM wrapper's
+assertions read the state before any reset; they now wait until the wrapper
+has seen its reset. That RTL change made the partition's run stale, so the
+partition was signed off again (P8, same layout as P7).
+
+The routed top's own logic filled 64.1% of its placeable area against 54%,
+although placement had left it at 49.8%. From placement to the routed ECO the
+cells grew from 347,674 to 446,306 um2: 52,152 um2 of repair buffers, 17,854 of
+diodes, 8,566 of clock buffers, 7,813 of hold buffers and 12,249 of resized
+logic. The regions are now sized at a growth of 1.50 (measured 1.47) and the
+loop fence at 0.36 of its synthesized cells instead of 0.48, which makes the
+die 60.5 um taller. Two more slew faults showed on the layouts in between:
+``scan_en`` and ``scan_mode`` reached partition pins through leaves shared
+with cells in the band (0.787 and 0.996 ns against 0.75), because repair sees
+both held constant. Each partition pin on the test control and reset trees now
+has a buffer of its own, ``scan_mode`` has a tree like ``scan_en``, and
+placement and tree repair keep 20% of slew and load in hand.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ns)
+     - hold (ns)
+     - electrical
+     - antenna
+     - verdict
+   * - T5 (3efba09)
+     - -0.617, 125 endpoints
+     - +0.091
+     - 1,224 ports unbuffered, 9 slews
+     - 1 net
+     - groups only
+   * - vias corrected (a0ef90a)
+     - -0.079, 35 endpoints
+     - +0.033
+     - 1,222 ports unbuffered, 8 slews
+     - pass
+     - groups only
+   * - T6, ports buffered (ca67bbb)
+     - +0.355
+     - +0.105
+     - pass
+     - 1 net
+     - FAIL: antenna, gatesim, levels
+   * - T7 (4373970)
+     - +0.542
+     - +0.119
+     - pass
+     - pass
+     - SIGNOFF PASS
+
+The whole run of T7 took 12 minutes with the partition's run P8 beside it in
+``build/signoff``:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.28575 % (at most 0.6), 3.43 mV at hold20120 (2641.41, 7.392)
+   PASS  power        4 of 4 items passed
+         total 108.7 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+   PASS  clocks       16 of 16 items passed
+         port_skew/shift/slow_1p08V_125C/clk 0.25916 ns (at most 1.2)
+   PASS  lvs          10 of 10 items passed
+         top/frymburk_rtr compared 132164 instances, 37154 nets and 1300 ports
+   PASS  drc          3 of 3 items passed
+         note: the kit's extra rules were not run: decks.extra_rules is false
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS frymburk_rtr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+What was not checked: the kit's extra DRC rules at the top (each partition's
+GDS passes them in its own run), metal density (the sign-off command checks it
+only when asked, and the layout has no metal fill), and current density in the
+feeds and taps. The top's own logic is at 53.1% of its placeable area on the
+routed layout, but nine logic cells that the routed ECO legalized into the
+routing band remain there, which the floorplan's own rule does not allow.

@@ -11,38 +11,45 @@ and replayed. The block is four hardened port-pair partitions
 (`frymburk_rtr`) that holds both allocators, the crossbar, the AXI4-Lite
 register file and BIST control.
 
-![Routed top (T4), 4.33 x 2.28 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
+![Routed top (T7), 4.31 x 2.35 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
-**The design is not signed off.** The partition `rtr_port_pair` gives
-SIGNOFF PASS in its last whole run (P6). The top has reached GDS, but it has
-had no whole sign-off run, and on the final partition views it misses setup
-by 0.62 ns on crossbar paths.
-The table gives what was measured and by which run; the run table is
-[runs/runs.rst](runs/runs.rst).
+**Both levels give SIGNOFF PASS**: the partition `rtr_port_pair` in run P8
+and the top `frymburk_rtr` in run T7, each a whole run of the sign-off
+command on the layout that `make signoff` rebuilds from commit `4373970`.
+The project's own checks pass on those layouts, including the scan shift
+through all ten chains and the memory BIST on the final netlists, apart from
+two listed in `signoff/pending`: the top's own flops are 86.4% gated against
+95% (the whole router is at 98.3%), and nine logic cells sit in the routing
+band. The run table is [runs/runs.rst](runs/runs.rst).
+
+**RTL freeze**: the RTL is frozen at commit `863f2c1`. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit `3efba09` (the partition's last sign-off run P6, the top's run T5 and CI) unless a row names an earlier run of the run table.
+Figures come from the sources of commit `4373970` (partition run P8, top run
+T7, the own checks on those layouts, and CI) unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload` (`make bench`) |
-| head-flit latency without contention | at most 8 cycles | 7 | bench `workload` |
-| RTL line and branch coverage | at least 90% | 99.1% and 97.5% | CI, `signoff run --only coverage` |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 90% | CI, `signoff run --only mutants` |
+| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T7 |
+| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T7 |
+| RTL line and branch coverage | at least 90% | 99.1% and 97.5% | sign-off T7, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 90% | sign-off T7, CI |
 | partition size | about 16,000 cells | 16,008 (52 table entries) | partition synthesis, runs/dest_entries.rst |
-| top's own logic after synthesis | about 16,000, at most 32,000 | 19,233 | top synthesis (T3) |
-| placed timing within 5% of the period | -0.38 ns | partition +0.55, top +0.37 | P4, T3 |
-| partition setup and hold, every corner and mode | at least 0 | +0.029 and +0.125 ns | partition sign-off (P6) |
-| top setup and hold on the routed layout | at least 0 | -0.617 and +0.091 ns (T5); +0.510 and +0.074 on the first partition's views (T4) | sign-off slack group |
-| partition static IR drop at the workload's power | at most 1.0% | 0.154% | partition sign-off (P6), fed at the strap ends |
-| partition DRC and LVS | clean | clean (DRC with the extra rules, LVS) | partition sign-off (P6) |
-| partition utilization | 52% | 51.5% (floorplan check), 53.3% (sign-off, with fill and ties) | P6 |
-| top's own logic over its placeable area | 54% | 52.7% placed (T3), 66% after T4's routed ECO | T3, T4 |
-| flops behind clock gates, whole router | at least 95% | 98.35% | `make check-gating-chip` |
-| partition netlist equal to its RTL after scan and placement | proved | proved | CI, `make eqcheck-rtr_port_pair` |
-| scan chains | ten, one clock domain each | 2 x 2,332 per partition; 1,820 (clk) and 95 (axi_clk) at the top | `make check-floorplan-rtr_port_pair`, `make check-scan-frymburk_rtr` |
-| static IR drop at the top, idle and two-port power | 0.6%, 15% and 40% of full load | not measured | open |
+| top's own logic after synthesis | about 16,000, at most 32,000 | 19,108 | sign-off T7 |
+| setup and hold, every mode and corner | at least 0 | partition +0.125 and +0.119 ns, top +0.542 and +0.119 ns | sign-off P8, T7 |
+| flat setup and hold across the hierarchy | at least 0 | func +0.520 ns (slow) and +0.122 ns (fast); shift passes | `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | 0.063 ns at the top's own, 0.222 ns over all 1,160 on `clk` flat | sign-off T7, `make check-flat-timing` |
+| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.154% and 0.286% | sign-off P8, T7 |
+| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.8% and 29.0% (6.4, 38.9 and 134.4 mW, estimates) | `make check-power-workloads` |
+| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules, which each partition passes) | sign-off P8, T7 |
+| partition utilization | 52% | 53.4% with fill and ties (sign-off) | P8 |
+| top's own logic over its placeable area | 54% | 53.1% routed, 38.6% placed | `make top-utilization` on T7 |
+| flops behind clock gates | at least 95% | 98.31% whole router; top's own 86.42% (open) | `make check-gating-chip`, `check-gating-frymburk_rtr` |
+| SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
+| scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,820 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P8, T7 (equiv), CI (`eqcheck-rtr_port_pair`) |
 
 ## Status
 
@@ -53,31 +60,31 @@ Closed:
   fixed and covered by bench runs.
 * RTL of both levels at full size, and a self-checking testbench written from
   the interface page with a reference model. All eleven runs pass on the RTL
-  and, in the partition's sign-off, on its synthesized and final netlists.
-* Both levels placed on their designed floorplans within 5% of the period;
-  the partition routed to GDS with its views, and the top routed to GDS.
+  and, in both levels' sign-off, on the synthesized and final netlists.
+* Both levels from RTL to GDS: scan, clock trees, routing, antenna repair,
+  fill cells and the routed ECO, with the hand-off views (`make handoff`:
+  GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level).
+* SIGNOFF PASS at both levels (P8, T7), and every own script run on the
+  final layouts (doc/checks.rst).
 
-Open (each is a failing item of a sign-off run, or a target that no run
-measures yet):
+Open:
 
-* The partition passes its own sign-off (run P6), but the top's `levels`
-  check has not been run on it, since the top has had no whole run.
-* The top has had no whole sign-off run. On the final partition views (T5)
-  its clocks, placement, macros and routing groups pass; slack misses setup
-  by 0.617 ns on 125 crossbar endpoints (`u_pair2/xin1_code[33]` to
-  `u_pair0/xout0_code[33]`), electrical fails on 1,224 link ports that meet
-  logic with no buffer (the pin strip has no rows) and on 9 partition scan
-  outputs over the slew limit, and one net breaks an antenna rule. On the
-  first partition's views (T4) the same scripts closed setup at +0.510 ns
-  with 4,700 more repair cells. Fill, DRC, LVS, grid, IR drop, power and the
-  `levels` check were not run at the top.
-* The top's own logic fills 66% of its placeable area after the routed ECO,
-  against 54%, and the cut wings of the logic band leave about 1 mm2 of die
-  empty (runs/top_floorplan.rst).
-* The top's own flops are 86.4% gated (the register file and AXI4-Lite
-  slave), though the whole router reaches 98.35%.
-* Power in the three workloads, flat timing across the hierarchy, and the
-  scan and BIST simulations on the final top netlist have not been run.
+* `check-gating-frymburk_rtr`: the top's own flops are 86.42% gated, because
+  the register file and the AXI4-Lite slave keep enables that synthesis did
+  not turn into gates. The requirement is met for the router as a whole
+  (98.31%).
+* `top-utilization`: nine logic cells that the routed ECO legalized into the
+  routing band remain there, against the floorplan's own rule that the band
+  holds only repeaters and diodes.
+* The top's wings above the crossbar strips stay empty apart from the grid
+  and the north wires, about 1.15 mm2 of die (doc/specification.rst, Floorplan
+  of the top).
+* Neither level has metal fill; the sign-off command checks density only
+  when asked, and the layouts were not checked for it. Current density in the
+  top's feeds and taps is not checked.
+* The power figures are estimates: typical corner, typical SRAM Liberty and a
+  simulation without delays. Flat timing uses the flow's extraction and has
+  no typical corner.
 * An upstream that dies mid-packet and stays down keeps its output VC owned
   until that input sends a head again (review table, M3); no fix is adopted.
 
@@ -97,11 +104,14 @@ The test command, which CI runs, is
 | target | what it does |
 |---|---|
 | `make bench` | the testbench on the RTL, through the sign-off command |
-| `make ci` | function, coverage and mutants at the top, the partition's bench, the partition through stitched placement with its floorplan, scan and equivalence checks, both levels' constraints before routing, and the own checks with their bad cases (about 17 minutes) |
+| `make ci` | function, coverage and mutants at the top, the partition's bench, the partition through stitched placement with its floorplan, scan and equivalence checks, both levels' constraints before routing, and the own checks with their bad cases (about 10 minutes) |
 | `make model` | the two protocol models, outside CI |
-| `make gds-rtr_port_pair views-rtr_port_pair` | the partition from synthesis to GDS and its views (a few minutes) |
-| `make top-gds` | the top from synthesis to GDS on the partition's views |
+| `make gds-rtr_port_pair views-rtr_port_pair` | the partition from synthesis to GDS and its views (about two minutes) |
+| `make top-gds` | the top from synthesis to GDS on the partition's views (about four minutes) |
+| `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
 | `make check-netlists` | the own netlist checks (doc/checks.rst) |
+| `make check-routed` | the netlist checks, flat timing and the power workloads on the routed layouts |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and every own check with its bad case |
 
 `build/` is a working folder; link it to a cache folder to keep it between
 checkouts. Each make call gives unchanged sources their recorded dates back,
