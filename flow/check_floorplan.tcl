@@ -116,7 +116,7 @@ verdict "scan chains" [expr {[llength $chain_faults] == 0 && [llength $lengths] 
 verdict "scan chain lengths" [expr {$longest <= $::env(SCAN_MAX_LENGTH) && $spread <= 1}] \
     "longest $longest, limit $::env(SCAN_MAX_LENGTH), widest spread within a clock domain $spread"
 
-# Scan enable tree: the port drives buffers only, each net within the fanout limit
+# Scan enable tree: the port drives buffers and inverters only, each net within the fanout limit
 set enable_net [[$block findBTerm scan_en] getNet]
 set widest 0
 set pending [list $enable_net]
@@ -131,6 +131,8 @@ while {[llength $pending] > 0 && $visited < 100000} {
         set inst [$term getInst]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             lappend pending [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
         }
     }
     set widest [expr {max($widest, $loads)}]
@@ -210,8 +212,10 @@ if {$::env(LEVEL) eq $::env(TOP)} {
         set blocked [expr {$blocked + [microns [$box getDX]] * [microns [$box getDY]]}]
     }
     set placeable [expr {$core_area - $macro_area - $blocked}]
+    # The placed top stays under the target, because the tree, hold and routed repairs still add about a third;
+    # make top-utilization holds the routed layout to the target itself
     set utilization [expr {100.0 * $cell_area / $placeable}]
-    verdict "utilization" [expr {abs($utilization - $::env(TOP_UTILIZATION)) <= 3.0}] \
+    verdict "utilization" [expr {$utilization <= $::env(TOP_UTILIZATION)}] \
         [format "%.1f%% of %.0f um2 placeable, target %s%%" $utilization $placeable $::env(TOP_UTILIZATION)]
 
     # Partitions in a row on the south edge with narrow channels
