@@ -187,30 +187,37 @@ proc add_stub {name centre stub bottom top} {
         [units [expr {$centre + $stub / 2.0}]] [units $top] STRIPE
 }
 
+# Draw the feeds over every partition: a VDD stub through a gap cut in a VSS strap, and a VSS stub through a gap
+# cut in a VDD strap, each between the bottom and top given
+proc draw_feeds {vss_gap vss_height vdd_bottom vdd_top vdd_gap vdd_height vss_bottom vss_top} {
+    set drawn 0
+    foreach inst $::partitions {
+        set left [microns [[$inst getBBox] xMin]]
+        set span [microns [[$inst getBBox] getDX]]
+        for {set index 0} {$index < $::feeds} {incr index} {
+            set target [snap [expr {$left + ($index + 0.25) * $span / $::feeds}]]
+            set centre [free_spot VSS $vss_gap $target $::feed $vss_height]
+            cut_gap VSS $vss_gap $centre $::feed
+            add_stub VDD $centre $::feed $vdd_bottom $vdd_top
+
+            set target [snap [expr {$left + ($index + 0.75) * $span / $::feeds}]]
+            set centre [free_spot VDD $vdd_gap $target $::feed $vdd_height]
+            cut_gap VDD $vdd_gap $centre $::feed
+            add_stub VSS $centre $::feed $vss_bottom $vss_top
+            incr drawn 2
+        }
+    }
+    return $drawn
+}
+
 # Join the inside pair to the band's first pair by TopMetal2 feeds over each partition. VDD runs up from the inside VDD
 # strap through a gap in the inside VSS strap, and VSS from the inside VSS strap through a gap in the band's first VDD strap.
 set feed $::env(TOP_PDN_FEED_WIDTH)
 set feeds $::env(TOP_PDN_FEEDS)
 set inside_vss [expr {$inside + $width + $spacing}]
 set band_vss [expr {$first + $width + $spacing}]
-set drawn 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION)} continue
-    set left [microns [[$inst getBBox] xMin]]
-    set span [microns [[$inst getBBox] getDX]]
-    for {set index 0} {$index < $feeds} {incr index} {
-        set target [snap [expr {$left + ($index + 0.25) * $span / $feeds}]]
-        set centre [free_spot VSS $inside_vss $target $feed]
-        cut_gap VSS $inside_vss $centre $feed
-        add_stub VDD $centre $feed $inside [expr {$first + $width}]
-
-        set target [snap [expr {$left + ($index + 0.75) * $span / $feeds}]]
-        set centre [free_spot VDD $first $target $feed]
-        cut_gap VDD $first $centre $feed
-        add_stub VSS $centre $feed $inside_vss [expr {$band_vss + $width}]
-        incr drawn 2
-    }
-}
+set drawn [draw_feeds $inside_vss $width $inside [expr {$first + $width}] $first $width $inside_vss \
+    [expr {$band_vss + $width}]]
 puts "top grid: $drawn TopMetal2 feeds from the band into the partitions' north ends"
 
 # Join the pin strip's pair to the south inside pair the same way. VDD runs up from the strip's VDD strap through a
@@ -218,23 +225,8 @@ puts "top grid: $drawn TopMetal2 feeds from the band into the partitions' north 
 set strip_vss [expr {$strip_vdd + $strip_width + $strip_spacing}]
 set south_vss [expr {$south_inside + $width + $spacing}]
 set taken {}
-set drawn 0
-foreach inst $partitions {
-    set left [microns [[$inst getBBox] xMin]]
-    set span [microns [[$inst getBBox] getDX]]
-    for {set index 0} {$index < $feeds} {incr index} {
-        set target [snap [expr {$left + ($index + 0.25) * $span / $feeds}]]
-        set centre [free_spot VSS $strip_vss $target $feed $strip_width]
-        cut_gap VSS $strip_vss $centre $feed
-        add_stub VDD $centre $feed $strip_vdd [expr {$south_inside + $width}]
-
-        set target [snap [expr {$left + ($index + 0.75) * $span / $feeds}]]
-        set centre [free_spot VDD $south_inside $target $feed]
-        cut_gap VDD $south_inside $centre $feed
-        add_stub VSS $centre $feed $strip_vss [expr {$south_vss + $width}]
-        incr drawn 2
-    }
-}
+set drawn [draw_feeds $strip_vss $strip_width $strip_vdd [expr {$south_inside + $width}] $south_inside $width \
+    $strip_vss [expr {$south_vss + $width}]]
 puts "top grid: $drawn TopMetal2 feeds from the pin strip into the partitions' south ends"
 
 # Make the supply ports
