@@ -54,11 +54,10 @@ netlist checks or of sign-off, and run records are cited by their titles.
      - A routing band of 170 um with a placement blockage that admits only
        repeaters, and 54% measured over the placeable area. As built, the
        logic band above it takes the loop fence's height only over a central
-       column, and the top is 1.89 to 1.
-     - top global route, the utilization script
-     - no overflow at global route, 52.7% of the placeable area (*Top
-       timing at global route*, *Top floorplan against the 54% target*).
-       Detailed routing not run yet.
+       column, and the top is 1.84 to 1.
+     - top routing, the utilization script
+     - routed with no overflow and no router violation, 53.1% of the
+       placeable area on the routed layout (run T7, *Top to sign-off*)
    * - R4
      - The drop along each partition's TopMetal1, about 24 mV (2.0%) when
        fed from the north alone, is counted at neither level, because the
@@ -69,7 +68,7 @@ netlist checks or of sign-off, and run records are cited by their titles.
        TopMetal1 straps, the top feeds the partitions only there, and the
        1.6% is split 1.0% to the partition and 0.6% to the top.
      - sign-off IR drop at both levels
-     - no result yet at either level
+     - 0.154% in the partition (P8) and 0.286% in the top (T7)
    * - R5
      - An upset in one-copy state is neither detected nor contained. A
        flipped ownership bit blocks an output VC for good, and a flipped VC
@@ -97,8 +96,8 @@ netlist checks or of sign-off, and run records are cited by their titles.
      - A start is refused with SLVERR unless the router is idle, ready stays
        low while the test runs, and the pointers are reset at its end.
      - ``bist``, the netlist BIST checks
-     - passes on the RTL, on the stitched partition netlist and on the
-       placed top (:doc:`checks`). Not run yet on the final netlists.
+     - passes on the RTL and on the final netlists of both levels
+       (:doc:`checks`)
    * - R8
      - ``grant<l>`` drives the read-pointer select and SRAM port B within
        the cycle, which breaks the rule that partition inputs drive only
@@ -110,9 +109,9 @@ netlist checks or of sign-off, and run records are cited by their titles.
        crossbar select.
      - ``workload``, timing of both levels, flat timing across the
        hierarchy
-     - ``workload`` passes with a latency of 7. The top meets timing at
-       global route against the partition's views (estimate). Flat timing
-       not run yet.
+     - ``workload`` passes with a latency of 7. Both levels pass sign-off
+       timing (P8, T7), and flat timing passes (func setup +0.520 ns at the
+       slow corner).
    * - R9
      - The allocation loop as first drawn takes about 8.05 ns at the slow
        corner against 7.518 ns, with the next-priority compare and the
@@ -125,9 +124,7 @@ netlist checks or of sign-off, and run records are cited by their titles.
        by output, synthesis aims 2 ns short of the period and the loop is
        fenced at placement.
      - top timing at the slow corner
-     - +0.367 ns placed and +0.179 ns at global route after repair, ideal
-       clocks, estimates (*Top timing at global route*). Clock tree not
-       built yet.
+     - +0.542 ns in the top's sign-off on the routed layout (T7)
    * - R10
      - A 15% partition share (0.88 ns) cannot carry the crossbar path from
        XO registers spread along 1.4 mm of macro edge to the north pins,
@@ -136,7 +133,9 @@ netlist checks or of sign-off, and run records are cited by their titles.
      - The split is 30% partition, 50% top and 20% partition, and the
        partition's constraints apply it.
      - flat timing across the hierarchy
-     - not run yet
+     - passes: partition-to-partition paths through the crossbar meet
+       setup flat, and the partition views agree with the flat run within
+       0.123 ns at the partition pins (:doc:`checks`)
    * - R11
      - With turned macros and 0.30 to 0.36 mm2 of cells, a 960 x 1,540 um
        partition is only 46 to 50% utilized.
@@ -258,7 +257,7 @@ netlist checks or of sign-off, and run records are cited by their titles.
 
 The first review also put the two-port power estimate at 35 to 38% of full
 load against the limit of 40%. That is not a fault, but the margin is small.
-It has not been measured yet, because the top has not been routed in detail.
+On the routed layouts it measures 29.0%, and idle 4.8% (:doc:`checks`).
 The review worked through these cases without finding a fault: the 4-entry
 queue against its 3-cycle round trip, the SRAM read into the XO register, SRAM
 input setup, the root clock-gate enables, the link port budgets, pin pitches on
@@ -270,10 +269,8 @@ Status
 ------
 
 The eleven runs that the testbench's own description (*Router testbench*)
-lists were run on the RTL with Verilator, and every one ends with ``BENCH
-PASS``. The layout figures in
-the table come from placement and global route with ideal clocks and the
-partition's timing views, so they are estimates. These have not been run yet:
-static IR drop at the top, flat timing across the hierarchy, memory BIST on the
-final netlists, the top's clock tree and detailed routing, and the power
-measurements. A case's status changes here when its test or run has passed.
+lists pass on the RTL and, in both levels' sign-off runs (P8 and T7), on the
+synthesized and final netlists. The layout figures in the table come from
+those sign-off runs and from the project's own checks on the same layouts.
+The power figures rest on the SRAM's typical Liberty and are estimates. A
+case's status changes here when its test or run has passed.

@@ -587,8 +587,9 @@ and runs as a trunk along the logic band to each partition's clock pin at the
 middle of its north edge and to the top's own registers. The top's registers
 are to be balanced to the insertion delay that the partition's timing views
 give, so that the interface budgets below hold with the clock arriving
-together at the registers of both levels. The top's clock tree has not been
-built yet.
+together at the registers of both levels. On the routed top the registers one
+stage from the ports lie within 0.222 ns of each other at the slow corner
+across both levels (flat timing, :doc:`checks`).
 
 Interface budgets
 ~~~~~~~~~~~~~~~~~
@@ -680,7 +681,8 @@ share covers the wire from the north pin to the output register, which is
 placed near the north edge, and its setup. These wire and gate delays are
 estimates. At the top's global route two crossbar paths into pair 2 failed
 before the route step's repair and none after it (run record *Top timing at
-global route*). Flat timing across the hierarchy has not been run yet.
+global route*). On the routed layouts these paths meet setup flat, with the
+whole router at +0.520 ns at the slow corner (:doc:`checks`).
 
 At the link pins the partition uses 3.1 ns of input and output delay, which
 is the top's 3.0 ns and 0.1 ns for the short vertical stub through the pin
@@ -805,8 +807,8 @@ Standard-cell power at idle must be at most 15% of full-load power, and with
 two ports busy at most 40%. Full load is all eight ports busy with random
 payload. At idle only the clock trunk up to the root gates, the ungated flops
 and leakage remain. The two-port case was estimated at 35 to 38% of full load
-in the design review, close to its limit. Neither case has been measured yet,
-because the top has not been routed in detail.
+in the design review, close to its limit. On the routed layouts two ports
+take 29.0% and idle 4.8% of full load (estimates, :doc:`checks`).
 
 Scan
 ----
