@@ -93,9 +93,9 @@ Open:
 The sign-off command `signoff` is a tool that the project needs, and only
 its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are in
-[tools/README.rst](tools/README.rst). OpenROAD, KLayout and Verilator draw
-the pictures and run the sign-off command's checks, and `make model` needs
-the Debian package `rumur`.
+[tools/README.rst](tools/README.rst). OpenROAD and KLayout draw the
+pictures and merge the GDS, OpenROAD checks the routed top's antennas ahead
+of its antenna stage, and `make model` needs the Debian package `rumur`.
 
 The test command, which CI runs, is
 
