@@ -60,8 +60,8 @@ signoff:
 	$(SIGNOFF) signoff/rtr_port_pair.toml --out $(BUILD)/signoff/rtr_port_pair || status=1; \
 	$(MAKE) top-gds handoff || status=1; \
 	$(SIGNOFF) signoff/frymburk_rtr.toml --out $(BUILD)/signoff/frymburk_rtr || status=1; \
-	$(MAKE) check-routed || status=1; \
-	$(MAKE) check-routed-bad-cases || status=1; \
+	$(MAKE) -k check-routed || status=1; \
+	$(MAKE) -k check-routed-bad-cases || status=1; \
 	exit $$status
 
 # The own checks of the routed router, and their bad cases
