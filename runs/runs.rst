@@ -207,3 +207,9 @@ between T5 and T7: the flow's via resistance, a buffer at every port, the pin
 strip's grid, the antenna stage after the ECO, and regions sized for the
 routed growth. T7 gives SIGNOFF PASS, with the top's own logic at 53.1% of
 its placeable area on the routed layout.
+
+A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
+T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both
+levels with their figures within the record of ``runs/signoff.csv``. Its own
+checks passed but for ``check-gating-frymburk_rtr``, which ``signoff/pending``
+lists; the checks after it ran with ``make -k check-routed`` and passed.

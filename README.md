@@ -15,7 +15,10 @@ register file and BIST control.
 
 **Both levels give SIGNOFF PASS**: the partition `rtr_port_pair` in run P8
 and the top `frymburk_rtr` in run T7, each a whole run of the sign-off
-command on the layout that `make signoff` rebuilds from commit `4373970`.
+command on the layouts built from commit `4373970`. `make signoff` in a clean
+checkout of commit `f1a355f`, whose layouts are the same, rebuilt both levels
+and gave SIGNOFF PASS at both, record check included, in 34 minutes on 8
+threads.
 The project's own checks pass on those layouts, including the scan shift
 through all ten chains and the memory BIST on the final netlists, apart from
 two listed in `signoff/pending`: the top's own flops are 86.4% gated against
