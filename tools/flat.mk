@@ -134,7 +134,7 @@ if [ $$status -eq 0 ]; then echo "FLAT PASS"; else echo "FLAT FAIL"; fi; \
 exit $$status
 endef
 
-.PHONY: check-flat-timing check-flat-timing-bad-case
+.PHONY: check-flat-timing check-flat-timing-bad-case check-flat-skew-bad-case
 
 check-flat-timing:
 	@$(call flat_fetch_all,$(FLAT_DIR),$(FLAT_CORNERS))
@@ -165,3 +165,13 @@ check-flat-timing-bad-case:
 		&& python3 checks/log_verdict.py $(FLAT_BAD_DIR)/view-func-slow/partition_pins_setup.tsv \
 			--name "check-flat-timing-bad-case, the pin" $(FLAT_BAD_PIN_SEEN) \
 		&& echo "check-flat-timing-bad-case: caught"
+
+# The port-register window narrowed to 0.05 ns, which the routed top's spread must break
+check-flat-skew-bad-case:
+	@mkdir -p $(FLAT_BAD_DIR)-skew
+	@status=0; \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_DIR=$(FLAT_BAD_DIR)-skew/run FLAT_SKEW_FLOOR=0.05 FLAT_SKEW_SHARE=0 \
+		FLAT_MODES=func FLAT_CORNERS=slow > $(FLAT_BAD_DIR)-skew/run.log 2>&1 || status=1; \
+	cat $(FLAT_BAD_DIR)-skew/run/flat-func-slow/session.log >> $(FLAT_BAD_DIR)-skew/run.log; \
+	$(call caught,check-flat-skew-bad-case,$(FLAT_BAD_DIR)-skew/run.log,--require '^flat func slow: FAIL skew: ' \
+		--require '^FLAT FAIL$$')
