@@ -67,4 +67,4 @@ signoff:
 # The own checks of the routed router, and their bad cases
 .PHONY: check-routed check-routed-bad-cases
 check-routed: check-netlists check-flat-timing check-power-workloads
-check-routed-bad-cases: check-flat-timing-bad-case check-power-workloads-bad-case
+check-routed-bad-cases: check-flat-timing-bad-case check-flat-skew-bad-case check-power-workloads-bad-case

@@ -196,6 +196,10 @@ cases run with ``make check-routed-bad-cases``:
        capacitance (``flat_heavy_net.sed``)
      - flat setup -1.367 ns from partition to partition while the
        view-based session passes, ``FLAT FAIL``
+   * - ``check-flat-skew-bad-case``
+     - the flat run with the port-register window narrowed to 0.05 ns
+     - 376 ``clk`` port registers more than 0.05 ns from their mean, worst
+       0.119 ns, ``FLAT FAIL``
    * - ``check-power-workloads-bad-case``
      - the enables of the ports' root clock gates tied high in the top and
        the partition (``power_gates_open.sed``)
