@@ -43,7 +43,7 @@ T7, the own checks on those layouts, and CI) unless a row names another run.
 | top's own logic after synthesis | about 16,000, at most 32,000 | 19,108 | sign-off T7 |
 | setup and hold, every mode and corner | at least 0 | partition +0.125 and +0.119 ns, top +0.542 and +0.119 ns | sign-off P8, T7 |
 | flat setup and hold across the hierarchy | at least 0 | func +0.520 ns (slow) and +0.122 ns (fast); shift passes | `make check-flat-timing` |
-| skew at the port registers | within 0.5 ns of the mean (func) | 0.063 ns at the top's own, 0.222 ns over all 1,160 on `clk` flat | sign-off T7, `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | top's own within 0.063 ns (sign-off); flat over both levels, 1,160 on `clk` within 0.119 ns of their mean (spread 0.222 ns) | sign-off T7, `make check-flat-timing` |
 | static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.154% and 0.286% | sign-off P8, T7 |
 | standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.8% and 29.0% (6.4, 38.9 and 134.4 mW, estimates) | `make check-power-workloads` |
 | DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules, which each partition passes) | sign-off P8, T7 |
