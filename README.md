@@ -82,9 +82,12 @@ Open:
 * The top's wings above the crossbar strips stay empty apart from the grid
   and the north wires, about 1.15 mm2 of die (doc/specification.rst, Floorplan
   of the top).
-* Neither level has metal fill; the sign-off command checks density only
-  when asked, and the layouts were not checked for it. Current density in the
-  top's feeds and taps is not checked.
+* Neither level has active or metal fill. The sign-off command checks the
+  kit's density rules only when asked; a DRC run of the partition with them
+  turned on (from a configuration that was not kept) failed 12 of them: the
+  global and windowed minimum density of Activ and Metal1 to Metal5, and
+  TM2.c. Fill is needed before tape-out. Current density in the top's feeds
+  and taps is not checked.
 * The power figures are estimates: typical corner, typical SRAM Liberty and a
   simulation without delays. Flat timing uses the flow's extraction and has
   no typical corner.
