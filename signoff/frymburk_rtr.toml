@@ -38,7 +38,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
-# The chip grid feeds the block at its ten TopMetal2 taps on the north edge
+# The chip grid feeds the block at its ten TopMetal2 taps on the north edge, as the grid stage prints them
+# ("top grid: tap" lines of build/frymburk_rtr/logs/pdn.log)
 [power]
 sources.VDD = [["TopMetal2", 215.45, 2346.38], ["TopMetal2", 1086.84, 2346.38], ["TopMetal2", 1929.91, 2346.38], ["TopMetal2", 2800.82, 2346.38], ["TopMetal2", 3674.14, 2346.38]]
 sources.VSS = [["TopMetal2", 646.34, 2346.38], ["TopMetal2", 1508.14, 2346.38], ["TopMetal2", 2369.93, 2346.38], ["TopMetal2", 3231.72, 2346.38], ["TopMetal2", 4093.51, 2346.38]]
