@@ -153,10 +153,10 @@ The whole run of T7 took 12 minutes with the partition's run P8 beside it in
    SIGNOFF PASS frymburk_rtr: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The sign-off antenna check reads the partitions through their LEF abstracts.
-The merged GDS of T7 was also run once through a copy of the kit's antenna
-deck that credits no diode, so that every net across a partition's edge is
-judged on its metal alone: it found no violation (21 minutes). That run is not
-kept as a make target.
+The merged GDS of T7 was also run once through a stricter copy of the kit's
+antenna deck, which credits a diode only where the metal up to the layer in
+question already joins it and counts no other driver: it found no violation
+(21 minutes). That run is not kept as a make target.
 
 What was not checked: the kit's extra DRC rules at the top (each partition's
 GDS passes them in its own run), metal density (the sign-off command checks it
