@@ -90,3 +90,9 @@ min = 999
 [[goal]]
 figure = "bench_head_latency_max"
 max = 8
+
+# Outline at RTL freeze: the top's own 476,113 um2 of routed cells at 54% need 881,700 um2 of rows; with the pin
+# strip's rows, the partitions, a 170 um routing band and the north margin that is 4,309 x 2,083 um, about 2.07 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 9000000

@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 931,155 um2 of routed cells and macros at 52% is 1.79 mm2 of core, plus the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 1850000
