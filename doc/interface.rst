@@ -271,6 +271,11 @@ sender.
 * While ``alive`` is low, the receiver holds ``ready`` low and empties its
   buffers by forwarding their flits as usual. When ``alive`` falls, the
   receiver closes the open packet of each VC of that port, without a count.
+  Once the port has forwarded every flit it holds while ``alive`` is still
+  low, each output VC that one of its VCs still owns is freed, so that
+  packets from other inputs can take it, and each such freeing counts in
+  ORPHAN_COUNT. The packet leaves the router without its tail, and the next
+  head on that output VC ends it downstream.
 
 In the router, the receive side forwards its buffered flits to their outputs
 while ``rx<p>_ready`` is low. The transmit side sends only while
@@ -396,6 +401,12 @@ Top registers
      - RO
      - bit ``2p+w`` is set when the macro of port ``p`` holding the low
        (``w`` = 0) or high (``w`` = 1) word failed. Cleared by a start.
+   * - 0x0028
+     - ORPHAN_COUNT
+     - counter
+     - output VCs freed because the upstream of their owning input died in
+       mid-packet: the input's ``alive`` was low and the port had drained
+       (see `Ready, alive and credits`_)
 
 FAULT_INJECT fields:
 

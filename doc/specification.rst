@@ -364,8 +364,25 @@ When a head is at the front of its input VC's queue while that input VC
 still owns an output VC, the old ownership is freed on that edge, whether the
 cycle commits or aborts. This ends a packet that lost its tail to an upstream
 reset or to an upset of its type bits, which the code does not cover (case
-S2). An output VC whose owner's upstream dies in mid-packet and stays down is
-not freed this way, because no new head arrives on that input VC (case M3).
+S2).
+
+An output VC whose owner's upstream dies in mid-packet and stays down gets no
+new head on that input VC, so the top frees it another way (case M3). The top
+samples each ``rx<p>_alive`` in a register of its own, at the same edge as the
+port's input register. Input port ``p`` is *drained* in a cycle in which that
+sampled ``alive`` is low, ``busy<p>`` from its partition is low, no
+descriptor of ``p`` arrives, and both of its descriptor queues at the top are
+empty. In a drained cycle, every output VC that an input VC of ``p`` still
+owns is freed at the next edge, whether the cycle commits or aborts, and each
+such freeing adds 1 to ORPHAN_COUNT. The condition waits for the port to be
+empty because the port forwards the flits that it already holds while
+``alive`` is low (see the interface page, *Ready, alive and credits*): every
+flit of the open packet that reached the router leaves on its output VC
+before that VC is freed, and the downstream router sees the packet end
+without a tail, followed later by another packet's head on that VC, which it
+handles as in case S2. An ``alive`` that falls while no packet of ``p`` is
+open frees nothing and counts nothing. The bench's ``dead_upstream`` run
+shows the outcome.
 
 Protection of one-copy state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1177,7 +1194,8 @@ next requests from the state after each commit instead (see `Allocation
 loop`_, case M2). The model checked the fix in another form, availability
 masked with the grant register, and the RTL's form has not been model-checked.
 
-An output VC held by a packet whose upstream died in mid-packet stays owned
-until that input VC sends a head again, and traffic from other inputs to that
-VC waits until then (case M3). The models accept this only because the
-upstream can still send, and no fix has been adopted.
+An output VC held by a packet whose upstream died in mid-packet stayed owned
+until that input VC sent a head again, and traffic from other inputs to that
+VC waited until then (case M3). The top now frees such a VC once the port
+has drained while its ``alive`` is low, and counts it in ORPHAN_COUNT (see
+`Allocation loop`_). The protocol models were not extended to this rule.
