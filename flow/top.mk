@@ -222,3 +222,14 @@ handoff: views-$(TOP) views-$(PARTITION) $(TOP_DIR)/final.gds $(PARTITION_DIR)/f
 	cp $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef $(PARTITION_DIR)/views/*.lef \
 		$(PARTITION_DIR)/views/*.lib constraints/$(PARTITION).sdc $(HANDOFF_DIR)/$(PARTITION)/
 	ls -l $(HANDOFF_DIR)/*
+
+# Growth of the top's own cells from synthesis to the routed layout, by stage, kind and place
+TOP_GROWTH_STAGES := floorplan pins scan global_place stitch placed global_route cts groute eco final
+TOP_GROWTH_DIR := $(TOP_DIR)/growth
+$(TOP_GROWTH_DIR)/%.txt: $(TOP_DIR)/%.odb flow/cell_list.tcl
+	mkdir -p $(@D)
+	IN_DB=$< OUT_LIST=$@ $(PNR) -log $(@D)/$*.log flow/cell_list.tcl > /dev/null
+.PHONY: top-growth
+top-growth: $(foreach stage,$(TOP_GROWTH_STAGES) regions,$(TOP_GROWTH_DIR)/$(stage).txt) scripts/top_growth.py
+	python3 scripts/top_growth.py --regions $(TOP_GROWTH_DIR)/regions.txt \
+		$(foreach stage,$(TOP_GROWTH_STAGES),$(stage)=$(TOP_GROWTH_DIR)/$(stage).txt) | tee $(TOP_GROWTH_DIR)/growth.txt
