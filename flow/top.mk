@@ -8,6 +8,8 @@ export TOP_PORT_MARGIN := 3.78
 export TOP_PORT_ROWS := 3
 export TOP_PORT_BUFFER := sg13g2_buf_2
 export TOP_ROUTING_BAND := 170.0
+# Rows above the partitions kept for the repeaters and diodes of their pins, also under the loop fence
+export TOP_PIN_CORRIDOR := 37.8
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
 # Cell area grows by this factor from the scan netlist to the routed layout after its ECO (1.47 measured on the

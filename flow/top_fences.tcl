@@ -22,13 +22,13 @@ proc join_fences {cells} {
 
 # Lift logic that legalization left in the routing band to the logic band above it, into the fence there if any
 proc clear_band {} {
-    set band NULL
+    set bands {}
     foreach blockage [$::block getBlockages] {
         if {[$blockage isSoft]} {
-            set band [$blockage getBBox]
+            lappend bands [$blockage getBBox]
         }
     }
-    if {$band eq "NULL"} {
+    if {[llength $bands] == 0} {
         error "top fences: no routing band"
     }
     set lifted 0
@@ -36,15 +36,18 @@ proc clear_band {} {
         set master [$inst getMaster]
         if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
         lassign [$inst getLocation] x y
-        if {$y < [$band yMin] || $y >= [$band yMax] || $x < [$band xMin] || $x >= [$band xMax]} continue
-        $inst setLocation $x [$band yMax]
-        foreach region [$::block getRegions] {
-            set box [lindex [$region getBoundaries] 0]
-            if {$x >= [$box xMin] && $x < [$box xMax] && [$box yMin] == [$band yMax] && [$inst getRegion] eq "NULL"} {
-                $region addInst $inst
+        foreach band $bands {
+            if {$y < [$band yMin] || $y >= [$band yMax] || $x < [$band xMin] || $x >= [$band xMax]} continue
+            $inst setLocation $x [$band yMax]
+            foreach region [$::block getRegions] {
+                set box [lindex [$region getBoundaries] 0]
+                if {$x >= [$box xMin] && $x < [$box xMax] && [$box yMin] == [$band yMax] && [$inst getRegion] eq "NULL"} {
+                    $region addInst $inst
+                }
             }
+            incr lifted
+            break
         }
-        incr lifted
     }
     puts "top fences: $lifted logic cells lifted out of the routing band"
 }

@@ -78,18 +78,41 @@ set core_width [expr {$die_width - 2 * $side}]
 set growth $::env(TOP_REPAIR_GROWTH)
 set density [expr {$::env(TOP_UTILIZATION) / 100.0}]
 
-# Logic band: tall enough for the utilization target over the whole width and for a compact loop fence
-set utilization_height [expr {$cell_area * $growth / $density / $core_width}]
+# Loop fence: it spans the routing band and the logic band at the middle of the die, and its height comes from its
+# area and aspect. It leaves a corridor above the partitions, where the repeaters and diodes of their pins go, and
+# crossbar wires cross it on the upper layers.
+set band [snap_up $::env(TOP_ROUTING_BAND) $row_height]
+set corridor [snap_up $::env(TOP_PIN_CORRIDOR) $row_height]
+set fence_band [expr {$band - $corridor}]
 set fence_area [expr {[dict get $area loop] / $::env(TOP_LOOP_DENSITY)}]
 set fence_height [snap_up [expr {sqrt($fence_area / $::env(TOP_LOOP_ASPECT))}] $row_height]
+
+# Logic band: tall enough for the fence, and for the utilization target over its rows and the fence's rows in the
+# routing band, found by bisection because the fence narrows as the band grows
+proc placeable_rows {height} {
+    set fence_width [expr {$::fence_area / ($::fence_band + $height)}]
+    expr {$::core_width * $height + $::fence_band * $fence_width}
+}
+set needed [expr {$cell_area * $growth / $density}]
+set low 0.0
+set high [expr {$needed / $core_width}]
+for {set step 0} {$step < 60} {incr step} {
+    set middle [expr {($low + $high) / 2.0}]
+    if {[placeable_rows $middle] < $needed} {
+        set low $middle
+    } else {
+        set high $middle
+    }
+}
+set utilization_height $high
+set logic_height [snap_up [expr {max($utilization_height, $fence_height - $fence_band)}] $row_height]
+set fence_height [expr {$fence_band + $logic_height}]
 set fence_width [snap_up [expr {$fence_area / $fence_height}] $site_width]
-set logic_height [snap_up [expr {max($utilization_height, $fence_height)}] $row_height]
 puts [format "top floorplan: logic band %.1f um, %.1f um for %s%% and %.1f um for the loop fence (%.0f x %.0f um)" \
-    $logic_height $utilization_height $::env(TOP_UTILIZATION) $fence_height $fence_width $fence_height]
+    $logic_height $utilization_height $::env(TOP_UTILIZATION) [expr {$fence_height - $fence_band}] $fence_width $fence_height]
 
 # Heights from south to north: pin strip, partitions, routing band, logic band
 set core_bottom [expr {$strip + [snap_up $partition_height $row_height]}]
-set band [snap_up $::env(TOP_ROUTING_BAND) $row_height]
 set logic_bottom [expr {$core_bottom + $band}]
 set core_top [expr {$logic_bottom + $logic_height}]
 set die_height [expr {$core_top + [snap_up $::env(TOP_NORTH_MARGIN) $row_height]}]
@@ -131,77 +154,67 @@ foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
     odb::dbBlockage_create $block [[$left getBBox] xMax] [units $strip] [[$right getBBox] xMin] [units $core_bottom]
 }
 
-# Let only repeaters into the routing band
-set band_box [odb::dbBlockage_create $block [units $side] [units $core_bottom] [units [expr {$die_width - $side}]] [units $logic_bottom]]
-$band_box setSoft
-puts [format "top floorplan: routing band from %.2f to %.2f um, repeaters only" $core_bottom $logic_bottom]
-
-# Mark out a fence for the allocation loop at the middle of the band's south edge, next to the partitions it serves
+# Mark out the loop fence at the middle of the die, from the band's first row to the top of the logic band
 set fence_left [expr {round(($die_width - $fence_width) / 2.0 / $site_width) * $site_width}]
 set fence_right [expr {$fence_left + $fence_width}]
-set fence_top [expr {$logic_bottom + min($fence_height, $logic_height)}]
+set fence_bottom [expr {$core_bottom + $corridor}]
 set loop [odb::dbRegion_create $block loop]
-odb::dbBox_create $loop [units $fence_left] [units $logic_bottom] [units $fence_right] [units $fence_top]
-puts [format "top floorplan: loop fence (%.2f, %.2f) to (%.2f, %.2f)" $fence_left $logic_bottom $fence_right $fence_top]
+odb::dbBox_create $loop [units $fence_left] [units $fence_bottom] [units $fence_right] [units $core_top]
+puts [format "top floorplan: loop fence (%.2f, %.2f) to (%.2f, %.2f)" $fence_left $fence_bottom $fence_right $core_top]
 
-# Where the fence sets the band's height, give the free logic a column of that height beside it,
-# and keep only low wings elsewhere for the crossbar outputs, so that the band is not filled with empty rows
-set column_left $fence_left
-set column_right $fence_right
-set cut [expr {$fence_height > $utilization_height + $row_height}]
-if {$cut} {
-    set beside [snap_up [expr {[dict get $area free] * $growth / $density / $logic_height / 2.0}] $site_width]
-    set column_left [expr {$fence_left - $beside}]
-    set column_right [expr {$fence_right + $beside}]
-    puts [format "top floorplan: free logic column (%.2f, %.2f) to (%.2f, %.2f)" $column_left $logic_bottom $column_right $core_top]
+# Let only repeaters into the routing band: the corridor under the fence and the band on both sides of it
+set right_edge [expr {$die_width - $side}]
+foreach {left bottom right top} [list $side $core_bottom $fence_left $logic_bottom $fence_left $core_bottom $fence_right \
+    $fence_bottom $fence_right $core_bottom $right_edge $logic_bottom] {
+    set band_box [odb::dbBlockage_create $block [units $left] [units $bottom] [units $right] [units $top]]
+    $band_box setSoft
 }
+puts [format "top floorplan: routing band from %.2f to %.2f um, repeaters only, beside the fence" $core_bottom $logic_bottom]
 
-# Mark out a strip above each pair for its two crossbar outputs, outside the column. Each strip reaches
-# to the middle of the channels beside it, and the rows above it are blocked when the band is cut.
+# Mark out a strip above each pair for its two crossbar outputs, beside the fence. Each strip reaches to the middle
+# of the channels beside it.
 set index 0
+set strips_top $logic_bottom
 foreach inst $partitions {
     set box [$inst getBBox]
     set left [expr {$index == 0 ? $side : [microns [$box xMin]] - $channel / 2.0}]
     set right [expr {$index == 3 ? $die_width - $side : [microns [$box xMax]] + $channel / 2.0}]
     set left [expr {round($left / $site_width) * $site_width}]
     set right [expr {round($right / $site_width) * $site_width}]
-    if {$left >= $column_left && $right <= $column_right} {
-        error "top floorplan: the crossbar outputs of pair $index would lie under the loop's column"
+    if {$left >= $fence_left && $right <= $fence_right} {
+        error "top floorplan: the crossbar outputs of pair $index would lie under the loop fence"
     }
-    if {$left < $column_left && $right > $column_left} {
-        set right $column_left
+    if {$left < $fence_left && $right > $fence_left} {
+        set right $fence_left
     }
-    if {$left < $column_right && $right > $column_right} {
-        set left $column_right
+    if {$left < $fence_right && $right > $fence_right} {
+        set left $fence_right
     }
     set group pair$index
-    set slice_density [expr {$cut ? $density / $growth : $::env(TOP_SLICE_DENSITY)}]
+    set slice_density [expr {$density / $growth}]
     set slice_height [snap_up [expr {[dict get $area $group] / $slice_density / ($right - $left)}] $row_height]
     set slice_height [expr {max($slice_height, 4 * $row_height)}]
     set slice_top [expr {$logic_bottom + $slice_height}]
+    set strips_top [expr {max($strips_top, $slice_top)}]
     set slice [odb::dbRegion_create $block crossbar$index]
     odb::dbBox_create $slice [units $left] [units $logic_bottom] [units $right] [units $slice_top]
     puts [format "top floorplan: crossbar outputs %d and %d in (%.2f, %.2f) to (%.2f, %.2f)" \
         [expr {2 * $index}] [expr {2 * $index + 1}] $left $logic_bottom $right $slice_top]
-    if {$cut} {
-        odb::dbBlockage_create $block [units $left] [units $slice_top] [units $right] [units $core_top]
-    }
     incr index
 }
 
-# Placeable area: rows less the routing band and the blocked wings
-set placeable 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [microns [$box yMin]]
-    if {$y < $logic_bottom - 1e-3} continue
-    set placeable [expr {$placeable + [microns [$box getDX]] * [microns [$box getDY]]}]
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$blockage isSoft] || [microns [$box yMin]] < $logic_bottom - 1e-3} continue
-    set placeable [expr {$placeable - [microns [$box getDX]] * [microns [$box getDY]]}]
-}
+# Keep the logic of no single group on both sides of the fence above the crossbar strips, close to the loop that
+# most of it feeds, sized for the target
+set free_height [expr {$core_top - $strips_top}]
+set beside [snap_up [expr {[dict get $area free] * $growth / $density / $free_height / 2.0}] $site_width]
+set free [odb::dbRegion_create $block free]
+odb::dbBox_create $free [units [expr {$fence_left - $beside}]] [units $strips_top] [units $fence_left] [units $core_top]
+odb::dbBox_create $free [units $fence_right] [units $strips_top] [units [expr {$fence_right + $beside}]] [units $core_top]
+puts [format "top floorplan: free logic from %.2f to %.2f um beside the fence, above %.2f um" \
+    [expr {$fence_left - $beside}] [expr {$fence_right + $beside}] $strips_top]
+
+# Placeable area: the logic band's rows and the fence's rows in the routing band
+set placeable [expr {$core_width * $logic_height + $fence_width * $fence_band}]
 puts [format "top floorplan: placeable %.0f um2, %.1f%% by synthesis and %.1f%% by %.2f times that" \
     $placeable [expr {100.0 * $cell_area / $placeable}] [expr {100.0 * $cell_area * $growth / $placeable}] $growth]
 

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/top_groups.tcl
 
 # Fill the fences that the floorplan marked out, after the scan swap has made the flops anew
-set regions [dict create loop [$block findRegion loop]]
+set regions [dict create loop [$block findRegion loop] free [$block findRegion free]]
 foreach index {0 1 2 3} {
     dict set regions pair$index [$block findRegion crossbar$index]
 }
@@ -15,7 +15,7 @@ dict for {group region} $regions {
 }
 set counts [dict create loop 0 pair0 0 pair1 0 pair2 0 pair3 0 free 0]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} continue
     set group [cell_group $inst]
     dict incr counts $group
     if {[dict exists $regions $group]} {

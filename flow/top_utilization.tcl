@@ -25,17 +25,24 @@ proc inside {inst boxes} {
     return 0
 }
 
-# Find the routing band, the one soft blockage
+# Find the routing band, the soft blockages beside the loop fence
 set bands {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         lappend bands [$blockage getBBox]
     }
 }
-if {[llength $bands] != 1} {
-    error "utilization: expected one soft blockage for the routing band, found [llength $bands]"
+if {[llength $bands] == 0} {
+    error "utilization: no soft blockage for the routing band"
 }
-set band [lindex $bands 0]
+proc overlap {box other} {
+    set dx [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}]
+    set dy [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}]
+    if {$dx <= 0 || $dy <= 0} {
+        return 0.0
+    }
+    expr {[microns $dx] * [microns $dy]}
+}
 
 # Placeable area: rows outside the routing band, less what hard blockages cover of them
 set rows [$block getRows]
@@ -46,23 +53,37 @@ set placeable 0.0
 set band_rows 0.0
 foreach row $rows {
     set box [$row getBBox]
-    if {[$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax]} {
-        set band_rows [expr {$band_rows + [area $box]}]
-    } else {
-        set placeable [expr {$placeable + [area $box]}]
+    set in_band 0.0
+    foreach band $bands {
+        set in_band [expr {$in_band + [overlap $box $band]}]
     }
+    set band_rows [expr {$band_rows + $in_band}]
+    set placeable [expr {$placeable + [area $box] - $in_band}]
 }
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
-    set blocked [$blockage getBBox]
     foreach row $rows {
-        set box [$row getBBox]
-        set dx [expr {min([$box xMax], [$blocked xMax]) - max([$box xMin], [$blocked xMin])}]
-        set dy [expr {min([$box yMax], [$blocked yMax]) - max([$box yMin], [$blocked yMin])}]
-        if {$dx > 0 && $dy > 0} {
-            set placeable [expr {$placeable - [microns $dx] * [microns $dy]}]
-        }
+        set placeable [expr {$placeable - [overlap [$row getBBox] [$blockage getBBox]]}]
     }
+}
+
+# Whole area: the die less the partitions, the channels between them and the routing band
+set whole [area [$block getDieArea]]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partition_boxes [$inst getBBox]
+    }
+}
+set partition_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $partition_boxes]
+foreach box $partition_boxes {
+    set whole [expr {$whole - [area $box]}]
+}
+foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 end] {
+    set whole [expr {$whole - [microns [expr {[$right xMin] - [$left xMax]}]] * [microns [$left getDY]]}]
+}
+foreach band $bands {
+    set whole [expr {$whole - [area $band]}]
 }
 
 # Sum the top's own cells by where they sit, and find any logic in the routing band. Repeaters and the diodes of
@@ -82,8 +103,7 @@ foreach inst [$block getInsts] {
         error "utilization: [$inst getName] is not placed"
     }
     set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    set box [$inst getBBox]
-    if {[$box yMin] >= [$band yMin] && [$box yMax] <= [$band yMax]} {
+    if {[inside $inst $bands]} {
         set repeaters [expr {$repeaters + $size}]
         if {![regexp {^sg13g2_(buf_|inv_|antennanp)} [$master getName]]} {
             lappend strays [$inst getName]
@@ -101,6 +121,8 @@ set limit $::env(TOP_UTILIZATION)
 set utilization [expr {100.0 * $logic / $placeable}]
 verdict "logic band" [expr {$utilization <= $limit}] \
     [format "%.0f um2 of cells over %.0f um2 placeable, %.1f%%, limit %s%%" $logic $placeable $utilization $limit]
+puts [format "utilization: logic over the die less partitions, channels and routing band: %.0f um2 over %.0f um2, %.1f%%" \
+    $logic $whole [expr {100.0 * $logic / $whole}]]
 verdict "routing band" [expr {[llength $strays] == 0}] \
     [format "%.0f um2 of repeaters over %.0f um2 of rows, %.1f%%, %d other cells %s" $repeaters $band_rows \
         [expr {100.0 * $repeaters / $band_rows}] [llength $strays] [lrange $strays 0 4]]
