@@ -7,20 +7,18 @@ export TOP_SIDE_MARGIN := 10.08
 export TOP_PORT_MARGIN := 3.78
 export TOP_PORT_ROWS := 3
 export TOP_PORT_BUFFER := sg13g2_buf_2
-export TOP_ROUTING_BAND := 170.0
-# Rows above the partitions kept for the repeaters and diodes of their pins, also under the loop fence
-export TOP_PIN_CORRIDOR := 37.8
+export TOP_ROUTING_BAND := 100.0
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
 # Cell area grows by this factor from the scan netlist to the routed layout after its ECO (1.47 measured on the
 # routed top: clock tree, hold buffers, routed repairs and diodes)
 export TOP_REPAIR_GROWTH := 1.50
 
-# Allocation loop fence: density of its synthesized cells and width over height. At 0.48 the routed fence ended
-# near 70% and the top's own logic at 64% of its placeable area.
-export TOP_LOOP_DENSITY := 0.36
-export TOP_LOOP_ASPECT := 2.5
-export TOP_SLICE_DENSITY := 0.45
+# Allocation loop fence in the centre column: density of its synthesized cells and height over width, and the
+# halo that keeps the column's rows clear of the partitions beside it
+export TOP_LOOP_DENSITY := 0.42
+export TOP_LOOP_ASPECT := 2.0
+export TOP_COLUMN_HALO := 5.04
 
 # Pins
 export TOP_NORTH_PIN_PITCH := 3.84

@@ -46,7 +46,11 @@ set bus_width $::env(TOP_PDN_BUS_WIDTH)
 set bus_pair [expr {2 * $bus_width + $spacing}]
 set bus [expr {[microns [$die yMax]] - $::env(TOP_PDN_TAP_HEIGHT) - $bus_pair}]
 set count [expr {int(floor(($bus - $spacing - $pair - $first) / $::env(TOP_PDN_TM2_PITCH)))}]
-set pitch [expr {floor(($bus - $spacing - $pair - $first) / $count * 100.0) / 100.0}]
+if {$count > 0} {
+    set pitch [expr {floor(($bus - $spacing - $pair - $first) / $count * 100.0) / 100.0}]
+} else {
+    set pitch [expr {2 * $pair}]
+}
 puts [format "top grid: TopMetal2 pair at %.2f um inside the partitions, %d pairs from %.2f um at a pitch of %.2f um, bus at %.2f um" \
     $inside [expr {$count + 1}] $first $pitch $bus]
 
