@@ -6,8 +6,8 @@ EQ_DIR = $(BUILD)/$(PARTITION)/eqcheck
 
 # The checker refuses inputs in its working folder and paths through links, so every input lies one folder
 # below the real path of EQ_DIR. The reference and the netlist lose their scan outputs, which the RTL ties low.
-.PHONY: eqcheck-$(PARTITION)
-eqcheck-$(PARTITION): $(BUILD)/$(PARTITION)/7_stitch.odb tools/eqcheck_job.yaml
+.PHONY: equivalence-$(PARTITION)
+equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/7_stitch.odb tools/eqcheck_job.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net $(EQ_DIR)/lib
 	cp $(SLOW_LIB) $(SRAM_SLOW_LIB) $(EQ_DIR)/lib/
