@@ -66,5 +66,39 @@ signoff:
 
 # The own checks of the routed router, and their bad cases
 .PHONY: check-routed check-routed-bad-cases
-check-routed: check-netlists check-flat-timing check-power-workloads
-check-routed-bad-cases: check-flat-timing-bad-case check-flat-skew-bad-case check-power-workloads-bad-case
+check-routed: check-netlists check-flat-timing check-power-workloads check-current-density check-handoff-sdc
+check-routed-bad-cases: check-flat-timing-bad-case check-flat-skew-bad-case check-power-workloads-bad-case \
+	check-current-density-bad-case check-handoff-sdc-bad-case handoff-pin-order-bad-case
+
+# Current density of each level's supply grid in its sign-off IR run, on the level's final layout: the top's
+# TopMetal2 with the vias beneath it, the partition's TopMetal1 straps with theirs
+CURRENT_DENSITY := python3 checks/current_density.py
+CURRENT_DENSITY_LAYERS_$(PARTITION) := --layer TopMetal1 --via TopVia1
+CURRENT_DENSITY_LAYERS_$(TOP) := --layer TopMetal2 --via TopVia2
+current_density = $(CURRENT_DENSITY) --name $(1) --def $(BUILD)/$(1)/final.def --ir $(2) $(CURRENT_DENSITY_LAYERS_$(1))
+
+.PHONY: check-current-density check-current-density-bad-case
+check-current-density:
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call current_density,$(level),$(BUILD)/signoff/$(level)/ir) || status=1; ) \
+	if [ $$status -eq 0 ]; then echo "CURRENT DENSITY PASS"; else echo "CURRENT DENSITY FAIL"; fi; \
+	exit $$status
+
+# Every current of both runs twenty times its value, which must put the top's taps and the partition's busiest
+# vias over their limits
+CURRENT_DENSITY_BAD_DIR := $(BUILD)/checks/current-density-bad-case
+CURRENT_DENSITY_BAD_SCALE := 20
+
+check-current-density-bad-case:
+	rm -rf $(CURRENT_DENSITY_BAD_DIR)
+	$(foreach level,$(LEVELS),mkdir -p $(CURRENT_DENSITY_BAD_DIR)/$(level); \
+	$(foreach net,VDD VSS,awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * $(CURRENT_DENSITY_BAD_SCALE) } { print }' \
+		$(BUILD)/signoff/$(level)/ir/$(net).current.csv > $(CURRENT_DENSITY_BAD_DIR)/$(level)/$(net).current.csv; ))
+	@set +e; \
+	{ $(foreach level,$(LEVELS),$(call current_density,$(level),$(CURRENT_DENSITY_BAD_DIR)/$(level)); \
+		echo "check-current-density-bad-case: $(level) exit $$?"; ) } 2>&1 | tee $(CURRENT_DENSITY_BAD_DIR)/run.log; \
+	python3 checks/log_verdict.py $(CURRENT_DENSITY_BAD_DIR)/run.log --name "check-current-density-bad-case, the fault seen" \
+		--require '^current density $(TOP): TopMetal2: [1-9][0-9]* of [0-9]+ over the limit' \
+		--require '^current density $(PARTITION): TopVia1: [1-9][0-9]* of [0-9]+ over the limit' \
+		--require '^current density $(TOP): FAIL, ' --require '^current density $(PARTITION): FAIL, ' \
+		--forbid 'exit 0$$' && echo "check-current-density-bad-case: caught"

@@ -209,4 +209,4 @@ early-$(PARTITION): $(PARTITION_DIR)/7_stitch.odb
 ci-$(PARTITION):
 	rm -rf $(PARTITION_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(BUILD) check-floorplan-$(PARTITION)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(BUILD) eqcheck-$(PARTITION)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BUILD=$(BUILD) equivalence-$(PARTITION)

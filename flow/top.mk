@@ -211,17 +211,132 @@ $(TOP_DIR)/views/$(TOP)_fast.lib: $(TOP_VIEW_INPUTS) $(TOP_PARTITION_FAST_LIB)
 .PHONY: views-$(TOP)
 views-$(TOP): $(TOP_DIR)/views/$(TOP)_slow.lib $(TOP_DIR)/views/$(TOP)_typ.lib $(TOP_DIR)/views/$(TOP)_fast.lib
 
-# Collect the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Timing sessions on a level's final netlist and its extracted wires at both corners, for the hand-off constraints.
+# They run in OpenROAD rather than the layout tool, in which the helper that the constraints source measures the
+# tree by another path.
+TIMING_SESSION_SCRIPTS := flow/timing_session.tcl
+SESSION_VIEWS_$(PARTITION) = $(PARTITION_CORNERS) MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))"
+SESSION_VIEWS_$(TOP) = $(TOP_CORNERS) MACRO_LEFS="$(MACRO_LEFS_$(TOP))"
+# In func mode axi_clk is generated at its own input port, which clk does not reach inside the block (STA-1062)
+TIMING_SESSION_EXPECTED := STA-1062
+
+# Run one session in a folder of its own, and fail on any message not expected: level, mode, constraints, script,
+# folder, settings
+define timing_session
+mkdir -p $(5); \
+echo "timing session: $(1) $(2) with $(3), log $(5)/session.log"; \
+LEVEL=$(1) SIGNOFF_MODE=$(2) SDC=$(3) NETLIST=$(BUILD)/$(1)/final.v SPEF=$(BUILD)/$(1)/final.spef SESSION_DIR=$(5) \
+	$(SESSION_VIEWS_$(1)) $(6) openroad -no_splash -threads $(THREADS) -exit $(4) > $(5)/session.log 2>&1 \
+	|| { tail -20 $(5)/session.log; echo "timing session: $(1) $(2) failed"; exit 1; }; \
+unexpected=$$(grep -E '^\[(WARNING|ERROR)|^Error' $(5)/session.log | grep -v -E '$(TIMING_SESSION_EXPECTED)' || true); \
+if [ -n "$$unexpected" ]; then \
+	echo "$$unexpected" | head -5; \
+	echo "timing session: $(1) $(2), $$(echo "$$unexpected" | wc -l) unexpected messages"; \
+	exit 1; \
+fi
+endef
+
+# Hand-off constraints, one file a mode for each level, written after the tree with every port delay as a number
+# against the register that the project's constraints chose
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(level)/handoff/$(level)_$(mode).sdc))
+
+$(PARTITION_DIR)/handoff/$(PARTITION)_%.sdc: $(PARTITION_DIR)/final.odb constraints/$(PARTITION).sdc flow/handoff_sdc.tcl \
+		$(TIMING_SESSION_SCRIPTS)
+	@$(call timing_session,$(PARTITION),$*,constraints/$(PARTITION).sdc,flow/handoff_sdc.tcl,$(@D)/sdc-$*,OUT_SDC=$@)
+	@grep '^handoff sdc: ' $(@D)/sdc-$*/session.log
+$(TOP_DIR)/handoff/$(TOP)_%.sdc: $(TOP_DIR)/final.odb $(PARTITION_LIB) $(TOP_PARTITION_FAST_LIB) constraints/$(TOP).sdc \
+		flow/handoff_sdc.tcl $(TIMING_SESSION_SCRIPTS)
+	@$(call timing_session,$(TOP),$*,constraints/$(TOP).sdc,flow/handoff_sdc.tcl,$(@D)/sdc-$*,OUT_SDC=$@)
+	@grep '^handoff sdc: ' $(@D)/sdc-$*/session.log
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDCS)
+
+# Link pin order for the link-layer blocks, from each level's final DEF and held to the flow's order. The top
+# holds the four partitions side by side.
+HANDOFF_PIN_ORDERS := $(PARTITION_DIR)/handoff/$(PARTITION)_link_pins.csv $(TOP_DIR)/handoff/$(TOP)_link_pins.csv
+$(PARTITION_DIR)/handoff/$(PARTITION)_link_pins.csv: $(PARTITION_DIR)/final.odb flow/pins/$(PARTITION).south flow/pin_order.py
+	mkdir -p $(@D)
+	python3 flow/pin_order.py --name $(PARTITION) --def $(PARTITION_DIR)/final.def --order flow/pins/$(PARTITION).south -o $@
+$(TOP_DIR)/handoff/$(TOP)_link_pins.csv: $(TOP_DIR)/final.odb flow/pins/$(PARTITION).south flow/pin_order.py
+	mkdir -p $(@D)
+	python3 flow/pin_order.py --name $(TOP) --def $(TOP_DIR)/final.def --order flow/pins/$(PARTITION).south --pairs 4 -o $@
+
+.PHONY: handoff-pin-order handoff-pin-order-bad-case
+handoff-pin-order: $(HANDOFF_PIN_ORDERS)
+
+# The partition's order with its first two link pins swapped, which the final DEF must contradict
+PIN_ORDER_BAD_DIR := $(BUILD)/checks/pin-order-bad-case
+handoff-pin-order-bad-case: $(PARTITION_DIR)/final.odb flow/pin_order.py
+	rm -rf $(PIN_ORDER_BAD_DIR)
+	mkdir -p $(PIN_ORDER_BAD_DIR)
+	sed -f tests/cases/pin_order_swap.sed flow/pins/$(PARTITION).south > $(PIN_ORDER_BAD_DIR)/$(PARTITION).south
+	! cmp -s flow/pins/$(PARTITION).south $(PIN_ORDER_BAD_DIR)/$(PARTITION).south
+	@set +e; \
+	python3 flow/pin_order.py --name $(PARTITION) --def $(PARTITION_DIR)/final.def --order $(PIN_ORDER_BAD_DIR)/$(PARTITION).south \
+		-o $(PIN_ORDER_BAD_DIR)/$(PARTITION)_link_pins.csv 2>&1 | tee $(PIN_ORDER_BAD_DIR)/run.log; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "handoff-pin-order-bad-case: the order passed on a bad input"; exit 1; fi; \
+	python3 checks/log_verdict.py $(PIN_ORDER_BAD_DIR)/run.log --name "handoff-pin-order-bad-case, the fault seen" \
+		--require "departs from the flow's at position 1: rx0_valid where the flow has rx0_vc" \
+		--require '^pin order $(PARTITION): FAIL$$' && echo "handoff-pin-order-bad-case: caught"
+
+# Collect the hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC and link pin order
 HANDOFF_DIR := $(BUILD)/handoff
 .PHONY: handoff
-handoff: views-$(TOP) views-$(PARTITION) $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds
+handoff: views-$(TOP) views-$(PARTITION) $(TOP_DIR)/final.gds $(PARTITION_DIR)/final.gds $(HANDOFF_SDCS) $(HANDOFF_PIN_ORDERS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/$(TOP) $(HANDOFF_DIR)/$(PARTITION)
 	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/views/*.lef $(TOP_DIR)/views/*.lib \
-		constraints/$(TOP).sdc $(HANDOFF_DIR)/$(TOP)/
+		$(filter $(TOP_DIR)/%,$(HANDOFF_SDCS) $(HANDOFF_PIN_ORDERS)) $(HANDOFF_DIR)/$(TOP)/
 	cp $(PARTITION_DIR)/final.gds $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef $(PARTITION_DIR)/views/*.lef \
-		$(PARTITION_DIR)/views/*.lib constraints/$(PARTITION).sdc $(HANDOFF_DIR)/$(PARTITION)/
+		$(PARTITION_DIR)/views/*.lib $(filter $(PARTITION_DIR)/%,$(HANDOFF_SDCS) $(HANDOFF_PIN_ORDERS)) $(HANDOFF_DIR)/$(PARTITION)/
 	ls -l $(HANDOFF_DIR)/*
+
+# Each level and mode timed with the project's constraints and with the hand-off ones, each in a fresh session, must
+# agree on every figure. The delays are written to 1e-6 ns, so the slacks can move by a few 1e-6 ns at most, and
+# 1e-4 ns stays far below the 1 ps that the timing reports resolve.
+HANDOFF_SDC_CHECK_DIR := $(BUILD)/checks/handoff-sdc
+HANDOFF_SDC_TOLERANCE := 0.0001
+
+# Time one level and mode with both sets of constraints and compare: folder, level, mode, hand-off constraints
+define handoff_sdc_compare
+$(call timing_session,$(2),$(3),constraints/$(2).sdc,flow/sdc_figures.tcl,$(1)/$(2)-$(3)-project,\
+	OUT_FIGURES=$(1)/$(2)-$(3)-project/figures.tsv); \
+$(call timing_session,$(2),$(3),$(4),flow/sdc_figures.tcl,$(1)/$(2)-$(3)-handoff,OUT_FIGURES=$(1)/$(2)-$(3)-handoff/figures.tsv); \
+python3 checks/compare_timing.py $(1)/$(2)-$(3)-project/figures.tsv $(1)/$(2)-$(3)-handoff/figures.tsv \
+	--name "handoff sdc $(2) $(3)" --tolerance $(HANDOFF_SDC_TOLERANCE)
+endef
+
+.PHONY: check-handoff-sdc check-handoff-sdc-bad-case
+check-handoff-sdc: $(HANDOFF_SDCS) flow/sdc_figures.tcl checks/compare_timing.py
+	@rm -rf $(HANDOFF_SDC_CHECK_DIR)
+	@status=0; \
+	$(foreach level,$(PARTITION) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
+	( $(call handoff_sdc_compare,$(HANDOFF_SDC_CHECK_DIR),$(level),$(mode),$(BUILD)/$(level)/handoff/$(level)_$(mode).sdc) ) \
+		|| status=1; )) \
+	if [ $$status -eq 0 ]; then echo "HANDOFF SDC PASS"; else echo "HANDOFF SDC FAIL"; fi; \
+	exit $$status
+
+# The partition's func constraints with the setup budget of one grant input moved to 4.0 ns, which only the paths
+# from that port see
+HANDOFF_SDC_BAD_DIR := $(BUILD)/checks/handoff-sdc-bad-case
+HANDOFF_SDC_BAD_CASE := tests/cases/sdc_port_delay.sed
+HANDOFF_SDC_BAD_INPUT := $(PARTITION_DIR)/handoff/$(PARTITION)_func.sdc
+
+check-handoff-sdc-bad-case: $(HANDOFF_SDC_BAD_INPUT) flow/sdc_figures.tcl checks/compare_timing.py
+	rm -rf $(HANDOFF_SDC_BAD_DIR)
+	mkdir -p $(HANDOFF_SDC_BAD_DIR)
+	sed -f $(HANDOFF_SDC_BAD_CASE) $< > $(HANDOFF_SDC_BAD_DIR)/$(PARTITION)_func.sdc
+	test $$(diff $< $(HANDOFF_SDC_BAD_DIR)/$(PARTITION)_func.sdc | grep -c '^>') -eq 1
+	@set +e; \
+	( $(call handoff_sdc_compare,$(HANDOFF_SDC_BAD_DIR),$(PARTITION),func,$(HANDOFF_SDC_BAD_DIR)/$(PARTITION)_func.sdc) ) 2>&1 \
+		| tee $(HANDOFF_SDC_BAD_DIR)/run.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then echo "check-handoff-sdc-bad-case: the check passed on a bad input"; exit 1; fi; \
+	python3 checks/log_verdict.py $(HANDOFF_SDC_BAD_DIR)/run.log --name "check-handoff-sdc-bad-case, the fault seen" \
+		--require '^    mismatch port_setup grant0_valid: ' --require '^handoff sdc $(PARTITION) func: FAIL$$' \
+		&& echo "check-handoff-sdc-bad-case: caught"
 
 # Growth of the top's own cells from synthesis to the routed layout, by stage, kind and place
 TOP_GROWTH_STAGES := floorplan pins scan global_place stitch placed global_route cts groute eco final

@@ -52,7 +52,7 @@ T7, the own checks on those layouts, and CI) unless a row names another run.
 | flops behind clock gates | at least 95% | 98.31% whole router; top's own 86.42% (open) | `make check-gating-chip`, `check-gating-frymburk_rtr` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
 | scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,820 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at both levels | sign-off P8, T7 (equiv), CI (`eqcheck-rtr_port_pair`) |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P8, T7 (equiv), CI (`equivalence-rtr_port_pair`) |
 
 ## Status
 
