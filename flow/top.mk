@@ -7,18 +7,18 @@ export TOP_SIDE_MARGIN := 10.08
 export TOP_PORT_MARGIN := 3.78
 export TOP_PORT_ROWS := 3
 export TOP_PORT_BUFFER := sg13g2_buf_2
-export TOP_ROUTING_BAND := 100.0
+export TOP_ROUTING_BAND := 170.0
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
-# Cell area grows by this factor from the scan netlist to the routed layout after its ECO (1.47 measured on the
-# routed top: clock tree, hold buffers, routed repairs and diodes)
-export TOP_REPAIR_GROWTH := 1.50
+# Cell area grows by this factor from the scan netlist to the routed layout after its ECO (1.30 measured on the
+# routed top with the routed repair aimed 0.2 ns past zero: repair buffers, diodes, trees and hold buffers)
+export TOP_REPAIR_GROWTH := 1.35
 
-# Allocation loop fence in the centre column: density of its synthesized cells and height over width, and the
-# halo that keeps the column's rows clear of the partitions beside it
-export TOP_LOOP_DENSITY := 0.42
-export TOP_LOOP_ASPECT := 2.0
-export TOP_COLUMN_HALO := 5.04
+# Allocation loop fence: density of its synthesized cells and width over height. At 0.45 the placed fence is at
+# 49%; at 3 to 1 the placed loop missed by 0.83 ns, against +0.18 ns at 2.5 to 1.
+export TOP_LOOP_DENSITY := 0.45
+export TOP_LOOP_ASPECT := 2.5
+export TOP_SLICE_DENSITY := 0.45
 
 # Pins
 export TOP_NORTH_PIN_PITCH := 3.84
@@ -118,7 +118,7 @@ $(TOP_DIR)/antenna_nets.txt: $(TOP_DIR)/eco.odb flow/antenna_nets.tcl
 		openroad -no_splash -exit flow/antenna_nets.tcl > $(TOP_DIR)/logs/antenna_nets.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/logs/antenna_nets.log; exit 1; }
 	tail -1 $(TOP_DIR)/logs/antenna_nets.log
-$(TOP_DIR)/antenna.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/antenna_nets.txt flow/top_antenna.tcl
+$(TOP_DIR)/antenna.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/antenna_nets.txt flow/top_antenna.tcl flow/top_fences.tcl
 	$(call run_stage,$(TOP),$<,flow/top_antenna.tcl,$(TOP_TREE) ANTENNA_NETS=$(TOP_DIR)/antenna_nets.txt)
 $(TOP_DIR)/final.odb: $(TOP_DIR)/antenna.odb flow/top_final.tcl flow/top_extract.tcl
 	$(call run_stage,$(TOP),$<,flow/top_final.tcl,$(TOP_TREE))

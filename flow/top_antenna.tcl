@@ -1,6 +1,7 @@
 # Top antenna repair on the routed layout
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/top_fences.tcl
 
 # The layout tool's own antenna check does not count the Metal4 that joins a partition's input pin ahead of the
 # diodes, which the sign-off check does. Each pin that an OpenROAD check of the routed layout names gets a diode of
@@ -17,6 +18,9 @@ puts "top antenna: [llength $entries] pins to protect"
 
 remove_fillers
 global_route -start_incremental
+
+# Lift the logic that the routed repair legalized into the routing band, which holds only repeaters and diodes
+lift_band_logic
 
 # Put each diode in the row nearest the pin
 set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]

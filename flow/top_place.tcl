@@ -12,18 +12,8 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Hold the link ports' buffers at their pins, because the placer otherwise slides them along the pin strip by up to
-# 600 um where it is crowded, and their wires then overflow the strip
-set port_buffers [[$block findRegion ports] getRegionInsts]
-foreach inst $port_buffers {
-    $inst setPlacementStatus FIRM
-}
-
 # Spread the cells, each fenced group inside its own region
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
-foreach inst $port_buffers {
-    $inst setPlacementStatus PLACED
-}
 
 # Give each fence the free cells that placement drew into it, so legalization does not push them into the band
 join_fences all

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/top_groups.tcl
 
 # Fill the fences that the floorplan marked out, after the scan swap has made the flops anew
-set regions [dict create loop [$block findRegion loop] free [$block findRegion free]]
+set regions [dict create loop [$block findRegion loop]]
 foreach index {0 1 2 3} {
     dict set regions pair$index [$block findRegion crossbar$index]
 }
