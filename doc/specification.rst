@@ -104,7 +104,7 @@ controller.
      - port registers and counters on the register bus
    * - both
      - ``rtr_clock_gate``
-     - 3 per pair, 8 at the top
+     - 3 per pair, 10 at the top
      - wrapper of ``sg13g2_slgcp_1`` with its test enable on ``scan_mode``,
        used for the root gates. Synthesis adds the fine-grained gates.
 
@@ -779,8 +779,18 @@ when the port's own state at the top is active, for example a queued
 descriptor, a request aimed at the output or a select in flight. Every term of
 the enable comes from a register. ``busy<l>`` and ``wake<l>`` come from
 registers at the partition's north pins and cross the boundary early in the
-cycle. The pin registers, ``busy<l>`` and ``wake<l>`` stay outside the root
-gates.
+cycle. The pin registers, ``busy<l>``, ``wake<l>`` and the top's own samples
+of ``rx<p>_alive`` stay outside the root gates.
+
+Two more root gates at the top clock the register file from ``clk`` and the
+AXI4-Lite slave from ``axi_clk``. The register file's gate opens for an access
+from the slave, while a one-shot fault injection or a BIST start is pending,
+and for every event that a counter or a sticky status bit takes. The slave's
+gate opens while an access is in progress and while ``s_axi_awvalid`` or
+``s_axi_arvalid`` is high. Both units have gates of their own because
+synthesis left their register sets ungated, each set being small or its
+enable arriving late. ``cg_force`` reaches the slave's gate from the ``clk``
+domain on a timed path, because the two clocks are synchronous.
 
 In the partition the root gate of a port covers both its input side and its
 output side. Its enable takes the port's own activity, including the
@@ -804,21 +814,19 @@ flops of the synthesized netlists whose clock comes from a gate:
      - flops behind a gate
      - share
    * - partition
-     - 4,643 of 4,663
-     - 99.57%
+     - 4,643 of 4,665
+     - 99.53%
    * - top's own logic
-     - 1,655 of 1,915
-     - 86.42%
+     - 1,919 of 1,955
+     - 98.16%
    * - whole router
-     - 20,227 of 20,567
-     - 98.35%
+     - 20,491 of 20,615
+     - 99.40%
 
-The router as a whole meets the target, and the top's own logic alone does
-not. Of the top's 260 ungated flops, 140 are in the register file and 92 in
-the AXI4-Lite slave, whose register sets synthesis left ungated because each
-set is small or its enable arrives late. The rest are the allocators' VC
-pointers, BIST control, the six synchronizer stages and one parity flag (see
-the :doc:`checks` page).
+Both the router and the top's own logic meet the target. The top's 36
+ungated flops are the allocators' VC pointers, the samples of
+``rx<p>_alive``, BIST control, the six synchronizer stages and one parity
+flag.
 
 Standard-cell power at idle must be at most 15% of full-load power, and with
 two ports busy at most 40%. Full load is all eight ports busy with random

@@ -675,7 +675,11 @@ module frymburk_rtr
   logic                            lockstep_fault;
   logic                            parity_error;
   logic [PORTS-1:0][VCS-1:0]       credit_excess;
+  logic [PORTS-1:0][VCS-1:0]       orphan_freed;
   logic                            alloc_idle;
+  logic [PORTS-1:0]                rx_alive;
+
+  assign rx_alive = {rx7_alive, rx6_alive, rx5_alive, rx4_alive, rx3_alive, rx2_alive, rx1_alive, rx0_alive};
 
   rtr_alloc_ctrl u_alloc_ctrl (
     .clk              (clk),
@@ -688,6 +692,7 @@ module frymburk_rtr
     .desc_tail        (desc_tail),
     .desc_parity      (desc_parity),
     .dq_credit        (dq_credit),
+    .rx_alive         (rx_alive),
     .dcredit          (dcredit),
     .dcredit_reload   (dcredit_reload),
     .dcredit_stop     (dcredit_stop),
@@ -727,6 +732,7 @@ module frymburk_rtr
     .lockstep_fault   (lockstep_fault),
     .parity_error     (parity_error),
     .credit_excess    (credit_excess),
+    .orphan_freed     (orphan_freed),
     .idle             (alloc_idle)
   );
 
@@ -746,6 +752,26 @@ module frymburk_rtr
     .xout_vc       (xout_vc)
   );
 
+  // Root clock gates of the register file and the AXI4-Lite slave, each in its own clock domain
+  logic csr_enable;
+  logic csr_clk;
+  logic axil_enable;
+  logic axil_clk;
+
+  rtr_clock_gate u_csr_gate (
+    .clk         (clk),
+    .enable      (csr_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (csr_clk)
+  );
+
+  rtr_clock_gate u_axil_gate (
+    .clk         (axi_clk),
+    .enable      (axil_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (axil_clk)
+  );
+
   // Register access across the two clocks
   logic        access_req;
   logic        access_write;
@@ -757,9 +783,11 @@ module frymburk_rtr
   logic [31:0] access_rdata;
 
   rtr_axil_slave u_axil_slave (
-    .axi_clk       (axi_clk),
+    .gated_axi_clk (axil_clk),
     .axi_rst_n     (axi_core_rst_n),
     .core_rst_n    (core_rst_n),
+    .cg_force      (cg_force),
+    .clock_enable  (axil_enable),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awprot  (s_axi_awprot),
     .s_axi_awvalid (s_axi_awvalid),
@@ -799,8 +827,9 @@ module frymburk_rtr
   assign router_idle = alloc_idle & (busy == '0);
 
   rtr_csr u_csr (
-    .clk            (clk),
+    .gated_clk      (csr_clk),
     .rst_n          (core_rst_n),
+    .clock_enable   (csr_enable),
     .access_req     (access_req),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -826,6 +855,7 @@ module frymburk_rtr
     .lockstep_fault (lockstep_fault),
     .parity_error   (parity_error),
     .credit_excess  (credit_excess),
+    .orphan_freed   (orphan_freed),
     .router_idle    (router_idle),
     .bist_request   (bist_request),
     .bist_running   (bist_running),

@@ -16,6 +16,9 @@ module rtr_alloc_ctrl
   input  logic [PORTS-1:0]                    desc_parity,
   output logic [PORTS-1:0][VCS-1:0]           dq_credit,
 
+  // Receive alive at the pins
+  input  logic [PORTS-1:0]                    rx_alive,
+
   // Downstream credits
   input  logic [PORTS-1:0][VCS-1:0]           dcredit,
   input  logic [PORTS-1:0]                    dcredit_reload,
@@ -66,6 +69,7 @@ module rtr_alloc_ctrl
   output logic                                lockstep_fault,
   output logic                                parity_error,
   output logic [PORTS-1:0][VCS-1:0]           credit_excess,
+  output logic [PORTS-1:0][VCS-1:0]           orphan_freed,
   output logic                                idle
 );
 
@@ -143,6 +147,37 @@ module rtr_alloc_ctrl
       end
     end
   end
+
+  // Sample alive at the same edge as the partition's input register
+  logic [PORTS-1:0] alive;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alive <= '0;
+    end else begin
+      alive <= rx_alive;
+    end
+  end
+
+  // Free every output VC whose owner's port has drained while its upstream is down
+  logic [PORTS-1:0]          drained;
+  logic [PORTS-1:0][VCS-1:0] orphan_free;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      drained[p] = ~alive[p] & ~busy[p] & ~desc_valid[p] & (queue_valid[p] == '0);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      for (int v = 0; v < VCS; v++) begin
+        orphan_free[o][v] = owned[o][v] & drained[owner[o][v]];
+      end
+    end
+  end
+
+  // Either release takes effect whether the cycle commits or aborts
+  logic [PORTS-1:0][VCS-1:0] release_free;
+
+  assign release_free = stale_free | orphan_free;
 
   // Compare priority states at the start of the cycle
   logic lockstep;
@@ -300,7 +335,7 @@ module rtr_alloc_ctrl
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
-        owned_hold[o][v] = owned[o][v] & ~stale_free[o][v];
+        owned_hold[o][v] = owned[o][v] & ~release_free[o][v];
         owned_commit[o][v] = take_candidate[o][v] | (owned_hold[o][v] & ~free_candidate[o][v]);
         for (int i = 0; i < PORTS; i++) begin
           owned_by_hold[o][v][i] = owned_hold[o][v] && (owner[o][v] == 3'(i));
@@ -495,6 +530,7 @@ module rtr_alloc_ctrl
   logic [PORTS-1:0]          requested_output;
   logic [PORTS-1:0]          queue_busy;
   logic [PORTS-1:0]          stale_output;
+  logic [PORTS-1:0]          orphan_output;
   logic [PORTS-1:0]          inject_here_input;
   logic [PORTS-1:0]          inject_here_output;
 
@@ -509,6 +545,7 @@ module rtr_alloc_ctrl
       end
       queue_busy[p] = (queue_valid[p] != '0) | desc_valid[p];
       stale_output[p] = stale_free[p] != '0;
+      orphan_output[p] = (orphan_free[p] != '0) | (orphan_freed[p] != '0);
       inject_here_input[p] = inject_queue_parity && (inject_input == 3'(p));
       inject_here_output[p] = (inject_owner_parity | inject_credit_parity) && (inject_output == 3'(p));
     end
@@ -522,7 +559,7 @@ module rtr_alloc_ctrl
       slice_enable[p] = cg_force | busy[p] | wake[p] | queue_busy[p] | grant_valid[p] | (dq_credit[p] != '0)
                         | requested_output[p] | stale_output[p] | (dcredit[p] != '0) | dcredit_reload[p]
                         | (output_grant[p] != '0) | (select[p] != '0) | select_active[p]
-                        | inject_here_input[p] | inject_here_output[p] | (credit_excess[p] != '0);
+                        | inject_here_input[p] | inject_here_output[p] | (credit_excess[p] != '0) | orphan_output[p];
     end
   end
 
@@ -640,7 +677,7 @@ module rtr_alloc_ctrl
           owned_q <= 1'b1;
           owner_q <= take_owner[p][v];
           owner_parity_q <= ~(^take_owner[p][v]) ^ inject_owner;
-        end else if ((commit && free_candidate[p][v]) || stale_free[p][v]) begin
+        end else if ((commit && free_candidate[p][v]) || release_free[p][v]) begin
           owned_q <= 1'b0;
           owner_q <= '0;
           owner_parity_q <= inject_owner;
@@ -665,12 +702,24 @@ module rtr_alloc_ctrl
         end
       end
 
+      // Mark each orphan freed at this edge for ORPHAN_COUNT
+      logic orphan_q;
+
+      always_ff @(posedge port_clk[p] or negedge rst_n) begin
+        if (!rst_n) begin
+          orphan_q <= 1'b0;
+        end else begin
+          orphan_q <= orphan_free[p][v];
+        end
+      end
+
       assign owned[p][v] = owned_q;
       assign owner[p][v] = owner_q;
       assign owner_parity[p][v] = owner_parity_q;
       assign credit_count[p][v] = count_q;
       assign credit_parity[p][v] = count_parity_q;
       assign credit_excess[p][v] = excess_q;
+      assign orphan_freed[p][v] = orphan_q;
     end
 
     // Output-side grant, then its first delay towards the crossbar select

@@ -1,9 +1,11 @@
 // AXI4-Lite slave
 
 module rtr_axil_slave (
-  input  logic        axi_clk,
+  input  logic        gated_axi_clk,
   input  logic        axi_rst_n,
   input  logic        core_rst_n,
+  input  logic        cg_force,
+  output logic        clock_enable,
 
   input  logic [15:0] s_axi_awaddr,
   input  logic [2:0]  s_axi_awprot,
@@ -54,7 +56,7 @@ module rtr_axil_slave (
 
   assign core_free = core_rst_n & ~access_busy & ~access_ack;
 
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  always_ff @(posedge gated_axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       state <= STATE_IDLE;
       s_axi_awready <= 1'b0;
@@ -135,5 +137,8 @@ module rtr_axil_slave (
       endcase
     end
   end
+
+  // Open the gate during an access and while a request waits at the idle slave
+  assign clock_enable = cg_force | (state != STATE_IDLE) | s_axi_awvalid | s_axi_arvalid;
 
 endmodule

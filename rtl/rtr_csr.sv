@@ -3,8 +3,9 @@
 module rtr_csr
   import rtr_pkg::*;
 (
-  input  logic                                clk,
+  input  logic                                gated_clk,
   input  logic                                rst_n,
+  output logic                                clock_enable,
 
   // Access from the AXI4-Lite slave
   input  logic                                access_req,
@@ -38,6 +39,7 @@ module rtr_csr
   input  logic                                lockstep_fault,
   input  logic                                parity_error,
   input  logic [PORTS-1:0][VCS-1:0]           credit_excess,
+  input  logic [PORTS-1:0][VCS-1:0]           orphan_freed,
   input  logic                                router_idle,
 
   // Memory BIST
@@ -48,6 +50,9 @@ module rtr_csr
 );
 
   localparam logic [7:0] INJECT_ONCE = 8'b1111_0011;
+
+  // Kept out of the package, which the partition shares, so that the hardened partition's sources stay as they are
+  localparam logic [15:0] REG_ORPHAN_COUNT = 16'h0028;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -78,6 +83,7 @@ module rtr_csr
   logic abort_clear;
   logic illegal_clear;
   logic parity_clear;
+  logic orphan_clear;
   logic status_write;
   logic bist_write;
   logic bist_refused;
@@ -86,6 +92,7 @@ module rtr_csr
     abort_clear = top_write && ({addr, 2'b00} == REG_ABORT_COUNT);
     illegal_clear = top_write && ({addr, 2'b00} == REG_ILLEGAL_COUNT);
     parity_clear = top_write && ({addr, 2'b00} == REG_PARITY_COUNT);
+    orphan_clear = top_write && ({addr, 2'b00} == REG_ORPHAN_COUNT);
     status_write = top_write && ({addr, 2'b00} == REG_STATUS);
     bist_write = top_write && ({addr, 2'b00} == REG_BIST_CTRL) && wdata[0];
     bist_refused = ~router_idle | bist_running;
@@ -98,6 +105,7 @@ module rtr_csr
   logic [15:0] abort_count;
   logic [15:0] illegal_count;
   logic [15:0] parity_count;
+  logic [15:0] orphan_count;
   logic [PORTS-1:0][15:0] credit_excess_count;
   logic        lockstep_sticky;
   logic        parity_sticky;
@@ -121,13 +129,14 @@ module rtr_csr
         REG_DEST_SIZE: top_rdata = 32'(DEST_ENTRIES);
         REG_BIST_CTRL: top_err = write && wdata[0] && bist_refused;
         REG_BIST_RESULT: top_rdata = {16'h0000, bist_result};
+        REG_ORPHAN_COUNT: top_rdata = {16'h0000, orphan_count};
         default: top_err = 1'b1;
       endcase
     end
   end
 
   // Access sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       write <= 1'b0;
@@ -196,7 +205,7 @@ module rtr_csr
   assign access_busy = (state == STATE_DECODE) || (state == STATE_PAIR);
 
   // Control registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       cg_force <= 1'b0;
       alloc_mode <= '0;
@@ -207,7 +216,7 @@ module rtr_csr
   end
 
   // Fault injection, with the one-shot bits clearing after one cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       inject <= '0;
       inject_input <= '0;
@@ -222,7 +231,7 @@ module rtr_csr
   end
 
   // Start BIST when the router is idle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
     end else if (bist_write || bist_request) begin
@@ -231,7 +240,7 @@ module rtr_csr
   end
 
   // Sticky status, where a set wins over a clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       lockstep_sticky <= 1'b0;
       parity_sticky <= 1'b0;
@@ -242,19 +251,26 @@ module rtr_csr
   end
 
   // Counters, where a clear wins over an increment
-  localparam int COUNTERS = 3 + PORTS;
+  localparam int COUNTERS = 4 + PORTS;
+  localparam int STEP_WIDTH = 5;
 
-  logic [COUNTERS-1:0]       counter_clear;
-  logic [COUNTERS-1:0][1:0]  counter_increment;
-  logic [COUNTERS-1:0][15:0] counter_value;
+  logic [COUNTERS-1:0]                 counter_clear;
+  logic [COUNTERS-1:0][STEP_WIDTH-1:0] counter_increment;
+  logic [COUNTERS-1:0][15:0]           counter_value;
 
   always_comb begin
-    counter_clear = {credit_excess_clear, parity_clear, illegal_clear, abort_clear};
-    counter_increment[0] = {1'b0, abort_mismatch};
-    counter_increment[1] = {1'b0, abort_illegal};
-    counter_increment[2] = {1'b0, parity_error};
+    counter_clear = {orphan_clear, credit_excess_clear, parity_clear, illegal_clear, abort_clear};
+    counter_increment[0] = STEP_WIDTH'(abort_mismatch);
+    counter_increment[1] = STEP_WIDTH'(abort_illegal);
+    counter_increment[2] = STEP_WIDTH'(parity_error);
     for (int p = 0; p < PORTS; p++) begin
-      counter_increment[3 + p] = {credit_excess[p][0] & credit_excess[p][1], credit_excess[p][0] ^ credit_excess[p][1]};
+      counter_increment[3 + p] = STEP_WIDTH'(credit_excess[p][0]) + STEP_WIDTH'(credit_excess[p][1]);
+    end
+    counter_increment[3 + PORTS] = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < VCS; v++) begin
+        counter_increment[3 + PORTS] = counter_increment[3 + PORTS] + STEP_WIDTH'(orphan_freed[p][v]);
+      end
     end
   end
 
@@ -263,7 +279,7 @@ module rtr_csr
 
     assign sum = {1'b0, counter_value[c]} + 17'(counter_increment[c]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter_value[c] <= '0;
       end else if (counter_clear[c]) begin
@@ -277,9 +293,15 @@ module rtr_csr
   assign abort_count = counter_value[0];
   assign illegal_count = counter_value[1];
   assign parity_count = counter_value[2];
+  assign orphan_count = counter_value[3 + PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_credit_excess
     assign credit_excess_count[p] = counter_value[3 + p];
   end
+
+  // Open the gate for an access and for every event that a counter or sticky bit takes. The one-shot fault bits and
+  // the BIST request clear in the cycle after their write, which the access spends in STATE_DONE with the gate open.
+  assign clock_enable = cg_force | access_req | (state != STATE_IDLE) | lockstep_fault | parity_error | abort_mismatch
+                        | abort_illegal | (credit_excess != '0) | (orphan_freed != '0);
 
 endmodule
