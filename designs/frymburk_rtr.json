@@ -68,6 +68,7 @@
       "+test=errors +seed=6",
       "+test=lockstep +seed=7",
       "+test=resets +seed=8",
+      "+test=dead_upstream +seed=11",
       "+test=bist +seed=9",
       "+test=cg_override +seed=10",
       "+test=mixed +seed=3"

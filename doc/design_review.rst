@@ -250,10 +250,15 @@ netlist checks or of sign-off, and run records are cited by their titles.
        because only a new head on that input VC frees it, and packets from
        every other input to that output VC wait.
      - medium
-     - None adopted. The output VC is freed when that upstream sends a head
-       again, or by a core reset.
-     - none
-     - open
+     - The top samples each ``rx<p>_alive``. In a cycle in which input
+       ``p``'s sampled alive is low, ``busy<p>`` is low, no descriptor of
+       ``p`` arrives and both of its descriptor queues are empty, every
+       output VC that an input VC of ``p`` still owns is freed at the next
+       edge and counted in ORPHAN_COUNT. Every flit of the open packet that
+       reached the router leaves first.
+     - ``dead_upstream``
+     - passes on the RTL. The RTL before the fix kept output 5 VC 0 taken
+       after input 0 drained, and the bench reports it.
 
 The first review also put the two-port power estimate at 35 to 38% of full
 load against the limit of 40%. That is not a fault, but the margin is small.
@@ -268,9 +273,12 @@ and the release of both levels from one reset synchronizer.
 Status
 ------
 
-The eleven runs that the testbench's own description (*Router testbench*)
-lists pass on the RTL and, in both levels' sign-off runs (P8 and T7), on the
-synthesized and final netlists. The layout figures in the table come from
-those sign-off runs and from the project's own checks on the same layouts.
+The twelve runs that the testbench's own description (*Router testbench*)
+lists pass on the RTL. The eleven runs other than ``dead_upstream`` also
+passed, before the fix of case M3, on the synthesized and final netlists in
+both levels' sign-off runs (P8 and T7). Those netlists lack ORPHAN_COUNT,
+so every run of the present bench would fail on them, as it does on the RTL
+before the fix. The layout figures in the table come from those sign-off runs
+and from the project's own checks on the same layouts.
 The power figures rest on the SRAM's typical Liberty and are estimates. A
 case's status changes here when its test or run has passed.

@@ -31,6 +31,9 @@ package rtr_ref_model;
   localparam int PORT_COUNTERS = 11;
   localparam int COUNTER_MAX = 'hFFFF;
 
+  // Cycles around a rise of alive in which a drain may or may not free output VCs
+  localparam int ORPHAN_WINDOW = 8;
+
   // Count the syndrome classes
   localparam int SYNDROME_CLEAN = 0;
   localparam int SYNDROME_SINGLE = 1;
@@ -183,7 +186,19 @@ package rtr_ref_model;
     int open_packet [PORTS][VCS];
     logic [7:0] open_outputs [PORTS][VCS];
     int packet_count [PORTS][VCS];
-    bit cut_packet [longint];
+
+    // Output VC held by each input VC, and packets whose output VC was freed before their tail
+    bit holder_valid [PORTS][VCS];
+    int holder_packet [PORTS][VCS];
+    bit released [longint];
+
+    // Upstream alive of each input, and output VCs freed after it died
+    bit upstream_alive [PORTS];
+    int alive_rise_edge [PORTS];
+    int orphan_edge [PORTS];
+    int orphan_last [PORTS];
+    int orphan_count;
+    int orphan_uncertain;
 
     // Accepted flits whose credit has not come back
     int occupancy [PORTS][VCS];
@@ -226,6 +241,8 @@ package rtr_ref_model;
         for (int v = 0; v < VCS; v++) begin
           packet_count[p][v] = 0;
         end
+        upstream_alive[p] = 1'b0;
+        alive_rise_edge[p] = -ORPHAN_WINDOW - 1;
       end
       forwarded = 0;
       delivered = 0;
@@ -264,12 +281,18 @@ package rtr_ref_model;
           owner_packet[p][v] = 0;
           resolved_packet[p][v] = -1;
           resolved_output[p][v] = -1;
+          holder_valid[p][v] = 1'b0;
+          holder_packet[p][v] = 0;
         end
         for (int c = 0; c < PORT_COUNTERS; c++) begin
           count[p][c] = 0;
         end
         pointer_parity_injected[p] = 1'b0;
+        orphan_edge[p] = -ORPHAN_WINDOW - 1;
+        orphan_last[p] = 0;
       end
+      orphan_count = 0;
+      orphan_uncertain = 0;
       return lost;
     endfunction
 
@@ -373,6 +396,7 @@ package rtr_ref_model;
         forwarded++;
         if (is_tail(flit_type)) begin
           state[port][vc] = PACKET_CLOSED;
+          holder_valid[port][vc] = 1'b0;
         end
         return OUTCOME_FORWARD;
       end
@@ -380,9 +404,6 @@ package rtr_ref_model;
       // Close an open packet
       if (state[port][vc] != PACKET_CLOSED) begin
         count[port][CNT_TYPE_ERROR]++;
-        if (state[port][vc] == PACKET_OPEN) begin
-          cut_packet[packet_key(port, vc, open_packet[port][vc])] = 1'b1;
-        end
         state[port][vc] = PACKET_CLOSED;
       end
       packet_count[port][vc]++;
@@ -429,6 +450,13 @@ package rtr_ref_model;
       flit.tail = is_tail(flit_type);
       expected[port][vc].push_back(flit);
       forwarded++;
+
+      // Free the output VC that a packet cut short still holds (case S2)
+      if (holder_valid[port][vc]) begin
+        released[packet_key(port, vc, holder_packet[port][vc])] = 1'b1;
+      end
+      holder_valid[port][vc] = !is_tail(flit_type);
+      holder_packet[port][vc] = packet_count[port][vc];
       if (is_tail(flit_type)) begin
         state[port][vc] = PACKET_CLOSED;
       end else begin
@@ -449,14 +477,74 @@ package rtr_ref_model;
       return 1'b1;
     endfunction
 
-    // Close open packets when alive falls
+    // Close open packets when alive falls. Their output VCs stay held until the port drains.
     function void alive_fell(input int port);
       for (int v = 0; v < VCS; v++) begin
-        if (state[port][v] == PACKET_OPEN) begin
-          cut_packet[packet_key(port, v, open_packet[port][v])] = 1'b1;
-        end
         state[port][v] = PACKET_CLOSED;
       end
+    endfunction
+
+    // Take the upstream alive driven for edge now. A drain seen at the pins
+    // within ORPHAN_WINDOW cycles of a rise may have come before or after the
+    // rise inside the router, so its freeing is only counted as possible.
+    function void upstream_alive_at(input int port, input bit alive, input int now);
+      if (alive && !upstream_alive[port]) begin
+        alive_rise_edge[port] = now;
+        if (now - orphan_edge[port] <= ORPHAN_WINDOW) begin
+          orphan_count -= orphan_last[port];
+          orphan_uncertain += orphan_last[port];
+          orphan_last[port] = 0;
+        end
+      end
+      upstream_alive[port] = alive;
+    endfunction
+
+    function bit port_empty(input int port);
+      for (int v = 0; v < VCS; v++) begin
+        if (expected[port][v].size() > 0 || occupancy[port][v] > 0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Free the output VCs of an input whose upstream is down, once every flit
+    // and credit of the port has passed the pins. Returns the number freed.
+    function int orphan_tick(input int port, input int now);
+      int freed;
+      freed = 0;
+      if (!port_empty(port)) begin
+        return 0;
+      end
+      if (upstream_alive[port] && now - alive_rise_edge[port] > ORPHAN_WINDOW) begin
+        return 0;
+      end
+      for (int v = 0; v < VCS; v++) begin
+        if (holder_valid[port][v]) begin
+          released[packet_key(port, v, holder_packet[port][v])] = 1'b1;
+          holder_valid[port][v] = 1'b0;
+          freed++;
+        end
+      end
+      if (freed == 0) begin
+        return 0;
+      end
+      if (upstream_alive[port]) begin
+        orphan_uncertain += freed;
+      end else begin
+        orphan_count += freed;
+        orphan_edge[port] = now;
+        orphan_last[port] = freed;
+      end
+      return freed;
+    endfunction
+
+    function int orphan_least();
+      return (orphan_count > COUNTER_MAX) ? COUNTER_MAX : orphan_count;
+    endfunction
+
+    function int orphan_most();
+      return (orphan_count + orphan_uncertain > COUNTER_MAX) ? COUNTER_MAX : orphan_count + orphan_uncertain;
     endfunction
 
     function bit packet_open(input int port, input int vc);
@@ -537,7 +625,7 @@ package rtr_ref_model;
       // Check output VC ownership
       if (flit.head) begin
         if (owner_valid[port][vc] &&
-            !cut_packet.exists(packet_key(owner_source[port][vc], vc, owner_packet[port][vc]))) begin
+            !released.exists(packet_key(owner_source[port][vc], vc, owner_packet[port][vc]))) begin
           message = $sformatf("interleaved: head from input %0d at output %0d VC %0d, which input %0d still owns",
                               source, port, vc, owner_source[port][vc]);
           return 1'b0;

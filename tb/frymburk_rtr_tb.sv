@@ -19,6 +19,7 @@ module frymburk_rtr_tb;
   localparam logic [PORTS-1:0] READ_POINTER_PORTS = 8'b0101_1001;
   localparam int MEETING_INPUTS [2] = '{3, 6};
   localparam int STALE_INPUTS [2] = '{2, 4};
+  localparam logic [15:0] ORPHAN_COUNT_ADDRESS = 16'h0028;
 
   // Clocks and resets
   real period_ns;
@@ -307,6 +308,7 @@ module frymburk_rtr_tb;
     int now;
     bit in_reset;
     int lost;
+    int freed;
     now = edge_count + 1;
     in_reset = core_in_reset(now);
     if (now == core_reset_from) begin
@@ -319,6 +321,14 @@ module frymburk_rtr_tb;
     for (int p = 0; p < PORTS; p++) begin
       receive_side(p, now, in_reset);
       transmit_side(p, now, in_reset);
+    end
+
+    // Free the output VCs of drained inputs whose upstream is down
+    for (int p = 0; p < PORTS; p++) begin
+      freed = model.orphan_tick(p, now);
+      if (freed > 0) begin
+        note($sformatf("input %0d drained with rx%0d_alive low at edge %0d, freeing %0d output VCs", p, p, now, freed));
+      end
     end
 
     // Check no AXI response comes unasked
@@ -396,6 +406,7 @@ module frymburk_rtr_tb;
     if (rx_alive_before[p] && !senders[p].alive && !in_reset) begin
       model.alive_fell(p);
     end
+    model.upstream_alive_at(p, senders[p].alive, now);
     rx_alive_before[p] = senders[p].alive;
     if (valid) begin
       outcome = model.ingress(p, code, flit_type, vc, now, rx_low_cycles[p], in_reset, remark);
@@ -868,10 +879,33 @@ module frymburk_rtr_tb;
     end
   endtask
 
+  task automatic check_orphan_count(input string where);
+    logic [31:0] value;
+    int least;
+    int most;
+    least = model.orphan_least();
+    most = model.orphan_most();
+    if (least == most) begin
+      check_reg(ORPHAN_COUNT_ADDRESS, 32'(least), 32'hFFFF_FFFF, {where, ": ORPHAN_COUNT"});
+      return;
+    end
+
+    // Accept either outcome of a drain that met a rise of alive
+    reg_read(ORPHAN_COUNT_ADDRESS, value);
+    if (value < 32'(least) || value > 32'(most)) begin
+      fail($sformatf("%s: ORPHAN_COUNT (%04h) reads %0d, expected %0d to %0d", where, ORPHAN_COUNT_ADDRESS, value,
+                     least, most));
+    end else begin
+      note($sformatf("%s: ORPHAN_COUNT reads %0d (%0d to %0d, a drain met a rise of alive)", where, value, least,
+                     most));
+    end
+  endtask
+
   task automatic check_top_counters(input string where);
     check_reg(REG_ABORT_COUNT, 32'(expected_abort), 32'hFFFF_FFFF, {where, ": ABORT_COUNT"});
     check_reg(REG_ILLEGAL_COUNT, 32'(expected_illegal), 32'hFFFF_FFFF, {where, ": ILLEGAL_COUNT"});
     check_reg(REG_PARITY_COUNT, 32'(expected_parity), 32'hFFFF_FFFF, {where, ": PARITY_COUNT"});
+    check_orphan_count(where);
   endtask
 
   task automatic clear_port_counters(input int port);
@@ -1266,13 +1300,13 @@ module frymburk_rtr_tb;
 
     // Check the register map
     note("register map");
-    check_slverr(16'h0028, 1'b0, 1'b1, "an unmapped address");
+    check_slverr(16'h002C, 1'b0, 1'b1, "an unmapped address");
     check_slverr(16'h0800, 1'b0, 1'b1, "an unmapped address");
     check_slverr(port_address(0, 'h034), 1'b0, 1'b1, "an unmapped address");
     check_slverr(port_address(5, 'h100), 1'b0, 1'b1, "an unmapped address");
     check_slverr(16'h3000, 1'b0, 1'b1, "an unmapped address");
     check_slverr(16'hFFFC, 1'b0, 1'b1, "an unmapped address");
-    check_slverr(16'h0028, 1'b1, 1'b1, "an unmapped address");
+    check_slverr(16'h002C, 1'b1, 1'b1, "an unmapped address");
     if (DEST_ENTRIES < 128) begin
       check_slverr(dest_address(2, DEST_ENTRIES), 1'b0, 1'b0, "DEST beyond DEST_ENTRIES");
       check_slverr(dest_address(2, 127), 1'b1, 1'b0, "DEST beyond DEST_ENTRIES");
@@ -2001,6 +2035,279 @@ module frymburk_rtr_tb;
     wait_drained(4000);
   endtask
 
+  // Upstreams that die in mid-packet and stay down
+  task automatic queue_without_tail(input int port, input logic vc, input int target, input int length);
+    senders[port].script.push_back(senders[port].make_flit(vc, TYPE_HEAD, senders[port].pick_id(target), target));
+    for (int i = 1; i < length; i++) begin
+      senders[port].script.push_back(senders[port].make_flit(vc, TYPE_BODY, -1, target));
+    end
+  endtask
+
+  task automatic wait_sent(input int port, input int timeout);
+    int waited;
+    waited = 0;
+    while (!senders[port].idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("sender %0d did not send its script within %0d cycles", port, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Hold the upstream of a port in reset, so that its alive stays low
+  task automatic kill_upstream(input int port);
+    note($sformatf("rx%0d_alive falls and stays low, %0d and %0d flits of input %0d in the router", port,
+                   model.expected[port][0].size(), model.expected[port][1].size(), port));
+    senders[port].start_reset(NEVER);
+  endtask
+
+  task automatic revive_upstream(input int port);
+    if (rx_ready[port] !== 1'b0) begin
+      fail($sformatf("rx%0d_ready is high with rx%0d_alive low", port, port));
+    end
+    senders[port].reset_cycles = 0;
+  endtask
+
+  task automatic wait_input_empty(input int port, input int timeout, output bit done);
+    int waited;
+    waited = 0;
+    done = 1'b1;
+    while (model.expected[port][0].size() > 0 || model.expected[port][1].size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        done = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_received_total(input int port, input int vc, input int total, input int timeout);
+    int waited;
+    waited = 0;
+    while (receivers[port].received_vc[vc] < total) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail($sformatf("output %0d VC %0d received %0d of %0d flits within %0d cycles", port, vc,
+                       receivers[port].received_vc[vc], total, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(input int port, input int vc, input int count, input int timeout, output bit done);
+    int waited;
+    waited = 0;
+    done = 1'b1;
+    while (delivered_from[port][vc] < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        done = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_dead_upstream();
+    int start_count;
+    int late_inputs [3];
+    int late_lengths [3];
+    int late_start [3];
+    int orphans;
+    int received;
+    int resumed;
+    bit done;
+    bit all_done;
+    receivers_full_speed();
+
+    // Input 0 dies in mid-packet on output 5 VC 0, with flits still buffered
+    note("input 0 dies in mid-packet on output 5 VC 0 with flits still buffered");
+    receivers[5].hold = 1'b1;
+    senders[0].queue_packet(1'b0, 5, SLOTS_PER_VC - 6);
+    wait_until_received(5, 0, SLOTS_PER_VC - 6, 3000);
+    start_count = delivered_from[0][0];
+    received = receivers[5].received_vc[0];
+    queue_without_tail(0, 1'b0, 5, 30);
+    wait_sent(0, 400);
+    wait_received_total(5, 0, received + 6, 400);
+    wait_cycles(10);
+    if (model.expected[0][0].size() != 24) begin
+      fail($sformatf("bench: input 0 holds %0d flits of its open packet, the case needs 24",
+                     model.expected[0][0].size()));
+    end
+    kill_upstream(0);
+
+    // Queue packets of three other inputs for the same output VC, one on VC 1 and traffic elsewhere
+    late_inputs = '{2, 6, 7};
+    late_lengths = '{4, 1, 6};
+    foreach (late_inputs[i]) begin
+      late_start[i] = delivered_from[late_inputs[i]][0];
+      senders[late_inputs[i]].queue_packet(1'b0, 5, late_lengths[i]);
+    end
+    senders[3].queue_packet(1'b1, 5, 8);
+    start_traffic(1, 8'b1101_1111, 1, 6, 300);
+    wait_cycles(100);
+    foreach (late_inputs[i]) begin
+      if (delivered_from[late_inputs[i]][0] != late_start[i]) begin
+        fail($sformatf("input %0d sent on output 5 VC 0 while input 0 still held flits of its open packet",
+                       late_inputs[i]));
+      end
+    end
+    if (delivered_from[3][1] != 8) begin
+      fail($sformatf("input 3 delivered %0d of 8 flits on output 5 VC 1 beside the blocked VC 0",
+                     delivered_from[3][1]));
+    end
+    if (rx_ready[0] !== 1'b0) begin
+      fail("rx0_ready is high 100 cycles after rx0_alive fell");
+    end
+    check_orphan_count("input 0 dead with 24 flits held");
+
+    // Release output 5: the rest of the open packet leaves, then the VC must be freed
+    note("output 5 returns credits again");
+    receivers[5].hold = 1'b0;
+    wait_input_empty(0, 400, done);
+    if (!done || delivered_from[0][0] - start_count != 30) begin
+      fail($sformatf("output 5 VC 0 sent %0d of the 30 flits of input 0's open packet",
+                     delivered_from[0][0] - start_count));
+    end
+    all_done = 1'b1;
+    foreach (late_inputs[i]) begin
+      wait_delivered(late_inputs[i], 0, late_start[i] + late_lengths[i], 300, done);
+      all_done &= done;
+    end
+    if (!all_done) begin
+      fail($sformatf({"output 5 VC 0 stays taken after input 0 drained: inputs 2, 6 and 7 delivered %0d, %0d ",
+                      "and %0d of 4, 1 and 6 flits"}, delivered_from[2][0] - late_start[0],
+                     delivered_from[6][0] - late_start[1], delivered_from[7][0] - late_start[2]));
+    end
+    check_orphan_count("input 0 drained");
+    senders[1].generate_enable = 1'b0;
+    wait_sent(1, 400);
+
+    // Input 7 dies while its head waits for output 1 VC 1, held by input 6
+    note("input 7 dies while its head waits for output 1 VC 1, which input 6 holds");
+    received = receivers[1].received_vc[1];
+    queue_without_tail(6, 1'b1, 1, 5);
+    wait_sent(6, 400);
+    wait_received_total(1, 1, received + 5, 400);
+    start_count = delivered_from[7][1];
+    queue_without_tail(7, 1'b1, 1, 10);
+    wait_sent(7, 400);
+    wait_cycles(20);
+    if (delivered_from[7][1] != start_count) begin
+      fail("input 7's head took output 1 VC 1 while input 6 held it");
+    end
+    kill_upstream(7);
+    wait_cycles(40);
+    check_orphan_count("input 7 dead with its head waiting");
+    senders[6].script.push_back(senders[6].make_flit(1'b1, TYPE_TAIL, -1, 1));
+    wait_delivered(7, 1, start_count + 10, 400, done);
+    if (delivered_from[7][1] - start_count != 10) begin
+      fail($sformatf("output 1 VC 1 sent %0d of the 10 flits of input 7's open packet",
+                     delivered_from[7][1] - start_count));
+    end
+    start_count = delivered_from[5][1];
+    senders[5].queue_packet(1'b1, 1, 3);
+    wait_delivered(5, 1, start_count + 3, 300, done);
+    if (!done) begin
+      fail($sformatf("output 1 VC 1 stays taken after input 7 drained: input 5 delivered %0d of 3 flits",
+                     delivered_from[5][1] - start_count));
+    end
+    check_orphan_count("input 7 drained");
+
+    // Input 3 dies with open packets on both VCs, every flit already sent
+    note("input 3 dies with open packets on output 2 VC 0 and output 4 VC 1");
+    queue_without_tail(3, 1'b0, 2, 4);
+    queue_without_tail(3, 1'b1, 4, 6);
+    wait_sent(3, 400);
+    wait_input_empty(3, 400, done);
+    wait_cycles(10);
+    orphans = model.orphan_least();
+    kill_upstream(3);
+    late_start[0] = delivered_from[1][0];
+    late_start[1] = delivered_from[6][1];
+    senders[1].queue_packet(1'b0, 2, 3);
+    senders[6].queue_packet(1'b1, 4, 5);
+    wait_delivered(1, 0, late_start[0] + 3, 300, done);
+    all_done = done;
+    wait_delivered(6, 1, late_start[1] + 5, 300, done);
+    all_done &= done;
+    if (!all_done) begin
+      fail($sformatf({"output 2 VC 0 or output 4 VC 1 stays taken after input 3 drained: inputs 1 and 6 ",
+                      "delivered %0d of 3 and %0d of 5 flits"}, delivered_from[1][0] - late_start[0],
+                     delivered_from[6][1] - late_start[1]));
+    end
+    if (model.orphan_least() - orphans != 2) begin
+      fail($sformatf("bench: the model freed %0d output VCs of input 3, the case needs 2",
+                     model.orphan_least() - orphans));
+    end
+    check_orphan_count("input 3 drained");
+
+    // Input 4 dies between packets, with its last packet still buffered
+    note("input 4 dies between packets, with its last packet still buffered");
+    receivers[6].hold = 1'b1;
+    senders[4].queue_packet(1'b1, 6, SLOTS_PER_VC - 4);
+    wait_until_received(6, 1, SLOTS_PER_VC - 4, 3000);
+    received = receivers[6].received_vc[1];
+    senders[4].queue_packet(1'b1, 6, 20);
+    wait_sent(4, 400);
+    wait_received_total(6, 1, received + 4, 400);
+    wait_cycles(10);
+    orphans = model.orphan_least();
+    kill_upstream(4);
+    start_count = delivered_from[1][1];
+    senders[1].queue_packet(1'b1, 6, 3);
+    wait_cycles(40);
+    receivers[6].hold = 1'b0;
+    wait_input_empty(4, 400, done);
+    if (!done) begin
+      fail("input 4's buffered packet did not leave");
+    end
+    wait_delivered(1, 1, start_count + 3, 300, done);
+    if (!done) begin
+      fail("input 1's packet on output 6 VC 1 did not follow input 4's packet");
+    end
+    wait_cycles(20);
+    if (model.orphan_least() != orphans) begin
+      fail("bench: the model freed an output VC of input 4, which had no open packet");
+    end
+    check_orphan_count("input 4 drained without an open packet");
+
+    // Bring the upstreams back and send on the freed output VCs again
+    note("the upstreams of inputs 0, 3, 4 and 7 come back");
+    resumed = delivered_from[0][0] + delivered_from[0][1] + delivered_from[3][0] + delivered_from[3][1] +
+              delivered_from[4][1] + delivered_from[7][1];
+    revive_upstream(0);
+    revive_upstream(3);
+    revive_upstream(4);
+    revive_upstream(7);
+    senders[0].queue_packet(1'b0, 5, 8);
+    senders[0].queue_packet(1'b1, 5, 3);
+    senders[3].queue_packet(1'b0, 2, 4);
+    senders[3].queue_packet(1'b1, 4, 4);
+    senders[4].queue_packet(1'b1, 6, 5);
+    senders[7].queue_packet(1'b1, 1, 5);
+    senders[2].queue_packet(1'b0, 5, 3);
+    wait_drained(2000);
+    wait_links_up(LINK_TIMEOUT);
+    resumed = delivered_from[0][0] + delivered_from[0][1] + delivered_from[3][0] + delivered_from[3][1] +
+              delivered_from[4][1] + delivered_from[7][1] - resumed;
+    if (resumed != 29) begin
+      fail($sformatf("inputs 0, 3, 4 and 7 delivered %0d of 29 flits after their upstreams came back", resumed));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      start_traffic(p, 8'hFF, 1, 8, 600);
+    end
+    check_flowing("after the upstreams came back", 200, 400);
+    stop_traffic();
+    wait_drained(4000);
+    check_orphan_count("after the upstreams came back");
+  endtask
+
   // Memory BIST
   task automatic run_bist_to_done(input string name, input logic [15:0] result = 16'h0);
     logic [31:0] status;
@@ -2337,6 +2644,7 @@ module frymburk_rtr_tb;
       "errors": test_errors();
       "lockstep": test_lockstep();
       "resets": test_resets();
+      "dead_upstream": test_dead_upstream();
       "bist": test_bist();
       "cg_override": test_cg_override();
       "mixed": test_mixed();
