@@ -225,8 +225,34 @@ dropped flit changes no packet state and returns no credit.
 
 A head whose packet was cut short (its input VC still owns another output
 VC) frees that output VC when its descriptor reaches the front of the
-descriptor queue. An output VC is therefore never held by a lost tail for
-longer than the next head on the same input VC takes to arrive.
+descriptor queue, whether or not that cycle's grants are committed. An output
+VC is therefore never held by a lost tail for longer than the next head on the
+same input VC takes to arrive. An input whose upstream stays down frees its
+output VCs as described in `Ready, alive and credits`_.
+
+Arbitration
+-----------
+
+In every cycle each output is granted to at most one input, and each input
+sends at most one flit. The choice is made in two steps.
+
+#. Each input picks one of its VCs whose front flit can go: a head needs a
+   free output VC, and a body or tail needs the output VC that its packet
+   owns. Both need a downstream credit and an output whose ``tx<p>_ready``
+   and ``tx<p>_alive`` are high. When both VCs can go, the VC that was not
+   granted last comes first. After reset VC 0 comes first.
+#. Each output takes, among the inputs whose picked VC is aimed at it, the
+   first input at or above its pointer, wrapping from 7 to 0. The pointer
+   then moves to the input after the one granted. After reset every pointer
+   is at input 0.
+
+An input whose picked VC loses gets no grant in that cycle, even if its other
+VC could have gone to another output. A cycle that is aborted (see ABORT_COUNT
+and ILLEGAL_COUNT) grants nothing and returns every VC choice and every output
+pointer to its reset value. When two inputs' heads wait for one free output VC,
+the output grants one of them by this order. The other head waits until that
+output VC is free again, which is after the winner's tail has been granted or
+its packet has been ended in one of the ways above.
 
 Latency and throughput
 ----------------------
@@ -268,14 +294,21 @@ sender.
 * After its own reset, the sender holds ``alive`` low until it has sampled
   ``ready`` low, and then raises it. It sends nothing until ``ready`` rises
   after that.
+* The sender never drives ``valid`` high while its ``alive`` is low, and
+  lowers both at the same edge when it enters reset. A flit sampled with
+  ``alive`` low would otherwise reach a port whose open packet has already
+  lost its output VC, and would stay at the front of its queue until a core
+  reset.
 * While ``alive`` is low, the receiver holds ``ready`` low and empties its
   buffers by forwarding their flits as usual. When ``alive`` falls, the
   receiver closes the open packet of each VC of that port, without a count.
-  Once the port has forwarded every flit it holds while ``alive`` is still
-  low, each output VC that one of its VCs still owns is freed, so that
-  packets from other inputs can take it, and each such freeing counts in
-  ORPHAN_COUNT. The packet leaves the router without its tail, and the next
-  head on that output VC ends it downstream.
+  The port has drained once its sampled ``alive`` is low and it is no longer
+  busy (PORT_STATUS[3] clear). In a drained cycle, each output VC that one of
+  the port's VCs still owns is freed at the next edge, whether or not that
+  cycle's grants are committed, so that packets from other inputs can take
+  it. Each such freeing adds 1 to ORPHAN_COUNT. The packet leaves the router without its tail, and the next
+  head on that output VC ends it downstream. An ``alive`` that falls while no
+  packet of the port is open frees nothing and counts nothing.
 
 In the router, the receive side forwards its buffered flits to their outputs
 while ``rx<p>_ready`` is low. The transmit side sends only while
@@ -322,11 +355,21 @@ Register port
 The AXI4-Lite slave has a 16-bit byte address and 32-bit data.
 ``s_axi_awprot`` and ``s_axi_arprot`` are accepted and ignored, and so is
 ``s_axi_wstrb``: every write writes the whole word. Address bits [1:0] are
-ignored. The slave serves one access at a time. It takes a write when
+ignored. The slave serves one access at a time, and it accepts the next
+only after you have taken the response. It takes a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and raises
-``s_axi_awready`` and ``s_axi_wready`` together. When a write and a read are
-presented in the same cycle, the write is served first, so a read of the same
-register returns the new value.
+``s_axi_awready`` and ``s_axi_wready`` together. When a read is presented
+in the same cycle as a complete write, the write is served first, so a read of
+the same register returns the new value. A read is served ahead of a write
+whose address or data has not arrived yet.
+
+A write takes effect in the core at one ``clk`` edge after its AW and W
+handshake and before ``s_axi_bvalid`` rises. A read takes its data at one
+``clk`` edge after its AR handshake and before ``s_axi_rvalid`` rises. The
+edge within that window is not specified, so the order between an access and
+any event that falls inside its window (a flit, a counted error, a change of
+``ready`` or ``alive``) is free. Where the two meet in the same cycle of the
+core, the outcome is given under `Order of meeting requests`_.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +438,9 @@ Top registers
    * - 0x0020
      - BIST_CTRL
      - WO
-     - write [0] = 1 to start memory BIST. Reads 0.
+     - write [0] = 1 to start memory BIST (see `Memory BIST`_). The start
+       is refused with SLVERR while STATUS[5] is clear or STATUS[2] is set.
+       Reads 0.
    * - 0x0024
      - BIST_RESULT
      - RO
@@ -509,7 +554,8 @@ Port ``p`` has a block of 1 KiB at 0x1000 + 0x400 * ``p``.
      - PORT_STATUS
      - RO
      - [0] ``rx<p>_ready``. [1] ``tx<p>_alive``. [2] ``tx<p>_ready`` as
-       sampled. [3] the port holds a flit or owes a credit.
+       sampled. [3] busy: the port holds a flit on its receive or transmit
+       side, owes a credit or has a descriptor queued at the top.
    * - 0x200 + 4 * e
      - DEST[e]
      - RW
@@ -521,45 +567,144 @@ Port ``p`` has a block of 1 KiB at 0x1000 + 0x400 * ``p``.
 Order of meeting requests
 -------------------------
 
+The tables give the outcome wherever two requests can meet on one address or
+resource in the same cycle of the core. Requests that cannot meet are listed
+with the reason. Seen from the AXI4-Lite pins, an access takes effect somewhere
+inside the window given under `Register port`_, and the order between it and
+an event inside that window is free.
+
+Register port:
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - requests in the same cycle
+   * - requests
      - outcome
+   * - a complete write (AW and W) and a read presented together
+     - the write is served first, and a read of the same register returns
+       the new value
+   * - a read and a write whose AW or W alone is valid
+     - the read is served first
+   * - two writes to one register
+     - served in order of acceptance, so the second one's value stays
+   * - a counter increment and a clear by an AXI write in the same cycle
+     - the counter reads 0 afterwards. The clear wins and the increment is
+       lost.
+   * - two events of one counter in the same cycle (both VCs of
+       CREDIT_EXCESS, or several output VCs freed for ORPHAN_COUNT)
+     - the counter rises by the number of events, up to 0xFFFF
+   * - a sticky STATUS bit set and cleared (W1C) in the same cycle
+     - the bit stays set
+   * - a write to FAULT_INJECT and the self-clearing of its one-shot bits
+     - the write wins. A one-shot bit is set for exactly one cycle after the
+       write takes effect and reads 0 afterwards. Because each access takes
+       several cycles, a write never meets the clearing of the bits that the
+       write before it set.
+   * - a PORT_INJECT write and an advance of the same pointer
+     - both take effect: the pointer advances and its predicted parity is
+       inverted
    * - a table write and a lookup of the same entry
-     - the lookup uses the old entry. Lookups in later cycles use the new
-       one.
+     - the lookup uses the old entry, and lookups in later cycles the new
+       one. A head sampled at the receive pins after ``s_axi_bvalid`` of the
+       write has risen uses the new entry.
+   * - a register read of a port and a change of that port's ``ready``,
+       ``alive`` or busy state
+     - the read returns the state at the one edge at which it samples. The
+       order between the change and the read is free.
+
+Memory BIST:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - a BIST start and traffic
+     - a start while STATUS[5] (idle) is clear is refused with SLVERR. An
+       accepted start is handled as described in `Memory BIST`_.
+   * - a BIST start while a test runs
+     - refused with SLVERR
+   * - a BIST start and a register access to a port
+     - cannot meet, because the slave serves one access at a time. Register
+       accesses during a test are served as usual.
+   * - a PORT_INJECT write during a test
+     - the inverted parity counts in POINTER_PARITY until the end of the
+       test, which resets the pointers and their parity
+
+Link ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - ``tx<p>_credit`` pulses on both VCs in one cycle
+     - each VC's count rises by 1. At 128 each pulse is ignored and counted,
+       so CREDIT_EXCESS can rise by 2.
+   * - a ``tx<p>_credit`` pulse and the rise of ``tx<p>_ready``
+     - the pulse is ignored, not counted, and the count is 128
+   * - a ``tx<p>_credit`` pulse and a grant that spends a credit of the same
+       output VC
+     - both take effect and the count is unchanged. At a count of 128 the
+       pulse is not counted in CREDIT_EXCESS.
+   * - two slots of one VC freed in one cycle (a read and a discarded flit)
+     - two pulses on ``rx<p>_credit[v]`` in successive cycles, never one
+   * - a flit sampled at the edge that first samples ``rx<p>_alive`` low
+     - cannot happen: the sender never drives ``valid`` while its ``alive``
+       is low (see `Ready, alive and credits`_)
    * - a write and a read of one buffer slot (the SRAM's two ports)
      - cannot happen: the two addresses are equal only when the VC is empty
        or full, and then one of the two accesses does not take place. An
        assertion checks this.
-   * - an AXI write and an AXI read of one register
-     - the write is served first, and the read returns the new value
-   * - a counter increment and a clear by AXI write
-     - the counter reads 0 afterwards: the clear wins and the increment is
-       lost
-   * - a ``tx<p>_credit`` pulse and the rise of ``tx<p>_ready``
-     - the pulse is ignored and the count is 128
-   * - a BIST start and traffic
-     - a start while the router is not idle is refused with SLVERR. An
-       accepted start lowers every ``rx<p>_ready``, accepts flits for the 8
-       cycles of the sender's stop time and forwards them, and begins the
-       test once the router is idle again.
+
+Allocation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - heads of two inputs for one free output VC
+     - the output grants one input by the order under `Arbitration`_. The
+       other head waits until that output VC is free again.
+   * - front flits on both VCs of one input
+     - the input picks one VC by the order under `Arbitration`_
    * - an abort and a tail grant
      - nothing is committed. The tail is granted again on a later cycle and
        frees its output VC only then.
-   * - two writes to one register
-     - served in order of acceptance
-   * - a sticky status bit set and cleared (W1C) in the same cycle
-     - the bit stays set
+   * - an abort and a head at the front of an input VC that still owns an
+       output VC
+     - the old ownership is freed anyway
+   * - an abort and the freeing of an output VC of a drained port
+       (ORPHAN_COUNT)
+     - the output VC is freed and counted anyway
+   * - the freeing of an output VC of a drained port and a new head of that
+       port
+     - cannot meet: a port that holds a flit or has a descriptor queued is
+       not drained
+   * - the freeing of an output VC of a drained port and a grant of that
+       output VC to another input
+     - cannot meet: the output VC is owned until the edge that frees it, and
+       a head requests only a free output VC. Another input can take it in a
+       later cycle.
 
 Memory BIST
 -----------
 
-A start that is accepted first lowers every ``rx<p>_ready``, then waits 8
-cycles and until the router is idle, and then runs a March C- test on all 16
-macros at once through their BIST ports (reads on port B, writes on port A).
-STATUS[2] is high meanwhile. At the end every buffer pointer is reset, the
-buffers count as empty, STATUS[3] rises and BIST_RESULT holds one fail flag
-for each macro. Each link then goes through the ready sequence again.
+You start the test by writing 1 to BIST_CTRL while the router is idle
+(STATUS[5] set). Stop the traffic first, or the start is refused with SLVERR.
+An accepted start lowers every ``rx<p>_ready`` until the test has ended. The
+ports accept and forward the flits that arrive in the senders' stop time.
+After 12 cycles, and once the router is idle again, a March C- test runs on
+all 16 macros at once through their BIST ports (writes on port A, reads on
+port B), which takes about 2,600 cycles of ``clk`` (about 20 us). STATUS[2]
+is set from the start until the end.
+
+At the end every buffer pointer is reset, the buffers count as empty,
+STATUS[3] is set and BIST_RESULT holds one fail flag for each macro.
+STATUS[4] is set when any flag is. The destination tables and the counters
+keep their contents. Each link then goes through the ready sequence again.
