@@ -44,10 +44,12 @@ foreach row [$block getRows] {
         set orient [$row getOrient]
     }
 }
+set tapped 0
 foreach {term pin} $links {
     set name [string map {[ _ ] {}} [$term getName]]
     set port_net [$term getNet]
-    if {[llength [$port_net getITerms]] != 1} {
+    set others [lsearch -all -inline -not -exact [$port_net getITerms] $pin]
+    if {[llength $others] > 0 && [$term getIoType] ne "INPUT"} {
         error "top pins: [$term getName] reaches more than its partition's pin"
     }
     set inner_net [odb::dbNet_create $block "${name}_link"]
@@ -67,9 +69,27 @@ foreach {term pin} $links {
     $buffer setPlacementStatus PLACED
     [$block findRegion ports] addInst $buffer
     $buffer setDoNotTouch 1
+
+    # Feed the top's own loads of an input from a second buffer beside the first, on a net that repair may buffer,
+    # so that the port buffer's net stays short
+    if {[llength $others] > 0} {
+        set top_net [odb::dbNet_create $block "${name}_top"]
+        set tap [odb::dbInst_create $block $buffer_cell "${name}_tap"]
+        foreach other $others {
+            $other disconnect
+            $other connect $top_net
+        }
+        [$tap findITerm A] connect $inner_net
+        [$tap findITerm X] connect $top_net
+        $tap setOrient $orient
+        $tap setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+        $tap setPlacementStatus PLACED
+        [$block findRegion ports] addInst $tap
+        incr tapped
+    }
     $port_net setDoNotTouch 1
 }
-puts "top pins: [expr {[llength $links] / 2}] link ports buffered in the pin strip"
+puts "top pins: [expr {[llength $links] / 2}] link ports buffered in the pin strip, $tapped with a second buffer for the top's own loads"
 
 # Order the north pins: AXI4-Lite write channels, clocks and resets in the middle, read channels and test
 set write {}
