@@ -10,13 +10,15 @@ export TOP_PORT_BUFFER := sg13g2_buf_2
 export TOP_ROUTING_BAND := 170.0
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
-# Cell area grows by this factor from the scan netlist to the routed layout after its ECO (1.30 measured on the
-# routed top with the routed repair aimed 0.2 ns past zero: repair buffers, diodes, trees and hold buffers)
-export TOP_REPAIR_GROWTH := 1.35
+# Cell area of the logic outside the loop fence grows by this factor from the scan netlist to the routed layout
+# after its ECO (1.70 measured for the logic of no single group and 2.0 to 2.3 for the crossbar strips, whose outputs
+# cross the band; the whole top 1.49): repair buffers, diodes, trees, hold buffers and the routed repair's aim
+export TOP_REPAIR_GROWTH := 1.75
 
-# Allocation loop fence: density of its synthesized cells and width over height. At 0.45 the placed fence is at
-# 49%; at 3 to 1 the placed loop missed by 0.83 ns, against +0.18 ns at 2.5 to 1.
-export TOP_LOOP_DENSITY := 0.45
+# Allocation loop fence: density of its synthesized cells and width over height. The loop grows 1.53 times to the
+# routed layout, so above 0.40 the fence ends over the 54% that the top's logic may fill; at 3 to 1 the placed loop
+# missed by 0.83 ns, against +0.18 ns at 2.5 to 1.
+export TOP_LOOP_DENSITY := 0.40
 export TOP_LOOP_ASPECT := 2.5
 export TOP_SLICE_DENSITY := 0.45
 

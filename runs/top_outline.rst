@@ -38,14 +38,17 @@ buffers::
    resizing                   all               1530       3453      1.3%
 
 The largest single share, 74,218 um2, came from the repair on the routed
-layout, which aimed setup 1.3 ns past zero. That aim dates from the time when
-the flow read the top 0.5 ns better than sign-off; since the via resistance
-was restored the two agree within 5 ps. Aimed 0.2 ns past zero, the same
-repair adds 63 cells (590 um2) and 711 hold buffers, and the routed top ends
-at +0.44 ns in the flow's own timing, with 393,050 um2 of cells, 1.50 times
-synthesis and 1.30 times the scan netlist. By place, the loop grew 1.64 times
-in T7 and 1.33 times with the lower aim; the crossbar strips grow most (1.6
-to 1.9), because their outputs cross the routing band to the partitions.
+layout, which aimed setup 1.3 ns past zero. Most of that aim covers a gap
+between the repair's own extraction, which reads every net at the rules'
+nominal capacitance, and the stages and sign-off, which time the slow corner
+with 12% more: on the crossbar's longest nets that gap was 0.56 ns (the
+repair read +0.21 ns where the final extraction read -0.35 ns). Aimed 0.2 ns
+past zero on the netlist of T7, the repair adds 63 cells (590 um2) and 711
+hold buffers, and the routed top holds 393,050 um2 of cells, 1.50 times
+synthesis and 1.30 times the scan netlist; the aim is now 0.7 ns, which
+covers the gap. By place, the loop grew 1.64 times in T7 and 1.33 times with
+the lower aim; the crossbar strips grow most (1.6 to 1.9), because their
+outputs cross the routing band to the partitions.
 
 Synthesis aimed at the real period instead of 2 ns short of it saves only
 11,777 um2 (4% of the top's own area, 1,089 cells), so that was not pursued.
@@ -89,7 +92,7 @@ corner with ideal clocks. Overflow is in tracks at the end of global route.
      - -1.993
      - -3.176 / -2.124
      - 143,077
-   * - kept, fence above the band
+   * - fence above the band, as kept but at 0.45
      - ``b6ec5d9``, fence at 0.45 and 2.5 to 1
      - 4,308.96 x 2,298.24, 9.90 mm2
      - +0.181
@@ -146,13 +149,28 @@ congestion report) are ``top_outline_congestion1.png`` to
 Layout kept
 -----------
 
-None of the three attempts routes, so the floorplan of T7 is kept, with the
-fence drawn denser because the top grows less. At 0.45 the placed fence is at
-49% and the routed loop at about 55%. At 3 to 1 the fence would lower the die
-by 34 um more (9.76 mm2), but the loop missed by 0.83 ns at placement against
-+0.18 ns at 2.5 to 1, and was recovered only by the route step's repair
-(+0.16 ns), so 2.5 to 1 is kept. The outline stays above the specification's
-9.0 mm2, and the goal is listed in ``signoff/pending``.
+None of the three attempts routes, so the floorplan of T7 is kept. A fence at
+0.45 and 2.5 to 1 (``b6ec5d9``, 9.90 mm2) placed at +0.18 ns and closed at
+global route with the route step's repair (+0.21 ns), and at 3 to 1 (9.76
+mm2) the placed loop missed by 0.83 ns and closed only after that repair
+(+0.16 ns). Two things then took the fence back to 0.40, once the new RTL
+and the routed repair's final aim were in:
+
+* The routed repair must aim 0.7 ns past zero, not 0.2 ns (see above), which
+  adds 47,492 um2 to the routed top; the top then grows 1.49 times from the
+  scan netlist, the loop 1.53 times, the logic of no single group 1.70 times
+  and the crossbar strips 2.0 to 2.3 times.
+* The top's own logic may fill at most 54% of its placeable rows. With the
+  fence at 0.45 the routed loop filled 61% of it and the top 59.1% of its
+  rows. At 0.40 the loop fills about 54%, and the regions outside the fence
+  are sized at a growth of 1.75.
+
+The routed top of the sources of this record (fence 1,086 x 435 um) is
+4,308.96 x 2,324.70 um (10.02 mm2, 1.85 to 1), 0.09 mm2 smaller than T7.
+Its own logic fills 49.2% of the placeable rows and 21.2% of the die less
+partitions, channels and routing band, and the flow reads +0.381 ns setup and
++0.125 ns hold. The outline stays above the specification's 9.0 mm2, and the
+goal is listed in ``signoff/pending``.
 
 What limits the outline is that the loop needs a compact fence of about
 410,000 um2 next to the partitions' north pins, and every partition needs
