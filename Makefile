@@ -30,6 +30,7 @@ help:
 	@echo "make ci         what continuous integration runs"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make signoff    every level from a clean checkout to GDS, and every check"
+	@echo "make release    the same, with the sign-off command's release bars"
 
 # Testbench on the RTL
 bench:
@@ -54,15 +55,21 @@ ci:
 
 # Every level from a clean checkout to GDS, the sign-off command at each level, then the own checks; every
 # step runs even when one before it fails, and the target fails if any did
+SIGNOFF_FLAGS ?=
 signoff:
 	status=0; \
 	$(MAKE) gds-rtr_port_pair views-rtr_port_pair || status=1; \
-	$(SIGNOFF) signoff/rtr_port_pair.toml --out $(BUILD)/signoff/rtr_port_pair || status=1; \
+	$(SIGNOFF) signoff/rtr_port_pair.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rtr_port_pair || status=1; \
 	$(MAKE) top-gds handoff || status=1; \
-	$(SIGNOFF) signoff/frymburk_rtr.toml --out $(BUILD)/signoff/frymburk_rtr || status=1; \
+	$(SIGNOFF) signoff/frymburk_rtr.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/frymburk_rtr || status=1; \
 	$(MAKE) -k check-routed || status=1; \
 	$(MAKE) -k check-routed-bad-cases || status=1; \
 	exit $$status
+
+# The same with the sign-off command's release bars, under which nothing may stand open
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # The own checks of the routed router, and their bad cases
 .PHONY: check-routed check-routed-bad-cases

@@ -131,12 +131,30 @@ $(PARTITION_DIR)/12_eco.odb: $(PARTITION_DIR)/11_fill.odb flow/eco.tcl
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/12_eco.odb flow/final.tcl
 	$(call run_stage,$(PARTITION),$<,flow/final.tcl,$(PARTITION_TREE))
 
-# Stream the final layout with the kit's cells and the SRAM's own GDS
-$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/gds.py
-	cd $(PARTITION_DIR) && klayout -zz -r $(CURDIR)/flow/gds.py -rd design=final.def -rd gds=final.gds \
+# The top's TopMetal2 pairs cross each partition within this band of its north and south edges, so the partition's
+# own TopMetal2 fill stays out of it
+PARTITION_TM2_BAND = $(shell python3 -c 'print($(TOP_PDN_INSET) + 2 * $(TOP_PDN_TM2_WIDTH) + $(TOP_PDN_TM2_SPACING))')
+
+# Stream the final layout with the kit's cells and the SRAM's own GDS, then add active and metal fill
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/gds.py flow/fill.py
+	cd $(PARTITION_DIR) && klayout -zz -r $(CURDIR)/flow/gds.py -rd design=final.def -rd gds=unfilled.gds \
 		-rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(PARTITION))" -rd cells="$(GDS_CELLS)" -rd layer_map=$(GDS_LAYER_MAP) \
 		> logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	tail -3 $(PARTITION_DIR)/logs/gds.log
+	klayout -zz -r flow/fill.py -rd input=$(PARTITION_DIR)/unfilled.gds -rd gds=$@ -rd blocks=$(SRAM_NAME) \
+		-rd tm2_band=$(PARTITION_TM2_BAND) -rd threads=$(THREADS) \
+		> $(PARTITION_DIR)/logs/fill.log 2>&1 || { tail -20 $(PARTITION_DIR)/logs/fill.log; exit 1; }
+	tail -10 $(PARTITION_DIR)/logs/fill.log
+
+# Timing with the fill's capacitance: the routed layout is extracted and timed as it is, then again with the fill
+# squares of the GDS added as a grounded net
+.PHONY: fill-timing-$(PARTITION)
+fill-timing-$(PARTITION): $(PARTITION_DIR)/final.gds flow/fill_shapes.py flow/fill_timing.tcl flow/top_extract.tcl
+	klayout -zz -r flow/fill_shapes.py -rd gds=$(PARTITION_DIR)/final.gds -rd shapes=$(PARTITION_DIR)/fill_shapes.txt
+	LEVEL=$(PARTITION) LEVEL_DIR=$(PARTITION_DIR) IN_DB=$(PARTITION_DIR)/final.odb SDC=constraints/$(PARTITION).sdc \
+	MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" MACRO_LIBS= MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(PARTITION)) \
+	FILL_SHAPES=$(PARTITION_DIR)/fill_shapes.txt $(PARTITION_TREE) $(PNR) -log $(PARTITION_DIR)/logs/fill_timing.log \
+	flow/fill_timing.tcl
 
 $(PARTITION_DIR)/3_pins.odb: export PIN_ORDER := flow/pins/$(PARTITION).south
 

@@ -144,14 +144,18 @@ top-eco: $(TOP_DIR)/eco.odb
 top-antenna: $(TOP_DIR)/antenna.odb
 top-final: $(TOP_DIR)/final.odb
 
-# Stream the final layout with the kit's cells, the SRAM and the partition's own GDS
+# Stream the final layout with the kit's cells, the SRAM and the partition's own GDS, whose fill comes along, then
+# fill the top's own area around the partitions
 TOP_PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_PARTITION_GDS) flow/top_gds.py
-	klayout -zz -r flow/top_gds.py -rd design=$(TOP_DIR)/final.def -rd gds=$@ -rd partition=$(PARTITION) \
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_PARTITION_GDS) flow/top_gds.py flow/fill.py
+	klayout -zz -r flow/top_gds.py -rd design=$(TOP_DIR)/final.def -rd gds=$(TOP_DIR)/unfilled.gds -rd partition=$(PARTITION) \
 		-rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF))" -rd cells="$(GDS_CELLS)" \
 		-rd blocks=$(abspath $(TOP_PARTITION_GDS)) -rd layer_map=$(GDS_LAYER_MAP) \
 		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(TOP_DIR)/logs/gds.log
+	klayout -zz -r flow/fill.py -rd input=$(TOP_DIR)/unfilled.gds -rd gds=$@ -rd blocks=$(PARTITION) -rd threads=$(THREADS) \
+		> $(TOP_DIR)/logs/fill.log 2>&1 || { tail -20 $(TOP_DIR)/logs/fill.log; exit 1; }
+	tail -10 $(TOP_DIR)/logs/fill.log
 
 .PHONY: top-gds
 top-gds: $(TOP_DIR)/final.gds

@@ -44,7 +44,7 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 sources.VDD = [["TopMetal2", 215.45, 2323.70], ["TopMetal2", 1086.84, 2323.70], ["TopMetal2", 1929.91, 2323.70], ["TopMetal2", 2800.82, 2323.70], ["TopMetal2", 3674.14, 2323.70]]
 sources.VSS = [["TopMetal2", 646.34, 2323.70], ["TopMetal2", 1508.14, 2323.70], ["TopMetal2", 2369.93, 2323.70], ["TopMetal2", 3231.72, 2323.70], ["TopMetal2", 4093.51, 2323.70]]
 
-# The kit's extra rules run on one core, over an hour on this die. Each partition's GDS passes them in its own run,
-# and a release run leaves them out above 10,000 cells.
+# The GDS carries the fill that the GDS step adds, so the kit's density rules apply. The kit's extra rules run on one
+# core, over an hour on this die; a release run leaves them out above 10,000 cells.
 [decks]
-extra_rules = false
+density = true

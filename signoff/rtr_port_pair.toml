@@ -89,6 +89,10 @@ what = "unread_input"
 names = ["rb_wdata"]
 reason = "the pair's registers take write-data bits 0 to 2, 8 and 31 only; the bus carries the whole register word"
 
+# The GDS carries the fill that the GDS step adds, so the kit's density rules apply
+[decks]
+density = true
+
 # Written by flow/power_sources.py from the routed partition
 [power]
 sources.VDD = [["TopMetal1", 30.08, 1690.94], ["TopMetal1", 63.68, 1690.94], ["TopMetal1", 97.28, 1690.94], ["TopMetal1", 130.88, 1690.94], ["TopMetal1", 164.48, 1690.94], ["TopMetal1", 198.08, 1690.94], ["TopMetal1", 231.68, 1690.94], ["TopMetal1", 265.28, 1690.94], ["TopMetal1", 298.88, 1690.94], ["TopMetal1", 332.48, 1690.94], ["TopMetal1", 366.08, 1690.94], ["TopMetal1", 399.68, 1690.94], ["TopMetal1", 433.28, 1690.94], ["TopMetal1", 466.88, 1690.94], ["TopMetal1", 500.48, 1690.94], ["TopMetal1", 534.08, 1690.94], ["TopMetal1", 567.68, 1690.94], ["TopMetal1", 601.28, 1690.94], ["TopMetal1", 634.88, 1690.94], ["TopMetal1", 668.48, 1690.94], ["TopMetal1", 702.08, 1690.94], ["TopMetal1", 735.68, 1690.94], ["TopMetal1", 769.28, 1690.94], ["TopMetal1", 802.88, 1690.94], ["TopMetal1", 836.48, 1690.94], ["TopMetal1", 870.08, 1690.94], ["TopMetal1", 903.68, 1690.94], ["TopMetal1", 937.28, 1690.94], ["TopMetal1", 970.88, 1690.94], ["TopMetal1", 1004.48, 1690.94], ["TopMetal1", 1038.08, 1690.94]]
