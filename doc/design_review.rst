@@ -270,6 +270,12 @@ both edges, the vertical tracks of the central region, scan chain lengths, the
 cell estimate per partition, a transient mismatch, an abort on a tail grant,
 and the release of both levels from one reset synchronizer.
 
+Three outlines of the top within the specification's 9.0 mm2 were tried at
+global route (run record *Top outline against 9.0 mm2*). None routed, so none
+was adopted and none was given to a reviewer. The layout kept has the
+floorplan of the specification (*Floorplan of the top*), with its sizes
+changed, and misses the 9.0 mm2 at 10.02 mm2.
+
 Status
 ------
 

@@ -1103,24 +1103,27 @@ x 1,693.44 um.
      - 170.1 um
      - crossbar inputs and control buses on Metal3 and Metal5
    * - loop fence
-     - 1,130 x 457 um
-     - 185,981 um2 of loop cells at a density of 0.36 and 2.5 to 1
+     - 1,086 x 435 um
+     - 188,830 um2 of loop cells at a density of 0.40 and 2.5 to 1
    * - logic band
-     - 396.9 um
-     - the fence's height, above the 148.2 um that 54% over the whole width
+     - 434.7 um
+     - the fence's height, above the 224.7 um that 54% over the whole width
        would need
    * - height
-     - 2,347.38 um
-     - 18.90 + 1,693.44 + 170.1 + 457.38 + 7.56 um north margin
+     - 2,324.70 um
+     - 18.90 + 1,693.44 + 170.1 + 434.70 + 7.56 um north margin
    * - aspect
-     - 1.84 to 1
-     - 4,308.96 / 2,347.38
+     - 1.85 to 1
+     - 4,308.96 / 2,324.70
 
 Only part of the logic band is used at its full height. The floorplan divides
-it as follows, sizing every region for 54% at a growth of 1.50 from the
-synthesized cells (with scan twins) to the routed layout after its ECO. The
-routed top of run T6 had grown 1.47 times, through repair buffers, diodes,
-clock and hold buffers and resized logic.
+it as follows. The fence's density is the highest at which the routed loop
+stays within 54%: the loop grows 1.53 times from the synthesized cells (with
+scan twins) to the routed layout after its ECO. The regions outside the fence
+are sized for 54% at a growth of 1.75, because the logic of no single group
+grows 1.70 times and the crossbar strips 2.0 to 2.3 times, through repair
+buffers, diodes, clock and hold buffers and resized logic (run record *Top
+outline against 9.0 mm2*).
 
 .. list-table::
    :header-rows: 1
@@ -1130,29 +1133,30 @@ clock and hold buffers and resized logic.
      - size and place
      - contents
    * - loop fence
-     - 1,130 x 457 um at the centre of the band
+     - 1,086 x 435 um at the centre of the band
      - both allocators, ``rtr_alloc_ctrl`` and the logic that reaches only
        them
    * - free column
-     - 1,554.2 um wide at the full band height, with the fence at its centre
+     - 1,637.3 um wide at the full band height, with the fence at its centre
      - the register file, the AXI4-Lite slave, BIST control and other logic
-       of no single group (69,722 um2)
+       of no single group (73,866 um2)
    * - crossbar strips
-     - 22.7 um high over pairs 0 and 3, 83.2 um over the parts of pairs 1
-       and 2 outside the column
-     - each pair's crossbar output registers and select logic (8,608 to
-       8,624 um2 a pair)
+     - 26.5 um high over pairs 0 and 3, 109.6 and 113.4 um over the parts of
+       pairs 1 and 2 outside the column
+     - each pair's crossbar output registers and select logic (8,573 to
+       8,754 um2 a pair)
    * - wings
      - the rows above the crossbar strips
      - hard placement blockages
 
 The channels between partitions are 12.00 um, within the specification's
 25 um, and hard blockages keep logic out of them. The placeable area is the
-logic band's rows less the blocked wings, 808,954 um2, and the 48,635 um2 of
-the pin strip's rows. On the routed layout of run T7 the top's own cells fill
-53.1% of it against the specification's 54% (``make top-utilization`` on the
-final database), and 38.6% after placement. A fence at 0.48, as first sized,
-ended at 64.1% once routed.
+logic band's rows less the blocked wings, 825,527 um2, and the 48,635 um2 of
+the pin strip's rows. On the routed layout of run T8 the top's own cells fill
+49.2% of it against the specification's 54% (``make top-utilization`` on the
+final database). Over the whole die less the partitions, channels and routing
+band, which is how the requirements measure the 54%, they fill 21.2%, because
+the wings are blocked.
 
 A compact fence is needed because the loop's high-fanout nets must span it
 within one cycle. Without a fence, the first placement spread the loop along a
@@ -1161,8 +1165,12 @@ record *Allocation loop at the top*). A band of the fence's height across the
 whole width would have held the top's cells at 20%, and a flatter fence (5 to
 1) lowered the die by about 120 um but left the routed loop 0.40 ns short
 after repair. The wings above the crossbar strips are therefore empty apart
-from the power grid and the wires to the north pins, which costs about 1.15
-mm2 of die.
+from the power grid and the wires to the north pins, which costs about 1.0
+mm2 of die. The die is 10.02 mm2 against the specification's 9.0 mm2. Three
+outlines within 9.0 mm2 (the fence through the routing band, a fence flat
+enough for 54% over the whole band, and an upright fence in a column between
+pairs 1 and 2) failed at global route, and the goal stays open (run record
+*Top outline against 9.0 mm2*).
 
 The routing band carries each crossbar input to all outputs. Because the
 output slices are spread along the band, each pair's XO buses run the full
