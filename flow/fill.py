@@ -93,15 +93,15 @@ die_area = die.area()
 report(f"die {microns(die.width()):.2f} x {microns(die.height()):.2f} um")
 
 # Find the blocks. A macro or partition brings its own density, and its outline keeps the level's fill out on
-# each layer that it draws on.
+# each layer that it draws or fills on.
 blocks = [inst for inst in top.each_inst() if inst.cell.name in block_names]
 report(f"{len(blocks)} blocks: {', '.join(sorted({inst.cell.name for inst in blocks})) or 'none'}")
 
 
-def block_boxes(index):
+def block_boxes(index, filler):
     boxes = pya.Region()
     for inst in blocks:
-        box = inst.cell.bbox_per_layer(index)
+        box = inst.cell.bbox_per_layer(index) + inst.cell.bbox_per_layer(filler)
         if not box.empty():
             boxes.insert(box.transformed(inst.cplx_trans))
     return boxes
@@ -152,7 +152,7 @@ def fill_area(rule):
     processor.tile_border(2 * margin, 2 * margin)
 
     # The top's TopMetal2 pairs cross a partition near its north and south edges: leave that band to the top
-    allowed = pya.Region(die).sized(-units(margin)) - block_boxes(layer_index(rule.layer)).sized(units(margin))
+    allowed = pya.Region(die).sized(-units(margin)) - block_boxes(layer_index(rule.layer), layer_index(rule.layer, FILLER)).sized(units(margin))
     if rule.layer == "TopMetal2" and reserved_band > 0:
         band = units(reserved_band + rule.space)
         allowed -= pya.Region(pya.Box(die.left, die.bottom, die.right, die.bottom + band))
@@ -225,7 +225,7 @@ results = []
 for rule in RULES:
     index = layer_index(rule.layer)
     filler = layout.layer(LAYERS[rule.layer][0], FILLER)
-    outlines = block_boxes(index).merged()
+    outlines = block_boxes(index, filler).merged()
     own_area = die_area - outlines.area()
     own = (counted(own_shapes, rule.layer) - outlines).area()
     low, high = rule.density
