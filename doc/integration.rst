@@ -22,8 +22,9 @@ Views
      - ``frymburk_rtr``
      - ``rtr_port_pair``
    * - GDS
-     - merged with the partitions and the SRAM macros
-     - the partition with its four macros
+     - merged with the partitions and the SRAM macros, with active and metal
+       fill
+     - the partition with its four macros, with fill
    * - LEF
      - abstract with pins and blockages
      - abstract used by the top
@@ -37,8 +38,11 @@ Views
      - the top's own nets
      - the partition's nets
    * - SDC
-     - ``func`` and ``shift`` modes
-     - ``func`` and ``shift`` modes
+     - one file for each of ``func`` and ``shift``
+     - one file for each of ``func`` and ``shift``
+   * - link pins
+     - order, side, layer and position of the 1,152 link pins (CSV)
+     - the same for the partition's 288 link pins
 
 The partition's views are delivered for timing the top hierarchically. For
 chip integration you need only the top's. ``make handoff`` builds both levels
@@ -49,11 +53,14 @@ through their own views, in ``func`` mode. The SPEF is the flow's extraction
 at nominal capacitance. The sign-off command scales it by 1.12 at the slow
 corner and 0.88 at the fast.
 
-One SDC file holds both modes. It selects ``func`` unless the Tcl or
-environment variable ``SIGNOFF_MODE`` is ``shift``. It sources the sign-off
-command's SDC helper to refer the port delays to the mean clock arrival at the
-registers, so your timing session must be able to read that helper, or you
-must replace those references by the arrival times under `Layout figures`_.
+The hand-off SDC of each mode is written by the timer from the final layout,
+after the clock tree, and stands alone: every port delay is a number, referred
+to a named register whose clock arrival is the tree's mean at the registers
+(``make check-handoff-sdc`` times each level and mode with it and with the
+project's own constraints in fresh sessions, and every endpoint's and port's
+slack agrees within 1e-4 ns). The link-pin file lists, in order from west to
+east, each link pin with its direction, side, layer and position; its order
+is held to the flow's.
 
 Pins
 ----
@@ -214,8 +221,7 @@ A link-layer block that stops in mid-packet and stays in reset holds
 port, then frees the output VC of the open packet and counts it in
 ORPHAN_COUNT, so that traffic from the other inputs to that output VC goes on.
 The receiver downstream sees the packet end without its tail, and later
-another packet's head on that VC. The layouts of run T7 were built before this
-rule (see `Known limits`_).
+another packet's head on that VC.
 
 Scan and test modes
 -------------------
@@ -326,23 +332,16 @@ check-power-workloads``).
 Known limits
 ------------
 
-* The layouts of run T7 predate the rule that frees the output VCs of a
-  drained port and counts them in ORPHAN_COUNT. In them, such an output VC
-  stays owned until a head arrives on the same input VC or the core is reset,
-  and a read of ORPHAN_COUNT gives SLVERR.
-* The top's own flops are 86.42% behind clock gates against 95%, because the
-  register file and the AXI4-Lite slave keep enables that synthesis did not
-  turn into gates. The router as a whole is at 98.31%.
-* Nine logic cells that the routed ECO legalized into the routing band remain
-  there, against the floorplan's rule that the band holds only repeaters and
-  diodes.
-* The wings above the crossbar strips are empty apart from the grid and the
-  north wires, about 1.15 mm2 of die.
-* Neither level has active or metal fill. A DRC run of the partition with the
-  kit's density rules failed 12 of them (the minimum density of Activ and
-  Metal1 to Metal5, and TM2.c), so fill is needed before tape-out. The kit's
-  extra DRC rules were run on each partition but not on the top. Current
-  density in the top's feeds and taps is not checked.
+* The die is 10.02 mm2 against the specification's 9.0 mm2, and the top's own
+  logic fills 21.2% of the die less the partitions, channels and routing band
+  against the requirements' 54%, because the rows beside the loop fence above
+  the crossbar strips are blocked (run record *Top outline against 9.0 mm2*).
+* An output VC whose owner's upstream died waits to be freed until that port
+  is no longer busy. Because ``busy<p>`` also covers the port's transmit side,
+  an output that sends without a gap keeps the orphaned VC owned for as long.
+* A ``tx<p>_credit`` pulse that arrives at a count of 128 in the cycle in
+  which a grant spends a credit of that output VC is taken as a credit, not
+  counted in CREDIT_EXCESS, so a bogus pulse then overstates the count by one.
 * The IR drops are measured at the sign-off power figure, which is below full
   load (see `Power`_).
 * The power figures are estimates (typical corner, typical SRAM Liberty and a

@@ -129,3 +129,30 @@ now holds its figures.
      - 73% and 70%
      - 93% and 80%
      - 93% and 80%
+
+P9: active and metal fill, density rules on
+-------------------------------------------
+
+The sources of commit ``f8630cd`` rebuild the layout of P8: the partition's
+RTL and stage scripts did not change, and the final DEF is the same file.
+Its GDS now carries active and metal fill from ``flow/fill.py``, and the
+configuration turns on the kit's density rules. The bench has the
+``dead_upstream`` run as well, on the top's fixed RTL above the partition's
+netlists. ``signoff run signoff/rtr_port_pair.toml --record`` gave SIGNOFF
+PASS, with 29 checks passed, in 23 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1087 s
+   PASS  lvs          10 of 10 items passed, 478 s
+   PASS  ir           2 of 2 items passed, 448 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: die_area_um2=1.8005e+06 power_mw=19.019 setup_slack_ns=0.12513 hold_slack_ns=0.11938
+   SIGNOFF PASS rtr_port_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The deck ran the kit's main, extra and density rules with no marker. The
+fill brought the global densities from 33.8% to 36.5% on Activ, from 8.8 to
+25.6% to 37.5 to 47.5% on Metal1 to Metal5, and from none to 47.5% on
+TopMetal2; TopMetal1 needs none at 29.2% (``build/rtr_port_pair/logs/fill.log``). The die,
+1,800,465 um2, is within the specification's goal of 1,850,000 um2. Only the
+power figure moved in the record, from 19.06 to 19.02 mW.

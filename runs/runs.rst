@@ -103,6 +103,16 @@ Partition ``rtr_port_pair``
      - 0
      - 931,152
      - partition_signoff
+   * - P9, P8's layout with fill and the density rules
+     - f8630cd
+     - sign-off, PASS
+     - +0.125 (sign-off)
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 931,152
+     - partition_signoff
 
 Top ``frymburk_rtr``
 --------------------
@@ -191,6 +201,36 @@ Top ``frymburk_rtr``
      - 0
      - 476,113
      - top_signoff
+   * - A1, loop fence through the routing band (8.97 mm2)
+     - 8b4c663
+     - global route
+     - -2.886 / -1.155 (flow)
+     -
+     -
+     - 20,967
+     -
+     -
+     - top_outline
+   * - A2, flat fence for 54% of the whole band (8.76 mm2)
+     - 8b4c663
+     - global route
+     - -4.411 / -1.301 (flow)
+     -
+     -
+     - 59,028
+     -
+     -
+     - top_outline
+   * - A3, upright fence in a centre column (8.82 mm2)
+     - c639c6d
+     - global route
+     - -3.176 / -2.124 (flow)
+     -
+     -
+     - 143,077
+     -
+     -
+     - top_outline
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what

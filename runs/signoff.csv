@@ -26,7 +26,7 @@ rtr_port_pair,excepted_endpoints,0
 rtr_port_pair,exceptions,4
 rtr_port_pair,hold_slack_ns,0.119377
 rtr_port_pair,period_ns,7.518
-rtr_port_pair,power_mw,19.0638
+rtr_port_pair,power_mw,19.0195
 rtr_port_pair,setup_slack_ns,0.125135
 rtr_port_pair,synth_cells,16008
 rtr_port_pair,timed_endpoints,25234
