@@ -276,6 +276,22 @@ was adopted and none was given to a reviewer. The layout kept has the
 floorplan of the specification (*Floorplan of the top*), with its sizes
 changed, and misses the 9.0 mm2 at 10.02 mm2.
 
+The top's mutant draw in sign-off (run T8) leaves four survivors, each
+checked by hand on a copy of the RTL with the mutation applied. Three change
+nothing at the pins or registers: the WRITE state's compare in the AXI4-Lite
+slave inverted (``access_write`` is then set at every idle edge, and is right
+whenever the register file reads it), a slice clock gate of pair 3 held open
+(power only; the ``cg_override`` run already holds every gate open without a
+change of function), and an input port's ``rd_valid`` left without reset (it
+clears at the first edge of the core reset, while the grants are held). No
+functional test can catch them; a check of the gates' idle activity would
+catch the second, and a four-state check of internal valid registers at reset
+release the third. The fourth, BIST write pins driven outside the test,
+changes no result at the pins but breaks the SRAM wrapper's own assertion,
+which ``make check-sram-enables`` runs: 304 assertion failures on the mutant,
+none on the RTL. The sign-off bench is built without assertions, so the draw
+still lists it.
+
 Status
 ------
 

@@ -77,6 +77,10 @@ def units(value):
     return int(round(value / dbu))
 
 
+# Drawing grid of the SG13G2 Layout Rules, section 3.1
+GRID = units(0.005)
+
+
 def layer_index(name, datatype=None):
     number, drawing = LAYERS[name]
     return layout.layer(number, drawing if datatype is None else datatype)
@@ -198,14 +202,20 @@ def squares(region, size, gap, index):
     scratch = layout.create_cell("fill_scratch")
     left = pya.Region()
     pitch = size + gap
-    scratch.fill_region_multi(region, cell.cell_index(), pya.Box(0, 0, size, size), pya.Vector(pitch, 0),
+
+    # The placer picks each polygon's own origin, which can lie off the drawing grid, so fill one grid step inside
+    # the area and then move each square down and to the left onto the grid
+    scratch.fill_region_multi(region.sized(-GRID), cell.cell_index(), pya.Box(0, 0, size, size), pya.Vector(pitch, 0),
                               pya.Vector(0, pitch), pya.Vector(gap, gap), left, pya.Box())
     scratch.flatten(True)
-    placed = pya.Region(scratch.shapes(index))
+    placed = pya.Region()
+    for shape in scratch.shapes(index).each():
+        box = shape.bbox()
+        placed.insert(box.moved(-(box.left % GRID), -(box.bottom % GRID)))
     layout.delete_cell(scratch.cell_index())
     if layout.has_cell("fill_square"):
         layout.delete_cell(cell.cell_index())
-    return placed, left
+    return placed, region - placed.sized(gap)
 
 
 # Keep an evenly spread share of the squares

@@ -3,18 +3,18 @@ frymburk_rtr,bench_head_latency_max,7
 frymburk_rtr,bench_throughput_permille,1000
 frymburk_rtr,bench_window_end_ns,47367
 frymburk_rtr,bench_window_start_ns,17295
-frymburk_rtr,cell_area_um2,476113
-frymburk_rtr,core_area_um2,1.00188e+07
-frymburk_rtr,die_area_um2,1.01148e+07
+frymburk_rtr,cell_area_um2,445542
+frymburk_rtr,core_area_um2,9.92154e+06
+frymburk_rtr,die_area_um2,1.0017e+07
 frymburk_rtr,excepted_endpoints,0
 frymburk_rtr,exceptions,4
-frymburk_rtr,hold_slack_ns,0.119368
+frymburk_rtr,hold_slack_ns,0.125506
 frymburk_rtr,period_ns,7.518
-frymburk_rtr,power_mw,108.703
-frymburk_rtr,setup_slack_ns,0.541545
-frymburk_rtr,synth_cells,19108
-frymburk_rtr,timed_endpoints,15680
-frymburk_rtr,wire_length_um,5.55091e+06
+frymburk_rtr,power_mw,106.375
+frymburk_rtr,setup_slack_ns,0.343207
+frymburk_rtr,synth_cells,19666
+frymburk_rtr,timed_endpoints,15932
+frymburk_rtr,wire_length_um,5.48984e+06
 rtr_port_pair,bench_head_latency_max,7
 rtr_port_pair,bench_throughput_permille,1000
 rtr_port_pair,bench_window_end_ns,47367

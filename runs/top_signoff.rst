@@ -164,3 +164,42 @@ only when asked, and the layout has no metal fill), and current density in the
 feeds and taps. The top's own logic is at 53.1% of its placeable area on the
 routed layout, but nine logic cells that the routed ECO legalized into the
 routing band remain there, which the floorplan's own rule does not allow.
+
+T8: the kept outline, the new RTL, fill and the kit's extra rules
+----------------------------------------------------------------
+
+T8 is the whole sign-off run of the top built from the sources of commit
+``0524e67``: the RTL with the gated register file and AXI4-Lite slave and
+the M3 rule, the floorplan of the record *Top outline against 9.0 mm2*, the
+routed repair aimed 0.7 ns past zero, and the GDS with fill. Its
+configuration runs the kit's density rules and, for the first time at the
+top, its extra rules. ``signoff run signoff/frymburk_rtr.toml --record``
+took 42 minutes, 38 of them in DRC:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.27608 % (at most 0.6), 3.31 mV at hold24803 (2604.02, 7.895)
+   PASS  power        4 of 4 items passed
+         total 106.4 mW on the run test=workload,seed=1, mode func, corner typ_1p20V_25C
+   PASS  clocks       16 of 16 items passed
+         port_skew/func/slow_1p08V_125C/clk 0.16774 ns (at most 0.5), u_alloc_ctrl.alive[3]$_DFF_PP0_/CLK
+   PASS  lvs          10 of 10 items passed
+         top/frymburk_rtr compared 130612 instances, 32409 nets and 1300 ports
+   FAIL  drc          3 of 4 items passed, 2301 s
+         fail rule/metal3_filler_Offgrid: 107300 of '3.1 metal3_filler_Offgrid: metal3_filler
+         layer is Offgrid (All features are on a drawing grid of 5 nm)'
+   OPEN  goals        2 of 3 items passed
+         fail die_area_um2: 1.0017e+07 (at most 9e+06) [open: ...]
+   SIGNOFF FAIL frymburk_rtr (not signed off): 28 passed; failed: drc; open: goals
+
+Setup is +0.343 ns and hold +0.126 ns (both in ``func``, at the slow and fast
+corners); the top's eight new ``alive`` registers are the latest of its
+port registers, 0.168 ns after their mean. Every rule of the kit's main,
+extra and density decks passed but one: 26,825 of the top's own Metal3 fill
+squares lay off the 5 nm grid, in the channels between the partitions. The
+fill script placed each polygon's squares at the origin that packs it best,
+which can fall between grid points, and only the channels' Metal3 polygons
+had such edges. The script now fills one grid step inside the area and moves
+each square down and to the left onto the grid.
