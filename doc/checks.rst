@@ -147,8 +147,8 @@ lines. ``make check-bad-cases`` runs all of them.
 Checks of the routed router
 ---------------------------
 
-Two more checks read each level's final netlist and the parasitics that the
-flow extracted, so they need both levels routed. ``make check-routed`` runs
+Four more checks read each level's final layout, so they need both levels
+routed. ``make check-routed`` runs
 them after the netlist checks, and ``make signoff`` runs it.
 
 .. list-table::
@@ -180,7 +180,20 @@ them after the netlist checks, and ``make signoff`` runs it.
        of full load at idle and 40% with two ports busy. At least 90% of the
        pins must take their activity from the dump.
 
-Both checks fail on a missing input, an unparsed report line and any tool
+   * - ``check-handoff-sdc``
+     - Times each level in each mode twice in fresh sessions on its final
+       netlist and parasitics, once with the project's constraints and once
+       with the hand-off constraints that ``make handoff`` ships, and holds
+       every endpoint's and port's setup and hold slack, the worst and total
+       slack and the number of constrained endpoints to within 1e-4 ns.
+   * - ``check-current-density``
+     - Reads the current files of each level's sign-off IR run with its final
+       DEF and holds the largest current per um of width on the top's
+       TopMetal2 and the partition's TopMetal1, and per cut on the vias
+       beneath them, to the kit's DC limits (SG13G2 Process Specification,
+       section 2.15). It fails on an element that lies on no shape.
+
+These checks fail on a missing input, an unparsed report line and any tool
 warning that is not listed with its reason in their make include. Their bad
 cases run with ``make check-routed-bad-cases``:
 
@@ -204,76 +217,86 @@ cases run with ``make check-routed-bad-cases``:
      - the enables of the ports' root clock gates tied high in the top and
        the partition (``power_gates_open.sed``)
      - idle at 43.0 mW, 32.0% of full load, ``POWER FAIL``
+   * - ``check-handoff-sdc-bad-case``
+     - the partition's ``func`` hand-off constraints with the setup budget of
+       ``grant0_valid`` moved to 4.0 ns (``sdc_port_delay.sed``)
+     - 33 figures apart, largest 0.993 ns, while the worst slacks agree,
+       ``FAIL`` (layouts of T7)
+   * - ``check-current-density-bad-case``
+     - every current of both IR runs twenty times its value
+     - 10 TopMetal2 tap elements of the top over the limit, 95 TopVia1 vias of
+       the partition, ``FAIL`` (layouts of T7)
+   * - ``handoff-pin-order-bad-case``
+     - the flow's link-pin order with its first two pins swapped
+       (``pin_order_swap.sed``)
+     - ``departs from the flow's at position 1``, ``FAIL``
 
 Results
 -------
 
-These results are from the final netlists of both levels at commit
-``4373970`` (partition run P8, top run T7). The partition netlist has 4,665
-scan flops and the top 1,915. Times are wall-clock times of the whole target
-with 4 threads, while other runs shared the machine.
+These results are from the final netlists of both levels built from the
+sources of commit ``0524e67``, the layouts of runs P9 and T8. The partition
+netlist has 4,665 scan flops and the top 1,955. The checks ran with 4 threads
+while other runs shared the machine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 42 14
+   :widths: 30 14 56
 
    * - check
      - result
      - figures
-     - time
    * - ``check-scan-rtr_port_pair``
      - pass
      - chains of 2,332 and 2,333
-     - 
    * - ``check-scan-frymburk_rtr``
      - pass
-     - eight partition chains of 2,332 and 2,333, chain 8 of 1,820, chain 9
+     - eight partition chains of 2,332 and 2,333, chain 8 of 1,860, chain 9
        of 95
-     - 
    * - ``check-xprop``, RTL and netlist
      - pass
      - 83 control output bits known for 400 cycles in both
-     - 
    * - ``check-gating-rtr_port_pair``
      - pass
      - 4,643 of 4,665 flops gated, 99.53%
-     - 
    * - ``check-gating-frymburk_rtr``
-     - fail
-     - 1,655 of 1,915 flops gated, 86.42%
-     - 
+     - pass
+     - 1,919 of 1,955 flops gated, 98.16%
    * - ``check-gating-chip``
      - pass
-     - 20,227 of 20,575 flops gated, 98.31%
-     - 3 s
+     - 20,491 of 20,615 flops gated, 99.40%
    * - ``check-bist-netlist-rtr_port_pair``, ``check-bist-netlist-frymburk_rtr``
      - pass
      - both BIST runs done, BIST_RESULT 0 three times
-     - 31 s for both with the gating and SRAM checks
    * - ``check-sram-enables``
      - pass
      - no fault in any macro in the three workloads, none accessed at idle
-     - 
    * - ``check-flat-timing``
      - pass
-     - ``func`` slow: setup +0.520, hold +0.390, recovery +0.858 ns; ``func``
-       fast: hold +0.122 ns; ``shift`` slow and fast pass. Port registers:
-       1,160 on ``clk`` spread over 0.222 ns (slow) and 0.080 ns (fast), 90
-       on ``axi_clk`` over 0.010 ns. Partition pins: the view and the flat
-       run differ by at most 0.123 ns at the slow corner (``scan_out[1]``)
-       and 0.060 ns at the fast
-     - about 70 s
+     - ``func`` slow: setup +0.380, hold +0.390, recovery +0.703 ns; ``func``
+       fast: hold +0.128 ns; ``shift`` slow and fast pass. Port registers:
+       1,168 on ``clk`` (the eight new ``alive`` registers of the top among
+       them) spread over 0.371 ns, worst 0.294 ns from their mean (slow), and
+       0.140 ns (fast); 90 on ``axi_clk`` over 0.017 ns. Partition pins: the
+       view and the flat run differ by at most 0.099 ns at the slow corner
+       (``u_pair1/scan_out[1]``) and 0.041 ns at the fast
    * - ``check-power-workloads``
      - pass
-     - standard cells 134.4 mW at full load, 38.9 mW with two ports (29.0%),
-       6.4 mW at idle (4.8%); SRAMs 129.0, 32.3 and 0.003 mW
-     - about 150 s
+     - standard cells 131.7 mW at full load, 37.9 mW with two ports (28.7%),
+       5.3 mW at idle (4.1%); SRAMs 129.0, 32.3 and 0.003 mW
+       (runs/power.rst)
+   * - ``check-handoff-sdc``
+     - pass
+     - both levels in both modes: every endpoint's and port's slack equal
+       with the project's and the hand-off constraints (largest difference
+       0 ns)
+   * - ``check-current-density``
+     - see the run table
+     - run on each level's sign-off IR currents of P9 and T8
 
-At the top 260 flops are ungated: 140 in ``u_csr`` and 92 in
-``u_axil_slave``, whose enables were not made into gates, 8 in each
-allocator's ``vc_pointer``, 5 in ``u_bist_ctrl``, the six synchronizer stages
-and one parity flag. The chip as a whole meets 95%, but falls short of the 99%
-that the specification estimates.
+At the top 36 flops are ungated: 16 in the allocators' VC pointers, the 8
+``alive`` registers, 5 in ``u_bist_ctrl``, the six synchronizer stages and one
+parity flag.
 
 The power figures rest on the SRAM's typical Liberty and on a simulation
 without delays, so glitches are left out, and they are estimates. Flat timing

@@ -352,19 +352,19 @@ Known limits
 Layout figures
 --------------
 
-These figures come from the routed top of run T7 (commit ``4373970``) and,
-where a row says so, from its partition run P8. They change whenever the
-layouts are rebuilt.
+These figures come from the routed top of run T8 (sources of commit
+``0524e67``) and, where a row says so, from its partition run P9. They change
+whenever the layouts are rebuilt.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 48 22
 
    * - figure
-     - value (run T7)
+     - value (run T8)
      - source
    * - die
-     - 4,308.96 x 2,347.38 um
+     - 4,308.96 x 2,324.70 um
      - LEF
    * - first link pin (``rx<p>_valid``) of each port
      - x = 31.68, 543.36, 1,106.88, 1,618.56, 2,182.08, 2,693.76, 3,257.28
@@ -373,92 +373,95 @@ layouts are rebuilt.
    * - north group
      - x = 1,912.80 to 2,469.12 um, ``clk`` at 2,154.72 um
      - LEF
-   * - mean ``clk`` arrival at the registers
-     - 3.08 ns slow, 1.95 ns typical, 1.31 ns fast
+   * - mean ``clk`` arrival at the top's registers
+     - 2.94 ns slow, 1.86 ns typical, 1.24 ns fast
      - sign-off
-   * - mean ``axi_clk`` arrival at the registers
-     - 3.00 ns slow, 1.88 ns typical, 1.28 ns fast
+   * - mean ``axi_clk`` arrival at the top's registers
+     - 2.81 ns slow, 1.77 ns typical, 1.20 ns fast
      - sign-off
    * - ``clk`` port registers of both levels
-     - within 0.119 ns of their mean (slow corner)
+     - within 0.294 ns of their mean (slow corner)
      - ``make check-flat-timing``
    * - scan chains
-     - 2,332 and 2,333 flops in each pair, 1,820 in chain 8, 95 in chain 9.
+     - 2,332 and 2,333 flops in each pair, 1,860 in chain 8, 95 in chain 9.
        No chain inverts its data. The longest shifts in 93.3 us at 40 ns.
      - ``make check-scan-frymburk_rtr``
    * - current per rail
-     - 90.6 mA at 108.7 mW, the sign-off power figure (typical corner)
+     - 88.6 mA at 106.4 mW, the sign-off power figure (typical corner)
      - sign-off IR analysis
    * - static IR drop at that power
-     - top 0.286% (3.43 mV) from the taps, each partition 0.154% (P8) from
+     - top 0.276% (3.31 mV) from the taps, each partition 0.153% (P9) from
        the north ends of its straps
      - sign-off
 
-The tap currents are those of the sign-off IR analysis at 108.7 mW. Each is
-the current through the tap's square at the die edge.
+The tap currents are those of the sign-off IR analysis at 106.4 mW, each the
+current of the busiest element of the tap's TopMetal2 stub (``make
+check-current-density``, which holds every element to the kit's limit; the
+busiest is at 8.6% of it).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - tap
-     - x (um, run T7)
-     - current (mA, run T7)
+     - x (um, run T8)
+     - current (mA, run T8)
    * - ``VDD``
      - 215.45
-     - 13.7
+     - 13.4
    * - ``VSS``
      - 646.34
-     - 19.0
+     - 18.6
    * - ``VDD``
      - 1,086.84
-     - 17.5
+     - 17.2
    * - ``VSS``
      - 1,508.14
-     - 20.4
+     - 18.3
    * - ``VDD``
      - 1,929.91
-     - 20.5
+     - 20.2
    * - ``VSS``
      - 2,369.93
-     - 21.0
+     - 20.7
    * - ``VDD``
      - 2,800.82
-     - 20.1
+     - 19.5
    * - ``VSS``
      - 3,231.72
-     - 17.2
+     - 16.7
    * - ``VDD``
      - 3,674.14
-     - 18.8
+     - 18.3
    * - ``VSS``
      - 4,093.51
-     - 13.1
+     - 11.9
 
-The power of the three workloads on the final netlists of T7 and P8, as
-described under `Power`_:
+The power of the three workloads on the final netlists of T8 and P9, as
+described under `Power`_ (run record *Power of the routed router in three
+workloads*):
 
 .. list-table::
    :header-rows: 1
    :widths: 22 18 18 18 24
 
-   * - workload (run T7)
+   * - workload (run T8)
      - standard cells
      - SRAMs
      - total
      - standard cells against full load
    * - full load
-     - 134.4 mW
+     - 131.7 mW
      - 129.0 mW
-     - 263.4 mW
+     - 260.8 mW
      - 100%
    * - two ports busy
-     - 38.9 mW
+     - 37.9 mW
      - 32.3 mW
-     - 71.2 mW
-     - 29.0%
+     - 70.1 mW
+     - 28.7%
    * - idle
-     - 6.4 mW
+     - 5.3 mW
      - 0.003 mW
-     - 6.4 mW
-     - 4.8%
+     - 5.3 mW
+     - 4.1%

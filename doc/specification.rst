@@ -851,15 +851,15 @@ Full scan uses ten chains, and no chain mixes clock domains.
    * - pair k, first
      - ``scan_in[2k]``, ``scan_out[2k]``
      - ``clk``
-     - 2,331
+     - 2,332
    * - pair k, second
      - ``scan_in[2k+1]``, ``scan_out[2k+1]``
      - ``clk``
-     - 2,332
+     - 2,333
    * - top core
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk``
-     - 1,820
+     - 1,860
    * - top AXI4-Lite
      - ``scan_in[9]``, ``scan_out[9]``
      - ``axi_clk``

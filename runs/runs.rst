@@ -231,6 +231,16 @@ Top ``frymburk_rtr``
      -
      -
      - top_outline
+   * - T8, new RTL, fence at 0.40, fill, extra and density rules
+     - 0524e67
+     - sign-off, FAIL (drc: fill off the grid; goal open)
+     - +0.343 (sign-off)
+     - 0
+     - +0.126
+     - 0
+     - 107,300
+     - 445,542
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -247,6 +257,28 @@ between T5 and T7: the flow's via resistance, a buffer at every port, the pin
 strip's grid, the antenna stage after the ECO, and regions sized for the
 routed growth. T7 gives SIGNOFF PASS, with the top's own logic at 53.1% of
 its placeable area on the routed layout.
+
+T8 is the whole sign-off run of the top after the new RTL (the gated register
+file and AXI4-Lite slave, and case M3), the outline attempts of the record
+*Top outline against 9.0 mm2* and the fill, with the kit's density and extra
+rules on: every check passed but DRC, on fill squares off the 5 nm grid, and
+the open die-area goal. T8d is a DRC run alone (``--only drc``, main, extra
+and density rules) on the GDS with the squares moved onto the grid (commit
+``cb38c7f``): at the time of writing the density deck and four of the six
+parts of the extra rules had finished with no marker, and the rest was still
+running.
+
+R1 is ``make release`` in a clean checkout: the layouts were built from
+commit ``0524e67`` and the checkout then moved to ``cb38c7f``, whose later
+commits changed only the fill script, the records and the documents, so
+``make release`` redid the GDS steps and everything after them. Both levels'
+DEF and GDS are the same files as those of P9 and T8d. The top's release run
+passed every check but ``goals``, where the release bars admit no open item,
+and ``levels``, which read the partition's run of the same make call: that
+run had failed only ``lock``, because the checkout's copy of the locked
+limits was an old one, and its rerun with the current copy gave SIGNOFF PASS with 30 checks passed
+in 10 minutes. Every
+own check and every bad case passed in R1.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

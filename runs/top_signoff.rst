@@ -203,3 +203,34 @@ fill script placed each polygon's squares at the origin that packs it best,
 which can fall between grid points, and only the channels' Metal3 polygons
 had such edges. The script now fills one grid step inside the area and moves
 each square down and to the left onto the grid.
+
+T8d and R1: the fill on the grid, and the release bars
+------------------------------------------------------
+
+T8d ran the DRC alone (``signoff run signoff/frymburk_rtr.toml --only drc``)
+on the top's GDS with every fill square on the grid (commit ``cb38c7f``),
+with the kit's main, extra and density rules:
+
+At the time of writing the density deck, the well check and four of the six
+parts of the extra rules (``extra1``, ``extra2``, ``extra4`` and one more) had
+finished with no marker, and ``extra3``, ``extra5`` and the tiled main deck
+were still running, so T8d gives no verdict yet.
+
+R1 ran ``make release`` in a clean checkout, with the sign-off command's
+release bars, which leave out the kit's extra rules above 10,000 cells and
+admit no open item:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2005 s
+   PASS  lvs          10 of 10 items passed, 833 s
+   FAIL  levels       0 of 1 items passed
+         fail rtr_port_pair: build/signoff/rtr_port_pair/report.json says FAIL
+   FAIL  goals        2 of 3 items passed
+         fail die_area_um2: 1.0017e+07 (at most 9e+06) [open: ...]
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL frymburk_rtr (not signed off): 29 passed; failed: levels, goals
+
+The partition's run in the same call had failed only ``lock`` (an old copy of
+the locked limits beside the checkout); rerun with the current copy it gave
+``SIGNOFF PASS rtr_port_pair: 30 passed`` in 10 minutes. The top's figures in R1 equal those of T8.

@@ -11,48 +11,58 @@ and replayed. The block is four hardened port-pair partitions
 (`frymburk_rtr`) that holds both allocators, the crossbar, the AXI4-Lite
 register file and BIST control.
 
-![Routed top (T7), 4.31 x 2.35 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
+![Routed top (T8), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
-**Both levels give SIGNOFF PASS**: the partition `rtr_port_pair` in run P8
-and the top `frymburk_rtr` in run T7, each a whole run of the sign-off
-command on the layouts built from commit `4373970`. `make signoff` in a clean
-checkout of commit `f1a355f`, whose layouts are the same, rebuilt both levels
-and gave SIGNOFF PASS at both, record check included, in 34 minutes on 8
-threads.
-The project's own checks pass on those layouts, including the scan shift
-through all ten chains and the memory BIST on the final netlists, apart from
-two listed in `signoff/pending`: the top's own flops are 86.4% gated against
-95% (the whole router is at 98.3%), and nine logic cells sit in the routing
-band. The run table is [runs/runs.rst](runs/runs.rst).
+**Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS, in its whole
+run P9 and under the release bars in run R1. The top `frymburk_rtr` is not
+signed off: its die is 10.02 mm2 against the specification's 9.0 mm2, a goal
+that stands open in `signoff/pending`. Under the release bars (run R1), which
+admit no open item, the top passes every other check of the sign-off
+command but `levels`, which read a partition run that had failed only on an
+old copy of the locked limits beside the checkout (its rerun passed), so
+release 1.0 is not tagged. The whole run T8, the first at
+the top with the kit's extra rules, also failed one DRC rule on fill squares
+off the 5 nm grid; the mended fill passed the main and density rules in R1,
+and its run of the extra rules (T8d) had not finished when this was written.
 
-**RTL freeze**: the RTL is frozen at commit `863f2c1`. A later RTL change
-needs a reason from a report, a review or a failing test.
+R1 is `make release` in a clean checkout of commit `cb38c7f`, which rebuilt
+both levels to the same layouts as P9 and T8, bit for bit, and to the same
+GDS with the mended fill as those of the main build.
+Every own check and bad case passed in it as well, including the scan shift
+through all ten chains, the memory BIST on the final netlists, the hand-off
+constraints and the current density of both grids. The run table is
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the sources of commit `4373970` (partition run P8, top run
-T7, the own checks on those layouts, and CI) unless a row names another run.
+Figures come from the layouts built from the sources of commit `cb38c7f`
+(partition run P9, top run T8, run R1, and the own checks on those
+layouts) unless a row names another run. The layouts are
+those of commit `0524e67`; later commits changed only the fill and records.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T7 |
-| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T7 |
-| RTL line and branch coverage | at least 90% | 99.1% and 97.5% | sign-off T7, CI |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 90% | sign-off T7, CI |
+| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T8 |
+| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T8 |
+| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T8, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 95% | sign-off T8, CI |
 | partition size | about 16,000 cells | 16,008 (52 table entries) | partition synthesis, runs/dest_entries.rst |
-| top's own logic after synthesis | about 16,000, at most 32,000 | 19,108 | sign-off T7 |
-| setup and hold, every mode and corner | at least 0 | partition +0.125 and +0.119 ns, top +0.542 and +0.119 ns | sign-off P8, T7 |
-| flat setup and hold across the hierarchy | at least 0 | func +0.520 ns (slow) and +0.122 ns (fast); shift passes | `make check-flat-timing` |
-| skew at the port registers | within 0.5 ns of the mean (func) | top's own within 0.063 ns (sign-off); flat over both levels, 1,160 on `clk` within 0.119 ns of their mean (spread 0.222 ns) | sign-off T7, `make check-flat-timing` |
-| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.154% and 0.286% | sign-off P8, T7 |
-| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.8% and 29.0% (6.4, 38.9 and 134.4 mW, estimates) | `make check-power-workloads` |
-| DRC and LVS | clean, no waiver | clean at both levels (the top without the kit's extra rules, which each partition passes) | sign-off P8, T7 |
-| partition utilization | 52% | 53.4% with fill and ties (sign-off) | P8 |
-| top's own logic over its placeable area | 54% | 53.1% routed, 38.6% placed | `make top-utilization` on T7 |
-| flops behind clock gates | at least 95% | 98.31% whole router; top's own 86.42% (open) | `make check-gating-chip`, `check-gating-frymburk_rtr` |
+| top's own logic after synthesis | about 16,000, at most 32,000 | 19,666 | sign-off T8 |
+| partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P9 |
+| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T8, runs/top_outline.rst |
+| setup and hold, every mode and corner | at least 0 | partition +0.125 and +0.119 ns, top +0.343 and +0.126 ns | sign-off P9, T8 |
+| flat setup and hold across the hierarchy | at least 0 | func +0.380 ns (slow) and +0.128 ns (fast); shift passes | `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.294 ns of their mean (spread 0.371 ns) | `make check-flat-timing` |
+| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.153% and 0.276% | sign-off P9, T8 |
+| current density in the supply grids | the kit's DC limits | worst element at 14.6% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
+| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.1% and 28.7% (5.3, 37.9 and 131.7 mW, estimates) | `make check-power-workloads`, runs/power.rst |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main and density rules; the extra rules passed on the partition (P9) and, at the top, on every rule but the fill's grid (T8), whose rerun on the mended fill (T8d) had not finished | sign-off P9, T8, R1 |
+| partition utilization | 52% | 53.4% with fill and ties (sign-off) | P9 |
+| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.2%; 21.2% (open) | `make top-utilization` on T8 |
+| flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
-| scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,820 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at both levels | sign-off P8, T7 (equiv), CI (`equivalence-rtr_port_pair`) |
+| scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,860 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P9, T8 (equiv), CI (`equivalence-rtr_port_pair`) |
 
 ## Status
 
@@ -60,39 +70,55 @@ Closed:
 
 * The specification, interface page, review table and integration notes
   (`doc/`), and two protocol models (`make model`) whose two findings are
-  fixed and covered by bench runs.
+  fixed and covered by bench runs. The interface page gives the outcome
+  wherever two requests can meet on one address or resource.
 * RTL of both levels at full size, and a self-checking testbench written from
-  the interface page with a reference model. All eleven runs pass on the RTL
+  the interface page with a reference model. All twelve runs pass on the RTL
   and, in both levels' sign-off, on the synthesized and final netlists.
-* Both levels from RTL to GDS: scan, clock trees, routing, antenna repair,
-  fill cells and the routed ECO, with the hand-off views (`make handoff`:
-  GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each level).
-* SIGNOFF PASS at both levels (P8, T7), and every own script run on the
-  final layouts (doc/checks.rst).
+* Case M3 of the review table: an output VC whose owner's upstream dies in
+  mid-packet is freed once that port has drained while its `alive` is low,
+  and counted in ORPHAN_COUNT (bench run `dead_upstream`).
+* The register file and the AXI4-Lite slave run behind clock gates of their
+  own: 98.16% of the top's own flops are gated.
+* Both levels from RTL to GDS with active and metal fill: scan, clock trees,
+  routing, antenna repair, the routed ECO, and an antenna stage that also
+  lifts any logic out of the routing band. The hand-off views (`make
+  handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
+  each mode that stands alone, and the link-pin order, for each level.
+* SIGNOFF PASS of the partition (P9), the top's sign-off with the kit's
+  density and extra rules (T8), and every own script run on the final
+  layouts (doc/checks.rst).
 
 Open:
 
-* `check-gating-frymburk_rtr`: the top's own flops are 86.42% gated, because
-  the register file and the AXI4-Lite slave keep enables that synthesis did
-  not turn into gates. The requirement is met for the router as a whole
-  (98.31%).
-* `top-utilization`: nine logic cells that the routed ECO legalized into the
-  routing band remain there, against the floorplan's own rule that the band
-  holds only repeaters and diodes.
-* The top's wings above the crossbar strips stay empty apart from the grid
-  and the north wires, about 1.15 mm2 of die (doc/specification.rst, Floorplan
-  of the top).
-* Neither level has active or metal fill. The sign-off command checks the
-  kit's density rules only when asked; a DRC run of the partition with them
-  turned on (from a configuration that was not kept) failed 12 of them: the
-  global and windowed minimum density of Activ and Metal1 to Metal5, and
-  TM2.c. Fill is needed before tape-out. Current density in the top's feeds
-  and taps is not checked.
+* `frymburk_rtr:goals:die_area_um2`: the top is 10.02 mm2 against 9.0 mm2.
+  Its loop fence must stand above the routing band that the partitions'
+  north pins need. Three outlines within 9.0 mm2 were tried and failed at
+  global route (runs/top_outline.rst); two untried ways out are given there.
+* `top-utilization-whole`: the top's own logic fills 21.2% of the die less
+  the partitions, channels and routing band against the requirements' 54%,
+  because the rows beside the fence above the crossbar strips are blocked.
+  Over its placeable rows it fills 49.2%.
+* Release 1.0: R1 fails the release bars at the top on the open goal, so
+  no release is tagged.
+* The kit's extra rules on the mended fill: the partial run T8d had not
+  finished when this was written, and no second whole run of the top with
+  the extra rules was made. The partition's mended fill passed the main and
+  density rules (R1) but was not run with the extra rules again.
+* The top's mutant draw leaves four survivors, analysed on the review page:
+  three change nothing at the pins or registers and one is caught by
+  `make check-sram-enables`. The partition's draw leaves two of 30 and four
+  of 20 control mutants (93% and 80%, over the limits), not analysed.
+* An orphaned output VC waits to be freed while its port's transmit side
+  stays busy, and a credit pulse at a count of 128 that meets a spend is
+  taken as a credit rather than counted as excess (doc/integration.rst,
+  Known limits).
 * The power figures are estimates: typical corner, typical SRAM Liberty and a
   simulation without delays. Flat timing uses the flow's extraction and has
-  no typical corner.
-* An upstream that dies mid-packet and stays down keeps its output VC owned
-  until that input sends a head again (review table, M3); no fix is adopted.
+  no typical corner. The IR drop is measured at the sign-off power figure,
+  which is below that of the full-load window.
+* The timing with the fill's capacitance was measured on the partition only
+  (`make fill-timing-rtr_port_pair`, see runs/fill.rst).
 
 ## Using the repository
 
@@ -100,8 +126,9 @@ The sign-off command `signoff` is a tool that the project needs, and only
 its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are in
 [tools/README.rst](tools/README.rst). OpenROAD and KLayout draw the
-pictures and merge the GDS, OpenROAD checks the routed top's antennas ahead
-of its antenna stage, and `make model` needs the Debian package `rumur`.
+pictures, merge and fill the GDS, OpenROAD checks the routed top's antennas
+ahead of its antenna stage and writes the hand-off constraints, and `make
+model` needs the Debian package `rumur`.
 
 The test command, which CI runs, is
 
@@ -112,12 +139,14 @@ The test command, which CI runs, is
 | `make bench` | the testbench on the RTL, through the sign-off command |
 | `make ci` | function, coverage and mutants at the top, the partition's bench, the partition through stitched placement with its floorplan, scan and equivalence checks, both levels' constraints before routing, and the own checks with their bad cases (about 10 minutes) |
 | `make model` | the two protocol models, outside CI |
-| `make gds-rtr_port_pair views-rtr_port_pair` | the partition from synthesis to GDS and its views (about two minutes) |
-| `make top-gds` | the top from synthesis to GDS on the partition's views (about four minutes) |
-| `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff` |
+| `make gds-rtr_port_pair views-rtr_port_pair` | the partition from synthesis to filled GDS and its views (about four minutes) |
+| `make top-gds` | the top from synthesis to filled GDS on the partition's views (about twelve minutes); run it after the partition's targets, in a make call of its own, because the top's synthesis reads the partition's timing view when it exists |
+| `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF, hand-off SDC and link-pin order in `build/handoff` |
+| `make top-growth` | the top's cell growth by stage, kind and place |
 | `make check-netlists` | the own netlist checks (doc/checks.rst) |
-| `make check-routed` | the netlist checks, flat timing and the power workloads on the routed layouts |
+| `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints and the current density on the routed layouts |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and every own check with its bad case |
+| `make release` | the same with the sign-off command's release bars |
 
 `build/` is a working folder; link it to a cache folder to keep it between
 checkouts. Each make call gives unchanged sources their recorded dates back,
@@ -128,9 +157,10 @@ so only stages whose inputs changed in content run again.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | testbench, reference model and protocol models |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | layout stages in Tcl, pin order, floorplan check |
+| `flow/` | layout stages in Tcl, fill, pin order, floorplan check |
 | `tools/` | synthesis script and everything that names a tool |
-| `checks/`, `tests/` | the project's own netlist checks and their bad cases |
+| `checks/`, `tests/` | the project's own checks and their bad cases |
+| `scripts/` | source dates, the growth report and the congestion map |
 | `signoff/`, `designs/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table, run records, report excerpts, pictures |
