@@ -277,8 +277,9 @@ passed every check but ``goals``, where the release bars admit no open item,
 and ``levels``, which read the partition's run of the same make call: that
 run had failed only ``lock``, because the checkout's copy of the locked
 limits was an old one, and its rerun with the current copy gave SIGNOFF PASS with 30 checks passed
-in 10 minutes. Every
-own check and every bad case passed in R1.
+in 10 minutes. A second release run of the top in the same checkout then
+passed 30 checks and failed only ``goals``. Every own check and every bad
+case passed in R1.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

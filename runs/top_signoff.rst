@@ -233,4 +233,15 @@ admit no open item:
 
 The partition's run in the same call had failed only ``lock`` (an old copy of
 the locked limits beside the checkout); rerun with the current copy it gave
-``SIGNOFF PASS rtr_port_pair: 30 passed`` in 10 minutes. The top's figures in R1 equal those of T8.
+``SIGNOFF PASS rtr_port_pair: 30 passed`` in 10 minutes, and a second release
+run of the top then gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2124 s
+   PASS  levels       1 of 1 items passed
+   FAIL  goals        2 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL frymburk_rtr (not signed off): 30 passed; failed: goals
+
+The top's figures in R1 equal those of T8.
