@@ -241,6 +241,26 @@ Top ``frymburk_rtr``
      - 107,300
      - 445,542
      - top_signoff
+   * - T8d, DRC alone on the fill moved onto the grid
+     - cb38c7f
+     - sign-off DRC, ERROR (one part of the extra rules killed for memory)
+     -
+     -
+     -
+     -
+     - 0 in every part that ran
+     -
+     - top_signoff
+   * - R1, make release in a clean checkout
+     - cb38c7f
+     - sign-off, FAIL (goals only, after the partition's rerun)
+     - +0.343 (sign-off)
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 445,542
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -264,9 +284,7 @@ file and AXI4-Lite slave, and case M3), the outline attempts of the record
 rules on: every check passed but DRC, on fill squares off the 5 nm grid, and
 the open die-area goal. T8d is a DRC run alone (``--only drc``, main, extra
 and density rules) on the GDS with the squares moved onto the grid (commit
-``cb38c7f``): at the time of writing the density deck and four of the six
-parts of the extra rules had finished with no marker, and the rest was still
-running.
+``cb38c7f``): it ended in ERROR after 130 minutes, because the kernel killed the first of the six parts of the extra rules for memory (10 GB) while the release run R1 shared the machine; the main deck, the density deck and the other five parts found no marker, and the first part was not run again.
 
 R1 is ``make release`` in a clean checkout: the layouts were built from
 commit ``0524e67`` and the checkout then moved to ``cb38c7f``, whose later

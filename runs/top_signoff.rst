@@ -211,10 +211,17 @@ T8d ran the DRC alone (``signoff run signoff/frymburk_rtr.toml --only drc``)
 on the top's GDS with every fill square on the grid (commit ``cb38c7f``),
 with the kit's main, extra and density rules:
 
-At the time of writing the density deck, the well check and four of the six
-parts of the extra rules (``extra1``, ``extra2``, ``extra4`` and one more) had
-finished with no marker, and ``extra3``, ``extra5`` and the tiled main deck
-were still running, so T8d gives no verdict yet.
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 7793 s
+         error run: klayout exited with -9: no output; see .../drc/extra0.log
+
+The kernel killed the first of the six parts of the extra rules when it
+reached 10 GB, while the release run R1 and another DRC run shared the
+machine (``Out of memory: Killed process ... (klayout.bin)``). The main deck,
+the well check, the density deck and the other five parts of the extra
+rules found no marker. The first part was not run again, so the extra rules
+on the mended fill are not complete.
 
 R1 ran ``make release`` in a clean checkout, with the sign-off command's
 release bars, which leave out the kit's extra rules above 10,000 cells and
