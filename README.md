@@ -85,9 +85,10 @@ Closed:
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P9), the top's sign-off with the kit's
-  density and extra rules (T8), and every own script run on the final
-  layouts (doc/checks.rst).
+* SIGNOFF PASS of the partition (P9, and under the release bars in R1); the
+  top passing every check of the sign-off command but the open die-area goal
+  under the release bars (R1); and every own script and bad case run on the
+  final layouts in a clean checkout (doc/checks.rst).
 
 Open:
 
