@@ -120,7 +120,8 @@ Three faults of the fill were found by the kit's decks and mended:
 The partition passed the kit's main, extra and density rules in its whole run
 P9, and on its GDS with the squares on the grid the main and density rules
 in the release run R1, whose bars leave out the extra rules above 10,000
-cells; the extra rules were not run again on that GDS. The top's GDS with the
+cells, and all three again in a DRC run alone (P9d, ``--only drc``, 906 s,
+no marker). The top's GDS with the
 squares on the grid passed the main and density rules in R1, in the partial run T8d every deck that ran found no marker, but the first
 part of the extra rules was killed for memory and not run again.
 

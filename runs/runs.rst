@@ -113,6 +113,16 @@ Partition ``rtr_port_pair``
      - 0
      - 931,152
      - partition_signoff
+   * - P9d, DRC alone on the fill moved onto the grid
+     - cb38c7f
+     - sign-off DRC, PASS (main, extra and density rules)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - fill
 
 Top ``frymburk_rtr``
 --------------------

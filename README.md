@@ -56,7 +56,7 @@ those of commit `0524e67`; later commits changed only the fill and records.
 | static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.153% and 0.276% | sign-off P9, T8 |
 | current density in the supply grids | the kit's DC limits | worst element at 14.6% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
 | standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.1% and 28.7% (5.3, 37.9 and 131.7 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main and density rules; the extra rules passed on the partition (P9) and, at the top, on every rule but the fill's grid (T8), whose rerun on the mended fill (T8d) found no marker but lost one of its six parts to the memory limit | sign-off P9, T8, R1 |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main and density rules; the extra rules passed on the partition (P9, and P9d on the mended fill) and, at the top, on every rule but the fill's grid (T8), whose rerun on the mended fill (T8d) found no marker but lost one of its six parts to the memory limit | sign-off P9, T8, R1 |
 | partition utilization | 52% | 53.4% with fill and ties (sign-off) | P9 |
 | top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.2%; 21.2% (open) | `make top-utilization` on T8 |
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
@@ -106,8 +106,8 @@ Open:
   run T8d the kernel killed the first of their six parts for memory while
   another run shared the machine (the other parts, the main deck and the
   density deck found no marker), and no second whole run of the top with the
-  extra rules was made. The partition's mended fill passed the main and
-  density rules (R1) but was not run with the extra rules again.
+  extra rules was made. The partition's mended fill passed all three in a
+  DRC run alone (P9d).
 * The top's mutant draw leaves four survivors, analysed on the review page:
   three change nothing at the pins or registers and one is caught by
   `make check-sram-enables`. The partition's draw leaves two of 30 and four
