@@ -76,8 +76,8 @@ Pins
    * - link ports 0 to 7
      - south
      - 1,152
-     - 144 per port, ports 0 to 7 from west to east, each directly below
-       its partition, at 3.36 or 3.84 um pitch
+     - 144 per port, ports 1, 0, 2, 3, 5, 4, 6 and 7 from west to east,
+       each directly below its partition, at 3.36 or 3.84 um pitch
    * - AXI4-Lite slave
      - north
      - 120
@@ -110,8 +110,13 @@ of every bus in ascending order:
 #. ``tx<p>_ready``, ``tx<p>_credit[1:0]``, ``tx<p>_alive``, ``tx<p>_valid``,
    ``tx<p>_vc``, ``tx<p>_type[1:0]``, ``tx<p>_code[63:0]``
 
-The link-layer blocks must use the same order and positions from west to east
-on their north edges, so that each link wire is a straight vertical stub.
+Pairs 0 and 2 are placed mirrored about their upright axis, so under them
+the order is reversed: the pins of ports 0, 1, 4 and 5 run from east to west
+in the order above, and port 1 lies west of port 0 and port 5 west of port 4.
+The link-layer blocks must match the order and positions of their port's pins
+on their north edges, so that each link wire is a straight vertical stub. If
+the eight link-layer blocks are one hard block, place those of ports 0, 1, 4
+and 5 mirrored (MY) as well. The link-pin file gives every pin's position.
 
 The north group runs from west to east in this order:
 

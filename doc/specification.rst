@@ -600,8 +600,9 @@ leaves it in a known state. A path from ``clk`` to ``axi_clk`` has one ``clk``
 period in the worst phase, and so does a path back.
 
 ``clk`` enters at the middle of the top's north edge, above the loop fence,
-and runs as a trunk along the logic band to each partition's clock pin at the
-middle of its north edge and to the top's own registers. The top's registers
+and runs as a trunk along the logic band to each partition's clock pin, which
+lies in the middle of the partition's north pin group, and to the top's own
+registers. The top's registers
 are to be balanced to the insertion delay that the partition's timing views
 give, so that the interface budgets below hold with the clock arriving
 together at the registers of both levels. On the routed top the registers one
@@ -677,11 +678,13 @@ delays.
 
 The grant path is split 40% to the top and 60% to the partition because the
 partition's side is the longer one (case R8). The top's side is the grant
-register's clock-to-output and the buffered wire from the loop fence at the
-centre of the logic band, through the routing band, to the pair's north pins.
-From the floorplan that wire is about 1.4 to 2.1 mm long to pairs 0 and 3,
-which is an estimate until the top is routed. In the partition the grant
-travels about 1.1 mm from the north pin down the central region to the address
+register's clock-to-output and the buffered wire from the loop fence, which
+stands between the two pin groups, to the pair's north pins. From the
+floorplan that wire is up to about 0.9 mm long to pairs 0 and 3, whose pins
+lie at the far ends of the groups, which is an estimate until the top is
+routed. In the partition the grant
+travels about 1.1 mm (port 0) to 1.7 mm (port 1, whose pins lie in the group at
+the west end) from the north pin down the central region to the address
 pins of the low-word macro, through the read-pointer select and a fanout to
 two macros. The macro's setup at the slow corner is negative on ``B_ADDR``,
 but up to 0.97 ns on ``B_MEN``, ``B_REN`` and ``B_WEN``, and that setup is
@@ -690,10 +693,12 @@ the partition's reset tree.
 
 The crossbar path crosses three levels in one cycle. Its first share covers
 the XO registers, which are spread along 1.4 mm of macro edge, and the wire
-to the north pins (estimated at 0.91 to 1.05 ns in case R10, against
-2.255 ns). The top's share covers the climb into the routing band, a
-horizontal run of up to about 3.5 mm from the westmost pair to the eastmost
-output, the 8:1 selection and the drop to the output partition. The last
+to the north pins, which for port 1 runs up to 0.6 mm further west to the pin
+group (estimated at 0.91 to 1.05 ns in case R10, against
+2.255 ns). The top's share covers the climb from the pin group, a
+horizontal run of up to about 3.0 mm from pair 0's pins to the strip of pair
+3 across the loop fence, the 8:1 selection and the drop to the output
+partition. The last
 share covers the wire from the north pin to the output register, which is
 placed near the north edge, and its setup. These wire and gate delays are
 estimates. At the top's global route two crossbar paths into pair 2 failed
@@ -922,8 +927,8 @@ straps.
        below their north edge, and the only TopMetal2 over them. It is joined
        to the partitions' TopMetal1 pins and to nothing else inside them.
    * - band pairs
-     - nine pairs over the routing and logic bands, at a pitch of 60.57 um,
-       the first 5 um above the partitions' north edge
+     - five pairs over the logic band, at a pitch of 71.05 um, the first 5 um
+       above the partitions' north edge
    * - feeds
      - 10 um TopMetal2 stubs, eight of each net over every partition, that
        join the inside pair to the band's first pair through gaps in the
@@ -941,19 +946,25 @@ straps.
        the north die edge
    * - taps
      - five ``VDD`` and five ``VSS`` stubs, 15 um wide, from the north die
-       edge to their own bus strap, alternating along the edge
+       edge to their own bus strap, alternating along the edge; each ``VDD``
+       stub passes through a gap cut in the ``VSS`` strap
 
-Metal1 rails follow the top's own rows, and TopMetal1 straps, 5 um wide and
-5 um apart, repeat every 33.6 um (70 sites) over the rows, a ground strap
-first. The core grid joins Metal1 to TopMetal1 and TopMetal1 to TopMetal2.
-All of a partition's current therefore enters at the inside pair and runs
-south in its own TopMetal1. The routing band has no Metal5 straps, which
-leaves Metal5 to the crossbar, and its repeater rows take their rails from the
-TopMetal1 straps.
+Metal1 rails follow the top's own rows, and TopMetal1 straps, 5 um wide,
+repeat every 33.6 um (70 sites) over the rows, a ground strap first and each
+``VDD`` strap half a pitch (16.8 um) from its ground strap. The core grid joins
+Metal1 to TopMetal1 and TopMetal1 to TopMetal2. All of a partition's current
+therefore enters at the inside pair and runs south in its own TopMetal1. The
+logic band has no Metal5 straps, which leaves Metal5 to the crossbar, and its
+rows take their rails from the TopMetal1 straps.
 
 Both levels use the same TopMetal1 width, spacing and pitch, and the
 partitions repeat every 1,075.2 um, exactly 32 pitches, so the top's straps
-lie in line with the partitions' own. They stop one row short of the
+lie in line with the partitions' own. A mirrored partition keeps them in line
+too: its ground straps' centres lie at 27.60 um plus whole pitches from its
+west edge, half its width modulo the pitch, so that mirroring maps each ground
+strap onto another ground position and each ``VDD`` strap, half a pitch away,
+onto a ``VDD`` position. The floorplan step checks this on the partition's
+abstract before it mirrors one. They stop one row short of the
 partitions, because the rows next to the partitions are removed, and the
 TopMetal2 feeds join the two. A first grid that relied on TopMetal1 straps in
 the channels left the partitions cut off from the taps (run record *Top power
@@ -1063,20 +1074,39 @@ its own, placed beside it.
 
 The 288 link pins lie on Metal4 along the south edge at about 3.5 um pitch,
 port 0's under the west half and port 1's under the east half. The 401 north
-pins lie at about 2.5 um pitch, with port 0's 154 pins to the west, the 93
-common pins in the middle and the clock pin at their centre, and port 1's 154
-pins to the east. Signals use Metal1 to Metal5.
+pins lie in one group at the west end of the north edge, two Metal4 tracks
+(0.96 um) apart from x = 20.16 to 404.16 um: port 0's 154 pins first, then
+the 93 common pins with the clock pin at their centre, then port 1's 154 pins.
+The top mirrors pairs 0 and 2 about their upright axis, so that the groups of
+two neighbouring partitions meet and the rest of their north edges is free
+for the top's allocation loop (see `Floorplan of the top`_). Signals use
+Metal1 to Metal5.
+
+East of the north pins the partition leaves a feed-through channel to the
+top: from x = 434.40 um (30 um past the last pin) to its east edge, and from
+75 um below its north edge, rounded down to a row and raised 1 um clear of
+the last whole row's rail and its vias, to the edge (1,618.84 to 1,693.44 um).
+The rows there are cut short at the channel, obstructions keep the partition's
+routes off Metal2 to Metal5 in it, its Metal5 straps stop below it (27 pairs
+in place of 28), and its fill leaves those layers out there. The abstract
+shows the channel open on Metal2 to Metal5, and the top routes in it: it adds
+about 75 um of Metal3 and Metal5 tracks under the loop fence, through which
+the crossbar and control wires between the two halves of the die pass. The
+partition loses 17 rows over 629 um, about 47,000 um2 of its core.
 
 Floorplan of the top
 --------------------
 
 The top is the four partitions in a row along its south edge, a pin strip
-below them, and its own area above them in two bands. The pin strip holds a
-buffer for each link port. The routing band carries the crossbar and admits
-only repeaters. The logic band holds the top's own cells, and its height is
-set by the allocation loop, which must be fenced in a compact area to meet
-timing. The figures below are those of the current partition views, 1,063.20
-x 1,693.44 um.
+below them, and a logic band of 96 rows above them. Pairs 0 and 2 stand
+mirrored about their upright axis (MY), pairs 1 and 3 unturned (R0), so that
+the north pins of pairs 0 and 1 form one group of 802 pins from x = 668.97 to
+1,489.59 um and those of pairs 2 and 3 another from 2,819.37 to 3,639.99 um.
+Between the groups the partitions' north edges carry no pins, and the loop
+fence stands there directly on them, one empty row above their edge, as tall
+as the logic band. A routing band over each pin group admits only repeaters.
+The figures below are those of the current partition views, 1,063.20 x
+1,693.44 um.
 
 .. list-table::
    :header-rows: 1
@@ -1099,97 +1129,79 @@ x 1,693.44 um.
      - 18.90 um
      - a 3.78 um margin for the pins' wires, three rows of port buffers and
        one empty row below the partitions
-   * - routing band
-     - 170.1 um
-     - crossbar inputs and control buses on Metal3 and Metal5
-   * - loop fence
-     - 1,086 x 435 um
-     - 188,830 um2 of loop cells at a density of 0.40 and 2.5 to 1
    * - logic band
-     - 434.7 um
-     - the fence's height, above the 224.7 um that 54% over the whole width
-       would need
-   * - height
-     - 2,324.70 um
-     - 18.90 + 1,693.44 + 170.1 + 434.70 + 7.56 um north margin
-   * - aspect
-     - 1.85 to 1
-     - 4,308.96 / 2,324.70
-
-Only part of the logic band is used at its full height. The floorplan divides
-it as follows. The fence's density is the highest at which the routed loop
-stays within 54%: the loop grows 1.53 times from the synthesized cells (with
-scan twins) to the routed layout after its ECO. The regions outside the fence
-are sized for 54% at a growth of 1.75, because the logic of no single group
-grows 1.70 times and the crossbar strips 2.0 to 2.3 times, through repair
-buffers, diodes, clock and hold buffers and resized logic (run record *Top
-outline against 9.0 mm2*).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 44
-
-   * - region
-     - size and place
-     - contents
+     - 362.88 um
+     - 96 rows, the most that keep the die within 9.0 mm2, above one empty row
+       on the partitions' edge
+   * - routing bands
+     - 900.96 x 170.1 um each
+     - over each pin group and 40 um beyond it (628.80 to 1,529.76 um and
+       2,779.20 to 3,680.16 um)
    * - loop fence
-     - 1,086 x 435 um at the centre of the band
-     - both allocators, ``rtr_alloc_ctrl`` and the logic that reaches only
-       them
-   * - free column
-     - 1,637.3 um wide at the full band height, with the fence at its centre
-     - the register file, the AXI4-Lite slave, BIST control and other logic
-       of no single group (73,866 um2)
+     - 1,249.44 x 362.88 um
+     - the free edge between the bands, the logic band's height; 188,830 um2
+       of loop cells at 0.42 fit it, and the fence gives them 0.416
    * - crossbar strips
-     - 26.5 um high over pairs 0 and 3, 109.6 and 113.4 um over the parts of
-       pairs 1 and 2 outside the column
-     - each pair's crossbar output registers and select logic (8,573 to
-       8,754 um2 a pair)
-   * - wings
-     - the rows above the crossbar strips
-     - hard placement blockages
+     - 450 um wide, 64.26 um high
+     - above each pair's half of its routing band, each pair's output
+       registers and select logic at 54% and a growth of 1.75
+   * - height
+     - 2,086.56 um
+     - 18.90 + 1,693.44 + 3.78 + 362.88 + 7.56 um north margin
+   * - area and aspect
+     - 8.99 mm2, 2.07 to 1
+     - 4,308.96 x 2,086.56 um
 
-The channels between partitions are 12.00 um, within the specification's
-25 um, and hard blockages keep logic out of them. The placeable area is the
-logic band's rows less the blocked wings, 825,527 um2, and the 48,635 um2 of
-the pin strip's rows. On the routed layout of run T8 the top's own cells fill
-49.2% of it against the specification's 54% (``make top-utilization`` on the
-final database). Over the whole die less the partitions, channels and routing
-band, which is how the requirements measure the 54%, they fill 21.2%, because
-the wings are blocked.
+The rows over the partitions' free edges at the die's two ends, beside the
+routing bands, and above the bands beside the crossbar strips hold the logic
+of no single group (the register file, the AXI4-Lite slave, BIST control:
+73,866 um2 synthesized), which the placer puts near its loads; no row is
+blocked. The placeable area is the logic band's rows less the routing bands,
+1,249,813 um2, and the pin strip's rows.
 
-A compact fence is needed because the loop's high-fanout nets must span it
-within one cycle. Without a fence, the first placement spread the loop along a
+The loop needs a compact fence, because its high-fanout nets must span it
+within one cycle: without a fence, the first placement spread the loop along a
 band 82 um tall and nearly 3.9 mm wide and missed the period by 14 ns (run
-record *Allocation loop at the top*). A band of the fence's height across the
-whole width would have held the top's cells at 20%, and a flatter fence (5 to
-1) lowered the die by about 120 um but left the routed loop 0.40 ns short
-after repair. The wings above the crossbar strips are therefore empty apart
-from the power grid and the wires to the north pins, which costs about 1.0
-mm2 of die. The die is 10.02 mm2 against the specification's 9.0 mm2. Three
-outlines within 9.0 mm2 (the fence through the routing band, a fence flat
-enough for 54% over the whole band, and an upright fence in a column between
-pairs 1 and 2) failed at global route, and the goal stays open (run record
-*Top outline against 9.0 mm2*).
+record *Allocation loop at the top*). Earlier floorplans put the fence above
+a routing band that ran the whole width, because every partition had pins
+along its whole north edge; that took 605 um above the partitions and a die
+of 10.02 mm2 (run record *Top outline against 9.0 mm2*). Grouping the north
+pins at one end of each partition and mirroring every other partition frees
+1,249 um of the partitions' edge in the middle of the die, so the fence and
+the bands stand side by side.
 
-The routing band carries each crossbar input to all outputs. Because the
-output slices are spread along the band, each pair's XO buses run the full
-width of the band, and the middle of the band is crossed by 8 x 68 = 544
-crossbar wires and the control and register buses, about 714 wires in all
-(case R3). At the 0.42 um pitch of Metal3 and Metal5, 714 wires on two layers
-need 714 / 2 x 0.42 = 150 um, and the 170 um band offers about 809 raw tracks.
-A soft placement blockage in the band admits only repeaters. The top routes
-without overflow and without router violations (run T7).
+The price is the middle of the die, which every wire between the two halves
+crosses: the crossbar carries each input to all outputs, so the inputs of
+pairs 0 and 1 cross to the strips of pairs 2 and 3 and back, 8 x 68 = 544
+crossbar wires and the control and register buses, about 714 wires (case R3),
+now through the loop fence. The logic band gives 362.88 um of Metal3 and
+Metal5 there, less the tracks that the rails' via stacks to TopMetal1 take at
+every row, and the loop's own wiring needs most of them. At
+global route on the netlist of T8 a fence of 0.45 on the partitions' edge
+overflowed by 15,235 tracks and one of 0.416 by 7,948, most of it across the
+fence. The partitions' feed-through channels (see `Floorplan of the
+partition`_) add 75 um of tracks under the fence, and with them the top routes
+globally with 1 track of overflow.
+
+The placement keeps each link and north port buffer where the pins stage puts
+it, directly at its pin, and holds it there. Cells that placement or repair
+leaves over the partitions, where the top has no rows, go to the nearer of
+the pin strip's top row and the logic band's first row at the same x, and
+every free cell inside a fence joins it, so that legalization does not push
+cells along the band past the fence.
 
 The 1,152 link pins (8 ports x 144) lie on the south edge directly below their
 partition's pins, and each link wire runs up to its port buffer in the pin
-strip and on to the partition's pin. The 146 signal pins of the north edge lie
-in one group at 3.84 um pitch from x = 1,912.56 to 2,469.36 um, with ``clk``
-at 2,154.48 um, the middle of the die, so that the clock trunk starts above
-the loop fence. Each north port but the clocks, ``scan_en`` and
-``scan_mode`` has a buffer in the top row, and the scan enable drives its own
-buffer tree. The ten supply taps
-lie along the north edge (see `Power grid`_). Signals use at most TopMetal1.
+strip and on to the partition's pin. Because pairs 0 and 2 are mirrored, the
+south edge carries ports 1, 0, 2, 3, 5, 4, 6 and 7 from west to east, and the
+pins of ports 0, 1, 4 and 5 run in the reverse of the partition's own order;
+the link-layer blocks of those ports stand mirrored too (see the integration
+notes). The 146 signal pins of the north edge lie in one group at 3.84 um
+pitch from x = 1,912.56 to 2,469.36 um, with ``clk`` at 2,154.48 um, the
+middle of the die, above the loop fence. Each north port but the clocks,
+``scan_en`` and ``scan_mode`` has a buffer in the top row, and the scan enable
+drives its own buffer tree. The ten supply taps lie along the north edge (see
+`Power grid`_). Signals use at most TopMetal1.
 
 Models
 ------

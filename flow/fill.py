@@ -66,6 +66,10 @@ dbu = layout.dbu
 threads = int(globals().get("threads", "4"))
 block_names = set(globals().get("blocks", "").split())
 reserved_band = float(globals().get("tm2_band", "0"))
+# A feed-through channel that the level leaves to the level above, as written by the pins stage, takes no fill on the
+# layers that it opens
+channel_file = globals().get("channel", "")
+channel_layers = ("Metal2", "Metal3", "Metal4", "Metal5")
 report(f"read {input}, top cell {top.name}")
 
 
@@ -161,6 +165,10 @@ def fill_area(rule):
         band = units(reserved_band + rule.space)
         allowed -= pya.Region(pya.Box(die.left, die.bottom, die.right, die.bottom + band))
         allowed -= pya.Region(pya.Box(die.left, die.top - band, die.right, die.top))
+    if channel_file and rule.layer in channel_layers:
+        with open(channel_file) as handle:
+            x0, y0, x1, y1 = (units(float(value)) for value in handle.read().split())
+        allowed -= pya.Region(pya.Box(x0, y0, x1, y1)).sized(units(rule.space))
     processor.input("allowed", allowed)
 
     blocked = []

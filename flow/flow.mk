@@ -33,6 +33,12 @@ export MACRO_HALO := 10.0
 # Pins
 export PIN_LAYER := Metal4
 export PIN_EDGE_SPACE := 20.0
+# North pins stand two Metal4 tracks apart in one group at the west end
+export PIN_NORTH_PITCH := 0.96
+# Feed-through channel for the top over the north edge east of those pins: height from the die's edge, and space
+# from the last pin
+export FEEDTHROUGH_HEIGHT := 75.0
+export FEEDTHROUGH_CLEARANCE := 30.0
 
 # Extraction: capacitance at each corner against the kit's nominal rules; a corner not named keeps them
 export RC_SCALES := slow 1.12 fast 0.88
@@ -43,11 +49,14 @@ export PDN_M5_SPACING := 1.98
 export PDN_M5_PITCH := 60.48
 # Metal5 straps sit between two rails (row height 3.78, strap 1.8), so that the rails' via stacks up to TopMetal1 pass beside them
 export PDN_M5_OFFSET := 5.67
+# TopMetal1 pitch is a whole number of sites, so that the top's straps can continue the partition's below it. VDD
+# straps lie half a pitch from the VSS straps, and the first VSS strap's centre (offset from the core, 27.60 um from
+# the die's west edge) is half the partition's width modulo the pitch, so that a partition mirrored about its
+# upright axis has each supply's straps on the same pitch as an unmirrored one
 export PDN_TM1_WIDTH := 5.0
-export PDN_TM1_SPACING := 5.0
-# TopMetal1 pitch is a whole number of sites, so that the top's straps can continue the partition's below it
+export PDN_TM1_SPACING := 11.8
 export PDN_TM1_PITCH := 33.6
-export PDN_TM1_OFFSET := 10.0
+export PDN_TM1_OFFSET := 17.52
 export PDN_RAIL_VIA_COLUMNS := 2
 
 # Placement
@@ -142,7 +151,7 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/gds.py flow/fill.py
 		> logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	tail -3 $(PARTITION_DIR)/logs/gds.log
 	klayout -zz -r flow/fill.py -rd input=$(PARTITION_DIR)/unfilled.gds -rd gds=$@ -rd blocks=$(SRAM_NAME) \
-		-rd tm2_band=$(PARTITION_TM2_BAND) -rd threads=$(THREADS) \
+		-rd tm2_band=$(PARTITION_TM2_BAND) -rd channel=$(PARTITION_DIR)/feedthrough.txt -rd threads=$(THREADS) \
 		> $(PARTITION_DIR)/logs/fill.log 2>&1 || { tail -20 $(PARTITION_DIR)/logs/fill.log; exit 1; }
 	tail -10 $(PARTITION_DIR)/logs/fill.log
 

@@ -7,20 +7,22 @@ export TOP_SIDE_MARGIN := 10.08
 export TOP_PORT_MARGIN := 3.78
 export TOP_PORT_ROWS := 3
 export TOP_PORT_BUFFER := sg13g2_buf_2
-export TOP_ROUTING_BAND := 170.0
 export TOP_NORTH_MARGIN := 7.56
 export TOP_UTILIZATION := 54
+# Routing bands over the partitions' two groups of north pins: height, and reach beyond the outermost pins
+export TOP_ROUTING_BAND := 170.0
+export TOP_BAND_OVERHANG ?= 40.0
 # Cell area of the logic outside the loop fence grows by this factor from the scan netlist to the routed layout
 # after its ECO (1.70 measured for the logic of no single group and 2.0 to 2.3 for the crossbar strips, whose outputs
 # cross the band; the whole top 1.49): repair buffers, diodes, trees, hold buffers and the routed repair's aim
 export TOP_REPAIR_GROWTH := 1.75
 
-# Allocation loop fence: density of its synthesized cells and width over height. The loop grows 1.53 times to the
-# routed layout, so above 0.40 the fence ends over the 54% that the top's logic may fill; at 3 to 1 the placed loop
-# missed by 0.83 ns, against +0.18 ns at 2.5 to 1.
-export TOP_LOOP_DENSITY := 0.40
-export TOP_LOOP_ASPECT := 2.5
-export TOP_SLICE_DENSITY := 0.45
+# Logic band above the partitions: 96 rows, which keep the die within 9.0 mm2
+export TOP_LOGIC_HEIGHT ?= 362.88
+# Allocation loop fence: density of its synthesized cells, and the gap between it and each routing band
+TOP_LOOP_DENSITY ?= 0.42
+export TOP_LOOP_DENSITY
+export TOP_FENCE_GAP ?= 0.0
 
 # Pins
 export TOP_NORTH_PIN_PITCH := 3.84
@@ -55,6 +57,9 @@ export TOP_RESET_BUFFER := sg13g2_buf_8
 # again and came out up to 3% over the limits on some layouts
 export TOP_SLEW_MARGIN := 20
 export TOP_CAP_MARGIN := 20
+# Longest wire that the placement repair leaves without a repeater, in um: the crossbar and control wires that cross
+# the loop fence otherwise ran up to 1.3 mm from one inverter once routed round its crowding
+export TOP_MAX_WIRE_LENGTH := 800
 
 # Setup margin of the repairs ahead of detailed routing, for what the extracted wires at the slow corner cost over
 # the estimates

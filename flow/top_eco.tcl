@@ -45,6 +45,8 @@ detailed_placement
 if {$::env(TOP_ECO_REPAIR) eq ""} {
     error "top eco: TOP_ECO_REPAIR names no repair of routed timing"
 }
+# The top's rows are mostly free, so let the repairs spend more area for each step of slack
+set_opt_config -area_per_period $::env(TOP_AREA_PER_PERIOD)
 {*}$::env(TOP_ECO_REPAIR)
 check_antennas
 

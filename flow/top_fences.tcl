@@ -1,22 +1,23 @@
 # Fence upkeep of the top
 
-# Give each fence the free cells that placement or repair put inside it, so legalization keeps them there.
-# After repair only logic joins, and new buffers may still go to the routing band.
-proc join_fences {cells} {
+# Give each fence the free cells that placement or repair put inside it, buffers too, so legalization keeps them
+# there. The fences stand clear of the routing bands, so a buffer inside one serves the fence's own nets.
+proc join_fences {} {
     foreach region [$::block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
         set joined 0
         foreach inst [$::block getInsts] {
             set master [$inst getMaster]
-            if {[$inst getRegion] ne "NULL" || [$master isBlock]} continue
-            if {$cells eq "logic" && [regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+            if {[$inst getRegion] ne "NULL" || [$master isBlock] || [$inst isFixed]} continue
             lassign [$inst getLocation] x y
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                $region addInst $inst
-                incr joined
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $region addInst $inst
+                    incr joined
+                    break
+                }
             }
         }
-        puts "top fences: $joined free $cells cells join [$region getName]"
+        puts "top fences: $joined free cells join [$region getName]"
     }
 }
 
@@ -40,9 +41,10 @@ proc clear_band {} {
             if {$y < [$band yMin] || $y >= [$band yMax] || $x < [$band xMin] || $x >= [$band xMax]} continue
             $inst setLocation $x [$band yMax]
             foreach region [$::block getRegions] {
-                set box [lindex [$region getBoundaries] 0]
-                if {$x >= [$box xMin] && $x < [$box xMax] && [$box yMin] == [$band yMax] && [$inst getRegion] eq "NULL"} {
-                    $region addInst $inst
+                foreach box [$region getBoundaries] {
+                    if {$x >= [$box xMin] && $x < [$box xMax] && [$box yMin] == [$band yMax] && [$inst getRegion] eq "NULL"} {
+                        $region addInst $inst
+                    }
                 }
             }
             incr lifted
@@ -103,4 +105,59 @@ proc lift_band_logic {} {
     }
     puts "top fences: [llength $lifted] logic cells lifted out of the routing band: [lmap inst $lifted {$inst getName}]"
     return $lifted
+}
+
+# Move the cells that placement or repair left over the partitions or in the channels between them, where there are
+# no rows, to the nearer of the pin strip's top row and the logic band's first row at the same x, into the fence
+# there if any, so that legalization does not push them along the band past a fence
+proc lift_off_partitions {} {
+    set top 0
+    set bottom inf
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set top [expr {max($top, [[$inst getBBox] yMax])}]
+            set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+        }
+    }
+    # The pin strip's region is gone once the clock tree has opened the fences
+    set ports [$::block findRegion ports]
+    set strip_row {}
+    set logic_row {}
+    foreach row [$::block getRows] {
+        set y [lindex [$row getOrigin] 1]
+        if {$y >= $top && ($logic_row eq {} || $y < $logic_row)} {
+            set logic_row $y
+        }
+        if {$y + [[$row getSite] getHeight] <= $bottom && ($strip_row eq {} || $y > $strip_row)} {
+            set strip_row $y
+        }
+    }
+    set lifted 0
+    set dropped 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        if {$y >= $logic_row || $y <= $strip_row} continue
+        if {$y - $strip_row < $logic_row - $y} {
+            $inst setLocation $x $strip_row
+            if {[$inst getRegion] eq "NULL" && $ports ne "NULL"} {
+                $ports addInst $inst
+            }
+            incr dropped
+            continue
+        }
+        $inst setLocation $x $logic_row
+        if {[$inst getRegion] eq "NULL"} {
+            foreach region [$::block getRegions] {
+                foreach box [$region getBoundaries] {
+                    if {$x >= [$box xMin] && $x < [$box xMax] && $logic_row >= [$box yMin] && $logic_row < [$box yMax]} {
+                        $region addInst $inst
+                    }
+                }
+            }
+        }
+        incr lifted
+    }
+    puts "top fences: $lifted cells over the partitions lifted to the logic band, $dropped dropped to the pin strip"
 }

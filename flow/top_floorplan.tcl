@@ -56,9 +56,62 @@ dict for {group value} $area {
     puts [format "top floorplan: %-5s %5d cells %9.0f um2" $group [dict get $members $group] $value]
 }
 
+# The partitions' supply straps on TopMetal1 and their north pins, in the partition's own frame
+set pitch $::env(TOP_PDN_TM1_PITCH)
+set straps [dict create VDD {} VSS {}]
+set north_left $partition_width
+set north_right 0.0
+foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL"} continue
+            set x0 [microns [$box xMin]]
+            set x1 [microns [$box xMax]]
+            if {$type in {POWER GROUND}} {
+                if {[$layer getName] eq "TopMetal1" && [$box getDY] > [$box getDX]} {
+                    dict lappend straps [$mterm getName] [expr {($x0 + $x1) / 2.0}]
+                }
+            } elseif {abs([microns [$box yMax]] - $partition_height) < 1e-3} {
+                set north_left [expr {min($north_left, $x0)}]
+                set north_right [expr {max($north_right, $x1)}]
+            }
+        }
+    }
+}
+if {$north_right <= $north_left} {
+    error "top floorplan: $::env(PARTITION) has no pins on its north edge"
+}
+puts [format "top floorplan: north pins of %s from %.2f to %.2f um of its %.2f um width" $::env(PARTITION) \
+    $north_left $north_right $partition_width]
+
+# A mirrored partition's straps must fall on the same pitch as an unmirrored one's: each supply's straps must be
+# symmetric about the partition's middle, modulo the pitch
+proc residue {value pitch} {
+    set r [expr {fmod($value, $pitch)}]
+    if {$r < 0} {
+        set r [expr {$r + $pitch}]
+    }
+    if {$pitch - $r < 1e-3} {
+        set r 0.0
+    }
+    return $r
+}
+dict for {net centres} $straps {
+    if {[llength $centres] == 0} {
+        error "top floorplan: $::env(PARTITION) has no TopMetal1 straps of $net"
+    }
+    foreach centre $centres {
+        if {[residue [expr {$partition_width - 2.0 * $centre}] $pitch] > 1e-3} {
+            error [format "top floorplan: the %s strap at %.3f um of %s does not meet the top's pitch when mirrored" \
+                $net $centre $::env(PARTITION)]
+        }
+    }
+}
+
 # Width from the partition row. Each partition starts a whole number of TopMetal1 pitches after the one before, so
 # that the top's straps below and above the row continue the partitions' own.
-set pitch $::env(TOP_PDN_TM1_PITCH)
 set channel [snap_up [expr {[snap_up $partition_width $pitch] - $partition_width}] $site_width]
 if {$channel > $::env(TOP_CHANNEL_MAX)} {
     error [format "top floorplan: channels of %.2f um at a partition width of %.2f um, over %s um" $channel \
@@ -74,37 +127,78 @@ set strip [expr {$margin + ($::env(TOP_PORT_ROWS) + 1) * $row_height}]
 set die_width [snap_up [expr {2 * $side + 4 * $partition_width + 3 * $channel}] $site_width]
 set core_width [expr {$die_width - 2 * $side}]
 
+# Orientations: pairs 1 and 2 turn their north pins away from the middle of the die, and pairs 0 and 3 turn theirs
+# towards pairs 1 and 2, so that the pins of pairs 0 and 1 and those of pairs 2 and 3 each make one group and the
+# partitions' edge between the groups is free for the loop fence
+set pins_west [expr {$north_left + $north_right < $partition_width}]
+set orients {R0 MY R0 MY}
+if {$pins_west} {
+    set orients {MY R0 MY R0}
+}
+set lefts {}
+set pin_spans {}
+foreach index {0 1 2 3} orient $orients {
+    set x [expr {$side + $index * round(($partition_width + $channel) / $site_width) * $site_width}]
+    lappend lefts $x
+    if {$orient eq "R0"} {
+        lappend pin_spans [list [expr {$x + $north_left}] [expr {$x + $north_right}]]
+    } else {
+        lappend pin_spans [list [expr {$x + $partition_width - $north_right}] [expr {$x + $partition_width - $north_left}]]
+    }
+}
+
+# Routing bands over the two pin groups, each reaching beyond its pins by an overhang for the wires that turn there
+set overhang $::env(TOP_BAND_OVERHANG)
+set band_spans {}
+foreach {first second} {0 1 2 3} {
+    set left [expr {max($side, [lindex $pin_spans $first 0] - $overhang)}]
+    set right [expr {min($die_width - $side, [lindex $pin_spans $second 1] + $overhang)}]
+    lappend band_spans [list [expr {floor($left / $site_width) * $site_width}] [snap_up $right $site_width]]
+}
+
 # Size by the placed cells, which repair makes larger than the synthesized ones
 set growth $::env(TOP_REPAIR_GROWTH)
 set density [expr {$::env(TOP_UTILIZATION) / 100.0}]
 
-# Logic band: tall enough for the utilization target over the whole width and for a compact loop fence
-set utilization_height [expr {$cell_area * $growth / $density / $core_width}]
-set fence_area [expr {[dict get $area loop] / $::env(TOP_LOOP_DENSITY)}]
-set fence_height [snap_up [expr {sqrt($fence_area / $::env(TOP_LOOP_ASPECT))}] $row_height]
-set fence_width [snap_up [expr {$fence_area / $fence_height}] $site_width]
-set logic_height [snap_up [expr {max($utilization_height, $fence_height)}] $row_height]
-puts [format "top floorplan: logic band %.1f um, %.1f um for %s%% and %.1f um for the loop fence (%.0f x %.0f um)" \
-    $logic_height $utilization_height $::env(TOP_UTILIZATION) $fence_height $fence_width $fence_height]
-
-# Heights from south to north: pin strip, partitions, routing band, logic band
-set core_bottom [expr {$strip + [snap_up $partition_height $row_height]}]
+# Loop fence: the logic band's whole height over the partitions' free edge between the two bands, and above the bands
+# a wider part, reaching over both alike, that gives the fence its area at its density. The logic band's height is
+# set so that the die stays within its area goal, and must hold a routing band with the tallest crossbar strip.
 set band [snap_up $::env(TOP_ROUTING_BAND) $row_height]
-set logic_bottom [expr {$core_bottom + $band}]
+set logic_height [snap_up $::env(TOP_LOGIC_HEIGHT) $row_height]
+set gap_left [expr {[lindex $band_spans 0 1] + $::env(TOP_FENCE_GAP)}]
+set gap_right [expr {[lindex $band_spans 1 0] - $::env(TOP_FENCE_GAP)}]
+set fence_area [expr {[dict get $area loop] / $::env(TOP_LOOP_DENSITY)}]
+set upper_width [expr {($fence_area - ($gap_right - $gap_left) * $band) / ($logic_height - $band)}]
+set reach [expr {max(0.0, round(($upper_width - ($gap_right - $gap_left)) / 2.0 / $site_width) * $site_width)}]
+set slice_width [expr {min([lindex $band_spans 0 1] - [lindex $band_spans 0 0], [lindex $band_spans 1 1] - [lindex $band_spans 1 0]) / 2.0 - $reach}]
+set slice_area [tcl::mathfunc::max {*}[lmap group {pair0 pair1 pair2 pair3} {dict get $area $group}]]
+set slice_height [snap_up [expr {$slice_area * $growth / $density / $slice_width}] $row_height]
+set utilization_height [expr {$cell_area * $growth / $density / $core_width}]
+if {$logic_height < $band + $slice_height || $logic_height < $utilization_height} {
+    error [format "top floorplan: a logic band of %.2f um holds neither a routing band and crossbar strip of %.2f um nor %.2f um for %s%%" \
+        $logic_height [expr {$band + $slice_height}] $utilization_height $::env(TOP_UTILIZATION)]
+}
+puts [format "top floorplan: logic band %.2f um; loop fence %.2f um wide over the partitions and %.2f um wide above the routing bands" \
+    $logic_height [expr {$gap_right - $gap_left}] [expr {$gap_right - $gap_left + 2 * $reach}]]
+
+# Heights from south to north: pin strip, partitions, an empty row, logic band
+set core_bottom [expr {$strip + [snap_up $partition_height $row_height]}]
+set logic_bottom [expr {$core_bottom + $row_height}]
 set core_top [expr {$logic_bottom + $logic_height}]
 set die_height [expr {$core_top + [snap_up $::env(TOP_NORTH_MARGIN) $row_height]}]
-puts [format "top floorplan: die %.2f x %.2f um (%.2f to 1)" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "top floorplan: die %.2f x %.2f um (%.2f to 1), %.0f um2" $die_width $die_height \
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $side $margin [expr {$die_width - $side}] $core_top]
 source $::env(FLOW_DIR)/tracks.tcl
 
-# Keep rows in the pin strip, the routing band and the logic band only, so nothing is placed beside the partitions.
-# The band's first row stays empty too, because its lower rail would lie on the partitions' edge.
+# Keep rows in the pin strip and the logic band only, so nothing is placed beside the partitions. The first row above
+# them stays empty too, because its lower rail would lie on the partitions' edge.
 set removed 0
 foreach row [$block getRows] {
     set y [lindex [$row getOrigin] 1]
-    if {$y >= [units [expr {$strip - $row_height}]] - 1 && $y < [units [expr {$core_bottom + $row_height}]] - 1} {
+    if {$y >= [units [expr {$strip - $row_height}]] - 1 && $y < [units $logic_bottom] - 1} {
         odb::dbRow_destroy $row
         incr removed
     }
@@ -117,13 +211,11 @@ odb::dbBox_create $ports [units $side] [units $margin] [units [expr {$die_width 
 puts [format "top floorplan: pin strip rows from %.2f to %.2f um" $margin [expr {$strip - $row_height}]]
 
 # Place the partitions, pair k from west to east
-set index 0
-foreach inst $partitions {
-    set x [expr {$side + $index * round(($partition_width + $channel) / $site_width) * $site_width}]
-    place_macro -macro_name [$inst getName] -location [list $x $strip] -orientation R0
+foreach inst $partitions x $lefts orient $orients span $pin_spans {
+    place_macro -macro_name [$inst getName] -location [list $x $strip] -orientation $orient
     $inst setPlacementStatus FIRM
-    puts [format "top floorplan: %s at (%.2f, %.2f)" [$inst getName] $x $strip]
-    incr index
+    puts [format "top floorplan: %s at (%.2f, %.2f) %s, north pins from %.2f to %.2f um" [$inst getName] \
+        [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] $orient {*}$span]
 }
 
 # Block the channels between the partitions, which hold no logic
@@ -131,65 +223,52 @@ foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
     odb::dbBlockage_create $block [[$left getBBox] xMax] [units $strip] [[$right getBBox] xMin] [units $core_bottom]
 }
 
-# Let only repeaters into the routing band
-set band_box [odb::dbBlockage_create $block [units $side] [units $core_bottom] [units [expr {$die_width - $side}]] [units $logic_bottom]]
-$band_box setSoft
-puts [format "top floorplan: routing band from %.2f to %.2f um, repeaters only" $core_bottom $logic_bottom]
-
-# Mark out a fence for the allocation loop at the middle of the band's south edge, next to the partitions it serves
-set fence_left [expr {round(($die_width - $fence_width) / 2.0 / $site_width) * $site_width}]
-set fence_right [expr {$fence_left + $fence_width}]
-set fence_top [expr {$logic_bottom + min($fence_height, $logic_height)}]
-set loop [odb::dbRegion_create $block loop]
-odb::dbBox_create $loop [units $fence_left] [units $logic_bottom] [units $fence_right] [units $fence_top]
-puts [format "top floorplan: loop fence (%.2f, %.2f) to (%.2f, %.2f)" $fence_left $logic_bottom $fence_right $fence_top]
-
-# Where the fence sets the band's height, give the free logic a column of that height beside it,
-# and keep only low wings elsewhere for the crossbar outputs, so that the band is not filled with empty rows
-set column_left $fence_left
-set column_right $fence_right
-set cut [expr {$fence_height > $utilization_height + $row_height}]
-if {$cut} {
-    set beside [snap_up [expr {[dict get $area free] * $growth / $density / $logic_height / 2.0}] $site_width]
-    set column_left [expr {$fence_left - $beside}]
-    set column_right [expr {$fence_right + $beside}]
-    puts [format "top floorplan: free logic column (%.2f, %.2f) to (%.2f, %.2f)" $column_left $logic_bottom $column_right $core_top]
+# Let only repeaters into the routing bands
+set band_top [expr {$logic_bottom + $band}]
+foreach span $band_spans {
+    set band_box [odb::dbBlockage_create $block [units [lindex $span 0]] [units $logic_bottom] [units [lindex $span 1]] [units $band_top]]
+    $band_box setSoft
+    puts [format "top floorplan: routing band (%.2f, %.2f) to (%.2f, %.2f), repeaters only" [lindex $span 0] $logic_bottom \
+        [lindex $span 1] $band_top]
 }
 
-# Mark out a strip above each pair for its two crossbar outputs, outside the column. Each strip reaches
-# to the middle of the channels beside it, and the rows above it are blocked when the band is cut.
-set index 0
-foreach inst $partitions {
-    set box [$inst getBBox]
-    set left [expr {$index == 0 ? $side : [microns [$box xMin]] - $channel / 2.0}]
-    set right [expr {$index == 3 ? $die_width - $side : [microns [$box xMax]] + $channel / 2.0}]
-    set left [expr {round($left / $site_width) * $site_width}]
-    set right [expr {round($right / $site_width) * $site_width}]
-    if {$left >= $column_left && $right <= $column_right} {
-        error "top floorplan: the crossbar outputs of pair $index would lie under the loop's column"
+# Mark out the loop fence in two boxes
+set gap_left [expr {round($gap_left / $site_width) * $site_width}]
+set gap_right [expr {round($gap_right / $site_width) * $site_width}]
+set loop [odb::dbRegion_create $block loop]
+odb::dbBox_create $loop [units $gap_left] [units $logic_bottom] [units $gap_right] [units $band_top]
+odb::dbBox_create $loop [units [expr {$gap_left - $reach}]] [units $band_top] [units [expr {$gap_right + $reach}]] [units $core_top]
+puts [format "top floorplan: loop fence (%.2f, %.2f) to (%.2f, %.2f) and (%.2f, %.2f) to (%.2f, %.2f)" $gap_left $logic_bottom \
+    $gap_right $band_top [expr {$gap_left - $reach}] $band_top [expr {$gap_right + $reach}] $core_top]
+
+# Mark out a strip for each pair's two crossbar outputs above its half of the routing band: the outer pairs' from
+# the band's outer end to the channel between the pairs, the inner pairs' from there to the loop fence
+foreach index {0 1 2 3} {
+    set span [lindex $band_spans [expr {$index / 2}]]
+    set west_of_channel [lindex $partitions [expr {$index < 2 ? 0 : 2}]]
+    set middle [expr {round(([microns [[$west_of_channel getBBox] xMax]] + $channel / 2.0) / $site_width) * $site_width}]
+    if {$index % 2 == 0} {
+        set left [lindex $span 0]
+        set right $middle
+    } else {
+        set left $middle
+        set right [lindex $span 1]
     }
-    if {$left < $column_left && $right > $column_left} {
-        set right $column_left
-    }
-    if {$left < $column_right && $right > $column_right} {
-        set left $column_right
+    if {$index == 1} {
+        set right [expr {$right - $reach}]
+    } elseif {$index == 2} {
+        set left [expr {$left + $reach}]
     }
     set group pair$index
-    set slice_density [expr {$cut ? $density / $growth : $::env(TOP_SLICE_DENSITY)}]
-    set slice_height [snap_up [expr {[dict get $area $group] / $slice_density / ($right - $left)}] $row_height]
+    set slice_height [snap_up [expr {[dict get $area $group] * $growth / $density / ($right - $left)}] $row_height]
     set slice_height [expr {max($slice_height, 4 * $row_height)}]
-    set slice_top [expr {$logic_bottom + $slice_height}]
     set slice [odb::dbRegion_create $block crossbar$index]
-    odb::dbBox_create $slice [units $left] [units $logic_bottom] [units $right] [units $slice_top]
+    odb::dbBox_create $slice [units $left] [units $band_top] [units $right] [units [expr {$band_top + $slice_height}]]
     puts [format "top floorplan: crossbar outputs %d and %d in (%.2f, %.2f) to (%.2f, %.2f)" \
-        [expr {2 * $index}] [expr {2 * $index + 1}] $left $logic_bottom $right $slice_top]
-    if {$cut} {
-        odb::dbBlockage_create $block [units $left] [units $slice_top] [units $right] [units $core_top]
-    }
-    incr index
+        [expr {2 * $index}] [expr {2 * $index + 1}] $left $band_top $right [expr {$band_top + $slice_height}]]
 }
 
-# Placeable area: rows less the routing band and the blocked wings
+# Placeable area: rows less the routing bands and the blocked channels
 set placeable 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -199,7 +278,7 @@ foreach row [$block getRows] {
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft] || [microns [$box yMin]] < $logic_bottom - 1e-3} continue
+    if {[microns [$box yMin]] < $logic_bottom - 1e-3} continue
     set placeable [expr {$placeable - [microns [$box getDX]] * [microns [$box getDY]]}]
 }
 puts [format "top floorplan: placeable %.0f um2, %.1f%% by synthesis and %.1f%% by %.2f times that" \

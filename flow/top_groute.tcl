@@ -97,7 +97,8 @@ report_corner_slacks "top groute: before repair"
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) {*}$::env(TOP_ROUTE_REPAIR_OPTIONS)
 repair_timing -hold -hold_margin 0
-join_fences logic
+lift_off_partitions
+join_fences
 detailed_placement
 clear_band
 detailed_placement

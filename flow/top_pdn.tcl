@@ -68,8 +68,20 @@ foreach pin [[[$west getMaster] findMTerm VSS] getMPins] {
 if {[llength $ground_left] == 0} {
     error "top grid: [$west getName] has no TopMetal1 ground strap"
 }
-set strap_centre [expr {[microns [[$west getBBox] xMin]] + [microns [tcl::mathfunc::min {*}$ground_left]] \
-    + $::env(TOP_PDN_TM1_WIDTH) / 2.0}]
+# A partition mirrored about its upright axis has its straps in the reverse order
+switch [$west getOrient] {
+    R0 {
+        set strap_left [microns [tcl::mathfunc::min {*}$ground_left]]
+    }
+    MY {
+        set strap_left [expr {[microns [[$west getMaster] getWidth]] - [microns [tcl::mathfunc::max {*}$ground_left]] \
+            - $::env(TOP_PDN_TM1_WIDTH)}]
+    }
+    default {
+        error "top grid: [$west getName] stands in [$west getOrient], neither R0 nor MY"
+    }
+}
+set strap_centre [expr {[microns [[$west getBBox] xMin]] + $strap_left + $::env(TOP_PDN_TM1_WIDTH) / 2.0}]
 set tm1_offset [snap [expr {fmod($strap_centre - [microns [$core xMin]], $::env(TOP_PDN_TM1_PITCH))}]]
 puts [format "top grid: TopMetal1 ground straps from %.2f um, in line with %s" $tm1_offset [$west getName]]
 
@@ -131,10 +143,13 @@ proc free_spot {name y target stub {height 0}} {
     set low [units $y]
     set high [expr {$low + [units $height]}]
     set vias {}
+    set straps {}
     foreach swire [[$::block findNet $name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] && [$box yMax] > $low && [$box yMin] < $high} {
                 lappend vias [list [$box xMin] [$box xMax]]
+            } elseif {![$box isVia] && [$box getTechLayer] eq $::tm2 && [$box yMin] == $low} {
+                lappend straps [list [$box xMin] [$box xMax]]
             }
         }
     }
@@ -143,7 +158,13 @@ proc free_spot {name y target stub {height 0}} {
         set centre [expr {$target + ($step % 2 ? 1 : -1) * ($step / 2) * 0.48}]
         set left [units [expr {$centre - $half}]]
         set right [units [expr {$centre + $half}]]
-        set clear 1
+        # The gap must lie inside the strap, which the grid ends at its last TopMetal1 strap
+        set clear 0
+        foreach span $straps {
+            if {$left > [lindex $span 0] && $right < [lindex $span 1]} {
+                set clear 1
+            }
+        }
         foreach span [concat $vias $::taken] {
             if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
                 set clear 0

@@ -176,4 +176,51 @@ foreach name $order {
 }
 puts "top pins: $buffered north ports buffered in the top row"
 
+# Legalize the port buffers where they were put and hold them there, so that global placement keeps each one at its
+# pin instead of spreading the pin strip and the top row. Taken from west to east, each goes to the row of its set
+# where the nearest free site at or east of its place lies closest.
+proc settle {insts rows} {
+    set ends [dict create]
+    foreach row $rows {
+        dict set ends $row [[$row getBBox] xMin]
+    }
+    set placed 0
+    foreach inst [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts] {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set best {}
+        foreach row $rows {
+            set site [[$row getSite] getWidth]
+            set origin [lindex [$row getOrigin] 0]
+            set free [expr {max($x, [dict get $ends $row])}]
+            set free [expr {$origin + int(ceil(($free - $origin) / double($site))) * $site}]
+            if {$free + $width > [[$row getBBox] xMax]} continue
+            set cost [expr {abs($free - $x) + abs([lindex [$row getOrigin] 1] - $y)}]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $row $free]
+            }
+        }
+        if {$best eq {}} {
+            error "top pins: no room in the rows for [$inst getName]"
+        }
+        lassign $best cost row free
+        $inst setOrient [$row getOrient]
+        $inst setLocation $free [lindex [$row getOrigin] 1]
+        $inst setPlacementStatus FIRM
+        dict set ends $row [expr {$free + $width}]
+        incr placed
+    }
+    return $placed
+}
+set strip_rows {}
+foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$y >= [$strip yMin] && $y < [$strip yMax]} {
+        lappend strip_rows $row
+    }
+}
+set strip_cells [lmap inst [$block getInsts] {expr {[$inst getRegion] ne "NULL" && [[$inst getRegion] getName] eq "ports" ? $inst : [continue]}}]
+set top_cells [lmap inst [$block getInsts] {expr {[$inst getPlacementStatus] eq "PLACED" && [$inst getRegion] eq "NULL" ? $inst : [continue]}}]
+puts "top pins: [settle $strip_cells $strip_rows] link port buffers held in the pin strip, [settle $top_cells [list $top_row]] north port buffers held in the top row"
+
 save_stage $::env(STAGE)

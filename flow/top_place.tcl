@@ -12,11 +12,29 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# The placer stops on a region that holds no movable cell, which the pin strip is once its buffers are held in place:
+# take them out of it while cells spread
+set held {}
+foreach region [$block getRegions] {
+    set movable [lmap inst [$region getRegionInsts] {expr {[$inst isFixed] ? [continue] : $inst}}]
+    if {[llength $movable] == 0} {
+        foreach inst [$region getRegionInsts] {
+            $region removeInst $inst
+            lappend held $region $inst
+        }
+    }
+}
+
 # Spread the cells, each fenced group inside its own region
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+foreach {region inst} $held {
+    $region addInst $inst
+}
+
 # Give each fence the free cells that placement drew into it, so legalization does not push them into the band
-join_fences all
+lift_off_partitions
+join_fences
 
 # Open the band again to the repeaters of the later repairs
 foreach blockage $closed {

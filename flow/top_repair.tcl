@@ -3,10 +3,13 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/top_fences.tcl
 
-# Keep the test control and reset trees as built, but let repair buffer a reset's root, which spans the band
+# Keep the test control and reset trees' buffers as built, and the nets of their leaves, but let repair buffer the
+# nets between their upper levels, which span the logic band, and a reset's root
 foreach inst [$block getInsts] {
-    if {[regexp {^(scan_en_tree|scan_mode_tree|reset_tree)_} [$inst getName]]} {
-        set_dont_touch [$inst getName]
+    set name [$inst getName]
+    if {![regexp {^(scan_en_tree|scan_mode_tree|reset_tree)_} $name]} continue
+    set_dont_touch $name
+    if {![regexp {^(scan_en_tree|scan_mode_tree|reset_tree_\d+)_[1-9]\d*_\d+$} $name]} {
         set_dont_touch [[[$inst findITerm X] getNet] getName]
     }
 }
@@ -15,11 +18,13 @@ set_dont_touch scan_mode
 
 # Fix slew, capacitance and fanout with a margin that the routes will use up, then setup
 estimate_parasitics -placement
-repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_CAP_MARGIN) \
+    -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
 repair_timing -setup -repair_tns 100
 
-# Keep new logic in the fences and out of the routing band
-join_fences logic
+# Keep new cells in the fences and logic out of the routing bands
+lift_off_partitions
+join_fences
 detailed_placement
 clear_band
 detailed_placement

@@ -20,7 +20,8 @@ report_checks -path_delay max -group_path_count 300 -format end -digits 3 > $rep
 # until the rows overflow. Where the router can limit the repair to the failing paths, TOP_ROUTE_REPAIR_OPTIONS says how.
 global_route -start_incremental
 repair_timing -setup {*}$::env(TOP_ROUTE_REPAIR_OPTIONS)
-join_fences logic
+lift_off_partitions
+join_fences
 detailed_placement
 clear_band
 detailed_placement
