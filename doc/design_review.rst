@@ -1,10 +1,13 @@
 Design review
 =============
 
-The plan went through two design reviews. The first worked by reading and by
-arithmetic from the kit's Liberty and LEF views, and the second by reading.
+The plan went through two design reviews, and a changed floorplan of the top,
+tried and not adopted, through a third. The first worked by reading and by
+arithmetic from the kit's Liberty and LEF views, the second by reading, and
+the third by arithmetic from the kit's technology LEF, cell LEF and Liberty.
 Each case below is a fault that a review showed with a concrete failing case.
-Cases R1 to R11 come from the first review and S1 to S6 from the second.
+Cases R1 to R11 come from the first review, S1 to S6 from the second and F1
+to F7 from the third.
 Cases M1 to M3 come from the two protocol models described on the
 :doc:`models` page, and no review found them. Each fix is part of the
 :doc:`specification` and, where it is seen at the pins or registers, of the
@@ -271,10 +274,98 @@ cell estimate per partition, a transient mismatch, an abort on a tail grant,
 and the release of both levels from one reset synchronizer.
 
 Three outlines of the top within the specification's 9.0 mm2 were tried at
-global route (run record *Top outline against 9.0 mm2*). None routed, so none
-was adopted and none was given to a reviewer. The layout kept has the
-floorplan of the specification (*Floorplan of the top*), with its sizes
-changed, and misses the 9.0 mm2 at 10.02 mm2.
+global route and failed there (run record *Top outline against 9.0 mm2*), so
+none was given to a reviewer. The fourth, with the north pins of each
+partition grouped at one end, pairs 0 and 2 mirrored, the loop fence on the
+partitions' free edges and a feed-through channel in each partition, went to
+the third review with its own versions of the specification's sections
+*Floorplan of the partition*, *Floorplan of the top*, *Power grid*, *Clocks*
+and *Interface budgets*, which are kept with its scripts in commit
+``d21cbd0``. It routed at 8.99 mm2 but missed setup by 0.626 ns, so it was
+not adopted either, and the statuses below are those of its trial (attempt 4
+of the run record). The layout kept has the floorplan of the specification
+(*Floorplan of the top*) and misses the 9.0 mm2 at 10.02 mm2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 30
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by, status
+   * - F1
+     - The crossbar strips are too small: a strip of 450 x 64.26 um holds
+       8,923 um2 at 54% and a growth of 1.75, but an AND-OR mapping of two
+       8:1 outputs of 68 bits and 64 select flops needs about 11,446 um2.
+     - medium
+     - None in the floorplan. Each strip is sized from the synthesized
+       netlist's own cells of its pair (8,573 to 8,754 um2), which the
+       estimate exceeds.
+     - not measured: the clock tree stage opens the fences, and the attempt
+       was not taken to sign-off
+   * - F2
+     - The partition's rows lose the feed-through channel (17 rows over
+       618.72 um, 39,760 um2), so the cells fill about 53.2% of the rows
+       against the 52% that sized the core, and the outline has no room for
+       ten more rows.
+     - medium
+     - None. The core stays sized for 52% of its rectangle, and the
+       utilization over the rows is reported as it is.
+     - the partition's floorplan check reads 51.6% of its core after
+       stitching; the rows alone were not measured
+   * - F3
+     - The top's 54% is not derived: the logic band's height follows from
+       the die area and the fence, and its rows are filled to about 25 to
+       42%.
+     - medium
+     - None. The 54% is a limit that the top's rows stay under; the die's
+       outline and the loop's routing set the band. The specification says
+       so.
+     - ``make top-utilization`` on the attempt's routed layout: 34.4% of
+       the placeable rows
+   * - F4
+     - With pairs 0 and 2 mirrored, the south edge carries ports 1, 0, 2, 3,
+       5, 4, 6 and 7, and the pins of ports 0, 1, 4 and 5 in reverse order,
+       so those link-layer blocks must match a reversed order.
+     - medium
+     - The link-pin order is the project's to write. The link-pin file gives
+       each port's pins in order with their positions, and the integration
+       notes say to place those link-layer blocks mirrored if all eight are
+       one hard block.
+     - not checked: the attempt was not taken to hand-off
+   * - F5
+     - The plan's 1,728 tracks across the middle overstate what is usable:
+       the rails' via stacks to TopMetal1 every 33.6 um take a Metal3 and a
+       Metal5 track and their neighbours at each row.
+     - low
+     - The specification quotes the global router's own result instead of a
+       track count.
+     - the attempt's global route: 1 track of overflow
+   * - F6
+     - The kit's platform tracks put Metal3 and Metal5 at 0.48 um and Metal4
+       at 0.42 um, so only every seventh north pin would lie on a track.
+     - low
+     - None needed. Both levels make their own tracks at 0.48 um in x and
+       0.42 um in y with offset 0 (*Routing tracks* of the flow), and every
+       pin lies at a multiple of 0.48 um in either orientation.
+     - the attempt's detailed routes of both levels, with no violation
+   * - F7
+     - The ``VDD`` taps cross the ``VSS`` bus strap above the ``VDD`` strap
+       on TopMetal2, which the plan does not say is cut.
+     - low
+     - None needed. The grid stage cuts a gap in the ``VSS`` strap at each
+       ``VDD`` tap; the specification now says so.
+     - not checked: the attempt was not taken to sign-off
+
+The third review also worked through these cases without finding a fault:
+the north pins' count and pitch against the Metal4 rules, the mirrored pin
+groups' positions, the TopMetal1 straps of a mirrored partition, the contents
+of the feed-through channel on Metal2 to Metal5, the outline (8.99 mm2, 2.07
+to 1), the clock trunk's reach, the grant and crossbar budgets, the transmit
+wire of port 1, the IR split and the antenna exposure of wires over the
+channel.
 
 The top's mutant draw in sign-off (run T8) leaves four survivors, each
 checked by hand on a copy of the RTL with the mutation applied. Three change

@@ -241,6 +241,17 @@ Top ``frymburk_rtr``
      -
      -
      - top_outline
+   * - A4, fence on the partitions' free edges, pairs 0 and 2 mirrored
+       (8.99 mm2)
+     - d21cbd0
+     - routed and repaired
+     - -0.626 (flow)
+     - -231.466
+     - +0.066
+     - 3 (after the clock tree)
+     - 0 (router)
+     - 446,518 of the top's cells
+     - top_outline
    * - T8, new RTL, fence at 0.40, fill, extra and density rules
      - 0524e67
      - sign-off, FAIL (drc: fill off the grid; goal open)

@@ -92,6 +92,13 @@ corner with ideal clocks. Overflow is in tracks at the end of global route.
      - -1.993
      - -3.176 / -2.124
      - 143,077
+   * - 4, fence on the partitions' free edges, pairs 0 and 2 mirrored
+     - ``d21cbd0``, fence at 0.42 (1,249 x 363 um), partitions with a 75 um
+       feed-through channel
+     - 4,308.96 x 2,086.56, 8.99 mm2
+     - +0.365
+     - -2.770 / -1.202
+     - 3 (after the clock tree)
    * - fence above the band, as kept but at 0.45
      - ``b6ec5d9``, fence at 0.45 and 2.5 to 1
      - 4,308.96 x 2,298.24, 9.90 mm2
@@ -139,6 +146,90 @@ column through its 482 um top edge, which overflows tenfold::
 
 and the loop, stretched over 941 um, misses by 2.1 ns after repair.
 
+Attempt 4 takes the first of the two ways out named below. Each partition
+groups its 401 north pins at the west end of its north edge, two Metal4
+tracks apart, and the top mirrors pairs 0 and 2, so that the pins of pairs 0
+and 1 (668.97 to 1,489.59 um) and of pairs 2 and 3 (2,819.37 to 3,639.99 um)
+form two groups with a 170 um routing band over each. The 1,249 um of the
+partitions' edge between the groups carry no pins, and the loop fence stands
+there, on the partitions' edge, as tall as a logic band of 96 rows, the most
+that keep the die within 9.0 mm2. For a mirrored partition's straps to meet
+the top's, the partitions' ``VDD`` TopMetal1 straps lie half a pitch from
+their ground straps. The steps, each judged on the netlist of T8 with the
+same partition views unless said:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - placed WNS (ns)
+     - routed WNS before / after repair (ns)
+     - overflow
+   * - 4a
+     - fence at 0.45, 336 um high, die 8.88 mm2
+     - -0.785
+     - -3.253 / -1.098
+     - 15,235
+   * - 4b
+     - fence at the band's full 363 um (0.416), die 8.99 mm2
+     - +0.437
+     - -2.512 / -0.541
+     - 7,948
+   * - 4c
+     - fence at 0.38, wider by 113 um on each side above the bands
+     - -2.666
+     - -2.747 / -9.953
+     - not read
+   * - 4d
+     - 4b, with a 75 um feed-through channel in each partition
+     - +0.149
+     - -3.107 / -1.103
+     - 1
+   * - 4e
+     - 4d, wires over 800 um buffered at placement, the test and reset
+       trees' upper nets left to repair, and the routed repair's area
+       allowance raised
+     - +0.365
+     - -2.770 / -1.202
+     - 3 (after the clock tree)
+
+In 4a and 4b the overflow lies across the fence (``top_outline_congestion4.png``
+shows 4b): every wire between the two halves of the die, the crossbar's 544
+and the control and register buses, now crosses the loop fence, whose 363 um
+of Metal3 and Metal5 the loop's own wiring also needs, where the kept layout
+gives them 605 um (band and fence). 4c spreads the loop too far to meet
+timing at placement. For 4d each partition gives the top a feed-through
+channel east of its pins: its top 75 um there hold no rows, no Metal5 straps
+and no fill, obstructions keep its routes off Metal2 to Metal5, and its
+abstract shows the channel open, which adds 75 um of tracks under the fence.
+The partition built so met setup at +0.117 ns in the flow (+0.013 ns with a
+97 um channel), and the top then routed globally with 1 track of overflow.
+Three faults of the flow showed on the way and were mended in the attempt's
+scripts: global placement spread the link ports' buffers up to 1.8 mm from
+their pins (they are now held at their pins), legalization pushed the repair
+buffers that lay inside the fence out of it by up to 890 um (free cells
+inside a fence now join it), and cells that placement left over the
+partitions went around the fence (they are now lifted to the nearest row).
+
+4d and 4e were routed to the end. Detailed routing converged to no
+violation in both, but the routed repair ran out of room ("The wires are
+crowded: each round changes few cells") and setup stayed short::
+
+   4d: worst slack max -0.828, tns max -346.948, worst slack min 0.107
+   4e: worst slack max -0.626, tns max -231.466, worst slack min 0.066
+
+The failing paths of 4e fall in four groups of about equal depth: the
+crossbar from pairs 0 and 1 to pair 2 (-0.626 ns, a mux cell driving 0.1 pF
+at a 1.47 ns slew at the far end of a strip), the loop (-0.59 ns), the
+AXI4-Lite read data behind the core reset synchronizer, which placement put
+at the die's west end (-0.43 ns), and the root clock-gate enables (-0.55
+ns). The roots of the scan enable and scan mode trees are also over the slew
+limit (3.62 ns against 2.51 ns). A further step that fenced the logic of no
+single group beside the fence put the register file's reads of the loop state
+out of reach (-3.74 ns at placement) and failed global route, and was
+dropped. ``top_outline_attempt4.png`` is the routed top of 4e.
+
 Pictures of each attempt at global route are
 ``top_outline_attempt1.png`` to ``top_outline_attempt3.png``, and maps of
 their overflow over the die (each overflowing gcell edge in red, the
@@ -149,7 +240,8 @@ congestion report) are ``top_outline_congestion1.png`` to
 Layout kept
 -----------
 
-None of the three attempts routes, so the floorplan of T7 is kept. A fence at
+Attempts 1 to 3 do not route, and attempt 4 routes but misses setup by 0.63
+ns, so the floorplan of T7 is kept. A fence at
 0.45 and 2.5 to 1 (``b6ec5d9``, 9.90 mm2) placed at +0.18 ns and closed at
 global route with the route step's repair (+0.21 ns), and at 3 to 1 (9.76
 mm2) the placed loop missed by 0.83 ns and closed only after that repair
@@ -175,19 +267,26 @@ goal is listed in ``signoff/pending``.
 What limits the outline is that the loop needs a compact fence of about
 410,000 um2 next to the partitions' north pins, and every partition needs
 its north edge free of logic for the wires of its pins. With the partitions
-in a row, the fence can only stand above the routing band, and the band and
-the fence together need about 580 um above the partitions. Two ways out were
-identified and not tried: partitions whose north pins lie on their outer
-halves, pairs 2 and 3 mirrored, so that the fence can stand on the inner
-halves of pairs 1 and 2 down to their edge (this needs TopMetal1 supply
-straps at half the pitch apart, so that a mirrored partition's straps still
-meet the top's end to end); and a smaller loop by a change of the RTL.
+in a row and pins along their whole edges, the fence can only stand above
+the routing band, and the band and the fence together need about 580 um
+above the partitions. Attempt 4 frees the middle of the partitions' edge and
+fits the outline, but then every wire between the two halves of the die
+crosses the fence, and the 363 um of the logic band and the partitions'
+75 um channels carry them and the loop only at a routed slack of -0.63 ns.
+What remains untried: a taller feed-through channel with the partition's
+output paths given back what it costs them (its slack fell from +0.117 to
++0.013 ns at 97 um), repair of the scan enable's roots, the core reset
+synchronizer held near the loop, and a smaller loop by a change of the RTL.
 
 Not checked
 -----------
 
-The attempts were judged at global route only, and none went through clock
-tree, detailed routing or sign-off. Attempt 1 was not tried with a fence that
-admits repeaters, and attempt 3 not with the register file above the band.
-No attempt was reviewed by anyone who had no part in it, because none was
-adopted and the kept layout keeps the floorplan of the specification.
+Attempts 1 to 3 were judged at global route only. Attempt 4 went through
+detailed routing and the routed repair but not through sign-off: its figures
+are the flow's own timing at the slow and fast corners, on the top netlist
+of T8 (synthesized against the kept partition's views) and a partition built
+from the attempt's scripts, whose own sign-off was not run. Attempt 1 was
+not tried with a fence that admits repeaters, and attempt 3 not with the
+register file above the band. Attempt 4's plan went to a review by a
+reviewer who had no part in it (cases F1 to F7 of the design review);
+attempts 1 to 3 were not reviewed, because none routed.

@@ -94,8 +94,12 @@ Open:
 
 * `frymburk_rtr:goals:die_area_um2`: the top is 10.02 mm2 against 9.0 mm2.
   Its loop fence must stand above the routing band that the partitions'
-  north pins need. Three outlines within 9.0 mm2 were tried and failed at
-  global route (runs/top_outline.rst); two untried ways out are given there.
+  north pins need. Three outlines within 9.0 mm2 failed at global route. A
+  fourth, with each partition's north pins in one group, pairs 0 and 2
+  mirrored, the fence on the partitions' free edges and a feed-through
+  channel in each partition, routes at 8.99 mm2 but misses setup by 0.626 ns
+  in the flow (commit d21cbd0, not adopted; runs/top_outline.rst, attempt
+  4, with what remains to try).
 * `top-utilization-whole`: the top's own logic fills 21.2% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
