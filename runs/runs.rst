@@ -272,6 +272,16 @@ Top ``frymburk_rtr``
      - 0 in every part that ran
      -
      - top_signoff
+   * - T8e, DRC alone again on the fill moved onto the grid
+     - cb38c7f
+     - sign-off DRC, PASS (main, extra and density rules)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top_signoff
    * - R1, make release in a clean checkout
      - cb38c7f
      - sign-off, FAIL (goals only, after the partition's rerun)
@@ -305,7 +315,7 @@ file and AXI4-Lite slave, and case M3), the outline attempts of the record
 rules on: every check passed but DRC, on fill squares off the 5 nm grid, and
 the open die-area goal. T8d is a DRC run alone (``--only drc``, main, extra
 and density rules) on the GDS with the squares moved onto the grid (commit
-``cb38c7f``): it ended in ERROR after 130 minutes, because the kernel killed the first of the six parts of the extra rules for memory (10 GB) while the release run R1 shared the machine; the main deck, the density deck and the other five parts found no marker, and the first part was not run again.
+``cb38c7f``): it ended in ERROR after 130 minutes, because the kernel killed the first of the six parts of the extra rules for memory (10 GB) while the release run R1 shared the machine; the main deck, the density deck and the other five parts found no marker, and the first part was not run again. T8e ran the same DRC alone again on the same GDS: every part completed without a marker (PASS, 8,193 s).
 
 R1 is ``make release`` in a clean checkout: the layouts were built from
 commit ``0524e67`` and the checkout then moved to ``cb38c7f``, whose later

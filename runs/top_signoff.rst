@@ -223,6 +223,16 @@ the well check, the density deck and the other five parts of the extra
 rules found no marker. The first part was not run again, so the extra rules
 on the mended fill are not complete.
 
+T8e ran the same DRC alone again on the same GDS, with nothing else on the
+machine but layout runs of the outline's attempt 4, which stayed below the
+memory limit. Every part completed, each with no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8193 s
+
+So the top's mended fill passes the kit's main, extra and density rules.
+
 R1 ran ``make release`` in a clean checkout, with the sign-off command's
 release bars, which leave out the kit's extra rules above 10,000 cells and
 admit no open item:

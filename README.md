@@ -21,9 +21,8 @@ admit no open item, the top passes every other check of the sign-off command
 (30 checks), so release 1.0 is not tagged. The whole run T8, the first at the
 top with the kit's extra rules, also failed one DRC rule on fill squares
 off the 5 nm grid. The mended fill passed the main and density rules in R1,
-and in its run of the extra rules (T8d) every part that ran found no marker,
-but the first of the six parts was killed for memory, so that check did not
-complete.
+and the main, extra and density rules in a DRC run alone (T8e, after a first
+such run, T8d, lost one part of the extra rules to the memory limit).
 
 R1 is `make release` in a clean checkout of commit `cb38c7f`, which rebuilt
 both levels to the same layouts as P9 and T8, bit for bit, and to the same
@@ -56,7 +55,7 @@ those of commit `0524e67`; later commits changed only the fill and records.
 | static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.153% and 0.276% | sign-off P9, T8 |
 | current density in the supply grids | the kit's DC limits | worst element at 14.6% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
 | standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.1% and 28.7% (5.3, 37.9 and 131.7 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main and density rules; the extra rules passed on the partition (P9, and P9d on the mended fill) and, at the top, on every rule but the fill's grid (T8), whose rerun on the mended fill (T8d) found no marker but lost one of its six parts to the memory limit | sign-off P9, T8, R1 |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main and density rules; the extra rules passed on the partition (P9, and P9d on the mended fill) and, at the top, on every rule but the fill's grid (T8) and on the mended fill in a DRC run alone (T8e) | sign-off P9, T8, T8e, R1 |
 | partition utilization | 52% | 53.4% with fill and ties (sign-off) | P9 |
 | top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.2%; 21.2% (open) | `make top-utilization` on T8 |
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
@@ -106,12 +105,9 @@ Open:
   Over its placeable rows it fills 49.2%.
 * Release 1.0: R1 fails the release bars at the top on the open goal alone,
   so no release is tagged.
-* The kit's extra rules on the mended fill did not complete: in the partial
-  run T8d the kernel killed the first of their six parts for memory while
-  another run shared the machine (the other parts, the main deck and the
-  density deck found no marker), and no second whole run of the top with the
-  extra rules was made. The partition's mended fill passed all three in a
-  DRC run alone (P9d).
+* No second whole run of the top with the kit's extra rules was made after
+  the fill was mended; its DRC alone passed the main, extra and density
+  rules (T8e), as the partition's did (P9d).
 * The top's mutant draw leaves four survivors, analysed on the review page:
   three change nothing at the pins or registers and one is caught by
   `make check-sram-enables`. The partition's draw leaves two of 30 and four
