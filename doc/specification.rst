@@ -1084,15 +1084,15 @@ Metal1 to Metal5.
 
 East of the north pins the partition leaves a feed-through channel to the
 top: from x = 434.40 um (30 um past the last pin) to its east edge, and from
-75 um below its north edge, rounded down to a row and raised 1 um clear of
-the last whole row's rail and its vias, to the edge (1,618.84 to 1,693.44 um).
+98 um below its north edge, rounded down to a row and raised 1 um clear of
+the last whole row's rail and its vias, to the edge (1,596.16 to 1,693.44 um).
 The rows there are cut short at the channel, obstructions keep the partition's
-routes off Metal2 to Metal5 in it, its Metal5 straps stop below it (27 pairs
+routes off Metal2 to Metal5 in it, its Metal5 straps stop below it (26 pairs
 in place of 28), and its fill leaves those layers out there. The abstract
 shows the channel open on Metal2 to Metal5, and the top routes in it: it adds
-about 75 um of Metal3 and Metal5 tracks under the loop fence, through which
+about 97 um of Metal3 and Metal5 tracks under the loop fence, through which
 the crossbar and control wires between the two halves of the die pass. The
-partition loses 17 rows over 629 um, about 47,000 um2 of its core.
+partition loses 23 rows over 619 um, about 54,000 um2 of its rows.
 
 Floorplan of the top
 --------------------
@@ -1180,8 +1180,8 @@ every row, and the loop's own wiring needs most of them. At
 global route on the netlist of T8 a fence of 0.45 on the partitions' edge
 overflowed by 15,235 tracks and one of 0.416 by 7,948, most of it across the
 fence. The partitions' feed-through channels (see `Floorplan of the
-partition`_) add 75 um of tracks under the fence, and with them the top routes
-globally with 1 track of overflow.
+partition`_) add 97 um of tracks under the fence, and with them the top routes
+globally with a few tracks of overflow.
 
 The placement keeps each link and north port buffer where the pins stage puts
 it, directly at its pin, and holds it there. Cells that placement or repair

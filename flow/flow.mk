@@ -37,7 +37,7 @@ export PIN_EDGE_SPACE := 20.0
 export PIN_NORTH_PITCH := 0.96
 # Feed-through channel for the top over the north edge east of those pins: height from the die's edge, and space
 # from the last pin
-export FEEDTHROUGH_HEIGHT := 75.0
+export FEEDTHROUGH_HEIGHT := 98.0
 export FEEDTHROUGH_CLEARANCE := 30.0
 
 # Extraction: capacitance at each corner against the kit's nominal rules; a corner not named keeps them

@@ -17,6 +17,11 @@ set counts [dict create loop 0 pair0 0 pair1 0 pair2 0 pair3 0 free 0]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} continue
     set group [cell_group $inst]
+
+    # Keep the reset synchronizers under the north pins, where rst_n and axi_rst_n enter over the loop fence
+    if {[regexp {^u_(core|axi)_reset\.} [$inst getName]]} {
+        set group loop
+    }
     dict incr counts $group
     if {[dict exists $regions $group]} {
         [dict get $regions $group] addInst $inst

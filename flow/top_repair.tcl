@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/top_fences.tcl
 
 # Keep the test control and reset trees' buffers as built, and the nets of their leaves, but let repair buffer the
-# nets between their upper levels, which span the logic band, and a reset's root
+# nets between their upper levels and their roots, which span the logic band
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^(scan_en_tree|scan_mode_tree|reset_tree)_} $name]} continue
@@ -13,8 +13,6 @@ foreach inst [$block getInsts] {
         set_dont_touch [[[$inst findITerm X] getNet] getName]
     }
 }
-set_dont_touch scan_en
-set_dont_touch scan_mode
 
 # Fix slew, capacitance and fanout with a margin that the routes will use up, then setup
 estimate_parasitics -placement
