@@ -281,8 +281,8 @@ partitions' free edges and a feed-through channel in each partition, went to
 the third review with its own versions of the specification's sections
 *Floorplan of the partition*, *Floorplan of the top*, *Power grid*, *Clocks*
 and *Interface budgets*, which are kept with its scripts in commit
-``d21cbd0``. It routed at 8.99 mm2 but missed setup by 0.626 ns, so it was
-not adopted either, and the statuses below are those of its trial (attempt 4
+``d21cbd0``. It routed at 8.99 mm2 but missed setup by 0.151 ns at best, so
+it was not adopted either, and the statuses below are those of its trial (attempt 4
 of the run record). The layout kept has the floorplan of the specification
 (*Floorplan of the top*) and misses the 9.0 mm2 at 10.02 mm2.
 

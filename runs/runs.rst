@@ -252,6 +252,17 @@ Top ``frymburk_rtr``
      - 0 (router)
      - 446,518 of the top's cells
      - top_outline
+   * - A4f, as A4 with a 98 um channel, the reset synchronizers in the
+       fence and the scan roots repaired (8.99 mm2)
+     - a355331
+     - routed and repaired
+     - -0.151 (flow)
+     - -1.886
+     - +0.077
+     -
+     - 0 (router)
+     -
+     - top_outline
    * - T8, new RTL, fence at 0.40, fill, extra and density rules
      - 0524e67
      - sign-off, FAIL (drc: fill off the grid; goal open)

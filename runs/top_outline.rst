@@ -193,6 +193,12 @@ same partition views unless said:
      - +0.365
      - -2.770 / -1.202
      - 3 (after the clock tree)
+   * - 4f
+     - 4e with a 98 um channel (``a355331``), the reset synchronizers in the
+       loop fence and the scan trees' roots left to repair
+     - +0.429
+     - -2.831 / -1.152
+     - not read
 
 In 4a and 4b the overflow lies across the fence (``top_outline_congestion4.png``
 shows 4b): every wire between the two halves of the die, the crossbar's 544
@@ -212,12 +218,25 @@ buffers that lay inside the fence out of it by up to 890 um (free cells
 inside a fence now join it), and cells that placement left over the
 partitions went around the fence (they are now lifted to the nearest row).
 
-4d and 4e were routed to the end. Detailed routing converged to no
-violation in both, but the routed repair ran out of room ("The wires are
+4d to 4f were routed to the end. Detailed routing converged to no
+violation in each, but the routed repair ran out of room ("The wires are
 crowded: each round changes few cells") and setup stayed short::
 
    4d: worst slack max -0.828, tns max -346.948, worst slack min 0.107
    4e: worst slack max -0.626, tns max -231.466, worst slack min 0.066
+   4f: worst slack max -0.151, tns max -1.886, worst slack min 0.077
+
+In 4f the routed repair reached +0.329 ns on its own extraction at the rules'
+nominal capacitance, short of its 0.7 ns aim, and 20 endpoints still fail at
+the slow corner (the worst a root clock-gate enable from the fault-injection
+register, -0.151 ns, then loop paths at -0.133 ns and crossbar paths at
+-0.107 ns), with 48 pins up to 0.20 ns over the slew limit. The partition
+with the 98 um channel reads +0.013 ns in the flow, against +0.117 ns with
+75 um; its worst paths run from the crossbar inputs of port 1, at the east
+end of the pin group, to the output register, and a setup repair with a
+0.15 ns margin on its routed layout found nothing to gain. A routed repair of
+the top with more rounds and slew margins ended at -0.200 ns (TNS -8.870
+ns), worse, and was not kept.
 
 The failing paths of 4e fall in four groups of about equal depth: the
 crossbar from pairs 0 and 1 to pair 2 (-0.626 ns, a mux cell driving 0.1 pF
@@ -240,8 +259,8 @@ congestion report) are ``top_outline_congestion1.png`` to
 Layout kept
 -----------
 
-Attempts 1 to 3 do not route, and attempt 4 routes but misses setup by 0.63
-ns, so the floorplan of T7 is kept. A fence at
+Attempts 1 to 3 do not route, and attempt 4 routes but misses setup by 0.151
+ns at best, so the floorplan of T7 is kept. A fence at
 0.45 and 2.5 to 1 (``b6ec5d9``, 9.90 mm2) placed at +0.18 ns and closed at
 global route with the route step's repair (+0.21 ns), and at 3 to 1 (9.76
 mm2) the placed loop missed by 0.83 ns and closed only after that repair
@@ -273,10 +292,12 @@ above the partitions. Attempt 4 frees the middle of the partitions' edge and
 fits the outline, but then every wire between the two halves of the die
 crosses the fence, and the 363 um of the logic band and the partitions'
 75 um channels carry them and the loop only at a routed slack of -0.63 ns.
-What remains untried: a taller feed-through channel with the partition's
-output paths given back what it costs them (its slack fell from +0.117 to
-+0.013 ns at 97 um), repair of the scan enable's roots, the core reset
-synchronizer held near the loop, and a smaller loop by a change of the RTL.
+With the 98 um channel of step 4f the top misses by 0.151 ns and the
+partition keeps only 13 ps. What remains untried: a partition whose crossbar
+output registers sit next to its pin group, so that the channel costs its
+input paths nothing; a repair of the top's routed layout that extracts at the
+slow corner's capacitance, so that it aims where sign-off measures; and a
+smaller loop by a change of the RTL.
 
 Not checked
 -----------

@@ -96,9 +96,9 @@ Open:
   north pins need. Three outlines within 9.0 mm2 failed at global route. A
   fourth, with each partition's north pins in one group, pairs 0 and 2
   mirrored, the fence on the partitions' free edges and a feed-through
-  channel in each partition, routes at 8.99 mm2 but misses setup by 0.626 ns
-  in the flow (commit d21cbd0, not adopted; runs/top_outline.rst, attempt
-  4, with what remains to try).
+  channel in each partition, routes at 8.99 mm2 but misses setup by 0.151 ns
+  in the flow at best (commits d21cbd0 and a355331, not adopted;
+  runs/top_outline.rst, attempt 4, with what remains to try).
 * `top-utilization-whole`: the top's own logic fills 21.2% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
