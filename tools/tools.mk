@@ -84,10 +84,11 @@ include tools/eqcheck.mk
 # has no such option and then rebuffers the whole top (5,512 buffers on one run)
 export TOP_ROUTE_REPAIR_OPTIONS := -few_cells
 
-# Area the top's repairs may spend for 1% of the period, in percent. The layout tool's default stopped the routed
-# repair with 258% of the cells' area still free and setup 0.47 ns short ("further steps gained less than they
-# cost"); its message names 10 to 30 where cell area counts for little.
-export TOP_AREA_PER_PERIOD := 20
+# Area the repairs on either level's routed layout may spend for 1% of the period, in percent. The layout tool's
+# default stopped the top's routed repair with 258% of the cells' area still free and setup 0.47 ns short ("further
+# steps gained less than they cost"), and the partition's with 133% free; its message names 10 to 30 where cell area
+# counts for little.
+export ECO_AREA_PER_PERIOD := 20
 
 # The top's last repair on extracted routes: setup aimed 0.7 ns past zero, because the repair extracts every net at
 # the rules' nominal capacitance while the stages and sign-off time the slow corner with 12% more, which cost the
