@@ -1188,7 +1188,8 @@ it, directly at its pin, and holds it there. Cells that placement or repair
 leaves over the partitions, where the top has no rows, go to the nearer of
 the pin strip's top row and the logic band's first row at the same x, and
 every free cell inside a fence joins it, so that legalization does not push
-cells along the band past the fence.
+cells along the band past the fence. The two reset synchronizers join the loop
+fence, under the north pins where their resets enter.
 
 The 1,152 link pins (8 ports x 144) lie on the south edge directly below their
 partition's pins, and each link wire runs up to its port buffer in the pin

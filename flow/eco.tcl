@@ -1,4 +1,4 @@
-# Hold repair on the routed partition
+# Setup and hold repair on the routed partition
 
 source $::env(FLOW_DIR)/load.tcl
 
@@ -12,9 +12,12 @@ read_spef $::env(LEVEL_DIR)/$::env(STAGE).spef
 report_checks -corner fast -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 1000 \
     -endpoint_path_count 1 -format end > $reports/$::env(STAGE)_hold_before.txt
 
-# Pad the hold paths under the margin, then route the changed nets again
+# Repair setup with a margin, spending area where it buys slack, pad the hold paths under the margin, then route
+# the changed nets again
 remove_fillers
 global_route -start_incremental
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -135,6 +135,8 @@ $(PARTITION_DIR)/10_route.odb: $(PARTITION_DIR)/9_groute.odb flow/route.tcl
 	$(call run_stage,$(PARTITION),$<,flow/route.tcl,$(PARTITION_TREE))
 $(PARTITION_DIR)/11_fill.odb: $(PARTITION_DIR)/10_route.odb flow/fill.tcl
 	$(call run_stage,$(PARTITION),$<,flow/fill.tcl,$(PARTITION_TREE))
+# Setup slack that the partition's repair on its routed layout aims for, in ns
+export ECO_SETUP_MARGIN := 0.1
 $(PARTITION_DIR)/12_eco.odb: $(PARTITION_DIR)/11_fill.odb flow/eco.tcl
 	$(call run_stage,$(PARTITION),$<,flow/eco.tcl,$(PARTITION_TREE))
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/12_eco.odb flow/final.tcl

@@ -82,6 +82,9 @@ export TOP_ROUTE_REPAIR_OPTIONS
 # Repair on the routed layout: the command comes from tools/, and the stage stops without one
 TOP_ECO_REPAIR ?=
 export TOP_ECO_REPAIR
+# Last round of that stage on the wires scaled to the slow corner: setup aim in ns, slew and load margins in percent
+export TOP_LATE_SETUP_MARGIN := 0.05
+export TOP_LATE_MARGIN := 5
 
 TOP_STAGE_SDC := constraints/$(TOP).sdc
 

@@ -46,8 +46,20 @@ if {$::env(TOP_ECO_REPAIR) eq ""} {
     error "top eco: TOP_ECO_REPAIR names no repair of routed timing"
 }
 # The top's rows are mostly free, so let the repairs spend more area for each step of slack
-set_opt_config -area_per_period $::env(TOP_AREA_PER_PERIOD)
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 {*}$::env(TOP_ECO_REPAIR)
+
+# Repair what is left on the wires scaled to the slow corner, where sign-off measures, because the routed repair
+# extracts at the rules' nominal capacitance, then route the changed nets
+source $::env(FLOW_DIR)/top_extract.tcl
+report_corner_slacks "top eco: after the routed repair"
+global_route -start_incremental
+repair_design -slew_margin $::env(TOP_LATE_MARGIN) -cap_margin $::env(TOP_LATE_MARGIN)
+repair_timing -setup -setup_margin $::env(TOP_LATE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 check_antennas
 
 # Fail on a signal net that has pins to join and no wire

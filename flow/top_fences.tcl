@@ -21,7 +21,8 @@ proc join_fences {} {
     }
 }
 
-# Lift logic that legalization left in the routing band to the logic band above it, into the fence there if any
+# Lift logic that legalization left in the routing band to the logic band above it, into the fence there if any.
+# Buffers, inverters and delay cells are repeaters and stay.
 proc clear_band {} {
     set bands {}
     foreach blockage [$::block getBlockages] {
@@ -35,7 +36,7 @@ proc clear_band {} {
     set lifted 0
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
         lassign [$inst getLocation] x y
         foreach band $bands {
             if {$y < [$band yMin] || $y >= [$band yMax] || $x < [$band xMin] || $x >= [$band xMax]} continue
@@ -66,7 +67,7 @@ proc lift_band_logic {} {
     set lifted {}
     foreach inst [$::block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^sg13g2_(buf|inv)_|^sg13g2_antennanp} [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|dlygate)|^sg13g2_antennanp} [$master getName]]} continue
         lassign [$inst getLocation] x y
         foreach band $bands {
             if {$y >= [$band yMin] && $y < [$band yMax] && $x >= [$band xMin] && $x < [$band xMax]} {

@@ -105,7 +105,7 @@ foreach inst [$block getInsts] {
     set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[inside $inst $bands]} {
         set repeaters [expr {$repeaters + $size}]
-        if {![regexp {^sg13g2_(buf_|inv_|antennanp)} [$master getName]]} {
+        if {![regexp {^sg13g2_(buf_|inv_|dlygate|antennanp)} [$master getName]]} {
             lappend strays [$inst getName]
         }
     } else {
