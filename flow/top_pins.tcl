@@ -8,8 +8,65 @@ set die [$block getDieArea]
 set die_top [expr {[$die yMax] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 
+# Take out a chain of buffers or of an even number of inverters that synthesis put between a link port and its
+# partition's pin, so that the port buffer below is the only cell on the link
+proc collapse_link {term pin} {
+    set port_net [$term getNet]
+    set output_port [expr {[$term getIoType] eq "OUTPUT"}]
+    set chain {}
+    set inverters 0
+    set net $port_net
+    while {[$pin getNet] ne $net} {
+        # Follow the driver of an output's net back, or the single load of an input's net forward
+        set next_terms [lmap item [$net getITerms] {expr {[$item isOutputSignal] == $output_port ? $item : [continue]}}]
+        set others [lmap item [$net getITerms] {expr {[$item isOutputSignal] != $output_port ? $item : [continue]}}]
+        set expected [expr {[llength $chain] == 0 ? 0 : 1}]
+        if {[llength $next_terms] != 1 || [llength $others] != $expected} {
+            return 0
+        }
+        set inst [[lindex $next_terms 0] getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [llength $chain] >= 4} {
+            return 0
+        }
+        lappend chain $inst
+        incr inverters [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        set net NULL
+        foreach item [$inst getITerms] {
+            if {$output_port ? [$item isInputSignal] : [$item isOutputSignal]} {
+                set net [$item getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    if {[llength $chain] == 0 || $inverters % 2 != 0} {
+        return 0
+    }
+
+    # The partition's pin then sits on the port's net, and the chain and its inner nets go
+    set pin_net [$pin getNet]
+    if {[llength [$pin_net getITerms]] != 2} {
+        return 0
+    }
+    $pin disconnect
+    foreach inst $chain {
+        foreach item [$inst getITerms] {
+            set inner [$item getNet]
+            $item disconnect
+            if {$inner ne "NULL" && $inner ne $port_net && [llength [$inner getITerms]] == 0 && [llength [$inner getBTerms]] == 0} {
+                odb::dbNet_destroy $inner
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    $pin connect $port_net
+    return 1
+}
+
 # Put each link pin directly south of its partition's own pin
 set north {}
+set collapsed 0
 set links {}
 set placed 0
 foreach term [$block getBTerms] {
@@ -21,6 +78,9 @@ foreach term [$block getBTerms] {
     }
     set pair [$block findInst u_pair[expr {$port / 2}]]
     set pin [$pair findITerm $side[expr {$port % 2}]_$rest]
+    if {$pin ne "NULL" && [$pin getNet] ne [$term getNet]} {
+        incr collapsed [collapse_link $term $pin]
+    }
     if {$pin eq "NULL" || [$pin getNet] ne [$term getNet]} {
         error "top pins: $name does not reach pin $side[expr {$port % 2}]_$rest of u_pair[expr {$port / 2}] by a plain wire"
     }
@@ -30,7 +90,7 @@ foreach term [$block getBTerms] {
     lappend links $term $pin
     incr placed
 }
-puts "top pins: $placed link pins under their partitions"
+puts "top pins: $placed link pins under their partitions, $collapsed of them freed of a chain of repeaters"
 
 # Buffer each link port in the pin strip, between its pin and the partition's pin. Repair must keep the buffers and
 # the port nets as they are.

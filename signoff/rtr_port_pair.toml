@@ -95,5 +95,5 @@ density = true
 
 # Written by flow/power_sources.py from the routed partition
 [power]
-sources.VDD = [["TopMetal1", 30.08, 1690.94], ["TopMetal1", 63.68, 1690.94], ["TopMetal1", 97.28, 1690.94], ["TopMetal1", 130.88, 1690.94], ["TopMetal1", 164.48, 1690.94], ["TopMetal1", 198.08, 1690.94], ["TopMetal1", 231.68, 1690.94], ["TopMetal1", 265.28, 1690.94], ["TopMetal1", 298.88, 1690.94], ["TopMetal1", 332.48, 1690.94], ["TopMetal1", 366.08, 1690.94], ["TopMetal1", 399.68, 1690.94], ["TopMetal1", 433.28, 1690.94], ["TopMetal1", 466.88, 1690.94], ["TopMetal1", 500.48, 1690.94], ["TopMetal1", 534.08, 1690.94], ["TopMetal1", 567.68, 1690.94], ["TopMetal1", 601.28, 1690.94], ["TopMetal1", 634.88, 1690.94], ["TopMetal1", 668.48, 1690.94], ["TopMetal1", 702.08, 1690.94], ["TopMetal1", 735.68, 1690.94], ["TopMetal1", 769.28, 1690.94], ["TopMetal1", 802.88, 1690.94], ["TopMetal1", 836.48, 1690.94], ["TopMetal1", 870.08, 1690.94], ["TopMetal1", 903.68, 1690.94], ["TopMetal1", 937.28, 1690.94], ["TopMetal1", 970.88, 1690.94], ["TopMetal1", 1004.48, 1690.94], ["TopMetal1", 1038.08, 1690.94]]
-sources.VSS = [["TopMetal1", 20.08, 1690.94], ["TopMetal1", 53.68, 1690.94], ["TopMetal1", 87.28, 1690.94], ["TopMetal1", 120.88, 1690.94], ["TopMetal1", 154.48, 1690.94], ["TopMetal1", 188.08, 1690.94], ["TopMetal1", 221.68, 1690.94], ["TopMetal1", 255.28, 1690.94], ["TopMetal1", 288.88, 1690.94], ["TopMetal1", 322.48, 1690.94], ["TopMetal1", 356.08, 1690.94], ["TopMetal1", 389.68, 1690.94], ["TopMetal1", 423.28, 1690.94], ["TopMetal1", 456.88, 1690.94], ["TopMetal1", 490.48, 1690.94], ["TopMetal1", 524.08, 1690.94], ["TopMetal1", 557.68, 1690.94], ["TopMetal1", 591.28, 1690.94], ["TopMetal1", 624.88, 1690.94], ["TopMetal1", 658.48, 1690.94], ["TopMetal1", 692.08, 1690.94], ["TopMetal1", 725.68, 1690.94], ["TopMetal1", 759.28, 1690.94], ["TopMetal1", 792.88, 1690.94], ["TopMetal1", 826.48, 1690.94], ["TopMetal1", 860.08, 1690.94], ["TopMetal1", 893.68, 1690.94], ["TopMetal1", 927.28, 1690.94], ["TopMetal1", 960.88, 1690.94], ["TopMetal1", 994.48, 1690.94], ["TopMetal1", 1028.08, 1690.94]]
+sources.VDD = [["TopMetal1", 44.40, 1690.94], ["TopMetal1", 78.00, 1690.94], ["TopMetal1", 111.60, 1690.94], ["TopMetal1", 145.20, 1690.94], ["TopMetal1", 178.80, 1690.94], ["TopMetal1", 212.40, 1690.94], ["TopMetal1", 246.00, 1690.94], ["TopMetal1", 279.60, 1690.94], ["TopMetal1", 313.20, 1690.94], ["TopMetal1", 346.80, 1690.94], ["TopMetal1", 380.40, 1690.94], ["TopMetal1", 414.00, 1690.94], ["TopMetal1", 447.60, 1690.94], ["TopMetal1", 481.20, 1690.94], ["TopMetal1", 514.80, 1690.94], ["TopMetal1", 548.40, 1690.94], ["TopMetal1", 582.00, 1690.94], ["TopMetal1", 615.60, 1690.94], ["TopMetal1", 649.20, 1690.94], ["TopMetal1", 682.80, 1690.94], ["TopMetal1", 716.40, 1690.94], ["TopMetal1", 750.00, 1690.94], ["TopMetal1", 783.60, 1690.94], ["TopMetal1", 817.20, 1690.94], ["TopMetal1", 850.80, 1690.94], ["TopMetal1", 884.40, 1690.94], ["TopMetal1", 918.00, 1690.94], ["TopMetal1", 951.60, 1690.94], ["TopMetal1", 985.20, 1690.94], ["TopMetal1", 1018.80, 1690.94], ["TopMetal1", 1052.40, 1690.94]]
+sources.VSS = [["TopMetal1", 27.60, 1690.94], ["TopMetal1", 61.20, 1690.94], ["TopMetal1", 94.80, 1690.94], ["TopMetal1", 128.40, 1690.94], ["TopMetal1", 162.00, 1690.94], ["TopMetal1", 195.60, 1690.94], ["TopMetal1", 229.20, 1690.94], ["TopMetal1", 262.80, 1690.94], ["TopMetal1", 296.40, 1690.94], ["TopMetal1", 330.00, 1690.94], ["TopMetal1", 363.60, 1690.94], ["TopMetal1", 397.20, 1690.94], ["TopMetal1", 430.80, 1690.94], ["TopMetal1", 464.40, 1690.94], ["TopMetal1", 498.00, 1690.94], ["TopMetal1", 531.60, 1690.94], ["TopMetal1", 565.20, 1690.94], ["TopMetal1", 598.80, 1690.94], ["TopMetal1", 632.40, 1690.94], ["TopMetal1", 666.00, 1690.94], ["TopMetal1", 699.60, 1690.94], ["TopMetal1", 733.20, 1690.94], ["TopMetal1", 766.80, 1690.94], ["TopMetal1", 800.40, 1690.94], ["TopMetal1", 834.00, 1690.94], ["TopMetal1", 867.60, 1690.94], ["TopMetal1", 901.20, 1690.94], ["TopMetal1", 934.80, 1690.94], ["TopMetal1", 968.40, 1690.94], ["TopMetal1", 1002.00, 1690.94], ["TopMetal1", 1035.60, 1690.94]]
