@@ -41,8 +41,8 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 # The chip grid feeds the block at its ten TopMetal2 taps on the north edge, as the grid stage prints them
 # ("top grid: tap" lines of build/frymburk_rtr/logs/pdn.log)
 [power]
-sources.VDD = [["TopMetal2", 215.45, 2323.70], ["TopMetal2", 1086.84, 2323.70], ["TopMetal2", 1929.91, 2323.70], ["TopMetal2", 2800.82, 2323.70], ["TopMetal2", 3674.14, 2323.70]]
-sources.VSS = [["TopMetal2", 646.34, 2323.70], ["TopMetal2", 1508.14, 2323.70], ["TopMetal2", 2369.93, 2323.70], ["TopMetal2", 3231.72, 2323.70], ["TopMetal2", 4093.51, 2323.70]]
+sources.VDD = [["TopMetal2", 220.73, 2085.56], ["TopMetal2", 1064.28, 2085.56], ["TopMetal2", 1937.59, 2085.56], ["TopMetal2", 2808.02, 2085.56], ["TopMetal2", 3651.10, 2085.56]]
+sources.VSS = [["TopMetal2", 646.34, 2085.56], ["TopMetal2", 1508.14, 2085.56], ["TopMetal2", 2369.93, 2085.56], ["TopMetal2", 3231.72, 2085.56], ["TopMetal2", 4093.51, 2085.56]]
 
 # The GDS carries the fill that the GDS step adds, so the kit's density rules apply. The kit's extra rules run on one
 # core, over an hour on this die; a release run leaves them out above 10,000 cells.
