@@ -314,7 +314,8 @@ of the run record). The layout kept has the floorplan of the specification
      - None. The core stays sized for 52% of its rectangle, and the
        utilization over the rows is reported as it is.
      - the partition's floorplan check reads 51.6% of its core after
-       stitching; the rows alone were not measured
+       stitching, and its sign-off P10 53.5% with fill and ties; the rows
+       alone were not measured
    * - F3
      - The top's 54% is not derived: the logic band's height follows from
        the die area and the fence, and its rows are filled to about 25 to
@@ -357,7 +358,7 @@ of the run record). The layout kept has the floorplan of the specification
      - low
      - None needed. The grid stage cuts a gap in the ``VSS`` strap at each
        ``VDD`` tap; the specification now says so.
-     - not checked: the attempt was not taken to sign-off
+     - not checked: the attempt's top was not taken to sign-off
 
 The third review also worked through these cases without finding a fault:
 the north pins' count and pitch against the Metal4 rules, the mirrored pin

@@ -156,3 +156,29 @@ fill brought the global densities from 33.8% to 36.5% on Activ, from 8.8 to
 TopMetal2; TopMetal1 needs none at 29.2% (``build/rtr_port_pair/logs/fill.log``). The die,
 1,800,465 um2, is within the specification's goal of 1,850,000 um2. Only the
 power figure moved in the record, from 19.06 to 19.02 mW.
+
+P10: the partition of the mirrored outline
+------------------------------------------
+
+P10 is the partition of attempt 4 of the record *Top outline against 9.0
+mm2*, built in a clean checkout of commit ``fa00d12``: its north pins in one
+group at the west end, a 98 um feed-through channel for the top east of
+them, ``VDD`` TopMetal1 straps half a pitch from the ground straps, and a
+setup repair on the routed layout. The kept layout is still that of P9. The
+first run failed the IR check, because the configuration's feed points still
+lay on the old straps' ends; with the points written anew by
+``flow/power_sources.py``, ``signoff run signoff/rtr_port_pair.toml
+--record`` gave:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 71 s
+   PASS  ir           2 of 2 items passed, 553 s
+   PASS  lvs          10 of 10 items passed, 576 s
+   PASS  drc          3 of 3 items passed, 1150 s
+   figures: die_area_um2=1.8005e+06 cell_area_um2=5.4677e+05 wire_length_um=2.1771e+06 power_mw=19.01 setup_slack_ns=0.064901 hold_slack_ns=0.12182
+   SIGNOFF PASS rtr_port_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup fell from +0.125 ns (P9) to +0.065 ns; the worst paths run from the
+crossbar inputs to the output registers, through a hold pad. The record file
+of this commit keeps P9's figures, because P10's layout is not the kept one.

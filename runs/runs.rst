@@ -123,6 +123,16 @@ Partition ``rtr_port_pair``
      - 0
      -
      - fill
+   * - P10, partition of the mirrored outline (attempt 4), not kept
+     - fa00d12
+     - sign-off, PASS
+     - +0.065 (sign-off)
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 546,775 cells
+     - partition_signoff
 
 Top ``frymburk_rtr``
 --------------------
@@ -261,6 +271,17 @@ Top ``frymburk_rtr``
      - +0.077
      -
      - 0 (router)
+     -
+     - top_outline
+   * - A4g, the mirrored outline from a clean checkout, top synthesized
+       against P10's views (8.99 mm2)
+     - fa00d12
+     - detailed route, failed (13,855 violations)
+     - -0.681 after the repair at global route (flow)
+     -
+     -
+     - 4 (after the clock tree)
+     -
      -
      - top_outline
    * - T8, new RTL, fence at 0.40, fill, extra and density rules

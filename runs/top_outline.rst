@@ -292,8 +292,30 @@ above the partitions. Attempt 4 frees the middle of the partitions' edge and
 fits the outline, but then every wire between the two halves of the die
 crosses the fence, and the 363 um of the logic band and the partitions'
 75 um channels carry them and the loop only at a routed slack of -0.63 ns.
+Step 4g took the whole chain from a clean checkout of ``fa00d12``, as a
+release would: the partition built with the 98 um channel and a setup repair
+on its routed layout, the top synthesized against that partition's views,
+and a late round of repair on the wires scaled to the slow corner at the
+end of the top's ECO stage. The partition gave SIGNOFF PASS (run P10 of the
+partition's sign-off record: setup +0.065 ns, hold +0.122 ns, IR drop
+0.153%, 29 checks). The top's pins stage first refused two link outputs that
+synthesis had driven through two inverters from the partition's pins; the
+stage now takes such a chain out. The top then reached global route with 12
+tracks of overflow (4 after the clock tree) and setup -0.681 ns after the
+repair at that stage, but detailed routing stopped with 13,855 violations
+and the extraction refused the layout::
+
+   [ERROR RCX-0577] 5549 faults of the layout; no parasitics are kept.
+
+The netlist synthesized against the new partition's views (18,238 cells
+against 18,264) routes worse in the middle of the die than the one of T8,
+on which steps 4a to 4f were judged; a late repair round on 4f's own
+layout had reached +0.039 ns on the scaled wires but -0.212 ns after the
+antenna stage lifted twelve delay cells out of the routing band, which the
+flow now keeps there. So the mirrored outline is not adopted in this state.
+
 With the 98 um channel of step 4f the top misses by 0.151 ns and the
-partition keeps only 13 ps. What remains untried: a partition whose crossbar
+partition keeps only 13 ps in the flow (+0.065 ns in sign-off). What remains untried: a partition whose crossbar
 output registers sit next to its pin group, so that the channel costs its
 input paths nothing; a repair of the top's routed layout that extracts at the
 slow corner's capacitance, so that it aims where sign-off measures; and a
@@ -303,7 +325,8 @@ Not checked
 -----------
 
 Attempts 1 to 3 were judged at global route only. Attempt 4 went through
-detailed routing and the routed repair but not through sign-off: its figures
+detailed routing and the routed repair, and its partition through sign-off
+(P10), but its top not through sign-off: its figures
 are the flow's own timing at the slow and fast corners, on the top netlist
 of T8 (synthesized against the kept partition's views) and a partition built
 from the attempt's scripts, whose own sign-off was not run. Attempt 1 was

@@ -97,8 +97,11 @@ Open:
   fourth, with each partition's north pins in one group, pairs 0 and 2
   mirrored, the fence on the partitions' free edges and a feed-through
   channel in each partition, routes at 8.99 mm2 but misses setup by 0.151 ns
-  in the flow at best (commits d21cbd0 and a355331, not adopted;
-  runs/top_outline.rst, attempt 4, with what remains to try).
+  in the flow at best (commits d21cbd0 and a355331). Built from a clean
+  checkout of its last scripts (fa00d12), its partition gives SIGNOFF PASS
+  (P10, setup +0.065 ns), but the top, synthesized against that partition's
+  views, did not complete detailed routing. It is not adopted;
+  runs/top_outline.rst, attempt 4, says what remains to try.
 * `top-utilization-whole`: the top's own logic fills 21.2% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
