@@ -226,18 +226,6 @@ crowded: each round changes few cells") and setup stayed short::
    4e: worst slack max -0.626, tns max -231.466, worst slack min 0.066
    4f: worst slack max -0.151, tns max -1.886, worst slack min 0.077
 
-In 4f the routed repair reached +0.329 ns on its own extraction at the rules'
-nominal capacitance, short of its 0.7 ns aim, and 20 endpoints still fail at
-the slow corner (the worst a root clock-gate enable from the fault-injection
-register, -0.151 ns, then loop paths at -0.133 ns and crossbar paths at
--0.107 ns), with 48 pins up to 0.20 ns over the slew limit. The partition
-with the 98 um channel reads +0.013 ns in the flow, against +0.117 ns with
-75 um; its worst paths run from the crossbar inputs of port 1, at the east
-end of the pin group, to the output register, and a setup repair with a
-0.15 ns margin on its routed layout found nothing to gain. A routed repair of
-the top with more rounds and slew margins ended at -0.200 ns (TNS -8.870
-ns), worse, and was not kept.
-
 The failing paths of 4e fall in four groups of about equal depth: the
 crossbar from pairs 0 and 1 to pair 2 (-0.626 ns, a mux cell driving 0.1 pF
 at a 1.47 ns slew at the far end of a strip), the loop (-0.59 ns), the
@@ -248,6 +236,18 @@ limit (3.62 ns against 2.51 ns). A further step that fenced the logic of no
 single group beside the fence put the register file's reads of the loop state
 out of reach (-3.74 ns at placement) and failed global route, and was
 dropped. ``top_outline_attempt4.png`` is the routed top of 4e.
+
+In 4f the routed repair reached +0.329 ns on its own extraction at the rules'
+nominal capacitance, short of its 0.7 ns aim, and 20 endpoints still fail at
+the slow corner (the worst a root clock-gate enable from the fault-injection
+register, -0.151 ns, then loop paths at -0.133 ns and crossbar paths at
+-0.107 ns), with 48 pins up to 0.20 ns over the slew limit. The partition
+with the 98 um channel reads +0.013 ns in the flow, against +0.117 ns with
+75 um; its worst paths run from the crossbar inputs of port 1 to the output
+register through a hold pad of 0.63 ns, which a setup repair on its routed
+layout (aims of 0.1 and 0.15 ns tried) could not shorten. A routed repair of
+the top with more rounds and slew margins ended at -0.200 ns (TNS -8.870
+ns), worse, and was not kept.
 
 Pictures of each attempt at global route are
 ``top_outline_attempt1.png`` to ``top_outline_attempt3.png``, and maps of
