@@ -20,6 +20,7 @@ module frymburk_rtr_tb;
   localparam int MEETING_INPUTS [2] = '{3, 6};
   localparam int STALE_INPUTS [2] = '{2, 4};
   localparam logic [15:0] ORPHAN_COUNT_ADDRESS = 16'h0028;
+  localparam int LONG_PACKET_BODIES = 8300;
 
   // Clocks and resets
   real period_ns;
@@ -1446,6 +1447,21 @@ module frymburk_rtr_tb;
     end
     check_port_counters("after the egress errors", 0, PORTS - 1);
 
+    // Carry RX_DOUBLE of port 1 and TX_DOUBLE of port 0 past 0x2000 with one long packet
+    note($sformatf("%0d multi-bit bodies from input 1 to output 0", LONG_PACKET_BODIES));
+    error_flit(1, 1'b0, TYPE_HEAD, senders[1].pick_id(0), 64'h0);
+    for (int i = 0; i < LONG_PACKET_BODIES; i++) begin
+      error_flit(1, 1'b0, TYPE_BODY, -1, 64'h0300_0000_0000_0000);
+    end
+    error_flit(1, 1'b0, TYPE_TAIL, -1, 64'h0);
+    wait_sent(1, 2 * LONG_PACKET_BODIES);
+    wait_drained(2000);
+    if (model.count[1][CNT_RX_DOUBLE] < 'h2000 || model.count[0][CNT_TX_DOUBLE] < 'h2000) begin
+      fail($sformatf("bench: the model counts %0d RX_DOUBLE at port 1 and %0d TX_DOUBLE at port 0, the case needs %0d",
+                     model.count[1][CNT_RX_DOUBLE], model.count[0][CNT_TX_DOUBLE], 'h2000));
+    end
+    check_port_counters("after the long packet of multi-bit bodies", 0, 1);
+
     // Rewrite tables during traffic
     note("table writes during traffic");
     start_traffic(0, 8'hFF, 1, 6, 800);
@@ -2122,6 +2138,8 @@ module frymburk_rtr_tb;
     int resumed;
     bit done;
     bit all_done;
+    logic [1:0] response;
+    send_flit_t flit;
     receivers_full_speed();
 
     // Input 0 dies in mid-packet on output 5 VC 0, with flits still buffered
@@ -2306,6 +2324,43 @@ module frymburk_rtr_tb;
     stop_traffic();
     wait_drained(4000);
     check_orphan_count("after the upstreams came back");
+
+    // Input 1 dies with a packet open while a BIST start holds its ready low. A stop-window flit of input 4
+    // waits for the paused output 5, so that the test waits for the router to go idle with port 1 quiet.
+    note("input 1 dies with a packet open on output 3 VC 0 while a BIST start holds rx1_ready low");
+    queue_without_tail(1, 1'b0, 3, 3);
+    wait_sent(1, 400);
+    wait_drained(2000);
+    receivers[5].pause_cycles = 300;
+    flit = senders[4].make_flit(1'b0, TYPE_SINGLE, senders[4].pick_id(5), 5);
+    flit.wait_low = 1;
+    senders[4].script.push_back(flit);
+    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("BIST start with input 1's packet open answered %02b", response));
+    end
+    wait_cycles(40);
+    if (rx_ready[1] !== 1'b0 || !senders[4].idle()) begin
+      fail("bench: rx1_ready is not held low by the BIST start, or input 4 did not send in the stop window");
+    end
+    orphans = model.orphan_least();
+    kill_upstream(1);
+    wait_cycles(20);
+    revive_upstream(1);
+    run_bist_to_done("BIST with input 1 dead in mid-packet");
+    expect_bist_done = 1'b1;
+    wait_links_up(LINK_TIMEOUT);
+    if (model.orphan_least() - orphans != 1) begin
+      fail($sformatf("bench: the model freed %0d output VCs of input 1, the case needs 1",
+                     model.orphan_least() - orphans));
+    end
+    check_orphan_count("input 1 drained during the BIST start");
+
+    // The open packet was closed when alive fell, so a new head is no type error
+    note("input 1 sends a whole packet on output 3 VC 0 after the test");
+    senders[1].queue_packet(1'b0, 3, 3);
+    wait_drained(2000);
+    check_port_counters("after input 1 came back", 1, 1);
   endtask
 
   // Memory BIST
