@@ -384,6 +384,27 @@ which ``make check-sram-enables`` runs: 304 assertion failures on the mutant,
 none on the RTL. The sign-off bench is built without assertions, so the draw
 still lists it.
 
+The partition's mutant draw leaves six survivors, each worked through on a
+copy of the RTL with the mutation applied. Two are seen at the registers and
+now caught by extended bench runs. Bit 13 of a port counter's next value
+stuck at 0 wraps the counter at 0x2000, which ``errors`` now reaches with
+one packet of 8,300 multi-bit bodies (the mutant reads 109 where 8,301 is
+due). The previous value of ``alive`` read inverted leaves the slice clock of
+input 1 off when its upstream dies while a BIST start holds its ready low, so
+the open packet is never closed and the next head counts as a type error;
+``dead_upstream`` now makes that case (the mutant reads TYPE_ERROR 1 where 0
+is due). Four change nothing at the pins or registers: ``count_drop_full``
+inverted in the event term of a slice clock gate and ``ready_sample`` stuck at
+0 in another only hold the gates open more often (power only), ``rb_rdata``
+without reset differs only until the first reply, which the register file
+takes only with ``rb_ack``, and ``state == RUN`` stuck at 1 in the BIST write
+enable writes word 0 once on entry, the same word that the first March
+element writes next, but breaks the datasheet's rule of no access one cycle
+around a change of ``A_BIST_EN``. The SRAM wrapper asserts that rule, but the
+sign-off bench is built without assertions, and the SRAM model does not check
+it. With the two runs extended the draw catches 28 of 30 and 18 of 20 mutants
+(formerly 16 of 20 of the control draw).
+
 Status
 ------
 

@@ -113,8 +113,11 @@ Open:
   rules (T8e), as the partition's did (P9d).
 * The top's mutant draw leaves four survivors, analysed on the review page:
   three change nothing at the pins or registers and one is caught by
-  `make check-sram-enables`. The partition's draw leaves two of 30 and four
-  of 20 control mutants (93% and 80%, over the limits), not analysed.
+  `make check-sram-enables`. The partition's draw leaves two of 30 and two
+  of 20 control mutants (93% and 90%, over the limits) once the `errors`
+  and `dead_upstream` runs were extended to catch two more; all six of its
+  former survivors are analysed there, four of them invisible at the pins and
+  registers.
 * An orphaned output VC waits to be freed while its port's transmit side
   stays busy, and a credit pulse at a count of 128 that meets a spend is
   taken as a credit rather than counted as excess (doc/integration.rst,
