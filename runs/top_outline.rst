@@ -307,6 +307,8 @@ and the extraction refused the layout::
 
    [ERROR RCX-0577] 5549 faults of the layout; no parasitics are kept.
 
+A rerun of the top with delay cells lifted out of the bands as before
+stopped the same way (14,352 violations), so the new rule is not the cause.
 The netlist synthesized against the new partition's views (18,238 cells
 against 18,264) routes worse in the middle of the die than the one of T8,
 on which steps 4a to 4f were judged; a late repair round on 4f's own
