@@ -90,6 +90,10 @@ export TOP_ROUTE_REPAIR_OPTIONS := -few_cells
 # counts for little.
 export ECO_AREA_PER_PERIOD := 20
 
+# The same for the top's repair on global routes: with the default it stopped 0.69 ns short with 274% of the cells'
+# area free, as the layout tool's message says ("further steps gained less than they cost")
+export REPAIR_AREA_PER_PERIOD := 20
+
 # The top's last repair on extracted routes: setup aimed 0.7 ns past zero, because the repair extracts every net at
 # the rules' nominal capacitance while the stages and sign-off time the slow corner with 12% more, which cost the
 # crossbar's longest nets up to 0.56 ns; hold at the flow's margin, with the layout tool's own gain search. It is set
