@@ -28,9 +28,11 @@ export TOP_FENCE_GAP ?= 0.0
 export TOP_NORTH_PIN_PITCH := 3.84
 
 # Power grid: TopMetal1 down, TopMetal2 across, a TopMetal2 supply bus and its taps on the north edge
-# TopMetal1 straps continue the partitions' own, so they share their width, spacing and pitch
-export TOP_PDN_TM1_WIDTH := $(PDN_TM1_WIDTH)
-export TOP_PDN_TM1_SPACING := $(PDN_TM1_SPACING)
+# TopMetal1 straps continue the partitions' own centre lines and pitch, but are narrower: each strap's via stacks
+# down to the rails block Metal2 to Metal5 across its width, and the logic band's cells draw little of the current;
+# the spacing keeps the pair's centre lines 16.8 um apart, as in the partitions
+export TOP_PDN_TM1_WIDTH := 2.0
+export TOP_PDN_TM1_SPACING := 14.8
 export TOP_PDN_TM1_PITCH := $(PDN_TM1_PITCH)
 export TOP_PDN_TM2_WIDTH := 10.0
 export TOP_PDN_TM2_SPACING := 5.0

@@ -95,6 +95,7 @@ check_antennas
 estimate_parasitics -global_routing
 report_corner_slacks "top groute: before repair"
 global_route -start_incremental
+set_opt_config -area_per_period $::env(REPAIR_AREA_PER_PERIOD)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) {*}$::env(TOP_ROUTE_REPAIR_OPTIONS)
 repair_timing -hold -hold_margin 0
 lift_off_partitions

@@ -75,13 +75,13 @@ switch [$west getOrient] {
     }
     MY {
         set strap_left [expr {[microns [[$west getMaster] getWidth]] - [microns [tcl::mathfunc::max {*}$ground_left]] \
-            - $::env(TOP_PDN_TM1_WIDTH)}]
+            - $::env(PDN_TM1_WIDTH)}]
     }
     default {
         error "top grid: [$west getName] stands in [$west getOrient], neither R0 nor MY"
     }
 }
-set strap_centre [expr {[microns [[$west getBBox] xMin]] + $strap_left + $::env(TOP_PDN_TM1_WIDTH) / 2.0}]
+set strap_centre [expr {[microns [[$west getBBox] xMin]] + $strap_left + $::env(PDN_TM1_WIDTH) / 2.0}]
 set tm1_offset [snap [expr {fmod($strap_centre - [microns [$core xMin]], $::env(TOP_PDN_TM1_PITCH))}]]
 puts [format "top grid: TopMetal1 ground straps from %.2f um, in line with %s" $tm1_offset [$west getName]]
 
