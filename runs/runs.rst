@@ -284,6 +284,27 @@ Top ``frymburk_rtr``
      -
      -
      - top_outline
+   * - A5b, as A4g with the top's TopMetal1 straps 2 um wide (8.99 mm2)
+     - 3dda1d3 with the grid of eea1cee
+     - routed and repaired
+     - -0.946 (flow)
+     - -197.262
+     - +0.105
+     -
+     - 0 (router)
+     -
+     - top_outline
+   * - A5c, as A5b with an area allowance for the repair at global route
+       (8.99 mm2)
+     - eea1cee
+     - routed and repaired
+     - -1.057 (flow)
+     - -138.713
+     - +0.134
+     -
+     - 0 (router)
+     -
+     - top_outline
    * - T8, new RTL, fence at 0.40, fill, extra and density rules
      - 0524e67
      - sign-off, FAIL (drc: fill off the grid; goal open)

@@ -9,9 +9,9 @@ two 10.08 um margins), so the height must come down to 2,088 um, which leaves
 the logic and the north margin. In T7 that space was 627.5 um: a 170.1 um
 routing band and a 457.4 um logic band, whose height the loop fence set.
 
-This record first breaks the top's growth down, then gives three attempts at
-the smaller outline, each judged at global route on the netlist of T7, and
-then the layout that was kept.
+This record first breaks the top's growth down, then gives the attempts at
+the smaller outline (the first three judged at global route on the netlist
+of T7, the fourth and fifth routed), and then the layout that was kept.
 
 Growth from synthesis to the routed layout
 ------------------------------------------
@@ -259,8 +259,9 @@ congestion report) are ``top_outline_congestion1.png`` to
 Layout kept
 -----------
 
-Attempts 1 to 3 do not route, and attempt 4 routes but misses setup by 0.151
-ns at best, so the floorplan of T7 is kept. A fence at
+Attempts 1 to 3 do not route, and attempts 4 and 5 route but miss setup by
+0.151 ns at best (on the top netlist of T8) and by 0.946 ns on the netlist
+that a clean checkout gives, so the floorplan of T7 is kept. A fence at
 0.45 and 2.5 to 1 (``b6ec5d9``, 9.90 mm2) placed at +0.18 ns and closed at
 global route with the route step's repair (+0.21 ns), and at 3 to 1 (9.76
 mm2) the placed loop missed by 0.83 ns and closed only after that repair
@@ -317,11 +318,70 @@ antenna stage lifted twelve delay cells out of the routing band, which the
 flow now keeps there. So the mirrored outline is not adopted in this state.
 
 With the 98 um channel of step 4f the top misses by 0.151 ns and the
-partition keeps only 13 ps in the flow (+0.065 ns in sign-off). What remains untried: a partition whose crossbar
-output registers sit next to its pin group, so that the channel costs its
-input paths nothing; a repair of the top's routed layout that extracts at the
-slow corner's capacitance, so that it aims where sign-off measures; and a
-smaller loop by a change of the RTL.
+partition keeps only 13 ps in the flow (+0.065 ns in sign-off).
+
+Attempt 5 took up the failed detailed route of 4g on the same partition
+build (P10), at 8 threads, from the scripts of ``3dda1d3`` and then of
+``eea1cee`` (with its tools commit ``556c11f``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - change
+     - detailed route
+     - WNS after global-route repair / detailed route / routed repair / final (ns)
+     - TNS final (ns)
+   * - 5a
+     - P10 with the top netlist of T8, as in 4a to 4f
+     - no violation
+     - -0.683 / -1.343 / not run / not run
+     -
+   * - 5b
+     - P10 with its own top netlist, as in 4g, and the top's TopMetal1
+       straps 2 um wide in place of 5 um, on the same centre lines
+     - no violation
+     - -1.436 / -2.265 / -0.686 / -0.946
+     - -197.262
+   * - 5c
+     - 5b, and the repair at global route may spend 20% of area for 1% of
+       the period
+     - no violation
+     - -0.981 / -1.414 / -0.921 / -1.057
+     - -138.713
+
+The partition's abstract of P10 equals that of 4f byte for byte, and 5a
+routes to no violation, so the failure of 4g comes from the top netlist
+alone. Synthesized against P10's timing views, the top reads -2.057 ns at
+synthesis (worst from the fault-injection register) against -1.566 ns for
+the netlist of T8, and both global routes put about 9% of the die above what
+the router reports it can fill, most of it in the fence. The top's
+TopMetal1 straps, with a via stack down to every rail of their net, blocked
+Metal2 and Metal4 across their 5 um. At 2 um the global router has 487,784
+Metal2 and 580,443 Metal4 tracks in place of 407,822 and 488,306, and the
+netlist of 4g routes clean (5b). The band's own cells draw little of the
+top's current, so this costs the grid little, although no IR analysis was
+run on it.
+
+Setup stays short. The worst path of 5b after detailed routing, from port
+0's VC 1 entry register to port 4's grant register (-2.147 ns), spends 4.2
+of its 8.4 ns in three nets of 0.10 to 0.36 pF: the register's own output,
+a ``sg13g2_buf_1`` at x 1,440 um that drives an and-or gate at x 2,280 um
+(1.82 ns at a 2.28 ns slew), and the last gate into the register. The
+repair at global route stopped early in both steps, as out of reach ("at
+the pace of the first steps over 10 % of the period would stay missed"),
+and the routed repair again ran out of room. Between two netlists of one
+RTL the final slack of this outline moves by 0.8 ns (4f -0.151 ns, 5b
+-0.946 ns), so with the loop spread over a fence 1,250 um wide and every
+wire between the halves of the die crossing it, the outline closes by chance
+rather than by margin. It is not adopted.
+
+What remains untried: a partition whose crossbar output registers sit next
+to its pin group, so that the channel costs its input paths nothing; a
+repair of the top's routed layout that extracts at the slow corner's
+capacitance, so that it aims where sign-off measures; a repair at global
+route in two passes, the first aimed within reach; and a smaller loop by a
+change of the RTL.
 
 Not checked
 -----------
@@ -335,4 +395,8 @@ from the attempt's scripts, whose own sign-off was not run. Attempt 1 was
 not tried with a fence that admits repeaters, and attempt 3 not with the
 register file above the band. Attempt 4's plan went to a review by a
 reviewer who had no part in it (cases F1 to F7 of the design review);
-attempts 1 to 3 were not reviewed, because none routed.
+attempts 1 to 3 were not reviewed, because none routed. Attempt 5 changed
+only the top's grid and a repair setting of attempt 4; it was not reviewed,
+its narrower straps went through no IR or current-density analysis, and no
+layout of it went through sign-off. Each of its steps ran once, at 8
+threads.

@@ -100,8 +100,12 @@ Open:
   in the flow at best (commits d21cbd0 and a355331). Built from a clean
   checkout of its last scripts (fa00d12), its partition gives SIGNOFF PASS
   (P10, setup +0.065 ns), but the top, synthesized against that partition's
-  views, did not complete detailed routing. It is not adopted;
-  runs/top_outline.rst, attempt 4, says what remains to try.
+  views, did not complete detailed routing. Attempt 5 (commit eea1cee)
+  routes that top without violations once the top's TopMetal1 straps are
+  narrowed to free Metal2 and Metal4, but setup stays 0.95 ns short in the
+  flow, and between two netlists of one RTL this outline's slack moves by
+  0.8 ns. It is not adopted; runs/top_outline.rst, attempts 4 and 5, says
+  what remains to try.
 * `top-utilization-whole`: the top's own logic fills 21.2% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
