@@ -376,6 +376,25 @@ RTL the final slack of this outline moves by 0.8 ns (4f -0.151 ns, 5b
 wire between the halves of the die crossing it, the outline closes by chance
 rather than by margin. It is not adopted.
 
+The channels under the fence do not take the crossing wires off it.
+``scripts/track_usage.py`` on the routed DEF of 5c gives the share of
+Metal3 and Metal5 tracks in use in bins of 50 um (rows by their lower edge,
+the partitions' north edge at 1,712 um, the channels from 1,615 um up)::
+
+   y (um)   x = 1,550   1,800   2,150   2,500   2,800 um
+   1,950        84       86      81      81      80
+   1,850        82       82      79      82      76
+   1,750        79       83      80      81      34
+   1,650        25       56      35      19       0
+   1,600         4       10      10       4       0
+
+Across the fence 1,639 nets cross its middle, and its rows are 80 to 88%
+used, while the channel's upper 50 um is at most 62% used and its lower
+35 um under 14%. A wire from a pin group to the crossbar strip over the
+other group ends at or above the partitions' edge, so it reaches the
+channel only by a detour down and back up, which the router takes only
+where the rows above are full.
+
 What remains untried: a partition whose crossbar output registers sit next
 to its pin group, so that the channel costs its input paths nothing; a
 repair of the top's routed layout that extracts at the slow corner's
