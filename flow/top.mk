@@ -168,6 +168,15 @@ top-utilization: $(TOP_UTILIZATION_DB) flow/top_utilization.tcl
 	MACRO_LEFS="$(MACRO_LEFS_$(TOP))" MACRO_LIBS="$(MACRO_LIBS_$(TOP))" MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(TOP)) \
 	$(PNR) -log $(TOP_DIR)/logs/utilization.log flow/top_utilization.tcl
 
+# Timing of the routed top with its own fill squares as grounded wires, against the same layout without them
+.PHONY: fill-timing-$(TOP)
+fill-timing-$(TOP): $(TOP_DIR)/final.gds flow/fill_shapes.py flow/fill_timing.tcl flow/top_extract.tcl
+	klayout -zz -r flow/fill_shapes.py -rd gds=$(TOP_DIR)/final.gds -rd shapes=$(TOP_DIR)/fill_shapes.txt
+	LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) IN_DB=$(TOP_DIR)/final.odb SDC=$(TOP_STAGE_SDC) \
+	MACRO_LEFS="$(MACRO_LEFS_$(TOP))" MACRO_LIBS= MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(TOP)) \
+	FILL_SHAPES=$(TOP_DIR)/fill_shapes.txt $(TOP_TREE) $(PNR) -log $(TOP_DIR)/logs/fill_timing.log \
+	flow/fill_timing.tcl
+
 # Pictures, drawn by OpenROAD from the DEF
 .PHONY: top-picture
 top-picture: $(TOP_DIR)/placed.odb flow/top_picture.tcl

@@ -134,10 +134,10 @@ scaled by 1.12 at the slow corner and 0.88 at the fast one), then adds the
 level's own fill squares from ``final.gds`` as the wires of a grounded net
 and extracts and times it again. Grounded fill takes more capacitance from a
 wire than the floating fill of the mask does, so the slack found is a lower
-bound. The same steps were run on the top's final layout with its own fill
-(the partition's recipe with the top's files, from a make call on the
-command line; the target is not in the repository). Setup is read at the
-slow corner and hold at the fast one, without OCV.
+bound. ``make fill-timing-frymburk_rtr`` takes the same steps on the top's
+final layout with its own fill, and its run on the layout of T8 gave the
+same figures as the first run from a make call on the command line. Setup
+is read at the slow corner and hold at the fast one, without OCV.
 
 .. list-table::
    :header-rows: 1

@@ -133,8 +133,11 @@ Open:
   simulation without delays. Flat timing uses the flow's extraction and has
   no typical corner. The IR drop is measured at the sign-off power figure,
   which is below that of the full-load window.
-* The timing with the fill's capacitance was measured on the partition only
-  (`make fill-timing-rtr_port_pair`, see runs/fill.rst).
+* Sign-off timing does not include the fill, because the sign-off command
+  extracts the DEF. The flow's extraction with the fill as grounded wires
+  (`make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`) keeps
+  +0.148 ns in the partition and +0.136 ns at the top, whose crossbar paths
+  into the partitions lose up to 0.25 ns to it (runs/fill.rst).
 
 ## Using the repository
 
