@@ -49,7 +49,7 @@ ci:
 	$(MAKE) early-rtr_port_pair
 	$(MAKE) synth-frymburk_rtr
 	$(SIGNOFF) signoff/frymburk_rtr.toml --early $(BUILD)/frymburk_rtr/synth.v --out $(BUILD)/signoff-early/frymburk_rtr-synth
-	$(MAKE) check-scan-rtr_port_pair check-gating-rtr_port_pair check-gating-chip check-sram-enables
+	$(MAKE) check-scan-rtr_port_pair check-gating-rtr_port_pair check-gating-chip check-sram-enables check-sram-bist-enable
 	$(MAKE) check-bad-cases
 	@echo "ci: every step passed"
 
@@ -109,3 +109,27 @@ check-current-density-bad-case:
 		--require '^current density $(PARTITION): TopVia1: [1-9][0-9]* of [0-9]+ over the limit' \
 		--require '^current density $(TOP): FAIL, ' --require '^current density $(PARTITION): FAIL, ' \
 		--forbid 'exit 0$$' && echo "check-current-density-bad-case: caught"
+
+# BIST_EN rule of the SRAM model, on a directed bench that drives the model alone: every access two cycles
+# from each BIST_EN change must pass, and port A's first BIST write in the cycle after BIST_EN rises must fail
+SRAM_BIST_ENABLE_FILES := rtl/rtr_pkg.sv model/rtr_ref_model.sv tb/rtr_tb_pkg.sv tb/sram_2p_256x32_model.sv \
+	tests/cases/sram_bist_enable_tb.sv
+
+.PHONY: check-sram-bist-enable check-sram-bist-enable-bad-case
+check-sram-bist-enable:
+	rm -rf $(CHECK_DIR)/sram-bist-enable
+	mkdir -p $(CHECK_DIR)/sram-bist-enable
+	$(CHECK_SIM) $(SRAM_BIST_ENABLE_FILES) +gap=2 2>&1 | tee $(CHECK_DIR)/sram-bist-enable/sim.log
+	python3 checks/log_verdict.py $(CHECK_DIR)/sram-bist-enable/sim.log --name check-sram-bist-enable \
+		--require '^BENCH PASS$$' --forbid 'BENCH FAIL' --forbid '^ERROR'
+
+check-bad-cases: check-sram-bist-enable-bad-case
+
+check-sram-bist-enable-bad-case:
+	rm -rf $(CHECK_DIR)/sram-bist-enable-bad-case
+	mkdir -p $(CHECK_DIR)/sram-bist-enable-bad-case
+	status=0; \
+	$(CHECK_SIM) $(SRAM_BIST_ENABLE_FILES) +gap=1 2>&1 | tee $(CHECK_DIR)/sram-bist-enable-bad-case/sim.log || status=1; \
+	$(call caught,check-sram-bist-enable-bad-case,$(CHECK_DIR)/sram-bist-enable-bad-case/sim.log,\
+		--require '^ERROR \[edge 20\] \S*u_macro port A: access within one cycle of A_BIST_EN changing to 1' \
+		--require '^1 errors$$' --require '^BENCH FAIL$$')

@@ -80,6 +80,13 @@ Checks
        RTL with an access check bound to every SRAM wrapper
        (``tests/sram_access_check.sv``), besides the wrapper's own
        assertions.
+   * - ``check-sram-bist-enable``
+     - Drives the bench's SRAM model alone from a small bench
+       (``tests/cases/sram_bist_enable_tb.sv``) with every access two cycles
+       from each change of ``A_BIST_EN`` and ``B_BIST_EN``. The model's own
+       check of the datasheet's rule of no access one cycle before or after
+       such a change must stay silent. The same check runs in every bench run
+       on the RTL and on the netlists.
 
 A BIST run passes when the bench ends with ``BENCH PASS`` and prints no
 error, both BIST runs of the test finish, and every read of BIST_RESULT
@@ -143,6 +150,11 @@ lines. ``make check-bad-cases`` runs all of them.
        (``sram_enable_tied.sed``), in the idle run
      - ``port A enabled without a write`` in all 16 wrappers, while none of
        the wrapper's own assertions fired
+   * - ``check-sram-bist-enable-bad-case``
+     - the small bench with port A's first BIST write in the cycle after
+       ``A_BIST_EN`` rises
+     - one error at edge 20 naming port A and the change to 1, the bench
+       fails
 
 Checks of the routed router
 ---------------------------

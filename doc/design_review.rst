@@ -401,9 +401,12 @@ takes only with ``rb_ack``, and ``state == RUN`` stuck at 1 in the BIST write
 enable writes word 0 once on entry, the same word that the first March
 element writes next, but breaks the datasheet's rule of no access one cycle
 around a change of ``A_BIST_EN``. The SRAM wrapper asserts that rule, but the
-sign-off bench is built without assertions, and the SRAM model does not check
-it. With the two runs extended the draw catches 28 of 30 and 18 of 20 mutants
-(formerly 16 of 20 of the control draw).
+sign-off bench is built without assertions. The bench's SRAM model now checks
+the rule as well (``make check-sram-bist-enable``), and a full ``+test=bist``
+run on a copy of the RTL with this mutation then fails, with the write on
+entry flagged in all 16 macros. With the two runs extended the draw catches
+28 of 30 and 18 of 20 mutants (formerly 16 of 20 of the control draw); the
+draw was not run again with the model's check.
 
 Status
 ------

@@ -353,6 +353,14 @@ module frymburk_rtr_tb;
         fail(receivers[p].errors.pop_front());
       end
     end
+    take_sram_errors();
+  endfunction
+
+  // Count what the memory model found at the macro pins
+  function automatic void take_sram_errors();
+    while (sram_errors.size() > 0) begin
+      fail(sram_errors.pop_front());
+    end
   endfunction
 
   function automatic void receive_side(input int p, input int now, input bit in_reset);
@@ -2588,6 +2596,7 @@ module frymburk_rtr_tb;
                    model.forwarded, model.delivered, model.dropped, model.discarded, model.ignored));
     note($sformatf("longest head latency %0d cycles, longest flit latency %0d cycles", model.head_latency_max,
                    model.flit_latency_max));
+    take_sram_errors();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2684,6 +2693,7 @@ module frymburk_rtr_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     core_reset_to = edge_count + 3;
+    sram_checks_armed = 1'b1;
     note("resets released");
     wait_links_up(LINK_TIMEOUT);
     note("links up");

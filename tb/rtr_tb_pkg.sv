@@ -18,6 +18,11 @@ package rtr_tb_pkg;
   // Set by the bench model of the macro, which the kit's model does not do
   bit sram_fault_hook = 1'b0;
 
+  // Pin rule checks of the bench model, armed by the bench at its first
+  // reset release, and their findings, which the bench counts as errors
+  bit sram_checks_armed = 1'b0;
+  string sram_errors [$];
+
   function automatic void stick_sram_bit(input int macro, input int bit_index, input logic value);
     stuck_bit_t entry;
     entry.macro = macro;

@@ -41,6 +41,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] a_out;
   logic [31:0] b_out;
   int macro;
+  string path;
 
   // Number this macro as BIST_RESULT does, from u_pair<k>.u_sram<j>_low or
   // _high in its instance path, or -1 where the path holds neither
@@ -81,7 +82,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   endfunction
 
   initial begin
-    macro = macro_number($sformatf("%m"));
+    path = $sformatf("%m");
+    macro = macro_number(path);
     rtr_tb_pkg::sram_fault_hook = 1'b1;
   end
 
@@ -124,6 +126,49 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     end else if (b_enable && b_read) begin
       b_out <= faulty(cells[b_address]);
     end
+  end
+
+  // Check the BIST_EN rule of the macro's datasheet (RM_IHPSG13_2P_256x32_c2_bm_bist, Operation Tables):
+  // no read, write or write-through one cycle before and after a port's BIST_EN changes. A change is an
+  // edge of the port's clock whose BIST_EN differs from the edge before, and the enable that the port
+  // selects must be low at both edges, as the SRAM wrapper asserts. An unknown enable counts as an access.
+  function automatic void check_bist_change(input string port, input logic bist_before, input logic bist_now,
+                                            input logic access_before, input logic access_now);
+    if ($isunknown(bist_now)) begin
+      rtr_tb_pkg::sram_errors.push_back($sformatf("%s port %s: %s_BIST_EN unknown", path, port, port));
+    end else if (bist_now !== bist_before && (access_before !== 1'b0 || access_now !== 1'b0)) begin
+      rtr_tb_pkg::sram_errors.push_back($sformatf(
+        "%s port %s: access within one cycle of %s_BIST_EN changing to %b (enable %b at the edge before, %b at the change)",
+        path, port, port, bist_now, access_before, access_now));
+    end
+  endfunction
+
+  // Start checking at the first edge after the bench releases its first
+  // reset, because the pins are unknown or arbitrary before it
+  logic a_bist_before;
+  logic a_access_before;
+  bit   a_armed_before = 1'b0;
+
+  always @(posedge a_clock) begin
+    if (rtr_tb_pkg::sram_checks_armed && a_armed_before) begin
+      check_bist_change("A", a_bist_before, A_BIST_EN, a_access_before, a_enable);
+    end
+    a_armed_before <= rtr_tb_pkg::sram_checks_armed;
+    a_bist_before <= A_BIST_EN;
+    a_access_before <= a_enable;
+  end
+
+  logic b_bist_before;
+  logic b_access_before;
+  bit   b_armed_before = 1'b0;
+
+  always @(posedge b_clock) begin
+    if (rtr_tb_pkg::sram_checks_armed && b_armed_before) begin
+      check_bist_change("B", b_bist_before, B_BIST_EN, b_access_before, b_enable);
+    end
+    b_armed_before <= rtr_tb_pkg::sram_checks_armed;
+    b_bist_before <= B_BIST_EN;
+    b_access_before <= b_enable;
   end
 
   assign A_DOUT = a_out;

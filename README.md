@@ -122,9 +122,11 @@ Open:
   and `dead_upstream` runs were extended to catch two more; all six of its
   former survivors are analysed there, four of them invisible at the pins and
   registers.
-* The SRAM model does not check the datasheet's rule of no access one cycle
-  around a change of `A_BIST_EN`; the wrapper's assertion does, but the
-  sign-off bench is built without assertions.
+* The bench's SRAM model checks the datasheet's rule of no access one cycle
+  around a change of `BIST_EN` (`make check-sram-bist-enable`) with the
+  reading that the BIST collar meets, an access at the change edge or the
+  edge before it. A stricter reading that also bars the next edge fails the
+  collar, whose first March write follows its one quiet cycle.
 * An orphaned output VC waits to be freed while its port's transmit side
   stays busy, and a credit pulse at a count of 128 that meets a spend is
   taken as a credit rather than counted as excess (doc/integration.rst,
