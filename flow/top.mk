@@ -23,6 +23,9 @@ export TOP_LOGIC_HEIGHT ?= 362.88
 TOP_LOOP_DENSITY ?= 0.42
 export TOP_LOOP_DENSITY
 export TOP_FENCE_GAP ?= 0.0
+# Share of the loop fence's Metal3 and Metal5 tracks that the global router may not use: the rows across the fence
+# were 80 to 88% used while the partitions' channels under it stayed under 14% in their lower half
+export TOP_FENCE_ROUTE_ADJUSTMENT ?= 0.25
 
 # Pins
 export TOP_NORTH_PIN_PITCH := 3.84
@@ -123,7 +126,7 @@ $(TOP_DIR)/droute.odb: $(TOP_DIR)/groute.odb flow/top_droute.tcl flow/top_extrac
 	$(call run_stage,$(TOP),$<,flow/top_droute.tcl,$(TOP_TREE))
 $(TOP_DIR)/fill.odb: $(TOP_DIR)/droute.odb flow/top_fill.tcl
 	$(call run_stage,$(TOP),$<,flow/top_fill.tcl,$(TOP_TREE))
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/fill.odb flow/top_eco.tcl flow/top_balance.tcl flow/top_extract.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/fill.odb flow/top_eco.tcl flow/top_balance.tcl flow/top_extract.tcl flow/top_fences.tcl
 	$(call run_stage,$(TOP),$<,flow/top_eco.tcl,$(TOP_TREE))
 $(TOP_DIR)/antenna_nets.txt: $(TOP_DIR)/eco.odb flow/antenna_nets.tcl
 	IN_DEF=$(TOP_DIR)/eco.def OUT_NETS=$@ MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \

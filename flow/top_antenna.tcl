@@ -17,6 +17,7 @@ close $file
 puts "top antenna: [llength $entries] pins to protect"
 
 remove_fillers
+reserve_fence_tracks
 global_route -start_incremental
 
 # Lift the logic that the routed repair legalized into the routing band, which holds only repeaters and diodes

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/top_fences.tcl
 
 # Open the fences, which have kept their logic together through placement. The tree's buffers belong to no fence,
 # so legalization would push them out of the loop fence, up to 400 um from their registers.
+reserve_fence_tracks
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }

@@ -53,6 +53,8 @@ set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
 # extracts at the rules' nominal capacitance, then route the changed nets
 source $::env(FLOW_DIR)/top_extract.tcl
 report_corner_slacks "top eco: after the routed repair"
+source $::env(FLOW_DIR)/top_fences.tcl
+reserve_fence_tracks
 global_route -start_incremental
 repair_design -slew_margin $::env(TOP_LATE_MARGIN) -cap_margin $::env(TOP_LATE_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_LATE_SETUP_MARGIN)

@@ -162,3 +162,35 @@ proc lift_off_partitions {} {
     }
     puts "top fences: $lifted cells over the partitions lifted to the logic band, $dropped dropped to the pin strip"
 }
+
+# Keep part of the loop fence's horizontal tracks out of the global router's reach, so that wires between the two
+# halves of the die take the partitions' channels under it and leave the fence to the loop's own nets. The fence's boxes are kept
+# on the block, because the clock tree stage removes the regions.
+proc reserve_fence_tracks {} {
+    set loop [$::block findRegion loop]
+    if {$loop ne "NULL"} {
+        set boxes {}
+        foreach box [$loop getBoundaries] {
+            lappend boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        }
+        set saved [odb::dbStringProperty_find $::block loop_fence]
+        if {$saved eq "NULL"} {
+            odb::dbStringProperty_create $::block loop_fence $boxes
+        } else {
+            $saved setValue $boxes
+        }
+    } else {
+        set saved [odb::dbStringProperty_find $::block loop_fence]
+        if {$saved eq "NULL"} {
+            error "top fences: no loop fence and no saved outline of it"
+        }
+        set boxes [$saved getValue]
+    }
+    foreach box $boxes {
+        foreach layer {Metal3 Metal5} {
+            set_global_routing_region_adjustment $box -layer $layer -adjustment $::env(TOP_FENCE_ROUTE_ADJUSTMENT)
+        }
+    }
+    puts "top fences: [format %.2f $::env(TOP_FENCE_ROUTE_ADJUSTMENT)] of Metal3 and Metal5 kept from the router in [llength $boxes] loop fence boxes"
+}

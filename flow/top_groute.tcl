@@ -83,6 +83,7 @@ check_placement -verbose
 # and even 0.3 on Metal2 and 0.15 on Metal3 leave overflow where the crossbar turns up into the logic band.
 set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
+reserve_fence_tracks
 global_route -congestion_report_file $reports/top_groute_congestion.rpt -verbose
 
 # Repair antennas with diodes, kept well under the limits because detailed routing lengthens some wires

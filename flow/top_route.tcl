@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/top_fences.tcl
 # Route once and report the overflow, which the routing band is sized to keep at zero
 set reports $::env(LEVEL_DIR)/reports
 file mkdir $reports
+reserve_fence_tracks
 global_route -congestion_report_file $reports/top_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts "top route: before repair"
