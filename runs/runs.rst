@@ -305,6 +305,17 @@ Top ``frymburk_rtr``
      - 0 (router)
      -
      - top_outline
+   * - A5d, as A5c with a quarter of the fence's Metal3 and Metal5 tracks
+       kept from the global router (8.99 mm2)
+     - 5d65408
+     - global route, stopped
+     - -2.888 after the repair at global route (flow)
+     - -2,554.331
+     -
+     - 18,003
+     -
+     -
+     - top_outline
    * - T8, new RTL, fence at 0.40, fill, extra and density rules
      - 0524e67
      - sign-off, FAIL (drc: fill off the grid; goal open)

@@ -393,7 +393,11 @@ used, while the channel's upper 50 um is at most 62% used and its lower
 35 um under 14%. A wire from a pin group to the crossbar strip over the
 other group ends at or above the partitions' edge, so it reaches the
 channel only by a detour down and back up, which the router takes only
-where the rows above are full.
+where the rows above are full. Step 5d (``5d65408``) took a quarter of the
+fence's Metal3 and Metal5 tracks from the global router, to push those wires
+down into the channels. The router overflowed by 18,003 tracks on the two
+layers instead, and setup after the repair at global route fell to -2.888
+ns (TNS -2,554 ns), so the step was stopped there and not kept.
 
 What remains untried: a partition whose crossbar output registers sit next
 to its pin group, so that the channel costs its input paths nothing; a
