@@ -316,6 +316,17 @@ Top ``frymburk_rtr``
      -
      -
      - top_outline
+   * - A5e, as A5c with the top synthesized against a black-box partition
+       (8.99 mm2)
+     - 5d65408
+     - global route after the clock tree, failed
+     - -2.345 after the repair at global route (flow)
+     - -358.535
+     -
+     - 7,635
+     -
+     -
+     - top_outline
    * - T8, new RTL, fence at 0.40, fill, extra and density rules
      - 0524e67
      - sign-off, FAIL (drc: fill off the grid; goal open)

@@ -399,6 +399,20 @@ down into the channels. The router overflowed by 18,003 tracks on the two
 layers instead, and setup after the repair at global route fell to -2.888
 ns (TNS -2,554 ns), so the step was stopped there and not kept.
 
+Step 5e synthesized the top with the partition as a black box without
+timing, as a clean checkout does before the partition's views exist
+(``make SYNTH_MACRO_LIBS= SYNTH_MACRO_LEFS= TOP_FENCE_ROUTE_ADJUSTMENT=0`` on
+the scripts of ``5d65408``), to take the partition's views out of the top
+netlist. Synthesis then reads -0.498 ns against its aim 2 ns short of the
+period, but the loop grows to 13,937 cells (12,567 before), its fence
+reaches 58 um over each routing band, and the route after the clock tree
+stops with 7,635 tracks of overflow. The router's own count states the
+limit of this outline::
+
+   [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to
+   (1346.4, 2086.6) um: 1590 nets must cross its edge, and at these settings
+   the router counts 1664 tracks across it.
+
 What remains untried: a partition whose crossbar output registers sit next
 to its pin group, so that the channel costs its input paths nothing; a
 repair of the top's routed layout that extracts at the slow corner's
