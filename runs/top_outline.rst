@@ -293,6 +293,12 @@ above the partitions. Attempt 4 frees the middle of the partitions' edge and
 fits the outline, but then every wire between the two halves of the die
 crosses the fence, and the 363 um of the logic band and the partitions'
 75 um channels carry them and the loop only at a routed slack of -0.63 ns.
+Within 9.0 mm2 the top has about 376 um above the partitions, which is
+about 1,790 tracks of Metal3 and Metal5 across any upright cut, and in
+attempt 5 about 1,600 nets cross the cut beside a pin group (step 5e). Any
+outline of this architecture within 9.0 mm2 therefore routes its middle at
+close to nine tenths of its horizontal tracks, unless the wires between the
+halves of the die or inside the loop become fewer.
 Step 4g took the whole chain from a clean checkout of ``fa00d12``, as a
 release would: the partition built with the 98 um channel and a setup repair
 on its routed layout, the top synthesized against that partition's views,
