@@ -123,6 +123,16 @@ Partition ``rtr_port_pair``
      - 0
      -
      - fill
+   * - P11, whole run on P9's layout with the fill moved onto the grid
+     - b05406a
+     - sign-off, PASS
+     - +0.125 (sign-off)
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 931,152
+     - partition_signoff
    * - P10, partition of the mirrored outline (attempt 4), not kept
      - fa00d12
      - sign-off, PASS
@@ -357,6 +367,16 @@ Top ``frymburk_rtr``
      - 0
      -
      - top_signoff
+   * - T9, whole run on T8's layout with the fill moved onto the grid
+     - 852a14a
+     - sign-off, OPEN (goals only)
+     - +0.343 (sign-off)
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 445,542
+     - top_signoff
    * - R1, make release in a clean checkout
      - cb38c7f
      - sign-off, FAIL (goals only, after the partition's rerun)
@@ -404,6 +424,20 @@ limits was an old one, and its rerun with the current copy gave SIGNOFF PASS wit
 in 10 minutes. A second release run of the top in the same checkout then
 passed 30 checks and failed only ``goals``. Every own check and every bad
 case passed in R1.
+
+P11 and T9 are whole runs of both levels on the main build, on the layouts
+of P9 and T8 with the fill moved onto the grid, one after the other and with
+nothing else on the machine. The partition's GDS had changed since P9, so
+the top's ``lvs`` needs a passing run of the partition on it (an earlier
+start of T9 stopped there with an error, and P11 was run first). T9 is the
+first whole run of the top with the kit's extra rules since the fill was
+mended: the main, extra and density rules found no marker in 1,936 s, and
+every check passed but the open die-area goal (``SIGNOFF OPEN``, 30 checks
+passed, 32 minutes). Its bench runs used the SRAM model that checks the
+datasheet's rule around ``BIST_EN`` (commit ``4346492``), on the RTL and in
+the gate-level runs on both netlists (24 of 24), and its mutant draw
+caught 27 of 30 and 20 of 20 control mutants (90% and 100%; T8 had 90% and
+95%).
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

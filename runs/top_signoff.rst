@@ -262,3 +262,35 @@ run of the top then gave:
    SIGNOFF FAIL frymburk_rtr (not signed off): 30 passed; failed: goals
 
 The top's figures in R1 equal those of T8.
+
+T9: a whole run on the mended fill
+----------------------------------
+
+T9 ran the whole sign-off of the top (``signoff run
+signoff/frymburk_rtr.toml``, sources of ``852a14a``) on the layout of T8
+with the fill on the grid, after the partition's whole run P11 on its GDS
+with the same fill had passed. A first start of T9 before P11 stopped in
+``lvs`` with an error, because the partition's last passing run was on its
+GDS before the fill was mended. T9 is the first whole run of the top with
+the kit's extra rules since then, and its bench runs used the SRAM model
+that checks the datasheet's rule around ``BIST_EN``:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 254 s
+   PASS  mutants      2 of 2 items passed, 609 s
+   PASS  lvs          10 of 10 items passed, 862 s
+   PASS  drc          3 of 3 items passed, 1936 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+         fail die_area_um2: 1.0017e+07 (at most 9e+06) [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN frymburk_rtr (not signed off): 30 passed; open: goals
+
+Every part of the extra rules completed with no marker (the longest in
+1,170 s), and so did the main and density decks. The mutant draw caught 27
+of 30 mutants and all 20 of the control draw (90% and 100%; T8 had 90% and
+95%): the BIST write on entry, which the draw of T8 and an earlier start of
+T9 had left as a control survivor, now breaks the model's check. The top's
+figures equal those of T8. The run took 32 minutes with nothing else on the
+machine, against 2.3 hours for T8e's DRC alone beside layout runs.
