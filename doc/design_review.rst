@@ -382,7 +382,10 @@ release the third. The fourth, BIST write pins driven outside the test,
 changes no result at the pins but breaks the SRAM wrapper's own assertion,
 which ``make check-sram-enables`` runs: 304 assertion failures on the mutant,
 none on the RTL. The sign-off bench is built without assertions, so the draw
-still lists it.
+of T8 still lists it. The bench's SRAM model now checks the datasheet's rule
+around ``BIST_EN`` itself, which this mutant breaks on BIST entry, and the
+draw of the whole run T9 catches it: three survivors, and all 20 control
+mutants caught.
 
 The partition's mutant draw leaves six survivors, each worked through on a
 copy of the RTL with the mutation applied. Two are seen at the registers and
@@ -404,9 +407,10 @@ around a change of ``A_BIST_EN``. The SRAM wrapper asserts that rule, but the
 sign-off bench is built without assertions. The bench's SRAM model now checks
 the rule as well (``make check-sram-bist-enable``), and a full ``+test=bist``
 run on a copy of the RTL with this mutation then fails, with the write on
-entry flagged in all 16 macros. With the two runs extended the draw catches
-28 of 30 and 18 of 20 mutants (formerly 16 of 20 of the control draw); the
-draw was not run again with the model's check.
+entry flagged in all 16 macros. With the two runs extended the draw caught
+28 of 30 and 18 of 20 mutants (formerly 16 of 20 of the control draw), and
+with the model's check the draw of the whole run P12 catches 28 of 30 and 19
+of 20: the survivors left are the two gate enables and ``rb_rdata``.
 
 Status
 ------

@@ -133,6 +133,16 @@ Partition ``rtr_port_pair``
      - 0
      - 931,152
      - partition_signoff
+   * - P12, P11 again with the SRAM model's BIST_EN check in the bench
+     - 28e8973
+     - sign-off, PASS
+     - +0.125 (sign-off)
+     - 0
+     - +0.119
+     - 0
+     - 0
+     - 931,152
+     - partition_signoff
    * - P10, partition of the mirrored outline (attempt 4), not kept
      - fa00d12
      - sign-off, PASS
@@ -437,7 +447,8 @@ passed, 32 minutes). Its bench runs used the SRAM model that checks the
 datasheet's rule around ``BIST_EN`` (commit ``4346492``), on the RTL and in
 the gate-level runs on both netlists (24 of 24), and its mutant draw
 caught 27 of 30 and 20 of 20 control mutants (90% and 100%; T8 had 90% and
-95%).
+95%). P12 repeated the partition's whole run with that model: SIGNOFF PASS,
+30 checks, with 28 of 30 and 19 of 20 control mutants caught.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

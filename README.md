@@ -14,23 +14,23 @@ register file and BIST control.
 ![Routed top (T8), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS, in its whole
-run P9 and under the release bars in run R1. The top `frymburk_rtr` is not
-signed off: its die is 10.02 mm2 against the specification's 9.0 mm2, a goal
-that stands open in `signoff/pending`. Under the release bars (run R1), which
-admit no open item, the top passes every other check of the sign-off command
-(30 checks), so release 1.0 is not tagged. The whole run T8, the first at the
-top with the kit's extra rules, also failed one DRC rule on fill squares
-off the 5 nm grid. The mended fill passed the main and density rules in R1,
-and the main, extra and density rules in a DRC run alone (T8e, after a first
-such run, T8d, lost one part of the extra rules to the memory limit).
+runs P9 and P12 and under the release bars in run R1. The top `frymburk_rtr`
+is not signed off: its die is 10.02 mm2 against the specification's 9.0 mm2,
+a goal that stands open in `signoff/pending`. In the whole run T9, with the
+kit's main, extra and density rules on the filled GDS, the top passes every
+other check of the sign-off command (30 checks, `SIGNOFF OPEN`), and so it
+did under the release bars in R1, which admit no open item, so release 1.0
+is not tagged.
 
 R1 is `make release` in a clean checkout of commit `cb38c7f`, which rebuilt
 both levels to the same layouts as P9 and T8, bit for bit, and to the same
 GDS with the mended fill as those of the main build.
 Every own check and bad case passed in it as well, including the scan shift
 through all ten chains, the memory BIST on the final netlists, the hand-off
-constraints and the current density of both grids. The run table is
-[runs/runs.rst](runs/runs.rst).
+constraints and the current density of both grids. P12 and T9 are whole runs
+on those layouts, with the bench's SRAM model that checks the datasheet's
+rule around `BIST_EN` (sources of `852a14a` for T9 and `28e8973` for P12).
+The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ those of commit `0524e67`; later commits changed only the fill and records.
 | throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T8 |
 | head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T8 |
 | RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T8, CI |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 95% | sign-off T8, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T9, CI |
 | partition size | about 16,000 cells | 16,008 (52 table entries) | partition synthesis, runs/dest_entries.rst |
 | top's own logic after synthesis | about 16,000, at most 32,000 | 19,666 | sign-off T8 |
 | partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P9 |
@@ -55,7 +55,7 @@ those of commit `0524e67`; later commits changed only the fill and records.
 | static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.153% and 0.276% | sign-off P9, T8 |
 | current density in the supply grids | the kit's DC limits | worst element at 14.6% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
 | standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.1% and 28.7% (5.3, 37.9 and 131.7 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main and density rules; the extra rules passed on the partition (P9, and P9d on the mended fill) and, at the top, on every rule but the fill's grid (T8) and on the mended fill in a DRC run alone (T8e) | sign-off P9, T8, T8e, R1 |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P12, T9, R1 |
 | partition utilization | 52% | 53.4% with fill and ties (sign-off) | P9 |
 | top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.2%; 21.2% (open) | `make top-utilization` on T8 |
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
@@ -104,24 +104,23 @@ Open:
   routes that top without violations once the top's TopMetal1 straps are
   narrowed to free Metal2 and Metal4, but setup stays 0.95 ns short in the
   flow, and between two netlists of one RTL this outline's slack moves by
-  0.8 ns. It is not adopted; runs/top_outline.rst, attempts 4 and 5, says
-  what remains to try.
+  0.8 ns. About 1,600 nets cross the middle of its die, where the router
+  counts about 1,660 tracks. It is not adopted; runs/top_outline.rst,
+  attempts 4 and 5, says what remains to try.
 * `top-utilization-whole`: the top's own logic fills 21.2% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
   Over its placeable rows it fills 49.2%.
 * Release 1.0: R1 fails the release bars at the top on the open goal alone,
   so no release is tagged.
-* No second whole run of the top with the kit's extra rules was made after
-  the fill was mended; its DRC alone passed the main, extra and density
-  rules (T8e), as the partition's did (P9d).
-* The top's mutant draw leaves four survivors, analysed on the review page:
-  three change nothing at the pins or registers and one is caught by
-  `make check-sram-enables`. The partition's draw leaves two of 30 and two
-  of 20 control mutants (93% and 90%, over the limits) once the `errors`
-  and `dead_upstream` runs were extended to catch two more; all six of its
-  former survivors are analysed there, four of them invisible at the pins and
-  registers.
+* The top's mutant draw leaves three survivors (T9), analysed on the review
+  page: none changes anything at the pins or registers. The fourth of T8's
+  draw, a BIST write on entry, is now caught by the bench's SRAM model. The
+  partition's draw leaves two of 30 and one of 20 control mutants (93% and
+  95%, P12, over the limits), after the `errors` and `dead_upstream` runs
+  were extended to catch two more and the SRAM model a third; all six of its
+  former survivors are analysed there, and the three left change nothing at
+  the pins or registers.
 * The bench's SRAM model checks the datasheet's rule of no access one cycle
   around a change of `BIST_EN` (`make check-sram-bist-enable`) with the
   reading that the BIST collar meets, an access at the change edge or the
