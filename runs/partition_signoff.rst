@@ -182,3 +182,26 @@ lay on the old straps' ends; with the points written anew by
 Setup fell from +0.125 ns (P9) to +0.065 ns; the worst paths run from the
 crossbar inputs to the output registers, through a hold pad. The record file
 of this commit keeps P9's figures, because P10's layout is not the kept one.
+
+P11 and P12: whole runs on the mended fill
+------------------------------------------
+
+The partition's GDS changed after P9 when the fill squares were moved onto
+the 5 nm grid, so P11 ran the whole sign-off again on the main build's
+layout of P9 with that fill (sources of ``b05406a``), ahead of the top's
+whole run T9, whose ``lvs`` and ``levels`` need a passing run of the
+partition on the same GDS. P12 repeated it after the bench's SRAM model
+gained its check of the datasheet's rule around ``BIST_EN`` (sources of
+``28e8973``). Both gave ``SIGNOFF PASS rtr_port_pair: 30 passed`` in about
+18 minutes, with P9's figures and the kit's main, extra and density rules
+clean. P12's mutant draw:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 311 s
+         note: survivor 26 (all): rtl/rtr_in_port.sv:483: u_in_port1.count_drop_full inverted in ...
+         note: survivor 29 (all): rtl/rtr_pair_regs.sv:160: u_pair_regs.rb_rdata is never reset
+         note: survivor 101 (control): rtl/rtr_out_port.sv:121: u_out_port0.ready_sample stuck at 0 in ...
+
+28 of 30 and 19 of 20 control mutants are caught; the BIST write on entry,
+a survivor before, now breaks the model's check.
