@@ -163,6 +163,7 @@ The test command, which CI runs, is
 | `make top-gds` | the top from synthesis to filled GDS on the partition's views (about twelve minutes); run it after the partition's targets, in a make call of its own, because the top's synthesis reads the partition's timing view when it exists |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF, hand-off SDC and link-pin order in `build/handoff` |
 | `make top-growth` | the top's cell growth by stage, kind and place |
+| `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr` | each level's routed timing with its fill squares as grounded wires, against the same layout without them |
 | `make check-netlists` | the own netlist checks (doc/checks.rst) |
 | `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints and the current density on the routed layouts |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and every own check with its bad case |
