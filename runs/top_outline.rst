@@ -423,8 +423,12 @@ What remains untried: a partition whose crossbar output registers sit next
 to its pin group, so that the channel costs its input paths nothing; a
 repair of the top's routed layout that extracts at the slow corner's
 capacitance, so that it aims where sign-off measures; a repair at global
-route in two passes, the first aimed within reach; and a smaller loop by a
-change of the RTL.
+route in two passes, the first aimed within reach; and fewer wires across
+the middle by a change of the RTL. Of a partition's 401 north pins, 272 are
+the crossbar's inputs and outputs and 77 the register bus (``rb_wdata`` and
+``rb_rdata`` alone 64), so a narrower register bus would take at most about
+150 of the 1,590 nets off the cut of step 5e; the rest must come from the
+loop itself.
 
 Not checked
 -----------
