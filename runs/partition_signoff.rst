@@ -192,7 +192,7 @@ layout of P9 with that fill (sources of ``b05406a``), ahead of the top's
 whole run T9, whose ``lvs`` and ``levels`` need a passing run of the
 partition on the same GDS. P12 repeated it after the bench's SRAM model
 gained its check of the datasheet's rule around ``BIST_EN`` (sources of
-``28e8973``). Both gave ``SIGNOFF PASS rtr_port_pair: 30 passed`` in about
+``886533a``). Both gave ``SIGNOFF PASS rtr_port_pair: 30 passed`` in about
 18 minutes, with P9's figures and the kit's main, extra and density rules
 clean. P12's mutant draw:
 

@@ -134,7 +134,7 @@ Partition ``rtr_port_pair``
      - 931,152
      - partition_signoff
    * - P12, P11 again with the SRAM model's BIST_EN check in the bench
-     - 28e8973
+     - 886533a
      - sign-off, PASS
      - +0.125 (sign-off)
      - 0

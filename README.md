@@ -29,7 +29,7 @@ Every own check and bad case passed in it as well, including the scan shift
 through all ten chains, the memory BIST on the final netlists, the hand-off
 constraints and the current density of both grids. P12 and T9 are whole runs
 on those layouts, with the bench's SRAM model that checks the datasheet's
-rule around `BIST_EN` (sources of `852a14a` for T9 and `28e8973` for P12).
+rule around `BIST_EN` (sources of `852a14a` for T9 and `886533a` for P12).
 The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
