@@ -397,6 +397,16 @@ Top ``frymburk_rtr``
      - 0
      - 445,542
      - top_signoff
+   * - R2, make release in a clean checkout
+     - fcfd0ea
+     - sign-off, FAIL (goals only)
+     - +0.343 (sign-off)
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 445,542
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -449,6 +459,14 @@ the gate-level runs on both netlists (24 of 24), and its mutant draw
 caught 27 of 30 and 20 of 20 control mutants (90% and 100%; T8 had 90% and
 95%). P12 repeated the partition's whole run with that model: SIGNOFF PASS,
 30 checks, with 28 of 30 and 19 of 20 control mutants caught.
+
+R2 is ``make release`` with 8 threads in a clean checkout of ``fcfd0ea``,
+the last commit of the outline's attempt 5, the SRAM model's check and the
+records of P12 and T9. It rebuilt both levels from synthesis to the same
+DEF and GDS files as the main build, bit for bit. The partition gave
+SIGNOFF PASS with 30 checks, the top passed 30 checks and failed only
+``goals`` on the open die area, and every own check and bad case passed;
+the whole call took 58 minutes.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

@@ -19,14 +19,14 @@ is not signed off: its die is 10.02 mm2 against the specification's 9.0 mm2,
 a goal that stands open in `signoff/pending`. In the whole run T9, with the
 kit's main, extra and density rules on the filled GDS, the top passes every
 other check of the sign-off command (30 checks, `SIGNOFF OPEN`), and so it
-did under the release bars in R1, which admit no open item, so release 1.0
+does under the release bars in R2, which admit no open item, so release 1.0
 is not tagged.
 
-R1 is `make release` in a clean checkout of commit `cb38c7f`, which rebuilt
-both levels to the same layouts as P9 and T8, bit for bit, and to the same
-GDS with the mended fill as those of the main build.
-Every own check and bad case passed in it as well, including the scan shift
-through all ten chains, the memory BIST on the final netlists, the hand-off
+R2 is `make release` in a clean checkout of commit `fcfd0ea`, which rebuilt
+both levels to the same layouts as P9 and T8 with the fill on the grid, bit
+for bit, in 58 minutes on 8 threads (R1 did the same at `cb38c7f`). Every own
+check and bad case passed in it as well, including the scan shift through
+all ten chains, the memory BIST on the final netlists, the hand-off
 constraints and the current density of both grids. P12 and T9 are whole runs
 on those layouts, with the bench's SRAM model that checks the datasheet's
 rule around `BIST_EN` (sources of `852a14a` for T9 and `886533a` for P12).
@@ -55,7 +55,7 @@ those of commit `0524e67`; later commits changed only the fill and records.
 | static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.153% and 0.276% | sign-off P9, T8 |
 | current density in the supply grids | the kit's DC limits | worst element at 14.6% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
 | standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.1% and 28.7% (5.3, 37.9 and 131.7 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P12, T9, R1 |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P12, T9, R2 |
 | partition utilization | 52% | 53.4% with fill and ties (sign-off) | P9 |
 | top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.2%; 21.2% (open) | `make top-utilization` on T8 |
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
@@ -111,7 +111,7 @@ Open:
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
   Over its placeable rows it fills 49.2%.
-* Release 1.0: R1 fails the release bars at the top on the open goal alone,
+* Release 1.0: R2 fails the release bars at the top on the open goal alone,
   so no release is tagged.
 * The top's mutant draw leaves three survivors (T9), analysed on the review
   page: none changes anything at the pins or registers. The fourth of T8's
