@@ -14,7 +14,7 @@ register file and BIST control.
 ![Routed top (T8), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS, in its whole
-runs P9 and P12 and under the release bars in run R1. The top `frymburk_rtr`
+runs P9 and P12 and under the release bars in runs R1 and R2. The top `frymburk_rtr`
 is not signed off: its die is 10.02 mm2 against the specification's 9.0 mm2,
 a goal that stands open in `signoff/pending`. In the whole run T9, with the
 kit's main, extra and density rules on the filled GDS, the top passes every
@@ -37,7 +37,8 @@ The run table is [runs/runs.rst](runs/runs.rst).
 Figures come from the layouts built from the sources of commit `cb38c7f`
 (partition run P9, top run T8, run R1, and the own checks on those
 layouts) unless a row names another run. The layouts are
-those of commit `0524e67`; later commits changed only the fill and records.
+those of commit `0524e67`; later commits changed only the fill, the bench's
+SRAM model and records, and R2 rebuilt the same layouts at `fcfd0ea`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -84,9 +85,10 @@ Closed:
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P9, and under the release bars in R1); the
-  top passing every check of the sign-off command but the open die-area goal
-  under the release bars (R1); and every own script and bad case run on the
+* SIGNOFF PASS of the partition (P9 and P12, and under the release bars in
+  R1 and R2); the top passing every check of the sign-off command but the
+  open die-area goal, in a whole run with the kit's extra rules (T9) and
+  under the release bars (R2); and every own script and bad case run on the
   final layouts in a clean checkout (doc/checks.rst).
 
 Open:
