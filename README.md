@@ -38,7 +38,8 @@ Figures come from the layouts built from the sources of commit `cb38c7f`
 (partition run P9, top run T8, run R1, and the own checks on those
 layouts) unless a row names another run. The layouts are
 those of commit `0524e67`; later commits changed only the fill, the bench's
-SRAM model and records, and R2 rebuilt the same layouts at `fcfd0ea`.
+SRAM model, the own checks' targets and records, and R2 rebuilt the same
+layouts at `fcfd0ea`.
 
 | target | limit | measured | run |
 |---|---|---|---|
