@@ -50,6 +50,7 @@ ci:
 	$(MAKE) synth-frymburk_rtr
 	$(SIGNOFF) signoff/frymburk_rtr.toml --early $(BUILD)/frymburk_rtr/synth.v --out $(BUILD)/signoff-early/frymburk_rtr-synth
 	$(MAKE) check-scan-rtr_port_pair check-gating-rtr_port_pair check-gating-chip check-sram-enables check-sram-bist-enable
+	$(MAKE) check-dead-cells-placed
 	$(MAKE) check-bad-cases
 	@echo "ci: every step passed"
 
@@ -73,9 +74,40 @@ release:
 
 # The own checks of the routed router, and their bad cases
 .PHONY: check-routed check-routed-bad-cases
-check-routed: check-netlists check-flat-timing check-power-workloads check-current-density check-handoff-sdc
+check-routed: check-netlists check-flat-timing check-power-workloads check-current-density check-handoff-sdc \
+	check-dead-cells
 check-routed-bad-cases: check-flat-timing-bad-case check-flat-skew-bad-case check-power-workloads-bad-case \
-	check-current-density-bad-case check-handoff-sdc-bad-case handoff-pin-order-bad-case
+	check-current-density-bad-case check-handoff-sdc-bad-case handoff-pin-order-bad-case check-dead-cells-bad-case
+
+# Cells whose outputs reach nothing, in each level's final layout
+DEAD_CELLS_LEFS_$(PARTITION) := $(SC_LEF) $(MACRO_LEFS_$(PARTITION))
+DEAD_CELLS_LEFS_$(TOP) := $(SC_LEF) $(MACRO_LEFS_$(TOP))
+dead_cells = python3 checks/dead_cells.py --name $(1) --def $(2) $(addprefix --lef ,$(DEAD_CELLS_LEFS_$(1)))
+
+.PHONY: check-dead-cells check-dead-cells-bad-case
+check-dead-cells:
+	@status=0; \
+	$(foreach level,$(LEVELS),$(call dead_cells,$(level),$(BUILD)/$(level)/final.def) || status=1; ) \
+	exit $$status
+
+# The same on the partition's stitched placement, which continuous integration builds
+.PHONY: check-dead-cells-placed
+check-dead-cells-placed: $(BUILD)/$(PARTITION)/7_stitch.odb
+	$(call dead_cells,$(PARTITION),$(BUILD)/$(PARTITION)/7_stitch.def)
+
+# The partition's final layout with one tie cell added that drives nothing
+DEAD_CELLS_BAD_DIR := $(CHECK_DIR)/dead-cells-bad-case
+
+check-dead-cells-bad-case:
+	rm -rf $(DEAD_CELLS_BAD_DIR)
+	mkdir -p $(DEAD_CELLS_BAD_DIR)
+	sed -f tests/cases/dead_cell.sed $(BUILD)/$(PARTITION)/final.def > $(DEAD_CELLS_BAD_DIR)/final.def
+	status=0; \
+	$(call dead_cells,$(PARTITION),$(DEAD_CELLS_BAD_DIR)/final.def) > $(DEAD_CELLS_BAD_DIR)/run.log 2>&1 || status=1; \
+	cat $(DEAD_CELLS_BAD_DIR)/run.log; \
+	$(call caught,check-dead-cells-bad-case,$(DEAD_CELLS_BAD_DIR)/run.log,\
+		--require '^dead cells $(PARTITION): dead_tie \(sg13g2_tielo\) drives nothing$$' \
+		--require '^dead cells $(PARTITION): FAIL. 1 cells drive nothing \(1 sg13g2_tielo\)$$')
 
 # Current density of each level's supply grid in its sign-off IR run, on the level's final layout: the top's
 # TopMetal2 with the vias beneath it, the partition's TopMetal1 straps with theirs
