@@ -16,6 +16,14 @@ report_checks -corner fast -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) 
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/dead_cells.tcl
+lassign [remove_dead_cells $block] removed touched
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $removed cells removed that drove nothing"
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/$::env(STAGE)_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \

@@ -58,8 +58,7 @@ puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
 # Routing tracks on the cells' grid
 source $::env(FLOW_DIR)/tracks.tcl
 
-# Give every tied pin a tie cell of its own, placed beside it, because a shared tie cell drives a long net
-# with a slow edge into reset pins and SRAM inputs
+# Give every tied pin a tie cell of its own, placed beside it, so that no tie net runs across the partition
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_LOW_PORT)
 repair_tie_fanout -separation $::env(TIE_SEPARATION) $::env(TIE_HIGH_PORT)
 

@@ -107,11 +107,11 @@ $(PARTITION_DIR)/3_pins.odb: $(PARTITION_DIR)/2_macros.odb flow/pins.tcl flow/pi
 	$(call run_stage,$(PARTITION),$<,flow/pins.tcl)
 $(PARTITION_DIR)/4_pdn.odb: $(PARTITION_DIR)/3_pins.odb flow/pdn.tcl
 	$(call run_stage,$(PARTITION),$<,flow/pdn.tcl)
-$(PARTITION_DIR)/5_scan.odb: $(PARTITION_DIR)/4_pdn.odb flow/scan_swap.tcl
+$(PARTITION_DIR)/5_scan.odb: $(PARTITION_DIR)/4_pdn.odb flow/scan_swap.tcl flow/dead_cells.tcl
 	$(call run_stage,$(PARTITION),$<,flow/scan_swap.tcl)
 $(PARTITION_DIR)/6_place.odb: $(PARTITION_DIR)/5_scan.odb flow/place.tcl flow/placed_checks.tcl constraints/$(PARTITION).sdc
 	$(call run_stage,$(PARTITION),$<,flow/place.tcl)
-$(PARTITION_DIR)/7_stitch.odb: $(PARTITION_DIR)/6_place.odb flow/scan_stitch.tcl flow/scan_trace.tcl flow/placed_checks.tcl
+$(PARTITION_DIR)/7_stitch.odb: $(PARTITION_DIR)/6_place.odb flow/scan_stitch.tcl flow/scan_trace.tcl flow/placed_checks.tcl flow/dead_cells.tcl
 	$(call run_stage,$(PARTITION),$<,flow/scan_stitch.tcl)
 # Every stage after the stitch is timed at both corners, and every stage after the tree with propagated clocks.
 # The settings go on the command line, because target variables would pass to the earlier stages too.
@@ -126,7 +126,7 @@ $(PARTITION_DIR)/10_route.odb: $(PARTITION_DIR)/9_groute.odb flow/route.tcl
 	$(call run_stage,$(PARTITION),$<,flow/route.tcl,$(PARTITION_TREE))
 $(PARTITION_DIR)/11_fill.odb: $(PARTITION_DIR)/10_route.odb flow/fill.tcl
 	$(call run_stage,$(PARTITION),$<,flow/fill.tcl,$(PARTITION_TREE))
-$(PARTITION_DIR)/12_eco.odb: $(PARTITION_DIR)/11_fill.odb flow/eco.tcl
+$(PARTITION_DIR)/12_eco.odb: $(PARTITION_DIR)/11_fill.odb flow/eco.tcl flow/dead_cells.tcl
 	$(call run_stage,$(PARTITION),$<,flow/eco.tcl,$(PARTITION_TREE))
 $(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/12_eco.odb flow/final.tcl
 	$(call run_stage,$(PARTITION),$<,flow/final.tcl,$(PARTITION_TREE))

@@ -137,6 +137,11 @@ dict for {clock count} $::env(SCAN_CHAINS) {
     incr first_chain $count
 }
 
+# Remove the cells that only drove the flops' own scan inputs
+source $::env(FLOW_DIR)/dead_cells.tcl
+lassign [remove_dead_cells $block] removed
+puts "scan: $removed cells removed that drove nothing"
+
 # Buffer any long chain link, then legalize
 estimate_parasitics -placement
 repair_design

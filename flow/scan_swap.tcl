@@ -55,5 +55,10 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $opened clock gates opened by scan_mode"
 
+# Remove the tie cells that the opened clock gates no longer use
+source $::env(FLOW_DIR)/dead_cells.tcl
+lassign [remove_dead_cells $block] removed
+puts "scan: $removed cells removed that drove nothing"
+
 global_connect
 save_stage $::env(STAGE)

@@ -84,7 +84,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(PARTITION_LIB) $(PARTITION_LEF) f
 	$(call run_stage,$(TOP),,flow/top_floorplan.tcl)
 $(TOP_DIR)/pins.odb: $(TOP_DIR)/floorplan.odb flow/top_pins.tcl
 	$(call run_stage,$(TOP),$<,flow/top_pins.tcl)
-$(TOP_DIR)/scan.odb: $(TOP_DIR)/pins.odb flow/scan_swap.tcl
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/pins.odb flow/scan_swap.tcl flow/dead_cells.tcl
 	$(call run_stage,$(TOP),$<,flow/scan_swap.tcl)
 $(TOP_DIR)/regions.odb: $(TOP_DIR)/scan.odb flow/top_regions.tcl flow/top_groups.tcl
 	$(call run_stage,$(TOP),$<,flow/top_regions.tcl)
@@ -113,7 +113,7 @@ $(TOP_DIR)/droute.odb: $(TOP_DIR)/groute.odb flow/top_droute.tcl flow/top_extrac
 	$(call run_stage,$(TOP),$<,flow/top_droute.tcl,$(TOP_TREE))
 $(TOP_DIR)/fill.odb: $(TOP_DIR)/droute.odb flow/top_fill.tcl
 	$(call run_stage,$(TOP),$<,flow/top_fill.tcl,$(TOP_TREE))
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/fill.odb flow/top_eco.tcl flow/top_balance.tcl flow/top_extract.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/fill.odb flow/top_eco.tcl flow/top_balance.tcl flow/top_extract.tcl flow/dead_cells.tcl
 	$(call run_stage,$(TOP),$<,flow/top_eco.tcl,$(TOP_TREE))
 $(TOP_DIR)/antenna_nets.txt: $(TOP_DIR)/eco.odb flow/antenna_nets.tcl
 	IN_DEF=$(TOP_DIR)/eco.def OUT_NETS=$@ MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \

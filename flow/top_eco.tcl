@@ -46,6 +46,20 @@ if {$::env(TOP_ECO_REPAIR) eq ""} {
     error "top eco: TOP_ECO_REPAIR names no repair of routed timing"
 }
 {*}$::env(TOP_ECO_REPAIR)
+
+# Remove the buffers that the repair left without loads, and route the nets that fed them again
+source $::env(FLOW_DIR)/dead_cells.tcl
+global_route -start_incremental
+lassign [remove_dead_cells $block] removed touched
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/top_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+puts "top eco: $removed cells removed that drove nothing, [llength $touched] nets routed again"
 check_antennas
 
 # Fail on a signal net that has pins to join and no wire

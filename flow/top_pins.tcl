@@ -122,9 +122,9 @@ foreach name $order {
 puts [format "top pins: %d pins on the north edge from x %.2f to %.2f um, clk at %.2f um" [llength $order] \
     $first [expr {$first + ([llength $order] - 1) * $pitch}] [expr {$first + [llength $write] * $pitch}]]
 
-# Buffer each north port but the clocks and test controls in the top row, unless it meets only a buffer already. The
-# port keeps its net, so that the netlist and the parasitics name it alike, and every other pin on it moves behind
-# the buffer.
+# Buffer each north port but the clocks and test controls in the top row, unless nothing reads it or it meets only a
+# buffer already. The port keeps its net, so that the netlist and the parasitics name it alike, and every other pin
+# on it moves behind the buffer.
 set top_row NULL
 foreach row [$block getRows] {
     if {$top_row eq "NULL" || [lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
@@ -137,7 +137,8 @@ foreach name $order {
     set term [$block findBTerm $name]
     set port_net [$term getNet]
     set pins [$port_net getITerms]
-    set plain [expr {[llength $pins] > 0}]
+    if {[llength $pins] == 0} continue
+    set plain 1
     foreach pin $pins {
         set buffer_pin [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]
         if {!$buffer_pin || [$pin isOutputSignal] != ([$term getIoType] eq "OUTPUT")} {
