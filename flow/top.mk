@@ -48,6 +48,7 @@ export TOP_PDN_TAP_HEIGHT := 10.0
 export TOP_PLACE_DENSITY := 0.62
 export TOP_SCAN_FANOUT := 8
 export TOP_SCAN_BUFFER := sg13g2_buf_4
+export TOP_SCAN_ROOT_BUFFER := sg13g2_buf_16
 export TOP_RESET_FANOUT := 8
 export TOP_RESET_BUFFER := sg13g2_buf_8
 

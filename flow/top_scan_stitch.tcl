@@ -135,11 +135,13 @@ foreach pair {0 1 2 3} {
 puts "top scan: partition chains on scan_out\[7:0\]"
 
 # Drive scan_en through a tree of buffers, each placed at the middle of its loads
-lassign [build_tree [$block findNet scan_en] scan_en_tree $::env(TOP_SCAN_BUFFER) $::env(TOP_SCAN_FANOUT)] loads buffers levels
+lassign [build_tree [$block findNet scan_en] scan_en_tree $::env(TOP_SCAN_BUFFER) $::env(TOP_SCAN_FANOUT) \
+    $::env(TOP_SCAN_ROOT_BUFFER)] loads buffers levels
 puts "top scan: scan_en has $loads loads and drives $buffers buffers in $levels levels"
 
 # Drive scan_mode the same way, because repair sees it held constant and leaves its slew alone
-lassign [build_tree [$block findNet scan_mode] scan_mode_tree $::env(TOP_SCAN_BUFFER) $::env(TOP_SCAN_FANOUT)] loads buffers levels
+lassign [build_tree [$block findNet scan_mode] scan_mode_tree $::env(TOP_SCAN_BUFFER) $::env(TOP_SCAN_FANOUT) \
+    $::env(TOP_SCAN_ROOT_BUFFER)] loads buffers levels
 puts "top scan: scan_mode has $loads loads and drives $buffers buffers in $levels levels"
 
 # Drive each reset the same way, found from the flops' reset pins through any buffers that placement added

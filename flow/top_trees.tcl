@@ -32,9 +32,9 @@ proc unbuffered_loads {net} {
     return $loads
 }
 
-# Rebuild a net as a tree of buffers, each placed at the middle of its loads and in their fence if they share one;
-# returns the loads, the buffers and the levels
-proc build_tree {root prefix master_name limit} {
+# Rebuild a net as a tree of buffers, each placed at the middle of its loads and in their fence if they share one,
+# with a root buffer of its own where the net is a port's; returns the loads, the buffers and the levels
+proc build_tree {root prefix master_name limit {root_master ""}} {
     set master [[ord::get_db] findMaster $master_name]
     set loads {}
     set pin_buffers 0
@@ -94,6 +94,29 @@ proc build_tree {root prefix master_name limit} {
             [lindex $load 0] connect $root
         }
         set loads $next
+        incr level
+    }
+
+    # Drive a port's tree from a strong buffer beside its pin, because the port alone drove a trunk across the die
+    # whose slew passed the limit, and repair leaves a net that is held constant alone
+    set ports [$root getBTerms]
+    if {[llength $ports] > 0 && $root_master ne ""} {
+        set box [[lindex [[lindex $ports 0] getBPins] 0] getBBox]
+        set core [$::block getCoreArea]
+        set master [[ord::get_db] findMaster $root_master]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set buffer [odb::dbInst_create $::block $master ${prefix}_root]
+        set net [odb::dbNet_create $::block ${prefix}_root_output]
+        foreach term [$root getITerms] {
+            $term disconnect
+            $term connect $net
+        }
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr buffers
         incr level
     }
     list $count [expr {$buffers + $pin_buffers}] $level
