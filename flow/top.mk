@@ -78,6 +78,8 @@ export TOP_ROUTE_REPAIR_OPTIONS
 # Repair on the routed layout: the command comes from tools/, and the stage stops without one
 TOP_ECO_REPAIR ?=
 export TOP_ECO_REPAIR
+export TOP_ROUTED_SLEW_MARGIN := 10
+export TOP_ROUTED_CAP_MARGIN := 10
 
 TOP_STAGE_SDC := constraints/$(TOP).sdc
 

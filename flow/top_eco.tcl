@@ -47,7 +47,9 @@ if {$::env(TOP_ECO_REPAIR) eq ""} {
 }
 {*}$::env(TOP_ECO_REPAIR)
 
-# Remove the buffers that the repair left without loads, and route the nets that fed them again
+# Remove the buffers that the repair left without loads. Repair slew and capacitance once more with margins, because
+# the repair reads the wires at the rules' nominal capacitance and sign-off a little more, which put a buffer 4 fF
+# over its limit. Then route what changed.
 source $::env(FLOW_DIR)/dead_cells.tcl
 global_route -start_incremental
 lassign [remove_dead_cells $block] removed touched
@@ -56,6 +58,8 @@ foreach net $touched {
         odb::dbWire_destroy [$net getWire]
     }
 }
+repair_design -slew_margin $::env(TOP_ROUTED_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTED_CAP_MARGIN)
+detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/top_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
