@@ -204,10 +204,17 @@ them after the netlist checks, and ``make signoff`` runs it.
        TopMetal2 and the partition's TopMetal1, and per cut on the vias
        beneath them, to the kit's DC limits (SG13G2 Process Specification,
        section 2.15). It fails on an element that lies on no shape.
+   * - ``check-dead-cells``
+     - Reads each level's final DEF with the cells' LEFs and fails on any cell
+       with outputs whose nets reach no other pin or port (fill, decap and
+       antenna cells aside). ``check-dead-cells-placed`` runs it on the
+       partition's stitched placement in CI. It fails on a master that the
+       LEFs lack.
 
 These checks fail on a missing input, an unparsed report line and any tool
 warning that is not listed with its reason in their make include. Their bad
-cases run with ``make check-routed-bad-cases``:
+cases run with ``make check-routed-bad-cases``, and what each showed on the
+layouts of P13 and T12 is given below:
 
 .. list-table::
    :header-rows: 1
@@ -219,35 +226,39 @@ cases run with ``make check-routed-bad-cases``:
    * - ``check-flat-timing-bad-case``
      - the partition's parasitics with ``xin0_code[33]`` at 100 times its
        capacitance (``flat_heavy_net.sed``)
-     - flat setup -1.367 ns from partition to partition while the
+     - flat setup -3.515 ns from partition to partition while the
        view-based session passes, ``FLAT FAIL``
    * - ``check-flat-skew-bad-case``
      - the flat run with the port-register window narrowed to 0.05 ns
-     - 376 ``clk`` port registers more than 0.05 ns from their mean, worst
-       0.119 ns, ``FLAT FAIL``
+     - 425 ``clk`` port registers more than 0.05 ns from their mean, worst
+       0.202 ns, ``FLAT FAIL``
    * - ``check-power-workloads-bad-case``
      - the enables of the ports' root clock gates tied high in the top and
        the partition (``power_gates_open.sed``)
-     - idle at 43.0 mW, 32.0% of full load, ``POWER FAIL``
+     - idle at 39.9 mW, 30.4% of full load, ``POWER FAIL``
    * - ``check-handoff-sdc-bad-case``
      - the partition's ``func`` hand-off constraints with the setup budget of
        ``grant0_valid`` moved to 4.0 ns (``sdc_port_delay.sed``)
      - 33 figures apart, largest 0.993 ns, while the worst slacks agree,
-       ``FAIL`` (layouts of T7)
+       ``FAIL``
    * - ``check-current-density-bad-case``
      - every current of both IR runs twenty times its value
-     - 10 TopMetal2 tap elements of the top over the limit, 95 TopVia1 vias of
-       the partition, ``FAIL`` (layouts of T7)
+     - 9 TopMetal2 tap elements of the top over the limit, 83 TopVia1 vias of
+       the partition, ``FAIL``
    * - ``handoff-pin-order-bad-case``
      - the flow's link-pin order with its first two pins swapped
        (``pin_order_swap.sed``)
      - ``departs from the flow's at position 1``, ``FAIL``
+   * - ``check-dead-cells-bad-case``
+     - the partition's final DEF with one tie cell added whose output net
+       holds nothing else (``dead_cell.sed``)
+     - ``dead_tie (sg13g2_tielo) drives nothing``, ``FAIL``
 
 Results
 -------
 
 These results are from the final netlists of both levels built from the
-sources of commit ``0524e67``, the layouts of runs P9 and T8. The partition
+sources of commit ``d525e9f``, the layouts of runs P13 and T12. The partition
 netlist has 4,665 scan flops and the top 1,955. The checks ran with 4 threads
 while other runs shared the machine.
 
@@ -285,17 +296,18 @@ while other runs shared the machine.
      - no fault in any macro in the three workloads, none accessed at idle
    * - ``check-flat-timing``
      - pass
-     - ``func`` slow: setup +0.380, hold +0.390, recovery +0.703 ns; ``func``
-       fast: hold +0.128 ns; ``shift`` slow and fast pass. Port registers:
-       1,168 on ``clk`` (the eight new ``alive`` registers of the top among
-       them) spread over 0.371 ns, worst 0.294 ns from their mean (slow), and
-       0.140 ns (fast); 90 on ``axi_clk`` over 0.017 ns. Partition pins: the
-       view and the flat run differ by at most 0.099 ns at the slow corner
-       (``u_pair1/scan_out[1]``) and 0.041 ns at the fast
+     - ``func`` slow: setup +0.500, hold +0.326, recovery +0.888 ns; ``func``
+       fast: hold +0.106 ns; ``shift`` slow and fast pass. Port registers:
+       1,168 on ``clk`` (the eight ``alive`` registers of the top among
+       them) spread over 0.299 ns, worst 0.202 ns from their mean (slow), and
+       0.075 ns (fast); 90 on ``axi_clk`` over 0.024 ns. Partition pins: the
+       view is at most 0.042 ns more optimistic than the flat run at the slow
+       corner (``u_pair2/desc0_tail``) and 0.048 ns at the fast
+       (``u_pair2/rx1_code[3]``)
    * - ``check-power-workloads``
      - pass
-     - standard cells 131.7 mW at full load, 37.9 mW with two ports (28.7%),
-       5.3 mW at idle (4.1%); SRAMs 129.0, 32.3 and 0.003 mW
+     - standard cells 131.4 mW at full load, 37.3 mW with two ports (28.4%),
+       5.2 mW at idle (3.9%); SRAMs 129.1, 32.3 and 0.003 mW
        (runs/power.rst)
    * - ``check-handoff-sdc``
      - pass
@@ -303,8 +315,15 @@ while other runs shared the machine.
        with the project's and the hand-off constraints (largest difference
        0 ns)
    * - ``check-current-density``
-     - see the run table
-     - run on each level's sign-off IR currents of P9 and T8
+     - pass
+     - on the sign-off IR currents of P13 and T12: the worst element is a
+       partition TopVia1 array at 16.4% of its limit, the partition's
+       TopMetal1 at 1.2%, the top's TopMetal2 at 8.7% (a tap stub) and its
+       TopVia2 at 1.4%
+   * - ``check-dead-cells``
+     - pass
+     - no cell without a load at either level (1,348 in the partition and 105
+       at the top on the layouts of P9 and T8)
 
 At the top 36 flops are ungated: 16 in the allocators' VC pointers, the 8
 ``alive`` registers, 5 in ``u_bist_ctrl``, the six synchronizer stages and one

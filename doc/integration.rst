@@ -352,16 +352,16 @@ Known limits
 Layout figures
 --------------
 
-These figures come from the routed top of run T8 (sources of commit
-``0524e67``) and, where a row says so, from its partition run P9. They change
-whenever the layouts are rebuilt.
+These figures come from the routed top of run T12 (sources of commit
+``d525e9f``) and, where a row says so, from its partition run P13. They
+change whenever the layouts are rebuilt.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 48 22
 
    * - figure
-     - value (run T8)
+     - value (run T12)
      - source
    * - die
      - 4,308.96 x 2,324.70 um
@@ -374,62 +374,62 @@ whenever the layouts are rebuilt.
      - x = 1,912.80 to 2,469.12 um, ``clk`` at 2,154.72 um
      - LEF
    * - mean ``clk`` arrival at the top's registers
-     - 2.94 ns slow, 1.86 ns typical, 1.24 ns fast
+     - 3.29 ns slow, 2.08 ns typical, 1.40 ns fast
      - sign-off
    * - mean ``axi_clk`` arrival at the top's registers
-     - 2.81 ns slow, 1.77 ns typical, 1.20 ns fast
+     - 3.11 ns slow, 1.96 ns typical, 1.34 ns fast
      - sign-off
    * - ``clk`` port registers of both levels
-     - within 0.294 ns of their mean (slow corner)
+     - within 0.202 ns of their mean (slow corner)
      - ``make check-flat-timing``
    * - scan chains
      - 2,332 and 2,333 flops in each pair, 1,860 in chain 8, 95 in chain 9.
        No chain inverts its data. The longest shifts in 93.3 us at 40 ns.
      - ``make check-scan-frymburk_rtr``
    * - current per rail
-     - 88.6 mA at 106.4 mW, the sign-off power figure (typical corner)
+     - 88.4 mA at 106.1 mW, the sign-off power figure (typical corner)
      - sign-off IR analysis
    * - static IR drop at that power
-     - top 0.276% (3.31 mV) from the taps, each partition 0.153% (P9) from
+     - top 0.277% (3.32 mV) from the taps, each partition 0.141% (P13) from
        the north ends of its straps
      - sign-off
 
-The tap currents are those of the sign-off IR analysis at 106.4 mW, each the
+The tap currents are those of the sign-off IR analysis at 106.1 mW, each the
 current of the busiest element of the tap's TopMetal2 stub (``make
 check-current-density``, which holds every element to the kit's limit; the
-busiest is at 8.6% of it).
+busiest is at 8.7% of it).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - tap
-     - x (um, run T8)
-     - current (mA, run T8)
+     - x (um, run T12)
+     - current (mA, run T12)
    * - ``VDD``
      - 215.45
-     - 13.4
+     - 13.2
    * - ``VSS``
      - 646.34
-     - 18.6
+     - 18.4
    * - ``VDD``
      - 1,086.84
-     - 17.2
+     - 17.0
    * - ``VSS``
      - 1,508.14
-     - 18.3
+     - 18.1
    * - ``VDD``
      - 1,929.91
-     - 20.2
+     - 20.0
    * - ``VSS``
      - 2,369.93
-     - 20.7
+     - 20.8
    * - ``VDD``
      - 2,800.82
-     - 19.5
+     - 19.9
    * - ``VSS``
      - 3,231.72
-     - 16.7
+     - 16.9
    * - ``VDD``
      - 3,674.14
      - 18.3
@@ -437,7 +437,7 @@ busiest is at 8.6% of it).
      - 4,093.51
      - 11.9
 
-The power of the three workloads on the final netlists of T8 and P9, as
+The power of the three workloads on the final netlists of T12 and P13, as
 described under `Power`_ (run record *Power of the routed router in three
 workloads*):
 
@@ -445,23 +445,23 @@ workloads*):
    :header-rows: 1
    :widths: 22 18 18 18 24
 
-   * - workload (run T8)
+   * - workload (run T12)
      - standard cells
      - SRAMs
      - total
      - standard cells against full load
    * - full load
-     - 131.7 mW
-     - 129.0 mW
-     - 260.8 mW
+     - 131.4 mW
+     - 129.1 mW
+     - 260.4 mW
      - 100%
    * - two ports busy
-     - 37.9 mW
+     - 37.3 mW
      - 32.3 mW
-     - 70.1 mW
-     - 28.7%
+     - 69.5 mW
+     - 28.4%
    * - idle
-     - 5.3 mW
+     - 5.2 mW
      - 0.003 mW
-     - 5.3 mW
-     - 4.1%
+     - 5.2 mW
+     - 3.9%

@@ -1186,10 +1186,12 @@ partition's pins, and each link wire runs up to its port buffer in the pin
 strip and on to the partition's pin. The 146 signal pins of the north edge lie
 in one group at 3.84 um pitch from x = 1,912.56 to 2,469.36 um, with ``clk``
 at 2,154.48 um, the middle of the die, so that the clock trunk starts above
-the loop fence. Each north port but the clocks, ``scan_en`` and
-``scan_mode`` has a buffer in the top row, and the scan enable drives its own
-buffer tree. The ten supply taps
-lie along the north edge (see `Power grid`_). Signals use at most TopMetal1.
+the loop fence. Each north port that the logic reads, but the clocks,
+``scan_en`` and ``scan_mode``, has a buffer in the top row. ``scan_en`` and
+``scan_mode`` each drive a ``sg13g2_buf_16`` beside their pin, which drives
+their own buffer tree, because both are held constant in the timed modes
+and repair leaves their slew alone. The ten supply taps lie along the north
+edge (see `Power grid`_). Signals use at most TopMetal1.
 
 Models
 ------

@@ -41,8 +41,8 @@ takes about 3 minutes for the partition and 5 for the top.
 Density
 -------
 
-Global densities from the fill script's logs on the layouts of P9 and T8
-(sources of commit ``cb38c7f``); the top's figures include the partitions'
+Global densities from the fill script's logs on the layouts of P13 and T12
+(sources of commit ``d525e9f``); the top's figures include the partitions'
 fill.
 
 .. list-table::
@@ -54,40 +54,40 @@ fill.
      - top before
      - top after
    * - Activ (35 to 55)
-     - 33.82
-     - 36.53
-     - 31.53
-     - 39.07
+     - 33.75
+     - 36.46
+     - 31.52
+     - 39.02
    * - Metal1 (35 to 60)
-     - 25.57
-     - 43.10
-     - 35.41
-     - 44.22
+     - 25.46
+     - 43.20
+     - 35.59
+     - 44.26
    * - Metal2 (35 to 60)
-     - 13.83
-     - 39.05
-     - 29.38
-     - 41.53
+     - 13.90
+     - 38.82
+     - 29.59
+     - 41.36
    * - Metal3 (35 to 60)
-     - 16.92
-     - 40.59
-     - 33.10
-     - 42.63
+     - 16.77
+     - 40.36
+     - 33.46
+     - 42.48
    * - Metal4 (35 to 60)
-     - 18.44
-     - 37.43
-     - 29.39
-     - 39.35
+     - 18.81
+     - 37.63
+     - 29.41
+     - 39.45
    * - Metal5 (35 to 60)
-     - 8.81
+     - 8.59
      - 47.50
-     - 38.99
-     - 46.50
+     - 38.71
+     - 46.69
    * - TopMetal1 (25 to 70)
      - 29.16
      - 29.16
-     - 28.85
-     - 28.85
+     - 29.00
+     - 29.00
    * - TopMetal2 (25 to 70)
      - 0.00
      - 47.50
@@ -96,7 +96,7 @@ fill.
 
 Activ has little room at either level, since its filler may only go between
 the cells, in the core margin and around the macros: the partition reaches
-36.53% against the minimum of 35%. Metal2 to Metal4 of the partition take all
+36.46% against the minimum of 35%. Metal2 to Metal4 of the partition take all
 the fill that fits.
 
 DRC
@@ -149,33 +149,39 @@ is read at the slow corner and hold at the fast one, without OCV.
      - top with fill
    * - fill squares
      - 0
-     - 933,517
+     - 925,766
      - 0
-     - 1,740,856
+     - 1,771,746
    * - setup WNS, slow (ns)
-     - +0.148
-     - +0.148
-     - +0.381
-     - +0.136
+     - +0.010
+     - -0.005
+     - +0.500
+     - +0.234
    * - hold WNS, fast (ns)
-     - +0.119
-     - +0.119
-     - +0.125
-     - +0.126
-   * - TNS, setup and hold (ns)
+     - +0.108
+     - +0.115
+     - +0.111
+     - +0.113
+   * - setup TNS, slow (ns)
      - 0
-     - 0
+     - -0.007
      - 0
      - 0
 
-At the top the crossbar paths into the partitions' ``xout`` pins lose up to
-0.25 ns to grounded fill, and the worst of them keeps +0.136 ns.
+These are the layouts of P13 and T12. At the top the crossbar paths into the
+partitions' ``xout`` pins are the worst with grounded fill, at +0.234 ns
+(``u_pair2/xout0_code[57]``); the worst without fill, into
+``u_pair3/xout1_code[17]`` at +0.500 ns, keeps +0.254 ns. In the partition the worst paths run from the
+crossbar inputs ``xout1_code`` through a hold pad into the output register
+``u_out_port1.tx_code``, and three of them miss by up to 5 ps with the fill
+counted as grounded. On the layouts of P9 and T8 the same targets gave
++0.148 and +0.148 ns in the partition and +0.381 and +0.136 ns at the top.
 
 Not checked
 -----------
 
 * Sign-off timing with fill: the sign-off command extracts the DEF, which
-  holds no fill, so its +0.343 ns at the top does not include the fill's
-  load. The top was timed with the partitions' views, which hold no fill
+  holds no fill, so its setup figures at both levels do not include the
+  fill's load. The top was timed with the partitions' views, which hold no fill
   either, and flat timing with fill was not run.
 * The floating fill itself was not extracted: it is counted as grounded.

@@ -205,3 +205,82 @@ clean. P12's mutant draw:
 
 28 of 30 and 19 of 20 control mutants are caught; the BIST write on entry,
 a survivor before, now breaks the model's check.
+
+P13: cells that drove nothing removed
+-------------------------------------
+
+The scan stage moves every inferred clock gate's test enable from its tie
+cell to ``scan_mode``, and until now it left those tie cells in place with
+no load: 1,347 ``sg13g2_tielo`` cells and one inverter in each partition of
+P9 to P12, found by the new ``make check-dead-cells``. The flow now removes
+such cells after the scan swap (1,345), after the stitch (4, which drove only
+the flops' own scan inputs) and after the routed hold repair (none). The
+partition was rebuilt from its floorplan with the sources of ``372bb32``
+and ran the whole sign-off twice. The first run failed only ``record``::
+
+   fail power_mw: 18.52, recorded as 19.02 (within 0.38)
+
+and the second, with ``--record``, renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 69 s
+   PASS  mutants      2 of 2 items passed, 286 s
+   PASS  ir           2 of 2 items passed, 390 s
+   PASS  lvs          10 of 10 items passed, 400 s
+   PASS  drc          3 of 3 items passed, 1052 s
+   figures: die_area_um2=1.8005e+06 core_area_um2=1.7427e+06 cell_area_um2=5.3705e+05 wire_length_um=2.0859e+06 power_mw=18.52 period_ns=7.518 setup_slack_ns=0.025848 hold_slack_ns=0.12103
+   SIGNOFF PASS rtr_port_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P12
+     - P13
+   * - placed cells
+     - 29,903
+     - 28,764
+   * - cell area (um2)
+     - 546,085
+     - 537,046
+   * - utilization
+     - 53.4%
+     - 52.9%
+   * - setup, slow (ns)
+     - +0.125
+     - +0.026
+   * - hold, fast (ns)
+     - +0.119
+     - +0.121
+   * - power (mW)
+     - 19.02
+     - 18.52
+   * - IR drop
+     - 0.153%
+     - 0.141%
+
+The die is unchanged, because the floorplan sizes it before the tie cells
+are inserted. Setup is now thin: the worst paths run from the crossbar
+inputs ``xout1_code`` through a hold pad (``sg13g2_dlygate4sd3_1``, 0.63
+ns) into the output register ``u_out_port1.tx_code``, as in P10, whose
+clock arrives 0.26 ns before the clock pin that the input budget refers to
+(2.00 ns against 1.75 ns). P12's worst path was not kept for comparison.
+The mutant draw is P12's:
+28 of 30 and 19 of 20 control mutants, with the same three survivors. The
+kit's main, extra and density rules found no marker.
+
+With the fill's squares as grounded wires, the flow's extraction of P13
+reads -0.005 ns on these paths (+0.010 ns without them; runs/fill.rst). A
+trial on a copy of P13's build replaced the routed hold repair with the
+router's own repair of routed timing, aimed 0.1 ns past zero with 1% of the
+period kept for the fill. It found 53 endpoints short of that aim, could
+not repair them and kept +0.011 ns::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RCX-0973] Changes to the clocks of late registers (2) were undone,
+   since they gained too little: setup slack 0.011, total 0.000, hold slack 0.150
+
+The pad that these paths need for hold at the fast corner is 0.63 ns at the
+slow corner, and no resizing shortens it without breaking hold. The trial
+was not kept.

@@ -2,7 +2,8 @@ Power of the routed router in three workloads
 =============================================
 
 ``make check-power-workloads`` times the power of the routed top and its four
-partitions (layouts of run T8) over a measurement window of each workload.
+partitions (layouts of runs T12 and P13) over a measurement window of each
+workload.
 The figures are estimates:
 
 * corner: typical (``sg13g2_stdcell_typ_1p20V_25C``), the specification's
@@ -29,34 +30,35 @@ The figures are estimates:
      - limit
    * - full load (``workload``)
      - 17,295 to 47,367
-     - 59.628
-     - 72.083
-     - 0.033
-     - 131.747
-     - 129.023
+     - 58.088
+     - 73.233
+     - 0.034
+     - 131.358
+     - 129.052
      - 100.0%
      -
    * - two ports busy (``two_ports``)
      - 17,295 to 47,367
-     - 17.604
-     - 20.217
-     - 0.033
-     - 37.854
-     - 32.256
-     - 28.7%
+     - 17.172
+     - 20.065
+     - 0.034
+     - 37.270
+     - 32.264
+     - 28.4%
      - 40%
    * - idle (``idle``)
      - 15,040 to 44,691
-     - 3.006
-     - 2.307
-     - 0.033
-     - 5.346
+     - 2.976
+     - 2.148
+     - 0.034
+     - 5.157
      - 0.003
-     - 4.1%
+     - 3.9%
      - 15%
 
 Every pin of the netlists took its activity from the dump. On the layouts of
-T7 the same check gave 134.4, 38.9 and 6.4 mW (29.0% and 4.8%). Which of
+T8 and P9 the same check gave 131.7, 37.9 and 5.3 mW (28.7% and 4.1%), and
+on those of T7 134.4, 38.9 and 6.4 mW (29.0% and 4.8%). Which of
 the changes since (the clock gates of the register file and the AXI4-Lite
 slave, the lower aim of the routed repair) lowered the idle figure was not
 measured apart.

@@ -143,6 +143,16 @@ Partition ``rtr_port_pair``
      - 0
      - 931,152
      - partition_signoff
+   * - P13, rebuilt without the cells that drove nothing
+     - 372bb32
+     - sign-off, PASS
+     - +0.026 (sign-off)
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 922,113
+     - partition_signoff
    * - P10, partition of the mirrored outline (attempt 4), not kept
      - fa00d12
      - sign-off, PASS
@@ -407,6 +417,37 @@ Top ``frymburk_rtr``
      - 0
      - 445,542
      - top_signoff
+   * - T10, rebuilt on P13 without the cells that drove nothing
+     - 372bb32
+     - sign-off, FAIL (scan_mode slew at 5 pins), stopped in DRC
+     - +0.335 (flow)
+     - 0
+     - +0.130 (flow)
+     - 0
+     -
+     - 445,579
+     - top_signoff
+   * - T11, scan trees driven by a buffer at the pin
+     - ad9b86c
+     - sign-off, FAIL (one pin 4 fF over its capacitance limit), stopped
+       in DRC
+     - +0.500 (flow)
+     - 0
+     - +0.111 (flow)
+     - 0
+     -
+     -
+     - top_signoff
+   * - T12, slew and capacitance repaired again on the routes
+     - d525e9f
+     - sign-off, OPEN (goals only)
+     - +0.509 (sign-off)
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 482,576
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -467,6 +508,19 @@ DEF and GDS files as the main build, bit for bit. The partition gave
 SIGNOFF PASS with 30 checks, the top passed 30 checks and failed only
 ``goals`` on the open die area, and every own check and bad case passed;
 the whole call took 58 minutes.
+
+P13 and T10 to T12 rebuilt both levels after the dead-cell check found
+1,347 tie cells and an inverter without a load in each partition and 105
+buffers at the top. The partition's whole run passed once ``record`` took
+its new figures (P13). The top then needed two more fixes, each found by a
+whole run of the sign-off command and each small: a buffer at the pin of the
+scan trees (T10) and a last slew and capacitance repair on the routes (T11).
+T12 passed every check but the open die-area goal with the kit's main, extra
+and density rules (DRC 1,869 s, 29 checks), with setup +0.509 ns and hold
++0.105 ns. Its routed top holds 482,576 um2 of cells, 8% more than T8,
+almost all of it from the routed repair (79,601 um2 against 50,197 um2 in
+T10), and its own logic fills 53.0% of its placeable rows against the own
+check's limit of 54%.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

@@ -3,31 +3,31 @@ frymburk_rtr,bench_head_latency_max,7
 frymburk_rtr,bench_throughput_permille,1000
 frymburk_rtr,bench_window_end_ns,47367
 frymburk_rtr,bench_window_start_ns,17295
-frymburk_rtr,cell_area_um2,445542
+frymburk_rtr,cell_area_um2,482576
 frymburk_rtr,core_area_um2,9.92154e+06
 frymburk_rtr,die_area_um2,1.0017e+07
 frymburk_rtr,excepted_endpoints,0
 frymburk_rtr,exceptions,4
-frymburk_rtr,hold_slack_ns,0.125506
+frymburk_rtr,hold_slack_ns,0.105111
 frymburk_rtr,period_ns,7.518
-frymburk_rtr,power_mw,106.375
-frymburk_rtr,setup_slack_ns,0.343207
+frymburk_rtr,power_mw,106.057
+frymburk_rtr,setup_slack_ns,0.508874
 frymburk_rtr,synth_cells,19666
 frymburk_rtr,timed_endpoints,15932
-frymburk_rtr,wire_length_um,5.48984e+06
+frymburk_rtr,wire_length_um,5.7293e+06
 rtr_port_pair,bench_head_latency_max,7
 rtr_port_pair,bench_throughput_permille,1000
 rtr_port_pair,bench_window_end_ns,47367
 rtr_port_pair,bench_window_start_ns,17295
-rtr_port_pair,cell_area_um2,546085
+rtr_port_pair,cell_area_um2,537046
 rtr_port_pair,core_area_um2,1.74267e+06
 rtr_port_pair,die_area_um2,1.80047e+06
 rtr_port_pair,excepted_endpoints,0
 rtr_port_pair,exceptions,4
-rtr_port_pair,hold_slack_ns,0.119377
+rtr_port_pair,hold_slack_ns,0.121034
 rtr_port_pair,period_ns,7.518
-rtr_port_pair,power_mw,19.0195
-rtr_port_pair,setup_slack_ns,0.125135
+rtr_port_pair,power_mw,18.52
+rtr_port_pair,setup_slack_ns,0.025848
 rtr_port_pair,synth_cells,16008
 rtr_port_pair,timed_endpoints,25234
-rtr_port_pair,wire_length_um,2.07997e+06
+rtr_port_pair,wire_length_um,2.0859e+06

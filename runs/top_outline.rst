@@ -430,6 +430,24 @@ the crossbar's inputs and outputs and 77 the register bus (``rb_wdata`` and
 150 of the 1,590 nets off the cut of step 5e; the rest must come from the
 loop itself.
 
+Partition area
+--------------
+
+The four partitions take 7.2 of the 9.0 mm2, and their size follows from
+their cells at the requirements' 52%. A census of the final DEF of run P13
+(standard cells without fill) shows where a partition's 537,046 um2 go: the
+two input ports' slot stores, which hold each buffered flit's type, output
+port and parity (six bits a slot, 2 VCs of 128 slots, two ports), take 3,072
+of its 4,665 scan flops (195,113 um2, 36%), and each of these flops has no
+reset and so a tie cell of its own on its reset pin (22,296 um2, 4%), before
+their read multiplexers are counted. With that store in a macro or in the
+buffer's own words instead of flops, a partition at 52% would need about
+1.36 mm2 of core instead of 1.74. The four in a row would then be about
+3.82 mm wide, and with the 612 um that the kept top layout needs above them
+the die would come to about 8.1 mm2. That is an estimate from the census,
+with the multiplexers left in; the store's form is part of the
+architecture, and no such change was made or run.
+
 Not checked
 -----------
 

@@ -294,3 +294,97 @@ of 30 mutants and all 20 of the control draw (90% and 100%; T8 had 90% and
 T9 had left as a control survivor, now breaks the model's check. The top's
 figures equal those of T8. The run took 32 minutes with nothing else on the
 machine, against 2.3 hours for T8e's DRC alone beside layout runs.
+
+T10: the scan_mode trunk over the slew limit
+--------------------------------------------
+
+After the partition's rebuild P13 the top was rebuilt from synthesis on
+P13's views with the sources of ``372bb32``, which also remove the 120
+buffers that the routed repair left without loads and no longer buffer the
+14 AXI4-Lite inputs that nothing reads. The flow read +0.335 ns setup and
++0.130 ns hold. The whole run with ``--record`` failed ``electrical`` and
+was stopped during DRC:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 135 s
+         fail slew/func/slow_1p08V_125C: 5 pins over; worst scan_mode_tree_1_0/A 2.909 ns (at most 2.507), scan_mode_tree_1_1/A 2.904 ns (at most 2.507)
+         fail slew/shift/slow_1p08V_125C: 5 pins over; worst scan_mode_tree_1_0/A 2.909 ns (at most 2.507), scan_mode_tree_1_1/A 2.904 ns (at most 2.507)
+   PASS  slack        48 of 48 items passed, 136 s
+   PASS  lvs          10 of 10 items passed, 767 s
+
+The ``scan_mode`` port drove the eight buffers of its tree's top level
+directly, across the die, and repair leaves the net alone because it is
+held constant in both modes. T9's layout had the same structure and stayed
+under the limit by placement alone. The tree builder now puts a
+``sg13g2_buf_16`` beside the pin of ``scan_mode`` and of ``scan_en``
+(``TOP_SCAN_ROOT_BUFFER``), which drives the trunk.
+
+T11: one buffer over its capacitance limit
+------------------------------------------
+
+With the root buffers (sources of ``ad9b86c``) the ``scan_mode`` tree met
+the slew limit, and the flow read +0.500 ns setup and +0.111 ns hold. The
+whole run failed ``electrical`` again, on one pin, and was stopped during
+DRC after ``lvs`` had passed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 110 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer2667/X 304 fF (at most 300)
+
+The routed repair left a ``sg13g2_buf_1`` at its limit on its own
+extraction, which reads the wires at the rules' nominal capacitance. The
+ECO stage now runs ``repair_design`` with 10% margins on slew and
+capacitance after that repair, in the incremental session that removes the
+cells without loads (sources of ``d525e9f``, run T12); on T12's layout it
+resized one cell.
+
+T12: every check but the die-area goal
+--------------------------------------
+
+T12 is the whole run with ``--record`` on the top rebuilt from the sources
+of ``d525e9f`` (partition P13), with the kit's main, extra and density rules:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 145 s
+   PASS  slack        48 of 48 items passed, 145 s
+   PASS  gatesim      24 of 24 items passed, 230 s
+   PASS  mutants      2 of 2 items passed, 571 s
+   PASS  lvs          10 of 10 items passed, 783 s
+   PASS  drc          3 of 3 items passed, 1869 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+         fail die_area_um2: 1.0017e+07 (at most 9e+06) [open: ...]
+   figures: die_area_um2=1.0017e+07 cell_area_um2=4.8258e+05 wire_length_um=5.7293e+06 power_mw=106.06 setup_slack_ns=0.50887 hold_slack_ns=0.10511
+   SIGNOFF OPEN frymburk_rtr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T9
+     - T12
+   * - setup, slow (ns)
+     - +0.343
+     - +0.509
+   * - hold, fast (ns)
+     - +0.126
+     - +0.105
+   * - cell area (um2)
+     - 445,542
+     - 482,576
+   * - power (mW)
+     - 106.4
+     - 106.06
+   * - IR drop
+     - 0.276%
+     - 0.277%
+   * - cells that drive nothing
+     - 105
+     - 0
+
+The mutant draw is T9's, with the same three survivors (1, 5 and 21) and 20
+of 20 control mutants caught. ``record`` renewed ``runs/signoff.csv`` and so
+was not compared in this run. The run took 36 minutes beside the own checks.

@@ -11,59 +11,56 @@ and replayed. The block is four hardened port-pair partitions
 (`frymburk_rtr`) that holds both allocators, the crossbar, the AXI4-Lite
 register file and BIST control.
 
-![Routed top (T8), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
+![Routed top (T12), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
-**Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS, in its whole
-runs P9 and P12 and under the release bars in runs R1 and R2. The top `frymburk_rtr`
-is not signed off: its die is 10.02 mm2 against the specification's 9.0 mm2,
-a goal that stands open in `signoff/pending`. In the whole run T9, with the
-kit's main, extra and density rules on the filled GDS, the top passes every
-other check of the sign-off command (30 checks, `SIGNOFF OPEN`), and so it
-does under the release bars in R2, which admit no open item, so release 1.0
-is not tagged.
+**Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
+run P13 (as in P9 and P12 and under the release bars in R1 and R2 on its
+earlier layout). The top `frymburk_rtr` is not signed off: its die is 10.02
+mm2 against the specification's 9.0 mm2, a goal that stands open in
+`signoff/pending`. In the whole run T12, with the kit's main, extra and
+density rules on the filled GDS, the top passes every other check of the
+sign-off command (29 checks, `SIGNOFF OPEN`). Under the release bars, which
+admit no open item, it fails on that goal alone (R2), so release 1.0 is not
+tagged.
 
-R2 is `make release` in a clean checkout of commit `fcfd0ea`, which rebuilt
-both levels to the same layouts as P9 and T8 with the fill on the grid, bit
-for bit, in 58 minutes on 8 threads (R1 did the same at `cb38c7f`). Every own
-check and bad case passed in it as well, including the scan shift through
-all ten chains, the memory BIST on the final netlists, the hand-off
-constraints and the current density of both grids. P12 and T9 are whole runs
-on those layouts, with the bench's SRAM model that checks the datasheet's
-rule around `BIST_EN` (sources of `852a14a` for T9 and `886533a` for P12).
-The run table is [runs/runs.rst](runs/runs.rst).
+P13 and T12 are the layouts built from the sources of commit `d525e9f`, the
+first without cells that drive nothing: the flow now removes the tie cells
+that the scan stage left without a load and the buffers that the routed
+repair left so, and `make check-dead-cells` fails on any. The last release
+run, R2, is `make release` in a clean checkout of `fcfd0ea`, on the layouts
+before that change (P9 and T8 with the fill on the grid), which it rebuilt
+bit for bit in 58 minutes on 8 threads; every own check and bad case passed
+in it. The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the layouts built from the sources of commit `cb38c7f`
-(partition run P9, top run T8, run R1, and the own checks on those
-layouts) unless a row names another run. The layouts are
-those of commit `0524e67`; later commits changed only the fill, the bench's
-SRAM model, the own checks' targets and records, and R2 rebuilt the same
-layouts at `fcfd0ea`.
+Figures come from the layouts of runs P13 and T12 (sources of commit
+`d525e9f`) and the own checks on them, unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T8 |
-| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T8 |
-| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T8, CI |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T9, CI |
+| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T12 |
+| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T12 |
+| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T12, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T12, CI |
 | partition size | about 16,000 cells | 16,008 (52 table entries) | partition synthesis, runs/dest_entries.rst |
-| top's own logic after synthesis | about 16,000, at most 32,000 | 19,666 | sign-off T8 |
-| partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P9 |
-| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T8, runs/top_outline.rst |
-| setup and hold, every mode and corner | at least 0 | partition +0.125 and +0.119 ns, top +0.343 and +0.126 ns | sign-off P9, T8 |
-| flat setup and hold across the hierarchy | at least 0 | func +0.380 ns (slow) and +0.128 ns (fast); shift passes | `make check-flat-timing` |
-| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.294 ns of their mean (spread 0.371 ns) | `make check-flat-timing` |
-| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.153% and 0.276% | sign-off P9, T8 |
-| current density in the supply grids | the kit's DC limits | worst element at 14.6% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
-| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.1% and 28.7% (5.3, 37.9 and 131.7 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P12, T9, R2 |
-| partition utilization | 52% | 53.4% with fill and ties (sign-off) | P9 |
-| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.2%; 21.2% (open) | `make top-utilization` on T8 |
+| top's own logic after synthesis | about 16,000, at most 32,000 | 19,666 | sign-off T12 |
+| partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P13 |
+| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T12, runs/top_outline.rst |
+| setup and hold, every mode and corner | at least 0 | partition +0.026 and +0.121 ns, top +0.509 and +0.105 ns | sign-off P13, T12 |
+| flat setup and hold across the hierarchy | at least 0 | func +0.500 ns (slow) and +0.106 ns (fast); shift passes | `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.202 ns of their mean (spread 0.299 ns) | `make check-flat-timing` |
+| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.141% and 0.277% | sign-off P13, T12 |
+| current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.7% | `make check-current-density` |
+| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 3.9% and 28.4% (5.2, 37.3 and 131.4 mW, estimates) | `make check-power-workloads`, runs/power.rst |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P13, T12 |
+| partition utilization | 52% | 52.9% with tie cells (sign-off) | P13 |
+| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 53.0%; 22.9% (open) | `make top-utilization` on T12 |
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
 | scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,860 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at both levels | sign-off P9, T8 (equiv), CI (`equivalence-rtr_port_pair`) |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P13, T12 (equiv), CI (`equivalence-rtr_port_pair`) |
+| cells that drive nothing | none (every cell serves the function) | none at either level | `make check-dead-cells` |
 
 ## Status
 
@@ -86,11 +83,14 @@ Closed:
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P9 and P12, and under the release bars in
-  R1 and R2); the top passing every check of the sign-off command but the
-  open die-area goal, in a whole run with the kit's extra rules (T9) and
-  under the release bars (R2); and every own script and bad case run on the
-  final layouts in a clean checkout (doc/checks.rst).
+* SIGNOFF PASS of the partition (P13, and P9 and P12 with R1 and R2 under
+  the release bars on its earlier layout); the top passing every check of
+  the sign-off command but the open die-area goal, in a whole run with the
+  kit's extra rules (T12) and under the release bars (R2, earlier layout);
+  and every own script and bad case run on the final layouts of P13 and T12
+  (doc/checks.rst).
+* No cell that drives nothing at either level (`make check-dead-cells`,
+  also on the partition's placement in CI).
 
 Open:
 
@@ -109,18 +109,23 @@ Open:
   flow, and between two netlists of one RTL this outline's slack moves by
   0.8 ns. About 1,600 nets cross the middle of its die, where the router
   counts about 1,660 tracks. It is not adopted; runs/top_outline.rst,
-  attempts 4 and 5, says what remains to try.
-* `top-utilization-whole`: the top's own logic fills 21.2% of the die less
+  attempts 4 and 5, says what remains to try. Its section *Partition area*
+  adds that the input ports' slot stores, 3,072 of a partition's 4,665
+  flops, take about 40% of its standard-cell area with their tie cells,
+  and estimates that holding them in macros would bring the die to about
+  8.1 mm2 with the kept top; that is a change of the architecture, which was
+  not made.
+* `top-utilization-whole`: the top's own logic fills 22.9% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
-  Over its placeable rows it fills 49.2%.
+  Over its placeable rows it fills 53.0% (T12).
 * Release 1.0: R2 fails the release bars at the top on the open goal alone,
   so no release is tagged.
-* The top's mutant draw leaves three survivors (T9), analysed on the review
-  page: none changes anything at the pins or registers. The fourth of T8's
-  draw, a BIST write on entry, is now caught by the bench's SRAM model. The
-  partition's draw leaves two of 30 and one of 20 control mutants (93% and
-  95%, P12, over the limits), after the `errors` and `dead_upstream` runs
+* The top's mutant draw leaves three survivors (T9 and T12), analysed on the
+  review page: none changes anything at the pins or registers. The fourth of
+  T8's draw, a BIST write on entry, is now caught by the bench's SRAM model.
+  The partition's draw leaves two of 30 and one of 20 control mutants (93%
+  and 95%, P12 and P13, over the limits), after the `errors` and `dead_upstream` runs
   were extended to catch two more and the SRAM model a third; all six of its
   former survivors are analysed there, and the three left change nothing at
   the pins or registers.
@@ -140,8 +145,13 @@ Open:
 * Sign-off timing does not include the fill, because the sign-off command
   extracts the DEF. The flow's extraction with the fill as grounded wires
   (`make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`) keeps
-  +0.148 ns in the partition and +0.136 ns at the top, whose crossbar paths
-  into the partitions lose up to 0.25 ns to it (runs/fill.rst).
+  +0.234 ns at the top, but in the partition three paths from the crossbar
+  inputs through a hold pad into `u_out_port1.tx_code` miss by up to 5 ps
+  (+0.010 ns without the fill in the same extraction, +0.026 ns in sign-off;
+  runs/fill.rst). The partition's setup margin fell from +0.125 ns (P9) to
+  +0.026 ns (P13) when the removed tie cells changed its placement; the
+  routed repair could not win it back, because the hold pad on those paths
+  cannot be shortened (runs/partition_signoff.rst, P13).
 
 ## Using the repository
 
@@ -168,7 +178,7 @@ The test command, which CI runs, is
 | `make top-growth` | the top's cell growth by stage, kind and place |
 | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr` | each level's routed timing with its fill squares as grounded wires, against the same layout without them |
 | `make check-netlists` | the own netlist checks (doc/checks.rst) |
-| `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints and the current density on the routed layouts |
+| `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints, the current density and the dead-cell check on the routed layouts |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and every own check with its bad case |
 | `make release` | the same with the sign-off command's release bars |
 
