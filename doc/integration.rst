@@ -333,7 +333,7 @@ Known limits
 ------------
 
 * The die is 10.02 mm2 against the specification's 9.0 mm2, and the top's own
-  logic fills 21.2% of the die less the partitions, channels and routing band
+  logic fills 22.9% of the die less the partitions, channels and routing band
   against the requirements' 54%, because the rows beside the loop fence above
   the crossbar strips are blocked (run record *Top outline against 9.0 mm2*).
 * An output VC whose owner's upstream died waits to be freed until that port

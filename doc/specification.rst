@@ -1152,11 +1152,12 @@ outline against 9.0 mm2*).
 The channels between partitions are 12.00 um, within the specification's
 25 um, and hard blockages keep logic out of them. The placeable area is the
 logic band's rows less the blocked wings, 825,527 um2, and the 48,635 um2 of
-the pin strip's rows. On the routed layout of run T8 the top's own cells fill
-49.2% of it against the specification's 54% (``make top-utilization`` on the
-final database). Over the whole die less the partitions, channels and routing
-band, which is how the requirements measure the 54%, they fill 21.2%, because
-the wings are blocked.
+the pin strip's rows. On the routed layout of run T12 the top's own cells fill
+53.0% of it against the specification's 54% (``make top-utilization`` on the
+final database; 49.2% in T8, whose routed top held 445,542 um2 of cells
+against 482,576 um2). Over the whole die less the partitions, channels and
+routing band, which is how the requirements measure the 54%, they fill
+22.9%, because the wings are blocked.
 
 A compact fence is needed because the loop's high-fanout nets must span it
 within one cycle. Without a fence, the first placement spread the loop along a
