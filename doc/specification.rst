@@ -966,9 +966,15 @@ because the partition's analysis starts at the north ends of its straps and
 the top's ends there. The partition's analysis therefore places its sources at
 those north ends and not along the whole pin, and its TopMetal1 is sized for
 the run from north to south (case R4). The strap widths follow from the first
-power figures and are not derived here. The sign-off runs measure 0.154% in
-the partition (P8) and 0.286% in the top (T7) at the workload's power.
-Current density in the feeds and taps has not been checked.
+power figures and are not derived here. The sign-off runs measure 0.141% in
+the partition (P13) and 0.277% in the top (T12) at the workload's power of
+106.1 mW, which averages the whole bench run. The full-load window alone
+draws 260.4 mW (typical corner, ``make check-power-workloads`` on T12), and
+scaled by current to 1.25 times that figure the two drops add to about
+1.28%, within the 2%, with the top's share at about 0.85%. That is an
+estimate that assumes the same spread of current over the die; no IR
+analysis was run at that power. ``make check-current-density`` holds the
+feeds, taps and straps to the kit's current limits.
 
 Floorplan of the partition
 --------------------------

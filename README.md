@@ -140,8 +140,11 @@ Open:
   Known limits).
 * The power figures are estimates: typical corner, typical SRAM Liberty and a
   simulation without delays. Flat timing uses the flow's extraction and has
-  no typical corner. The IR drop is measured at the sign-off power figure,
-  which is below that of the full-load window.
+  no typical corner. The IR drop is measured at the sign-off power figure
+  (106.1 mW), which is below that of the full-load window (260.4 mW).
+  Scaled by current to 1.25 times the window's figure, the two levels' drops
+  add to about 1.28% against the requirements' 2%, an estimate that was not
+  run as an IR analysis (doc/specification.rst, *Power grid*).
 * Sign-off timing does not include the fill, because the sign-off command
   extracts the DEF. The flow's extraction with the fill as grounded wires
   (`make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`) keeps
