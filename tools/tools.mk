@@ -63,7 +63,9 @@ $(BUILD)/$(PARTITION)/synth.v: tools/synth.tcl constraints/$(PARTITION).sdc $(RT
 	mkdir -p $(@D)
 	$(SYNTH_RUN)
 
-$(BUILD)/$(TOP)/synth.v: tools/synth.tcl constraints/$(TOP).sdc $(RTL_FILES_$(TOP))
+# The top's synthesis reads the partition's slow view and abstract where they exist, so a new view synthesizes
+# the top again, as a clean build would
+$(BUILD)/$(TOP)/synth.v: tools/synth.tcl constraints/$(TOP).sdc $(RTL_FILES_$(TOP)) $(wildcard $(PARTITION_LIB) $(PARTITION_LEF))
 	mkdir -p $(@D)
 	$(SYNTH_RUN)
 
