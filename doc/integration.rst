@@ -333,7 +333,7 @@ Known limits
 ------------
 
 * The die is 10.02 mm2 against the specification's 9.0 mm2, and the top's own
-  logic fills 22.9% of the die less the partitions, channels and routing band
+  logic fills 21.8% of the die less the partitions, channels and routing band
   against the requirements' 54%, because the rows beside the loop fence above
   the crossbar strips are blocked (run record *Top outline against 9.0 mm2*).
 * An output VC whose owner's upstream died waits to be freed until that port
@@ -352,16 +352,16 @@ Known limits
 Layout figures
 --------------
 
-These figures come from the routed top of run T12 (sources of commit
-``d525e9f``) and, where a row says so, from its partition run P13. They
-change whenever the layouts are rebuilt.
+These figures come from the routed top of run T13 (the layout that a clean
+checkout of commit ``547fea3`` or later builds) and, where a row says so,
+from its partition run P13. They change whenever the layouts are rebuilt.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 48 22
 
    * - figure
-     - value (run T12)
+     - value (run T13)
      - source
    * - die
      - 4,308.96 x 2,324.70 um
@@ -374,70 +374,70 @@ change whenever the layouts are rebuilt.
      - x = 1,912.80 to 2,469.12 um, ``clk`` at 2,154.72 um
      - LEF
    * - mean ``clk`` arrival at the top's registers
-     - 3.29 ns slow, 2.08 ns typical, 1.40 ns fast
+     - 3.35 ns slow, 2.11 ns typical, 1.39 ns fast
      - sign-off
    * - mean ``axi_clk`` arrival at the top's registers
-     - 3.11 ns slow, 1.96 ns typical, 1.34 ns fast
+     - 3.29 ns slow, 2.06 ns typical, 1.40 ns fast
      - sign-off
    * - ``clk`` port registers of both levels
-     - within 0.202 ns of their mean (slow corner)
+     - within 0.199 ns of their mean (slow corner)
      - ``make check-flat-timing``
    * - scan chains
      - 2,332 and 2,333 flops in each pair, 1,860 in chain 8, 95 in chain 9.
        No chain inverts its data. The longest shifts in 93.3 us at 40 ns.
      - ``make check-scan-frymburk_rtr``
    * - current per rail
-     - 88.4 mA at 106.1 mW, the sign-off power figure (typical corner)
+     - 87.3 mA at 104.7 mW, the sign-off power figure (typical corner)
      - sign-off IR analysis
    * - static IR drop at that power
-     - top 0.277% (3.32 mV) from the taps, each partition 0.141% (P13) from
+     - top 0.272% (3.27 mV) from the taps, each partition 0.141% (P13) from
        the north ends of its straps
      - sign-off
 
-The tap currents are those of the sign-off IR analysis at 106.1 mW, each the
+The tap currents are those of the sign-off IR analysis at 104.7 mW, each the
 current of the busiest element of the tap's TopMetal2 stub (``make
 check-current-density``, which holds every element to the kit's limit; the
-busiest is at 8.7% of it).
+busiest is at 8.5% of it).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - tap
-     - x (um, run T12)
-     - current (mA, run T12)
+     - x (um, run T13)
+     - current (mA, run T13)
    * - ``VDD``
      - 215.45
      - 13.2
    * - ``VSS``
      - 646.34
-     - 18.4
+     - 18.3
    * - ``VDD``
      - 1,086.84
-     - 17.0
+     - 16.8
    * - ``VSS``
      - 1,508.14
-     - 18.1
+     - 18.0
    * - ``VDD``
      - 1,929.91
-     - 20.0
+     - 19.8
    * - ``VSS``
      - 2,369.93
-     - 20.8
+     - 20.3
    * - ``VDD``
      - 2,800.82
-     - 19.9
+     - 19.4
    * - ``VSS``
      - 3,231.72
-     - 16.9
+     - 16.5
    * - ``VDD``
      - 3,674.14
-     - 18.3
+     - 18.1
    * - ``VSS``
      - 4,093.51
-     - 11.9
+     - 11.8
 
-The power of the three workloads on the final netlists of T12 and P13, as
+The power of the three workloads on the final netlists of T13 and P13, as
 described under `Power`_ (run record *Power of the routed router in three
 workloads*):
 
@@ -445,23 +445,23 @@ workloads*):
    :header-rows: 1
    :widths: 22 18 18 18 24
 
-   * - workload (run T12)
+   * - workload (run T13)
      - standard cells
      - SRAMs
      - total
      - standard cells against full load
    * - full load
-     - 131.4 mW
+     - 128.9 mW
      - 129.1 mW
-     - 260.4 mW
+     - 258.0 mW
      - 100%
    * - two ports busy
-     - 37.3 mW
+     - 36.8 mW
      - 32.3 mW
-     - 69.5 mW
-     - 28.4%
+     - 69.1 mW
+     - 28.5%
    * - idle
      - 5.2 mW
      - 0.003 mW
      - 5.2 mW
-     - 3.9%
+     - 4.0%

@@ -41,9 +41,9 @@ takes about 3 minutes for the partition and 5 for the top.
 Density
 -------
 
-Global densities from the fill script's logs on the layouts of P13 and T12
-(sources of commit ``d525e9f``); the top's figures include the partitions'
-fill.
+Global densities from the fill script's logs on the layouts of P13 and T13
+(the layouts of the release run R3); the top's figures include the
+partitions' fill.
 
 .. list-table::
    :header-rows: 1
@@ -56,38 +56,38 @@ fill.
    * - Activ (35 to 55)
      - 33.75
      - 36.46
-     - 31.52
+     - 31.46
      - 39.02
    * - Metal1 (35 to 60)
      - 25.46
      - 43.20
-     - 35.59
-     - 44.26
+     - 35.51
+     - 44.28
    * - Metal2 (35 to 60)
      - 13.90
      - 38.82
-     - 29.59
+     - 29.30
      - 41.36
    * - Metal3 (35 to 60)
      - 16.77
      - 40.36
-     - 33.46
+     - 33.19
      - 42.48
    * - Metal4 (35 to 60)
      - 18.81
      - 37.63
-     - 29.41
-     - 39.45
+     - 29.40
+     - 39.48
    * - Metal5 (35 to 60)
      - 8.59
      - 47.50
-     - 38.71
-     - 46.69
+     - 38.72
+     - 46.62
    * - TopMetal1 (25 to 70)
      - 29.16
      - 29.16
-     - 29.00
-     - 29.00
+     - 28.83
+     - 28.83
    * - TopMetal2 (25 to 70)
      - 0.00
      - 47.50
@@ -151,27 +151,27 @@ is read at the slow corner and hold at the fast one, without OCV.
      - 0
      - 925,766
      - 0
-     - 1,771,746
+     - 1,793,038
    * - setup WNS, slow (ns)
      - +0.010
      - -0.005
-     - +0.500
-     - +0.234
+     - +0.456
+     - +0.174
    * - hold WNS, fast (ns)
      - +0.108
      - +0.115
+     - +0.110
      - +0.111
-     - +0.113
    * - setup TNS, slow (ns)
      - 0
      - -0.007
      - 0
      - 0
 
-These are the layouts of P13 and T12. At the top the crossbar paths into the
-partitions' ``xout`` pins are the worst with grounded fill, at +0.234 ns
-(``u_pair2/xout0_code[57]``); the worst without fill, into
-``u_pair3/xout1_code[17]`` at +0.500 ns, keeps +0.254 ns. In the partition the worst paths run from the
+These are the layouts of P13 and T13. At the top the crossbar paths into the
+partitions' ``xout`` pins are the worst with and without the fill: the path
+into ``u_pair1/xout1_vc`` keeps +0.174 ns of its +0.456 ns with grounded
+fill. In the partition the worst paths run from the
 crossbar inputs ``xout1_code`` through a hold pad into the output register
 ``u_out_port1.tx_code``, and three of them miss by up to 5 ps with the fill
 counted as grounded. On the layouts of P9 and T8 the same targets gave

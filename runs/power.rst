@@ -2,8 +2,8 @@ Power of the routed router in three workloads
 =============================================
 
 ``make check-power-workloads`` times the power of the routed top and its four
-partitions (layouts of runs T12 and P13) over a measurement window of each
-workload.
+partitions (layouts of runs T13 and P13, in the release run R3) over a
+measurement window of each workload.
 The figures are estimates:
 
 * corner: typical (``sg13g2_stdcell_typ_1p20V_25C``), the specification's
@@ -30,30 +30,30 @@ The figures are estimates:
      - limit
    * - full load (``workload``)
      - 17,295 to 47,367
-     - 58.088
-     - 73.233
-     - 0.034
-     - 131.358
+     - 57.568
+     - 71.321
+     - 0.033
+     - 128.918
      - 129.052
      - 100.0%
      -
    * - two ports busy (``two_ports``)
      - 17,295 to 47,367
-     - 17.172
-     - 20.065
-     - 0.034
-     - 37.270
+     - 17.109
+     - 19.646
+     - 0.033
+     - 36.788
      - 32.264
-     - 28.4%
+     - 28.5%
      - 40%
    * - idle (``idle``)
      - 15,040 to 44,691
-     - 2.976
-     - 2.148
-     - 0.034
-     - 5.157
+     - 3.056
+     - 2.102
+     - 0.033
+     - 5.191
      - 0.003
-     - 3.9%
+     - 4.0%
      - 15%
 
 Every pin of the netlists took its activity from the dump. On the layouts of

@@ -438,7 +438,8 @@ Top ``frymburk_rtr``
      -
      -
      - top_signoff
-   * - T12, slew and capacitance repaired again on the routes
+   * - T12, slew and capacitance repaired again on the routes (top netlist
+       synthesized against an earlier partition's views)
      - d525e9f
      - sign-off, OPEN (goals only)
      - +0.509 (sign-off)
@@ -447,6 +448,26 @@ Top ``frymburk_rtr``
      - 0
      - 0
      - 482,576
+     - top_signoff
+   * - R3, make release in a clean checkout
+     - 547fea3
+     - sign-off, FAIL at the top (goals, and record on T12's figures)
+     - +0.432 (sign-off)
+     - 0
+     - +0.107
+     - 0
+     - 0 (main and density rules)
+     - 458,677
+     - top_signoff
+   * - T13, R3's layout with the extra rules, record renewed
+     - 5e85141
+     - sign-off, OPEN (goals only)
+     - +0.432 (sign-off)
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 458,677
      - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
@@ -521,6 +542,20 @@ and density rules (DRC 1,869 s, 29 checks), with setup +0.509 ns and hold
 almost all of it from the routed repair (79,601 um2 against 50,197 um2 in
 T10), and its own logic fills 53.0% of its placeable rows against the own
 check's limit of 54%.
+
+R3 is ``make release`` with 8 threads in a clean checkout of ``547fea3``.
+Its partition equals P13's, bit for bit, and passed the release bars (30
+checks). Its top did not equal T12's: the top's synthesis reads the
+partition's view where it exists but did not depend on it, so the main
+build had kept a top netlist synthesized against an earlier partition's
+views, while R3 synthesized against P13's (19,399 cells against 19,666).
+R3's top failed only ``goals`` and ``record``, which held T12's figures
+(cell area 458,677 against 482,576 um2, wire length 5.45 against 5.73 m),
+and every own check and bad case passed; the call took 62 minutes. The
+synthesis target now depends on the partition's views (``5e85141``), and
+the main build rebuilt with it gave R3's DEF and GDS bit for bit. T13 is
+the whole run of that layout with the kit's extra rules and ``--record``,
+and its figures are those of the README.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

@@ -3,18 +3,18 @@ frymburk_rtr,bench_head_latency_max,7
 frymburk_rtr,bench_throughput_permille,1000
 frymburk_rtr,bench_window_end_ns,47367
 frymburk_rtr,bench_window_start_ns,17295
-frymburk_rtr,cell_area_um2,482576
+frymburk_rtr,cell_area_um2,458677
 frymburk_rtr,core_area_um2,9.92154e+06
 frymburk_rtr,die_area_um2,1.0017e+07
 frymburk_rtr,excepted_endpoints,0
 frymburk_rtr,exceptions,4
-frymburk_rtr,hold_slack_ns,0.105111
+frymburk_rtr,hold_slack_ns,0.106708
 frymburk_rtr,period_ns,7.518
-frymburk_rtr,power_mw,106.057
-frymburk_rtr,setup_slack_ns,0.508874
-frymburk_rtr,synth_cells,19666
+frymburk_rtr,power_mw,104.709
+frymburk_rtr,setup_slack_ns,0.432287
+frymburk_rtr,synth_cells,19399
 frymburk_rtr,timed_endpoints,15932
-frymburk_rtr,wire_length_um,5.7293e+06
+frymburk_rtr,wire_length_um,5.45172e+06
 rtr_port_pair,bench_head_latency_max,7
 rtr_port_pair,bench_throughput_permille,1000
 rtr_port_pair,bench_window_end_ns,47367

@@ -388,3 +388,69 @@ of ``d525e9f`` (partition P13), with the kit's main, extra and density rules:
 The mutant draw is T9's, with the same three survivors (1, 5 and 21) and 20
 of 20 control mutants caught. ``record`` renewed ``runs/signoff.csv`` and so
 was not compared in this run. The run took 36 minutes beside the own checks.
+
+R3 and T13: the layout that a clean checkout builds
+---------------------------------------------------
+
+R3 ran ``make release`` with 8 threads in a clean checkout of ``547fea3``.
+The partition came out equal to P13, bit for bit, and passed the release
+bars with 30 checks. The top did not equal T12's: its synthesis reads the
+partition's view where it exists but did not depend on it, so T12's netlist
+had been synthesized against an earlier partition's views (19,666 cells),
+while R3 synthesized against P13's (19,399 cells). The top's release run:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+         fail die_area_um2: 1.0017e+07 (at most 9e+06) [open: ...]
+   FAIL  record       16 of 18 items passed, 0 s
+         fail cell_area_um2: 4.5868e+05, recorded as 4.8258e+05 (within 9.65e+03)
+         fail wire_length_um: 5.4517e+06, recorded as 5.7293e+06 (within 1.15e+05)
+   SIGNOFF FAIL frymburk_rtr (not signed off): 29 passed; failed: goals, record; not applicable: frozen, rebuilt, faults
+
+Its release bars leave the kit's extra rules out above 10,000 cells. Every
+own check and bad case passed, and the call took 62 minutes. The top's
+synthesis now depends on the partition's views (``5e85141``), and the main
+build then rebuilt the top to R3's DEF and GDS, bit for bit. T13 is the
+whole run of that layout with the extra rules and ``--record``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 84 s
+   PASS  slack        48 of 48 items passed, 84 s
+   PASS  gatesim      24 of 24 items passed, 217 s
+   PASS  mutants      2 of 2 items passed, 537 s
+   PASS  lvs          10 of 10 items passed, 758 s
+   PASS  drc          3 of 3 items passed, 1962 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   figures: die_area_um2=1.0017e+07 cell_area_um2=4.5868e+05 wire_length_um=5.4517e+06 power_mw=104.71 setup_slack_ns=0.43229 hold_slack_ns=0.10671
+   SIGNOFF OPEN frymburk_rtr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T12
+     - T13
+   * - top netlist after synthesis (cells)
+     - 19,666
+     - 19,399
+   * - setup, slow (ns)
+     - +0.509
+     - +0.432
+   * - hold, fast (ns)
+     - +0.105
+     - +0.107
+   * - cell area (um2)
+     - 482,576
+     - 458,677
+   * - power (mW)
+     - 106.06
+     - 104.71
+   * - IR drop
+     - 0.277%
+     - 0.272%
+
+The mutant draw and its three survivors are those of T9 and T12. The run
+took 36 minutes, beside the top's fill-timing, utilization and growth runs at its start.

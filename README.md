@@ -11,55 +11,57 @@ and replayed. The block is four hardened port-pair partitions
 (`frymburk_rtr`) that holds both allocators, the crossbar, the AXI4-Lite
 register file and BIST control.
 
-![Routed top (T12), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
+![Routed top (T13), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
-run P13 (as in P9 and P12 and under the release bars in R1 and R2 on its
-earlier layout). The top `frymburk_rtr` is not signed off: its die is 10.02
-mm2 against the specification's 9.0 mm2, a goal that stands open in
-`signoff/pending`. In the whole run T12, with the kit's main, extra and
-density rules on the filled GDS, the top passes every other check of the
-sign-off command (29 checks, `SIGNOFF OPEN`). Under the release bars, which
-admit no open item, it fails on that goal alone (R2), so release 1.0 is not
+run P13 and under the release bars in R3. The top `frymburk_rtr` is not
+signed off: its die is 10.02 mm2 against the specification's 9.0 mm2, a goal
+that stands open in `signoff/pending`. In the whole run T13, with the kit's
+main, extra and density rules on the filled GDS, the top passes every other
+check of the sign-off command (`SIGNOFF OPEN`). Under the release bars,
+which admit no open item, it fails on that goal (R3), so release 1.0 is not
 tagged.
 
-P13 and T12 are the layouts built from the sources of commit `d525e9f`, the
-first without cells that drive nothing: the flow now removes the tie cells
-that the scan stage left without a load and the buffers that the routed
-repair left so, and `make check-dead-cells` fails on any. The last release
-run, R2, is `make release` in a clean checkout of `fcfd0ea`, on the layouts
-before that change (P9 and T8 with the fill on the grid), which it rebuilt
-bit for bit in 58 minutes on 8 threads; every own check and bad case passed
-in it. The run table is [runs/runs.rst](runs/runs.rst).
+P13 and T13 hold no cell that drives nothing: the flow
+now removes the tie cells that the scan stage left without a load and the
+buffers that the routed repair left so, and `make check-dead-cells` fails on
+any. R3 is `make release` in a clean checkout of `547fea3`, which built both
+levels to the same DEF and GDS files as P13 and T13, bit for bit, in 62
+minutes on 8 threads; every own check and bad case passed in it. Its top
+also failed `record`, because the record then held the figures of T12, whose
+top netlist had been synthesized against an earlier partition's views; T13
+renewed the record on the layout that R3 builds. The run table is
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the layouts of runs P13 and T12 (sources of commit
-`d525e9f`) and the own checks on them, unless a row names another run.
+Figures come from the layouts of runs P13 and T13, which a clean checkout
+of `547fea3` or later builds (run R3), and the own checks on them in R3,
+unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T12 |
-| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T12 |
-| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T12, CI |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T12, CI |
+| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T13 |
+| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T13 |
+| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T13, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T13, CI |
 | partition size | about 16,000 cells | 16,008 (52 table entries) | partition synthesis, runs/dest_entries.rst |
-| top's own logic after synthesis | about 16,000, at most 32,000 | 19,666 | sign-off T12 |
+| top's own logic after synthesis | about 16,000, at most 32,000 | 19,399 | sign-off T13 |
 | partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P13 |
-| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T12, runs/top_outline.rst |
-| setup and hold, every mode and corner | at least 0 | partition +0.026 and +0.121 ns, top +0.509 and +0.105 ns | sign-off P13, T12 |
-| flat setup and hold across the hierarchy | at least 0 | func +0.500 ns (slow) and +0.106 ns (fast); shift passes | `make check-flat-timing` |
-| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.202 ns of their mean (spread 0.299 ns) | `make check-flat-timing` |
-| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.141% and 0.277% | sign-off P13, T12 |
-| current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.7% | `make check-current-density` |
-| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 3.9% and 28.4% (5.2, 37.3 and 131.4 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P13, T12 |
+| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T13, runs/top_outline.rst |
+| setup and hold, every mode and corner | at least 0 | partition +0.026 and +0.121 ns, top +0.432 and +0.107 ns | sign-off P13, T13 |
+| flat setup and hold across the hierarchy | at least 0 | func +0.458 ns (slow) and +0.109 ns (fast); shift passes | `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.199 ns of their mean (spread 0.300 ns) | `make check-flat-timing` |
+| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.141% and 0.272% | sign-off P13, T13 |
+| current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.5% | `make check-current-density` |
+| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.0% and 28.5% (5.2, 36.8 and 128.9 mW, estimates) | `make check-power-workloads`, runs/power.rst |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P13, T13 |
 | partition utilization | 52% | 52.9% with tie cells (sign-off) | P13 |
-| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 53.0%; 22.9% (open) | `make top-utilization` on T12 |
+| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 50.7%; 21.8% (open) | `make top-utilization` on T13 |
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
 | scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,860 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at both levels | sign-off P13, T12 (equiv), CI (`equivalence-rtr_port_pair`) |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P13, T13 (equiv), CI (`equivalence-rtr_port_pair`) |
 | cells that drive nothing | none (every cell serves the function) | none at either level | `make check-dead-cells` |
 
 ## Status
@@ -83,12 +85,11 @@ Closed:
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P13, and P9 and P12 with R1 and R2 under
-  the release bars on its earlier layout); the top passing every check of
-  the sign-off command but the open die-area goal, in a whole run with the
-  kit's extra rules (T12) and under the release bars (R2, earlier layout);
-  and every own script and bad case run on the final layouts of P13 and T12
-  (doc/checks.rst).
+* SIGNOFF PASS of the partition (P13, and under the release bars in R3);
+  the top passing every check of the sign-off command but the open
+  die-area goal, in a whole run with the kit's extra rules (T13); and every
+  own script and bad case run on the final layouts in a clean checkout (R3,
+  doc/checks.rst).
 * No cell that drives nothing at either level (`make check-dead-cells`,
   also on the partition's placement in CI).
 
@@ -115,20 +116,21 @@ Open:
   and estimates that holding them in macros would bring the die to about
   8.1 mm2 with the kept top; that is a change of the architecture, which was
   not made.
-* `top-utilization-whole`: the top's own logic fills 22.9% of the die less
+* `top-utilization-whole`: the top's own logic fills 21.8% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
-  Over its placeable rows it fills 53.0% (T12).
-* Release 1.0: R2 fails the release bars at the top on the open goal alone,
-  so no release is tagged.
-* The top's mutant draw leaves three survivors (T9 and T12), analysed on the
-  review page: none changes anything at the pins or registers. The fourth of
-  T8's draw, a BIST write on entry, is now caught by the bench's SRAM model.
-  The partition's draw leaves two of 30 and one of 20 control mutants (93%
-  and 95%, P12 and P13, over the limits), after the `errors` and `dead_upstream` runs
-  were extended to catch two more and the SRAM model a third; all six of its
-  former survivors are analysed there, and the three left change nothing at
-  the pins or registers.
+  Over its placeable rows it fills 50.7% (T13).
+* Release 1.0: R3 fails the release bars at the top on the open goal (and
+  on `record`, renewed since by T13), so no release is tagged.
+* The top's mutant draw leaves three survivors (T9, T12, R3 and T13),
+  analysed on the review page: none changes anything at the pins or
+  registers. The fourth of T8's draw, a BIST write on entry, is now caught
+  by the bench's SRAM model. The partition's draw leaves two of 30 and one
+  of 20 control mutants (93% and 95%, P12, P13 and R3, over the limits),
+  after the `errors` and `dead_upstream` runs were extended to catch two
+  more and the SRAM model a third; all six of its former survivors are
+  analysed there, and the three left change nothing at the pins or
+  registers.
 * The bench's SRAM model checks the datasheet's rule of no access one cycle
   around a change of `BIST_EN` (`make check-sram-bist-enable`) with the
   reading that the BIST collar meets, an access at the change edge or the
@@ -141,14 +143,14 @@ Open:
 * The power figures are estimates: typical corner, typical SRAM Liberty and a
   simulation without delays. Flat timing uses the flow's extraction and has
   no typical corner. The IR drop is measured at the sign-off power figure
-  (106.1 mW), which is below that of the full-load window (260.4 mW).
+  (104.7 mW), which is below that of the full-load window (258.0 mW).
   Scaled by current to 1.25 times the window's figure, the two levels' drops
-  add to about 1.28% against the requirements' 2%, an estimate that was not
+  add to about 1.27% against the requirements' 2%, an estimate that was not
   run as an IR analysis (doc/specification.rst, *Power grid*).
 * Sign-off timing does not include the fill, because the sign-off command
   extracts the DEF. The flow's extraction with the fill as grounded wires
   (`make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`) keeps
-  +0.234 ns at the top, but in the partition three paths from the crossbar
+  +0.174 ns at the top, but in the partition three paths from the crossbar
   inputs through a hold pad into `u_out_port1.tx_code` miss by up to 5 ps
   (+0.010 ns without the fill in the same extraction, +0.026 ns in sign-off;
   runs/fill.rst). The partition's setup margin fell from +0.125 ns (P9) to
