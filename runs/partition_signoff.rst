@@ -284,3 +284,8 @@ not repair them and kept +0.011 ns::
 The pad that these paths need for hold at the fast corner is 0.63 ns at the
 slow corner, and no resizing shortens it without breaking hold. The trial
 was not kept.
+
+The release run R3, ``make release`` in a clean checkout of ``547fea3``,
+built the partition's DEF and GDS equal to P13's, bit for bit, and its
+partition run passed the release bars with 30 checks, ``record`` among
+them.
