@@ -469,6 +469,16 @@ Top ``frymburk_rtr``
      - 0
      - 458,677
      - top_signoff
+   * - R4, make release in a clean checkout
+     - 5601423
+     - sign-off, FAIL at the top (goals only)
+     - +0.432 (sign-off)
+     - 0
+     - +0.107
+     - 0
+     - 0 (main and density rules)
+     - 458,677
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -555,7 +565,11 @@ and every own check and bad case passed; the call took 62 minutes. The
 synthesis target now depends on the partition's views (``5e85141``), and
 the main build rebuilt with it gave R3's DEF and GDS bit for bit. T13 is
 the whole run of that layout with the kit's extra rules and ``--record``,
-and its figures are those of the README.
+and its figures are those of the README. R4 repeated ``make release`` in a
+clean checkout of ``5601423``, with the record of T13: both levels came out
+equal to P13 and T13, bit for bit, the partition passed the release bars
+(30 checks), the top passed 30 checks and failed only ``goals``, and every
+own check and bad case passed, in 56 minutes.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

@@ -454,3 +454,14 @@ whole run of that layout with the extra rules and ``--record``:
 
 The mutant draw and its three survivors are those of T9 and T12. The run
 took 36 minutes, beside the top's fill-timing, utilization and growth runs at its start.
+
+R4 then ran ``make release`` in a clean checkout of ``5601423``, which holds
+T13's record. It built both levels equal to P13 and T13, bit for bit, and
+the top's release run gave:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 3 items passed, 0 s
+   SIGNOFF FAIL frymburk_rtr (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+Every own check and bad case passed, and the call took 56 minutes.

@@ -14,13 +14,13 @@ register file and BIST control.
 ![Routed top (T13), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
-run P13 and under the release bars in R3. The top `frymburk_rtr` is not
+run P13 and under the release bars in R3 and R4. The top `frymburk_rtr` is not
 signed off: its die is 10.02 mm2 against the specification's 9.0 mm2, a goal
 that stands open in `signoff/pending`. In the whole run T13, with the kit's
 main, extra and density rules on the filled GDS, the top passes every other
 check of the sign-off command (`SIGNOFF OPEN`). Under the release bars,
-which admit no open item, it fails on that goal (R3), so release 1.0 is not
-tagged.
+which admit no open item, it fails on that goal alone (R4), so release 1.0
+is not tagged.
 
 P13 and T13 hold no cell that drives nothing: the flow
 now removes the tie cells that the scan stage left without a load and the
@@ -30,8 +30,10 @@ levels to the same DEF and GDS files as P13 and T13, bit for bit, in 62
 minutes on 8 threads; every own check and bad case passed in it. Its top
 also failed `record`, because the record then held the figures of T12, whose
 top netlist had been synthesized against an earlier partition's views; T13
-renewed the record on the layout that R3 builds. The run table is
-[runs/runs.rst](runs/runs.rst).
+renewed the record on the layout that R3 builds. R4, `make release` in a
+clean checkout of `5601423`, built the same files again and failed only the
+die-area goal at the top, with every own check and bad case passing, in 56
+minutes. The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -85,11 +87,12 @@ Closed:
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P13, and under the release bars in R3);
+* SIGNOFF PASS of the partition (P13, and under the release bars in R3 and
+  R4);
   the top passing every check of the sign-off command but the open
   die-area goal, in a whole run with the kit's extra rules (T13); and every
-  own script and bad case run on the final layouts in a clean checkout (R3,
-  doc/checks.rst).
+  own script and bad case run on the final layouts in a clean checkout (R3
+  and R4, doc/checks.rst).
 * No cell that drives nothing at either level (`make check-dead-cells`,
   also on the partition's placement in CI).
 
@@ -120,8 +123,8 @@ Open:
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
   Over its placeable rows it fills 50.7% (T13).
-* Release 1.0: R3 fails the release bars at the top on the open goal (and
-  on `record`, renewed since by T13), so no release is tagged.
+* Release 1.0: R4 fails the release bars at the top on the open goal
+  alone, so no release is tagged.
 * The top's mutant draw leaves three survivors (T9, T12, R3 and T13),
   analysed on the review page: none changes anything at the pins or
   registers. The fourth of T8's draw, a BIST write on entry, is now caught
