@@ -289,3 +289,8 @@ The release run R3, ``make release`` in a clean checkout of ``547fea3``,
 built the partition's DEF and GDS equal to P13's, bit for bit, and its
 partition run passed the release bars with 30 checks, ``record`` among
 them.
+
+R4 and R5, in clean checkouts of ``5601423`` and ``b1c9104``, built it equal
+to P13 again, and both partition runs passed the release bars::
+
+   SIGNOFF PASS rtr_port_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -479,6 +479,16 @@ Top ``frymburk_rtr``
      - 0 (main and density rules)
      - 458,677
      - top_signoff
+   * - R5, make release in a clean checkout
+     - b1c9104
+     - sign-off, FAIL at the top (goals only)
+     - +0.432 (sign-off)
+     - 0
+     - +0.107
+     - 0
+     - 0 (main and density rules)
+     - 458,677
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -569,7 +579,11 @@ and its figures are those of the README. R4 repeated ``make release`` in a
 clean checkout of ``5601423``, with the record of T13: both levels came out
 equal to P13 and T13, bit for bit, the partition passed the release bars
 (30 checks), the top passed 30 checks and failed only ``goals``, and every
-own check and bad case passed, in 56 minutes.
+own check and bad case passed, in 56 minutes. R5 is the release run of release 1.0:
+``make release`` in a clean checkout of ``b1c9104``, which holds the sources
+of R4 and its record. It gave the same DEF and GDS files at both levels, bit
+for bit, the same sign-off verdicts and figures, and a pass of every own
+check and bad case, in 52 minutes.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

@@ -465,3 +465,16 @@ the top's release run gave:
    SIGNOFF FAIL frymburk_rtr (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
 
 Every own check and bad case passed, and the call took 56 minutes.
+
+R5, ``make release`` in a clean checkout of ``b1c9104``, is the release run
+of release 1.0. Its top run gave the same verdicts and figures as R4::
+
+   FAIL  goals        2 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=1.0017e+07 core_area_um2=9.9215e+06 cell_area_um2=4.5868e+05 power_mw=104.71 setup_slack_ns=0.43229 hold_slack_ns=0.10671
+   SIGNOFF FAIL frymburk_rtr (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+Both levels' DEF and GDS files equal those of P13 and T13, every own check
+and bad case passed, and the call took 52 minutes on 8 threads. As in every
+release run, the kit's extra rules were left out at the top; T13 ran them on
+the same GDS.

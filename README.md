@@ -14,13 +14,24 @@ register file and BIST control.
 ![Routed top (T13), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
-run P13 and under the release bars in R3 and R4. The top `frymburk_rtr` is not
-signed off: its die is 10.02 mm2 against the specification's 9.0 mm2, a goal
-that stands open in `signoff/pending`. In the whole run T13, with the kit's
-main, extra and density rules on the filled GDS, the top passes every other
-check of the sign-off command (`SIGNOFF OPEN`). Under the release bars,
-which admit no open item, it fails on that goal alone (R4), so release 1.0
-is not tagged.
+run P13 and under the release bars in R3, R4 and R5. The top `frymburk_rtr`
+is not signed off: its die is 10.02 mm2 against the specification's 9.0 mm2,
+a goal that stands open in `signoff/pending`. In the whole run T13, with the
+kit's main, extra and density rules on the filled GDS, the top passes every
+other check of the sign-off command (`SIGNOFF OPEN`). Under the release bars,
+which admit no open item, it fails on that goal alone (R4, R5).
+
+**Release 1.0** is the tag `v1.0`, taken without sign-off of the top. Five
+outlines were tried against the die-area goal, and none met it with timing
+closed (runs/top_outline.rst). The requirements keep a target that three
+well-founded attempts have missed listed with its best figure and cause, and
+let the hand-off and the release go on from the best routed database, which
+is that of P13 and T13. R5, `make release` in a clean checkout of `b1c9104`,
+built both levels to the same DEF and GDS files as P13 and T13, bit for bit,
+passed the release bars at the partition and every own check and bad case,
+and failed only the die-area goal at the top. The tagged commit holds the
+sources of `b1c9104` unchanged and adds only this README and the records of
+R5.
 
 P13 and T13 hold no cell that drives nothing: the flow
 now removes the tie cells that the scan stage left without a load and the
@@ -87,12 +98,12 @@ Closed:
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P13, and under the release bars in R3 and
-  R4);
+* SIGNOFF PASS of the partition (P13, and under the release bars in R3, R4
+  and R5);
   the top passing every check of the sign-off command but the open
   die-area goal, in a whole run with the kit's extra rules (T13); and every
   own script and bad case run on the final layouts in a clean checkout (R3
-  and R4, doc/checks.rst).
+  to R5, doc/checks.rst).
 * No cell that drives nothing at either level (`make check-dead-cells`,
   also on the partition's placement in CI).
 
@@ -123,8 +134,8 @@ Open:
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
   Over its placeable rows it fills 50.7% (T13).
-* Release 1.0: R4 fails the release bars at the top on the open goal
-  alone, so no release is tagged.
+* Release 1.0 (`v1.0`) is not signed off at the top: R5 fails the release
+  bars there on the open die-area goal alone.
 * The top's mutant draw leaves three survivors (T9, T12, R3 and T13),
   analysed on the review page: none changes anything at the pins or
   registers. The fourth of T8's draw, a BIST write on entry, is now caught
