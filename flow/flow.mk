@@ -64,6 +64,10 @@ SRAM_LIB_fast := $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 # Clock tree: clusters within the kit's fanout limit of 8
 export CTS_CLUSTER_SIZE := 8
 export HOLD_SLACK_MARGIN := 0.1
+# Routed ECO: hold pads on paths with less setup slack than this, read on the nominal wires of the ECO's own
+# extraction, are shortened, trying the delay cells fastest first
+export HOLD_PAD_SETUP_MARGIN := 0.3
+export HOLD_PAD_CELLS := sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # Routing: every port that switches gets a buffer, the clock and the test controls excepted. Inverters,
 # hold delay cells, diodes and tie cells count as such a buffer.
