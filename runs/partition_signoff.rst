@@ -294,3 +294,67 @@ R4 and R5, in clean checkouts of ``5601423`` and ``b1c9104``, built it equal
 to P13 again, and both partition runs passed the release bars::
 
    SIGNOFF PASS rtr_port_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+P14: hold pads shortened in the routed ECO
+------------------------------------------
+
+The hold repair of the clock-tree stage pads the paths from the crossbar
+inputs on estimated wires and marks its pads ``dont_touch``, so the routed
+repair of P13 could not shorten them. On the routed wires many of them keep
+0.17 to 0.22 ns of hold at the fast corner against the margin of 0.1 ns. A
+probe on P13's routed database, in the ECO's own extraction, swapped the pad
+``hold14172`` on the path from ``xout1_code[60]`` into
+``u_out_port1.tx_code[60]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad cell
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - ``sg13g2_dlygate4sd3_1`` (P13)
+     - +0.012
+     - +0.225
+   * - ``sg13g2_dlygate4sd2_1``
+     - +0.312
+     - +0.110
+   * - ``sg13g2_dlygate4sd1_1``
+     - +0.403
+     - +0.074
+   * - ``sg13g2_buf_1``
+     - +0.541
+     - +0.025
+
+The routed ECO (``flow/eco.tcl``) now takes each delay cell whose output has
+less than ``HOLD_PAD_SETUP_MARGIN`` (0.3 ns) of setup slack in the ECO's
+extraction and gives it the fastest of ``HOLD_PAD_CELLS`` that keeps its hold
+slack at ``HOLD_SLACK_MARGIN`` (0.1 ns) or more, restoring ``dont_touch``
+where it was set; the hold repair after it pads again any path left short.
+In P14 it shortened 15 pads, eight from ``sd3`` to ``sd2`` and seven from
+``sd2`` to ``sd1``, all on the port-1 paths. The pads of port 0, such as
+``hold14137`` with 0.18 ns of hold, cannot go to ``sd2`` within the margin,
+and stay as they were. The hold repair after the swap found 25
+endpoints short and inserted 759 buffers, as in P13. A trial with a setup margin of 0.6 ns gave the same
+DEF and GDS, bit for bit.
+
+The partition was rebuilt from its floorplan, since the flow's settings are
+an input of every stage, and its whole run with ``--record`` renewed
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 109 s
+   PASS  mutants      2 of 2 items passed, 473 s
+   PASS  ir           2 of 2 items passed, 707 s
+   PASS  lvs          10 of 10 items passed, 719 s
+   PASS  drc          3 of 3 items passed, 2027 s
+   figures: die_area_um2=1.8005e+06 core_area_um2=1.7427e+06 cell_area_um2=5.3703e+05 wire_length_um=2.0859e+06 power_mw=18.522 period_ns=7.518 setup_slack_ns=0.066144 hold_slack_ns=0.12105 timed_endpoints=25234 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS rtr_port_pair: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC took longer than in P13 (1,052 s) because the top's layout was built
+beside it. Setup rose from +0.026 to +0.066 ns; the worst path now runs from
+``xout0_code[56]`` through the unchanged pad ``hold14137``
+(``sg13g2_dlygate4sd3_1``, 0.624 ns) into ``u_out_port0.tx_code[56]``. Hold
+(+0.121 ns), power (18.52 mW), IR drop (0.141%) and the cell area (537,033
+against 537,046 um2) are within a few units of P13's, and the mutant draw
+leaves the same three survivors.

@@ -2,7 +2,7 @@ Power of the routed router in three workloads
 =============================================
 
 ``make check-power-workloads`` times the power of the routed top and its four
-partitions (layouts of runs T13 and P13, in the release run R3) over a
+partitions (layouts of runs T14 and P14) over a
 measurement window of each workload.
 The figures are estimates:
 
@@ -30,36 +30,37 @@ The figures are estimates:
      - limit
    * - full load (``workload``)
      - 17,295 to 47,367
-     - 57.568
-     - 71.321
+     - 56.958
+     - 70.629
      - 0.033
-     - 128.918
+     - 127.618
      - 129.052
      - 100.0%
      -
    * - two ports busy (``two_ports``)
      - 17,295 to 47,367
-     - 17.109
-     - 19.646
+     - 16.849
+     - 19.147
      - 0.033
-     - 36.788
+     - 36.029
      - 32.264
-     - 28.5%
+     - 28.2%
      - 40%
    * - idle (``idle``)
      - 15,040 to 44,691
-     - 3.056
-     - 2.102
+     - 3.032
+     - 2.086
      - 0.033
-     - 5.191
+     - 5.150
      - 0.003
      - 4.0%
      - 15%
 
 Every pin of the netlists took its activity from the dump. On the layouts of
-T8 and P9 the same check gave 131.7, 37.9 and 5.3 mW (28.7% and 4.1%), and
-on those of T7 134.4, 38.9 and 6.4 mW (29.0% and 4.8%). Which of
-the changes since (the clock gates of the register file and the AXI4-Lite
+T13 and P13 (release run R3) the same check gave 128.9, 36.8 and 5.2 mW (28.5% and
+4.0%), on those of T8 and P9 131.7, 37.9 and 5.3 mW (28.7% and 4.1%), and on
+those of T7 134.4, 38.9 and 6.4 mW (29.0% and 4.8%). Which of the changes
+between T7 and T13 (the clock gates of the register file and the AXI4-Lite
 slave, the lower aim of the routed repair) lowered the idle figure was not
 measured apart.
 

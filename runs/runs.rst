@@ -153,6 +153,16 @@ Partition ``rtr_port_pair``
      - 0
      - 922,113
      - partition_signoff
+   * - P14, hold pads shortened in the routed ECO
+     - 5c5974c
+     - sign-off, PASS
+     - +0.066 (sign-off)
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 922,100
+     - partition_signoff
    * - P10, partition of the mirrored outline (attempt 4), not kept
      - fa00d12
      - sign-off, PASS
