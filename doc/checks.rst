@@ -214,7 +214,7 @@ them after the netlist checks, and ``make signoff`` runs it.
 These checks fail on a missing input, an unparsed report line and any tool
 warning that is not listed with its reason in their make include. Their bad
 cases run with ``make check-routed-bad-cases``, and what each showed on the
-layouts of P13 and T13 in the release run R3 is given below:
+layouts of P14 and T14 in the release run R6 is given below:
 
 .. list-table::
    :header-rows: 1
@@ -226,16 +226,16 @@ layouts of P13 and T13 in the release run R3 is given below:
    * - ``check-flat-timing-bad-case``
      - the partition's parasitics with ``xin0_code[33]`` at 100 times its
        capacitance (``flat_heavy_net.sed``)
-     - flat setup -2.123 ns from partition to partition while the
+     - flat setup -2.909 ns from partition to partition while the
        view-based session passes, ``FLAT FAIL``
    * - ``check-flat-skew-bad-case``
      - the flat run with the port-register window narrowed to 0.05 ns
-     - 452 ``clk`` port registers more than 0.05 ns from their mean, worst
-       0.199 ns, ``FLAT FAIL``
+     - 356 ``clk`` port registers more than 0.05 ns from their mean, worst
+       0.187 ns, ``FLAT FAIL``
    * - ``check-power-workloads-bad-case``
      - the enables of the ports' root clock gates tied high in the top and
        the partition (``power_gates_open.sed``)
-     - idle at 39.5 mW, 30.7% of full load, ``POWER FAIL``
+     - idle at 39.4 mW, 30.9% of full load, ``POWER FAIL``
    * - ``check-handoff-sdc-bad-case``
      - the partition's ``func`` hand-off constraints with the setup budget of
        ``grant0_valid`` moved to 4.0 ns (``sdc_port_delay.sed``)
@@ -257,8 +257,8 @@ layouts of P13 and T13 in the release run R3 is given below:
 Results
 -------
 
-These results are from the release run R3, a clean checkout of commit
-``547fea3`` whose layouts equal those of runs P13 and T13. The partition
+These results are from the release run R6, a clean checkout of commit
+``17aac01`` whose layouts equal those of runs P14 and T14. The partition
 netlist has 4,665 scan flops and the top 1,955. The checks ran with 8
 threads after the sign-off runs of the same make call.
 
@@ -296,17 +296,17 @@ threads after the sign-off runs of the same make call.
      - no fault in any macro in the three workloads, none accessed at idle
    * - ``check-flat-timing``
      - pass
-     - ``func`` slow: setup +0.458, hold +0.351, recovery +0.631 ns; ``func``
-       fast: hold +0.109 ns; ``shift`` slow and fast pass. Port registers:
+     - ``func`` slow: setup +0.376, hold +0.360, recovery +0.917 ns; ``func``
+       fast: hold +0.115 ns; ``shift`` slow and fast pass. Port registers:
        1,168 on ``clk`` (the eight ``alive`` registers of the top among
-       them) spread over 0.300 ns, worst 0.199 ns from their mean (slow), and
-       0.073 ns (fast); 90 on ``axi_clk`` over 0.005 ns. Partition pins: the
-       view is at most 0.062 ns more optimistic than the flat run at the slow
-       corner (``u_pair3/desc0_tail``) and 0.047 ns at the fast
-       (``u_pair0/xin1_code[52]``)
+       them) spread over 0.278 ns, worst 0.187 ns from their mean (slow), and
+       0.069 ns (fast); 90 on ``axi_clk`` over 0.017 ns (slow). Partition
+       pins: the view is at most 0.078 ns more optimistic than the flat run
+       at the slow corner (``u_pair3/desc0_tail``) and 0.053 ns at the fast
+       (``u_pair2/dcredit0[0]``)
    * - ``check-power-workloads``
      - pass
-     - standard cells 128.9 mW at full load, 36.8 mW with two ports (28.5%),
+     - standard cells 127.6 mW at full load, 36.0 mW with two ports (28.2%),
        5.2 mW at idle (4.0%); SRAMs 129.1, 32.3 and 0.003 mW
        (runs/power.rst)
    * - ``check-handoff-sdc``
@@ -316,9 +316,9 @@ threads after the sign-off runs of the same make call.
        0 ns)
    * - ``check-current-density``
      - pass
-     - on the sign-off IR currents of R3: the worst element is a partition
+     - on the sign-off IR currents of R6: the worst element is a partition
        TopVia1 array at 16.4% of its limit, the partition's TopMetal1 at
-       1.2%, the top's TopMetal2 at 8.5% (a tap stub) and its TopVia2 at 1.4%
+       1.2%, the top's TopMetal2 at 8.4% (a tap stub) and its TopVia2 at 1.4%
    * - ``check-dead-cells``
      - pass
      - no cell without a load at either level (1,348 in the partition and 105

@@ -333,7 +333,7 @@ Known limits
 ------------
 
 * The die is 10.02 mm2 against the specification's 9.0 mm2, and the top's own
-  logic fills 21.8% of the die less the partitions, channels and routing band
+  logic fills 21.3% (run T14) of the die less the partitions, channels and routing band
   against the requirements' 54%, because the rows beside the loop fence above
   the crossbar strips are blocked (run record *Top outline against 9.0 mm2*).
 * An output VC whose owner's upstream died waits to be freed until that port
@@ -352,16 +352,16 @@ Known limits
 Layout figures
 --------------
 
-These figures come from the routed top of run T13 (the layout that a clean
-checkout of commit ``547fea3`` or later builds) and, where a row says so,
-from its partition run P13. They change whenever the layouts are rebuilt.
+These figures come from the routed top of run T14 (the layout that a clean
+checkout of commit ``5c5974c`` or later builds) and, where a row says so,
+from its partition run P14. They change whenever the layouts are rebuilt.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 48 22
 
    * - figure
-     - value (run T13)
+     - value (run T14)
      - source
    * - die
      - 4,308.96 x 2,324.70 um
@@ -374,70 +374,70 @@ from its partition run P13. They change whenever the layouts are rebuilt.
      - x = 1,912.80 to 2,469.12 um, ``clk`` at 2,154.72 um
      - LEF
    * - mean ``clk`` arrival at the top's registers
-     - 3.35 ns slow, 2.11 ns typical, 1.39 ns fast
+     - 3.56 ns slow, 2.23 ns typical, 1.47 ns fast
      - sign-off
    * - mean ``axi_clk`` arrival at the top's registers
-     - 3.29 ns slow, 2.06 ns typical, 1.40 ns fast
+     - 3.47 ns slow, 2.17 ns typical, 1.47 ns fast
      - sign-off
    * - ``clk`` port registers of both levels
-     - within 0.199 ns of their mean (slow corner)
+     - within 0.187 ns of their mean (slow corner)
      - ``make check-flat-timing``
    * - scan chains
      - 2,332 and 2,333 flops in each pair, 1,860 in chain 8, 95 in chain 9.
        No chain inverts its data. The longest shifts in 93.3 us at 40 ns.
      - ``make check-scan-frymburk_rtr``
    * - current per rail
-     - 87.3 mA at 104.7 mW, the sign-off power figure (typical corner)
+     - 86.7 mA at 104.0 mW, the sign-off power figure (typical corner)
      - sign-off IR analysis
    * - static IR drop at that power
-     - top 0.272% (3.27 mV) from the taps, each partition 0.141% (P13) from
+     - top 0.272% (3.26 mV) from the taps, each partition 0.141% (P14) from
        the north ends of its straps
      - sign-off
 
-The tap currents are those of the sign-off IR analysis at 104.7 mW, each the
+The tap currents are those of the sign-off IR analysis at 104.0 mW, each the
 current of the busiest element of the tap's TopMetal2 stub (``make
 check-current-density``, which holds every element to the kit's limit; the
-busiest is at 8.5% of it).
+busiest is at 8.4% of it).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - tap
-     - x (um, run T13)
-     - current (mA, run T13)
+     - x (um, run T14)
+     - current (mA, run T14)
    * - ``VDD``
      - 215.45
-     - 13.2
+     - 13.1
    * - ``VSS``
      - 646.34
-     - 18.3
+     - 18.2
    * - ``VDD``
      - 1,086.84
-     - 16.8
+     - 16.7
    * - ``VSS``
      - 1,508.14
-     - 18.0
+     - 17.9
    * - ``VDD``
      - 1,929.91
-     - 19.8
+     - 19.7
    * - ``VSS``
      - 2,369.93
-     - 20.3
+     - 20.1
    * - ``VDD``
      - 2,800.82
-     - 19.4
+     - 19.2
    * - ``VSS``
      - 3,231.72
      - 16.5
    * - ``VDD``
      - 3,674.14
-     - 18.1
+     - 18.0
    * - ``VSS``
      - 4,093.51
-     - 11.8
+     - 11.7
 
-The power of the three workloads on the final netlists of T13 and P13, as
+The power of the three workloads on the final netlists of T14 and P14, as
 described under `Power`_ (run record *Power of the routed router in three
 workloads*):
 
@@ -445,21 +445,21 @@ workloads*):
    :header-rows: 1
    :widths: 22 18 18 18 24
 
-   * - workload (run T13)
+   * - workload (run T14)
      - standard cells
      - SRAMs
      - total
      - standard cells against full load
    * - full load
-     - 128.9 mW
+     - 127.6 mW
      - 129.1 mW
-     - 258.0 mW
+     - 256.7 mW
      - 100%
    * - two ports busy
-     - 36.8 mW
+     - 36.0 mW
      - 32.3 mW
-     - 69.1 mW
-     - 28.5%
+     - 68.3 mW
+     - 28.2%
    * - idle
      - 5.2 mW
      - 0.003 mW

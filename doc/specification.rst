@@ -967,9 +967,9 @@ the top's ends there. The partition's analysis therefore places its sources at
 those north ends and not along the whole pin, and its TopMetal1 is sized for
 the run from north to south (case R4). The strap widths follow from the first
 power figures and are not derived here. The sign-off runs measure 0.141% in
-the partition (P13) and 0.272% in the top (T13) at the workload's power of
-104.7 mW, which averages the whole bench run. The full-load window alone
-draws 258.0 mW (typical corner, ``make check-power-workloads`` in R3), and
+the partition (P14) and 0.272% in the top (T14) at the workload's power of
+104.0 mW, which averages the whole bench run. The full-load window alone
+draws 256.7 mW (typical corner, ``make check-power-workloads`` on T14), and
 scaled by current to 1.25 times that figure the two drops add to about
 1.27%, within the 2%, with the top's share at about 0.84%. That is an
 estimate that assumes the same spread of current over the die; no IR
@@ -1158,11 +1158,11 @@ outline against 9.0 mm2*).
 The channels between partitions are 12.00 um, within the specification's
 25 um, and hard blockages keep logic out of them. The placeable area is the
 logic band's rows less the blocked wings, 825,527 um2, and the 48,635 um2 of
-the pin strip's rows. On the routed layout of run T13 the top's own cells fill
-50.7% of the placeable rows against the specification's 54% (``make
-top-utilization`` on the final database; 49.2% in T8). Over the whole die
-less the partitions, channels and routing band, which is how the
-requirements measure the 54%, they fill 21.8%, because the wings are
+the pin strip's rows. On the routed layout of run T14 the top's own cells fill
+49.3% of the placeable rows against the specification's 54% (``make
+top-utilization`` on the final database; 50.7% in T13, 49.2% in T8). Over
+the whole die less the partitions, channels and routing band, which is how
+the requirements measure the 54%, they fill 21.3%, because the wings are
 blocked.
 
 A compact fence is needed because the loop's high-fanout nets must span it

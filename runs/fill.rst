@@ -41,9 +41,8 @@ takes about 3 minutes for the partition and 5 for the top.
 Density
 -------
 
-Global densities from the fill script's logs on the layouts of P13 and T13
-(the layouts of the release run R3); the top's figures include the
-partitions' fill.
+Global densities from the fill script's logs on the layouts of P14 and T14;
+the top's figures include the partitions' fill.
 
 .. list-table::
    :header-rows: 1
@@ -55,39 +54,39 @@ partitions' fill.
      - top after
    * - Activ (35 to 55)
      - 33.75
-     - 36.46
-     - 31.46
+     - 36.45
+     - 31.45
      - 39.02
    * - Metal1 (35 to 60)
      - 25.46
      - 43.20
-     - 35.51
+     - 35.47
      - 44.28
    * - Metal2 (35 to 60)
      - 13.90
-     - 38.82
-     - 29.30
-     - 41.36
+     - 38.83
+     - 29.48
+     - 41.37
    * - Metal3 (35 to 60)
      - 16.77
      - 40.36
-     - 33.19
+     - 33.42
      - 42.48
    * - Metal4 (35 to 60)
      - 18.81
      - 37.63
-     - 29.40
-     - 39.48
+     - 29.31
+     - 39.50
    * - Metal5 (35 to 60)
      - 8.59
      - 47.50
-     - 38.72
-     - 46.62
+     - 38.58
+     - 46.56
    * - TopMetal1 (25 to 70)
      - 29.16
      - 29.16
-     - 28.83
-     - 28.83
+     - 28.88
+     - 28.88
    * - TopMetal2 (25 to 70)
      - 0.00
      - 47.50
@@ -96,7 +95,7 @@ partitions' fill.
 
 Activ has little room at either level, since its filler may only go between
 the cells, in the core margin and around the macros: the partition reaches
-36.46% against the minimum of 35%. Metal2 to Metal4 of the partition take all
+36.45% against the minimum of 35%. Metal2 to Metal4 of the partition take all
 the fill that fits.
 
 DRC
@@ -123,7 +122,9 @@ in the release run R1, whose bars leave out the extra rules above 10,000
 cells, and all three again in a DRC run alone (P9d, ``--only drc``, 906 s,
 no marker). The top's GDS with the
 squares on the grid passed the main and density rules in R1, in the partial run T8d every deck that ran found no marker, but the first
-part of the extra rules was killed for memory and not run again.
+part of the extra rules was killed for memory and not run again. The
+whole runs P14 and T14 ran the main, extra and density rules on the filled
+GDS of both levels and found no marker (2,027 s and 4,014 s).
 
 Timing with fill
 ----------------
@@ -149,33 +150,41 @@ is read at the slow corner and hold at the fast one, without OCV.
      - top with fill
    * - fill squares
      - 0
-     - 925,766
+     - 925,725
      - 0
-     - 1,793,038
+     - 1,811,560
    * - setup WNS, slow (ns)
-     - +0.010
-     - -0.005
-     - +0.456
-     - +0.174
+     - +0.050
+     - +0.024
+     - +0.403
+     - +0.167
    * - hold WNS, fast (ns)
      - +0.108
      - +0.115
-     - +0.110
-     - +0.111
+     - +0.122
+     - +0.123
    * - setup TNS, slow (ns)
      - 0
-     - -0.007
+     - 0
      - 0
      - 0
 
-These are the layouts of P13 and T13. At the top the crossbar paths into the
+These are the layouts of P14 and T14. At the top the crossbar paths into the
 partitions' ``xout`` pins are the worst with and without the fill: the path
-into ``u_pair1/xout1_vc`` keeps +0.174 ns of its +0.456 ns with grounded
-fill. In the partition the worst paths run from the
-crossbar inputs ``xout1_code`` through a hold pad into the output register
-``u_out_port1.tx_code``, and three of them miss by up to 5 ps with the fill
-counted as grounded. On the layouts of P9 and T8 the same targets gave
-+0.148 and +0.148 ns in the partition and +0.381 and +0.136 ns at the top.
+into ``u_pair1/xout0_code[51]`` keeps +0.167 ns of its +0.409 ns with
+grounded fill. In the partition the worst path without the fill runs from
+the crossbar input ``xout0_code[56]`` through a hold pad into the output
+register ``u_out_port0.tx_code[56]`` (+0.050 ns, +0.037 ns with the fill),
+and with the fill the worst endpoint is the enable of the common clock gate
+``u_gate_common.u_cell`` (+0.024 ns).
+
+On the layouts of P13 and T13 the same targets gave +0.010 and -0.005 ns in
+the partition, where three paths through a hold pad into
+``u_out_port1.tx_code`` missed by up to 5 ps (TNS -0.007 ns) with the fill,
+and +0.456 and +0.174 ns at the top. The routed ECO of P14 shortened those
+pads (runs/partition_signoff.rst, P14). On the layouts of P9 and T8 the
+targets gave +0.148 and +0.148 ns in the partition and +0.381 and +0.136 ns
+at the top.
 
 Not checked
 -----------

@@ -358,3 +358,9 @@ beside it. Setup rose from +0.026 to +0.066 ns; the worst path now runs from
 (+0.121 ns), power (18.52 mW), IR drop (0.141%) and the cell area (537,033
 against 537,046 um2) are within a few units of P13's, and the mutant draw
 leaves the same three survivors.
+
+R6, ``make release`` in a clean checkout of ``17aac01``, built the
+partition equal to P14, bit for bit, and its run passed the release bars::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rtr_port_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -499,6 +499,26 @@ Top ``frymburk_rtr``
      - 0 (main and density rules)
      - 458,677
      - top_signoff
+   * - T14, the top on P14's views, extra rules, record renewed
+     - 5c5974c
+     - sign-off, OPEN (goals only)
+     - +0.421 (sign-off)
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 447,297
+     - top_signoff
+   * - R6, make release in a clean checkout
+     - 17aac01
+     - sign-off, FAIL at the top (goals only)
+     - +0.421 (sign-off)
+     - 0
+     - +0.102
+     - 0
+     - 0 (main and density rules)
+     - 447,297
+     - top_signoff
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -594,6 +614,25 @@ own check and bad case passed, in 56 minutes. R5 is the release run of release 1
 of R4 and its record. It gave the same DEF and GDS files at both levels, bit
 for bit, the same sign-off verdicts and figures, and a pass of every own
 check and bad case, in 52 minutes.
+
+P14 and T14 follow release 1.0. The partition's routed ECO now shortens the
+hold pads on paths short of setup (``5c5974c``), which took the
+partition's setup from +0.026 to +0.066 ns and, with the fill counted as
+grounded wires, from -0.005 to +0.024 ns in the flow's extraction. The
+partition was rebuilt from its floorplan and passed its whole run (P14);
+the top, synthesized and built again on P14's views, passed every check but
+the open die-area goal with the kit's main, extra and density rules (T14).
+Both runs renewed the record.
+
+R6 is the release run of release 1.1: ``make release`` with 8 threads in a
+clean checkout of ``17aac01``, which holds the sources of P14 and T14 and
+their record. It built both levels to the same DEF and GDS files as P14 and
+T14, bit for bit. The partition passed the release bars (30 checks,
+``record`` among them), the top passed 30 checks and failed only ``goals``
+on the open die area, and every own check and bad case passed. The call
+took 115 minutes, against R5's 52: the machine had been replaced since R5,
+and the top's DRC with the main and density rules alone took 3,278 s of
+it.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

@@ -478,3 +478,74 @@ Both levels' DEF and GDS files equal those of P13 and T13, every own check
 and bad case passed, and the call took 52 minutes on 8 threads. As in every
 release run, the kit's extra rules were left out at the top; T13 ran them on
 the same GDS.
+
+T14: the top on P14's views
+---------------------------
+
+P14 changed the partition's routed ECO (hold pads shortened), so its views
+changed and the top was synthesized and built again on them (19,501 cells
+after synthesis against T13's 19,399). In the flow the top's routed ECO
+started from -1.072 ns (T13: -1.199 ns) and ended at +0.403 ns of setup and
++0.122 ns of hold. Its whole run with the kit's main, extra and density
+rules and ``--record``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 224 s
+   PASS  slack        48 of 48 items passed, 226 s
+   PASS  gatesim      24 of 24 items passed, 391 s
+   PASS  mutants      2 of 2 items passed, 1077 s
+   PASS  lvs          10 of 10 items passed, 1680 s
+   PASS  drc          3 of 3 items passed, 4014 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   figures: die_area_um2=1.0017e+07 cell_area_um2=4.473e+05 wire_length_um=5.5358e+06 power_mw=104.03 setup_slack_ns=0.42124 hold_slack_ns=0.10193
+   SIGNOFF OPEN frymburk_rtr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T13
+     - T14
+   * - top netlist after synthesis (cells)
+     - 19,399
+     - 19,501
+   * - setup, slow (ns)
+     - +0.432
+     - +0.421
+   * - hold, fast (ns)
+     - +0.107
+     - +0.102
+   * - cell area (um2)
+     - 458,677
+     - 447,297
+   * - power (mW)
+     - 104.71
+     - 104.03
+   * - IR drop
+     - 0.272%
+     - 0.272%
+
+The mutant draw leaves T13's three survivors (1, 5 and 21). The run took 67
+minutes, the DRC 4,014 s of it, beside the own checks of the routed router,
+the fill-timing runs of both levels and the pictures. Every own check of
+``check-routed`` passed on P14 and T14, run as its parts, with
+``check-current-density`` after the sign-off runs had ended (flat setup +0.376 ns at the
+slow corner and hold +0.115 ns at the fast one; 1,168 ``clk`` port
+registers within 0.187 ns of their mean, a spread of 0.278 ns; the worst
+TopMetal2 element at 8.37% of its limit).
+
+R6, ``make release`` in a clean checkout of ``17aac01``, is the release run
+of release 1.1. It built the top equal to T14, bit for bit, and its top run
+gave::
+
+   PASS  drc          3 of 3 items passed, 3278 s
+   FAIL  goals        2 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... die_area_um2=1.0017e+07 core_area_um2=9.9215e+06 cell_area_um2=4.473e+05 power_mw=104.03 setup_slack_ns=0.42124 hold_slack_ns=0.10193
+   SIGNOFF FAIL frymburk_rtr (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The release bars left the kit's extra rules out; T14 ran them on the same
+GDS. Every own check and bad case passed, and the call took 115 minutes on
+8 threads.

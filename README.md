@@ -11,70 +11,74 @@ and replayed. The block is four hardened port-pair partitions
 (`frymburk_rtr`) that holds both allocators, the crossbar, the AXI4-Lite
 register file and BIST control.
 
-![Routed top (T13), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
+![Routed top (T14), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
-run P13 and under the release bars in R3, R4 and R5. The top `frymburk_rtr`
-is not signed off: its die is 10.02 mm2 against the specification's 9.0 mm2,
-a goal that stands open in `signoff/pending`. In the whole run T13, with the
-kit's main, extra and density rules on the filled GDS, the top passes every
-other check of the sign-off command (`SIGNOFF OPEN`). Under the release bars,
-which admit no open item, it fails on that goal alone (R4, R5).
+run P14 (and before it in P13, and under the release bars in R3 to R6). The
+top `frymburk_rtr` is not signed off: its die is 10.02 mm2 against the
+specification's 9.0 mm2, a goal that stands open in `signoff/pending`. In
+the whole run T14, with the kit's main, extra and density rules on the
+filled GDS, the top passes every other check of the sign-off command
+(`SIGNOFF OPEN`). Under the release bars, which admit no open item, it fails
+on that goal alone (R4 to R6).
 
-**Release 1.0** is the tag `v1.0`, taken without sign-off of the top. Five
-outlines were tried against the die-area goal, and none met it with timing
-closed (runs/top_outline.rst). The requirements keep a target that three
+**Releases**: both are taken without sign-off of the top. Five outlines were
+tried against the die-area goal, and none met it with timing closed
+(runs/top_outline.rst). The requirements keep a target that three
 well-founded attempts have missed listed with its best figure and cause, and
-let the hand-off and the release go on from the best routed database, which
-is that of P13 and T13. R5, `make release` in a clean checkout of `b1c9104`,
-built both levels to the same DEF and GDS files as P13 and T13, bit for bit,
-passed the release bars at the partition and every own check and bad case,
-and failed only the die-area goal at the top. The tagged commit holds the
-sources of `b1c9104` unchanged and adds only this README and the records of
-R5.
+let the hand-off and the release go on from the best routed database.
 
-P13 and T13 hold no cell that drives nothing: the flow
-now removes the tie cells that the scan stage left without a load and the
-buffers that the routed repair left so, and `make check-dead-cells` fails on
-any. R3 is `make release` in a clean checkout of `547fea3`, which built both
-levels to the same DEF and GDS files as P13 and T13, bit for bit, in 62
-minutes on 8 threads; every own check and bad case passed in it. Its top
-also failed `record`, because the record then held the figures of T12, whose
-top netlist had been synthesized against an earlier partition's views; T13
-renewed the record on the layout that R3 builds. R4, `make release` in a
-clean checkout of `5601423`, built the same files again and failed only the
-die-area goal at the top, with every own check and bad case passing, in 56
-minutes. The run table is [runs/runs.rst](runs/runs.rst).
+* **1.1** is the tag `v1.1`, the current release: the layouts of P14 and
+  T14, whose partition ECO shortens the hold pads on paths short of setup.
+  R6, `make release` in a clean checkout of `17aac01`, built both levels
+  to the same DEF and GDS files as P14 and T14, bit for bit, passed the
+  release bars at the partition and every own check and bad case, and
+  failed only the die-area goal at the top, in 115 minutes on 8 threads.
+  The tagged commit holds the sources and record of `17aac01` and adds the
+  README, the documents' figures, the records of T14 and R6 and the new
+  figures in the reason of the pending row `top-utilization-whole`.
+* **1.0** is the tag `v1.0`: the sources of `b1c9104` and the records of its
+  release run R5, which built the layouts of P13 and T13 bit for bit, passed
+  the release bars at the partition and every own check and bad case, and
+  failed only the die-area goal at the top.
+
+R3 to R5 are `make release` in clean checkouts of `547fea3`, `5601423` and
+`b1c9104`: each built both levels to the same DEF and GDS files as P13 and
+T13, bit for bit, in 52 to 62 minutes on 8 threads, and every own check and
+bad case passed. R6 took longer on a replaced machine, where the top's DRC
+alone took 55 minutes. The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the layouts of runs P13 and T13, which a clean checkout
-of `547fea3` or later builds (run R3), and the own checks on them in R3,
-unless a row names another run.
+Figures come from the layouts of runs P14 and T14, which a clean checkout
+of `5c5974c` or later builds (run R6), and from the own checks on them,
+which gave the same figures on the main build and in R6, unless a row names
+another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T13 |
-| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T13 |
-| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T13, CI |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T13, CI |
+| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T14 |
+| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T14 |
+| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T14, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T14, CI |
 | partition size | about 16,000 cells | 16,008 (52 table entries) | partition synthesis, runs/dest_entries.rst |
-| top's own logic after synthesis | about 16,000, at most 32,000 | 19,399 | sign-off T13 |
-| partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P13 |
-| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T13, runs/top_outline.rst |
-| setup and hold, every mode and corner | at least 0 | partition +0.026 and +0.121 ns, top +0.432 and +0.107 ns | sign-off P13, T13 |
-| flat setup and hold across the hierarchy | at least 0 | func +0.458 ns (slow) and +0.109 ns (fast); shift passes | `make check-flat-timing` |
-| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.199 ns of their mean (spread 0.300 ns) | `make check-flat-timing` |
-| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.141% and 0.272% | sign-off P13, T13 |
-| current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.5% | `make check-current-density` |
-| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.0% and 28.5% (5.2, 36.8 and 128.9 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P13, T13 |
-| partition utilization | 52% | 52.9% with tie cells (sign-off) | P13 |
-| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 50.7%; 21.8% (open) | `make top-utilization` on T13 |
+| top's own logic after synthesis | about 16,000, at most 32,000 | 19,501 | sign-off T14 |
+| partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P14 |
+| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T14, runs/top_outline.rst |
+| setup and hold, every mode and corner | at least 0 | partition +0.066 and +0.121 ns, top +0.421 and +0.102 ns | sign-off P14, T14 |
+| flat setup and hold across the hierarchy | at least 0 | func +0.376 ns (slow) and +0.115 ns (fast); shift passes | `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.187 ns of their mean (spread 0.278 ns) | `make check-flat-timing` |
+| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.141% and 0.272% | sign-off P14, T14 |
+| current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.4% | `make check-current-density` |
+| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.0% and 28.2% (5.2, 36.0 and 127.6 mW, estimates) | `make check-power-workloads`, runs/power.rst |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P14, T14 |
+| timing with the fill as grounded wires | at least 0 | partition +0.024 ns, top +0.167 ns (setup, flow's extraction) | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`, runs/fill.rst |
+| partition utilization | 52% | 52.9% with tie cells (sign-off) | P14 |
+| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.3%; 21.3% (open) | `make top-utilization TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb` on T14 |
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
 | scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,860 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at both levels | sign-off P13, T13 (equiv), CI (`equivalence-rtr_port_pair`) |
+| netlists equal to the RTL | proved | proved at the partition; at the top 7,839 of the final netlist's 7,842 compare points proved and 3 settled only by 20,000 random cycles (listed) | sign-off P14, T14 (equiv, rtl), CI (`equivalence-rtr_port_pair`) |
 | cells that drive nothing | none (every cell serves the function) | none at either level | `make check-dead-cells` |
 
 ## Status
@@ -98,12 +102,16 @@ Closed:
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P13, and under the release bars in R3, R4
-  and R5);
-  the top passing every check of the sign-off command but the open
-  die-area goal, in a whole run with the kit's extra rules (T13); and every
-  own script and bad case run on the final layouts in a clean checkout (R3
-  to R5, doc/checks.rst).
+* SIGNOFF PASS of the partition (P14; before it P13, and under the release
+  bars in R3 to R6); the top passing every check of the sign-off command but
+  the open die-area goal, in a whole run with the kit's extra rules (T14);
+  and every own script and bad case run on the final layouts in a clean
+  checkout (R3 to R6, doc/checks.rst).
+* Timing with the fill's capacitance: with the fill squares as grounded
+  wires the flow's extraction keeps +0.024 ns in the partition and +0.167 ns
+  at the top (P14, T14, runs/fill.rst). On P13 three partition paths through
+  a hold pad had missed by up to 5 ps; the routed ECO now shortens such pads
+  (runs/partition_signoff.rst, P14).
 * No cell that drives nothing at either level (`make check-dead-cells`,
   also on the partition's placement in CI).
 
@@ -130,17 +138,17 @@ Open:
   and estimates that holding them in macros would bring the die to about
   8.1 mm2 with the kept top; that is a change of the architecture, which was
   not made.
-* `top-utilization-whole`: the top's own logic fills 21.8% of the die less
+* `top-utilization-whole`: the top's own logic fills 21.3% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
-  Over its placeable rows it fills 50.7% (T13).
-* Release 1.0 (`v1.0`) is not signed off at the top: R5 fails the release
-  bars there on the open die-area goal alone.
-* The top's mutant draw leaves three survivors (T9, T12, R3 and T13),
+  Over its placeable rows it fills 49.3% (T14; 21.8% and 50.7% in T13).
+* Releases 1.0 (`v1.0`) and 1.1 (`v1.1`) are not signed off at the top:
+  R5 and R6 fail the release bars there on the open die-area goal alone.
+* The top's mutant draw leaves three survivors (T9, T12, R3, T13 and T14),
   analysed on the review page: none changes anything at the pins or
   registers. The fourth of T8's draw, a BIST write on entry, is now caught
   by the bench's SRAM model. The partition's draw leaves two of 30 and one
-  of 20 control mutants (93% and 95%, P12, P13 and R3, over the limits),
+  of 20 control mutants (93% and 95%, P12 to P14 and R3, over the limits),
   after the `errors` and `dead_upstream` runs were extended to catch two
   more and the SRAM model a third; all six of its former survivors are
   analysed there, and the three left change nothing at the pins or
@@ -157,20 +165,23 @@ Open:
 * The power figures are estimates: typical corner, typical SRAM Liberty and a
   simulation without delays. Flat timing uses the flow's extraction and has
   no typical corner. The IR drop is measured at the sign-off power figure
-  (104.7 mW), which is below that of the full-load window (258.0 mW).
+  (104.0 mW in T14), which is below that of the full-load window (256.7 mW).
   Scaled by current to 1.25 times the window's figure, the two levels' drops
   add to about 1.27% against the requirements' 2%, an estimate that was not
   run as an IR analysis (doc/specification.rst, *Power grid*).
+* The sign-off command's `rtl` check of the top, the final netlist against
+  the RTL, passes, but notes that 3 of its 7,842 compare points,
+  `u_csr.counter_value[177]` to `[179]` (bits 1 to 3 of the ORPHAN_COUNT
+  counter), rest on 20,000 random cycles rather than a proof (T14, R6).
+  Its `equiv` check passes without such a note. No own equivalence check of
+  the top was run; the partition's netlist is proved in CI.
 * Sign-off timing does not include the fill, because the sign-off command
-  extracts the DEF. The flow's extraction with the fill as grounded wires
-  (`make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`) keeps
-  +0.174 ns at the top, but in the partition three paths from the crossbar
-  inputs through a hold pad into `u_out_port1.tx_code` miss by up to 5 ps
-  (+0.010 ns without the fill in the same extraction, +0.026 ns in sign-off;
-  runs/fill.rst). The partition's setup margin fell from +0.125 ns (P9) to
-  +0.026 ns (P13) when the removed tie cells changed its placement; the
-  routed repair could not win it back, because the hold pad on those paths
-  cannot be shortened (runs/partition_signoff.rst, P13).
+  extracts the DEF; the fill is timed only in the flow's extraction, as
+  grounded wires (`make fill-timing-rtr_port_pair`, `make
+  fill-timing-frymburk_rtr`), and flat timing with the fill was not run.
+  The partition's worst sign-off path still runs through a hold pad
+  (`xout0_code[56]` to `u_out_port0.tx_code[56]`, +0.066 ns): the pads of
+  port 0 cannot be shortened within the hold margin of 0.1 ns.
 
 ## Using the repository
 
