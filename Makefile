@@ -75,9 +75,10 @@ release:
 # The own checks of the routed router, and their bad cases
 .PHONY: check-routed check-routed-bad-cases
 check-routed: check-netlists check-flat-timing check-power-workloads check-current-density check-handoff-sdc \
-	check-dead-cells
+	check-dead-cells equivalence-$(TOP)
 check-routed-bad-cases: check-flat-timing-bad-case check-flat-skew-bad-case check-power-workloads-bad-case \
-	check-current-density-bad-case check-handoff-sdc-bad-case handoff-pin-order-bad-case check-dead-cells-bad-case
+	check-current-density-bad-case check-handoff-sdc-bad-case handoff-pin-order-bad-case check-dead-cells-bad-case \
+	equivalence-$(TOP)-bad-case
 
 # Cells whose outputs reach nothing, in each level's final layout
 DEAD_CELLS_LEFS_$(PARTITION) := $(SC_LEF) $(MACRO_LEFS_$(PARTITION))

@@ -159,8 +159,8 @@ lines. ``make check-bad-cases`` runs all of them.
 Checks of the routed router
 ---------------------------
 
-Four more checks read each level's final layout, so they need both levels
-routed. ``make check-routed`` runs
+Six more checks read each level's final layout or netlist, so they need both
+levels routed. ``make check-routed`` runs
 them after the netlist checks, and ``make signoff`` runs it.
 
 .. list-table::
@@ -210,6 +210,14 @@ them after the netlist checks, and ``make signoff`` runs it.
        antenna cells aside). ``check-dead-cells-placed`` runs it on the
        partition's stitched placement in CI. It fails on a master that the
        LEFs lack.
+   * - ``equivalence-frymburk_rtr``
+     - Proves the top's routed netlist equal to its RTL with the equivalence
+       tool, each partition a box compared at its pins, ``scan_en`` and
+       ``scan_mode`` held at 0 and the scan outputs left out. The top has two
+       clocks, so glitches on clocks and resets are not looked for. Only a
+       proof passes; an answer of not equal, no answer or a time-out fails.
+       The partition's stitched netlist has the same proof in CI
+       (``equivalence-rtr_port_pair``).
 
 These checks fail on a missing input, an unparsed report line and any tool
 warning that is not listed with its reason in their make include. Their bad
@@ -253,6 +261,11 @@ layouts of P14 and T14 in the release run R6 is given below:
      - the partition's final DEF with one tie cell added whose output net
        holds nothing else (``dead_cell.sed``)
      - ``dead_tie (sg13g2_tielo) drives nothing``, ``FAIL``
+   * - ``equivalence-frymburk_rtr-bad-case``
+     - the top's routed netlist with its first two-input NAND turned into a
+       NOR (``eq_gate_swap.sed``)
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the layout of T14 in the
+       main build (not part of R6)
 
 Results
 -------
@@ -323,6 +336,11 @@ threads after the sign-off runs of the same make call.
      - pass
      - no cell without a load at either level (1,348 in the partition and 105
        at the top on the layouts of P9 and T8)
+
+``equivalence-frymburk_rtr`` was added after R6 and ran on the main build's
+layout of T14, which equals R6's: the routed top netlist is equal to the RTL
+(``Verdict: EQUIVALENT (exit 0)``, 57 s, the 97,394 filler cells dropped and
+the 3,255 antenna diodes, which only load their nets, let off).
 
 At the top 36 flops are ungated: 16 in the allocators' VC pointers, the 8
 ``alive`` registers, 5 in ``u_bist_ctrl``, the six synchronizer stages and one

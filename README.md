@@ -78,7 +78,7 @@ another run.
 | flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
 | scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,860 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at the partition; at the top 7,839 of the final netlist's 7,842 compare points proved and 3 settled only by 20,000 random cycles (listed) | sign-off P14, T14 (equiv, rtl), CI (`equivalence-rtr_port_pair`) |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P14, T14 (equiv, rtl), CI (`equivalence-rtr_port_pair`), `make equivalence-frymburk_rtr` on T14 |
 | cells that drive nothing | none (every cell serves the function) | none at either level | `make check-dead-cells` |
 
 ## Status
@@ -114,6 +114,15 @@ Closed:
   (runs/partition_signoff.rst, P14).
 * No cell that drives nothing at either level (`make check-dead-cells`,
   also on the partition's placement in CI).
+* The top's routed netlist proved equal to its RTL, with the partitions as
+  boxes compared at their pins (`make equivalence-frymburk_rtr`, on T14's
+  layout, after R6; its bad case is caught). The sign-off command's `rtl`
+  check of the top passes too, but notes that 3 of its 7,842 compare
+  points, `u_csr.counter_value[177]` to `[179]` (bits 1 to 3 of the
+  ORPHAN_COUNT counter), rest on 20,000 random cycles rather than a proof
+  (T14, R6); the own check's proof, which compares the top's outputs and
+  the partitions' pins with the registers unpaired, rests on no random
+  cycles.
 
 Open:
 
@@ -169,12 +178,6 @@ Open:
   Scaled by current to 1.25 times the window's figure, the two levels' drops
   add to about 1.27% against the requirements' 2%, an estimate that was not
   run as an IR analysis (doc/specification.rst, *Power grid*).
-* The sign-off command's `rtl` check of the top, the final netlist against
-  the RTL, passes, but notes that 3 of its 7,842 compare points,
-  `u_csr.counter_value[177]` to `[179]` (bits 1 to 3 of the ORPHAN_COUNT
-  counter), rest on 20,000 random cycles rather than a proof (T14, R6).
-  Its `equiv` check passes without such a note. No own equivalence check of
-  the top was run; the partition's netlist is proved in CI.
 * Sign-off timing does not include the fill, because the sign-off command
   extracts the DEF; the fill is timed only in the flow's extraction, as
   grounded wires (`make fill-timing-rtr_port_pair`, `make
@@ -208,7 +211,7 @@ The test command, which CI runs, is
 | `make top-growth` | the top's cell growth by stage, kind and place |
 | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr` | each level's routed timing with its fill squares as grounded wires, against the same layout without them |
 | `make check-netlists` | the own netlist checks (doc/checks.rst) |
-| `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints, the current density and the dead-cell check on the routed layouts |
+| `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints, the current density, the dead-cell check and the top's equivalence on the routed layouts |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and every own check with its bad case |
 | `make release` | the same with the sign-off command's release bars |
 
