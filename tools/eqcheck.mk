@@ -6,21 +6,37 @@ EQ_DIR = $(BUILD)/$(PARTITION)/eqcheck
 
 # The checker refuses inputs in its working folder and paths through links, so every input lies one folder
 # below the real path of EQ_DIR. The reference and the netlist lose their scan outputs, which the RTL ties low.
-.PHONY: equivalence-$(PARTITION)
-equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/7_stitch.odb tools/eqcheck_job.yaml
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/net $(EQ_DIR)/lib
-	cp $(SLOW_LIB) $(SRAM_SLOW_LIB) $(EQ_DIR)/lib/
-	cp -r $(BUILD)/$(PARTITION)/hints $(EQ_DIR)/hints
+# The bad case turns the first two-input NAND of the netlist into a NOR (tests/cases/eq_gate_swap.sed), which the
+# check must find.
+EQ_BAD_DIR = $(BUILD)/$(PARTITION)/eqcheck-bad-case
+define eq_partition
+	rm -rf $(1)
+	mkdir -p $(1)/ref $(1)/net $(1)/lib
+	cp $(SLOW_LIB) $(SRAM_SLOW_LIB) $(1)/lib/
+	cp -r $(BUILD)/$(PARTITION)/hints $(1)/hints
 	$(GATESYN) ref --top $(PARTITION) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --remove-port scan_out \
-		--findings $(EQ_DIR)/ref/findings.txt -o $(EQ_DIR)/ref/ref.v $(RTL_FILES_$(PARTITION))
+		--findings $(1)/ref/findings.txt -o $(1)/ref/ref.v $(RTL_FILES_$(PARTITION))
 	sed -e '/^module $(PARTITION)/,/);/s/\bscan_out\b,\?//' -e 's/^\( *\)output \(\[1:0\] \)\?scan_out;/\1wire \2scan_out;/' \
-		$(BUILD)/$(PARTITION)/7_stitch.v > $(EQ_DIR)/net/net.v
+		$(if $(2),-f $(2)) $(BUILD)/$(PARTITION)/7_stitch.v > $(1)/net/net.v
 	sed -e 's|@TOP@|$(PARTITION)|g' -e 's|@SLOW_LIB@|lib/$(notdir $(SLOW_LIB))|' \
 		-e 's|@SRAM_LIB@|lib/$(notdir $(SRAM_SLOW_LIB))|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
-		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck_job.yaml > $(1)/job.yaml
+endef
+
+.PHONY: equivalence-$(PARTITION) equivalence-$(PARTITION)-bad-case
+equivalence-$(PARTITION): $(BUILD)/$(PARTITION)/7_stitch.odb tools/eqcheck_job.yaml
+	$(call eq_partition,$(EQ_DIR),)
 	cd $$(realpath $(EQ_DIR)) && status=0 && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
 		tail -5 eqcheck.log && echo "eqcheck: exit $$status" && exit $$status
+
+equivalence-$(PARTITION)-bad-case: $(BUILD)/$(PARTITION)/7_stitch.odb tools/eqcheck_job.yaml tests/cases/eq_gate_swap.sed
+	$(call eq_partition,$(EQ_BAD_DIR),tests/cases/eq_gate_swap.sed)
+	test $$(grep -c '^ *sg13g2_nor2_1 ' $(EQ_BAD_DIR)/net/net.v) -eq \
+		$$(( $$(grep -c '^ *sg13g2_nor2_1 ' $(BUILD)/$(PARTITION)/7_stitch.v) + 1 ))
+	@cd $$(realpath $(EQ_BAD_DIR)) && status=0 && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; }; \
+	echo "eqcheck: exit $$status"; \
+	cd $(CURDIR) && $(call caught,equivalence-$(PARTITION)-bad-case,$(EQ_BAD_DIR)/eqcheck.log,\
+		--require 'Verdict: NOT-EQUIVALENT \(exit 1\)$$')
 
 # Equivalence of the top's routed netlist with its RTL, each partition a box compared at its pins. The top has two
 # clocks, so glitches on clocks and resets are not looked for. The bad case swaps the first two-input NAND of the
