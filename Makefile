@@ -46,6 +46,7 @@ ci:
 	$(SIGNOFF) signoff/frymburk_rtr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function-frymburk_rtr
 	$(SIGNOFF) signoff/rtr_port_pair.toml --only lock,design,bench --out $(BUILD)/ci/function-rtr_port_pair
 	$(MAKE) ci-rtr_port_pair
+	$(MAKE) equivalence-rtr_port_pair-bad-case
 	$(MAKE) early-rtr_port_pair
 	$(MAKE) synth-frymburk_rtr
 	$(SIGNOFF) signoff/frymburk_rtr.toml --early $(BUILD)/frymburk_rtr/synth.v --out $(BUILD)/signoff-early/frymburk_rtr-synth

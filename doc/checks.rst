@@ -217,7 +217,8 @@ them after the netlist checks, and ``make signoff`` runs it.
        clocks, so glitches on clocks and resets are not looked for. Only a
        proof passes; an answer of not equal, no answer or a time-out fails.
        The partition's stitched netlist has the same proof in CI
-       (``equivalence-rtr_port_pair``).
+       (``equivalence-rtr_port_pair``), and so has its bad case
+       (``equivalence-rtr_port_pair-bad-case``).
 
 These checks fail on a missing input, an unparsed report line and any tool
 warning that is not listed with its reason in their make include. Their bad
@@ -266,6 +267,11 @@ layouts of P14 and T14 in the release run R6 is given below:
        NOR (``eq_gate_swap.sed``)
      - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the layout of T14 in the
        main build (not part of R6)
+   * - ``equivalence-rtr_port_pair-bad-case`` (in CI)
+     - the partition's stitched netlist with its first two-input NAND turned
+       into a NOR (``eq_gate_swap.sed``)
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the main build of P14
+       (not part of R6)
 
 Results
 -------
