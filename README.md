@@ -203,7 +203,7 @@ The test command, which CI runs, is
 | target | what it does |
 |---|---|
 | `make bench` | the testbench on the RTL, through the sign-off command |
-| `make ci` | function, coverage and mutants at the top, the partition's bench, the partition through stitched placement with its floorplan, scan and equivalence checks, both levels' constraints before routing, and the own checks with their bad cases (about 10 minutes) |
+| `make ci` | function, coverage and mutants at the top, the partition's bench, the partition through stitched placement with its floorplan, scan and equivalence checks, both levels' constraints before routing, and the own checks with their bad cases (about 12 minutes on 15 cores) |
 | `make model` | the two protocol models, outside CI |
 | `make gds-rtr_port_pair views-rtr_port_pair` | the partition from synthesis to filled GDS and its views (about four minutes) |
 | `make top-gds` | the top from synthesis to filled GDS on the partition's views (about twelve minutes); run it after the partition's targets, in a make call of its own, because the top's synthesis reads the partition's timing view when it exists |
