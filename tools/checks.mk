@@ -217,3 +217,61 @@ check-sram-enables-bad-case:
 		$(CHECK_DIR)/sram-enables-bad-case/rtr_sram_2p_256x32.sv); \
 	$(call caught,check-sram-enables-bad-case,$(CHECK_DIR)/sram-enables-bad-case/idle.log,\
 		--require 'port A enabled without a write')
+
+# Antennas in each level's final GDS, the levels side by side, by a copy of the kit's antenna deck in which a
+# diffusion protects a gate only on the layers where the wiring already joins the two. The kit's deck counts a
+# driver that only a higher metal joins, so it passes gates that etching of the lower metals has already charged.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DIR := $(CHECK_DIR)/antenna
+ANTENNA_TIMEOUT ?= 5400
+
+# Write the stricter deck, and fail if the kit's deck no longer has the four lines that it changes
+define antenna_deck
+mkdir -p $(ANTENNA_DIR); \
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	-e "s|^ *script_dir = .*|script_dir = '$(dir $(ANTENNA_DECK))'|" $(ANTENNA_DECK) > $(ANTENNA_DIR)/strict.drc; \
+test $$(diff $(ANTENNA_DECK) $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 \
+	|| { echo "antenna: the kit's deck does not take the stricter reading"; exit 1; }
+endef
+
+# Run the stricter deck on one GDS and read its report: cell, GDS, folder. The deck places a relative report path
+# beside the GDS, and exits 0 when it cannot write the report, so the paths are absolute and the report is read.
+define antenna_run
+rm -f $(3)/$(1).lyrdb; \
+echo "antenna $(1): $(2)"; \
+timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(1) \
+	-rd report=$(abspath $(3)/$(1).lyrdb) -rd threads=$(THREADS) > $(3)/$(1).log 2>&1 \
+	|| echo "antenna $(1): the deck stopped with exit $$?, see $(3)/$(1).log"; \
+python3 checks/antenna_report.py --name $(1) --report $(3)/$(1).lyrdb
+endef
+
+.PHONY: check-antenna-gds check-antenna-gds-bad-case
+check-antenna-gds:
+	rm -rf $(ANTENNA_DIR)/final
+	mkdir -p $(ANTENNA_DIR)/final
+	$(call antenna_deck)
+	@status=0; pids=""; \
+	$(foreach level,$(LEVELS),{ test -f $(BUILD)/$(level)/final.gds || echo "antenna $(level): no final GDS"; \
+		$(call antenna_run,$(level),$(BUILD)/$(level)/final.gds,$(ANTENNA_DIR)/final); } \
+		> $(ANTENNA_DIR)/final/$(level).txt 2>&1 & pids="$$pids $$!"; ) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(foreach level,$(LEVELS),$(ANTENNA_DIR)/final/$(level).txt); \
+	if [ $$status -eq 0 ]; then echo "ANTENNA PASS"; else echo "ANTENNA FAIL"; fi; \
+	exit $$status
+
+# A gate on 150 um2 of Metal2 whose only diffusion joins it on Metal3, which the kit's deck passes
+check-bad-cases: check-antenna-gds-bad-case
+
+check-antenna-gds-bad-case:
+	rm -rf $(ANTENNA_DIR)/bad-case
+	mkdir -p $(ANTENNA_DIR)/bad-case
+	$(call antenna_deck)
+	klayout -zz -r tests/cases/antenna_late_diode.py -rd gds=$(ANTENNA_DIR)/bad-case/antenna_late_diode.gds \
+		-rd topcell=antenna_late_diode
+	status=0; \
+	{ $(call antenna_run,antenna_late_diode,$(ANTENNA_DIR)/bad-case/antenna_late_diode.gds,$(ANTENNA_DIR)/bad-case); } \
+		> $(ANTENNA_DIR)/bad-case/run.log 2>&1 || status=1; \
+	cat $(ANTENNA_DIR)/bad-case/run.log; \
+	$(call caught,check-antenna-gds-bad-case,$(ANTENNA_DIR)/bad-case/run.log,\
+		--require '^antenna antenna_late_diode: Ant.b_Metal2: 1 markers. largest ratio 19[0-9][0-9]\.[0-9]$$' \
+		--require '^antenna antenna_late_diode: FAIL. 6 markers in 6 rules$$')
