@@ -76,7 +76,7 @@ release:
 # The own checks of the routed router, and their bad cases
 .PHONY: check-routed check-routed-bad-cases
 check-routed: check-netlists check-flat-timing check-power-workloads check-current-density check-handoff-sdc \
-	check-dead-cells equivalence-$(TOP)
+	check-dead-cells equivalence-$(TOP) check-antenna-gds
 check-routed-bad-cases: check-flat-timing-bad-case check-flat-skew-bad-case check-power-workloads-bad-case \
 	check-current-density-bad-case check-handoff-sdc-bad-case handoff-pin-order-bad-case check-dead-cells-bad-case \
 	equivalence-$(TOP)-bad-case
