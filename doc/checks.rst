@@ -159,7 +159,7 @@ lines. ``make check-bad-cases`` runs all of them.
 Checks of the routed router
 ---------------------------
 
-Six more checks read each level's final layout or netlist, so they need both
+Seven more checks read each level's final layout or netlist, so they need both
 levels routed. ``make check-routed`` runs
 them after the netlist checks, and ``make signoff`` runs it.
 
@@ -210,6 +210,13 @@ them after the netlist checks, and ``make signoff`` runs it.
        antenna cells aside). ``check-dead-cells-placed`` runs it on the
        partition's stitched placement in CI. It fails on a master that the
        LEFs lack.
+   * - ``check-antenna-gds``
+     - Runs a copy of the kit's antenna deck on each level's final GDS, the
+       top's with the partitions merged in. In the copy a diffusion protects
+       a gate only on the layers at which the wiring already joins the two,
+       while the kit's deck credits a driver that only a higher metal joins.
+       Every rule of the antenna section must have run, and any marker fails
+       (runs/antenna.rst).
    * - ``equivalence-frymburk_rtr``
      - Proves the top's routed netlist equal to its RTL with the equivalence
        tool, each partition a box compared at its pins, ``scan_en`` and
@@ -262,6 +269,10 @@ layouts of P14 and T14 in the release run R6 is given below:
      - the partition's final DEF with one tie cell added whose output net
        holds nothing else (``dead_cell.sed``)
      - ``dead_tie (sg13g2_tielo) drives nothing``, ``FAIL``
+   * - ``check-antenna-gds-bad-case`` (in CI)
+     - a gate on 150 um2 of Metal2 whose only diffusion joins it on Metal3
+       (``antenna_late_diode.py``), which the kit's deck passes
+     - Ant.b from Metal2 to TopMetal2, ratio 1,926.7, ``FAIL``
    * - ``equivalence-frymburk_rtr-bad-case``
      - the top's routed netlist with its first two-input NAND turned into a
        NOR (``eq_gate_swap.sed``)
@@ -342,6 +353,10 @@ threads after the sign-off runs of the same make call.
      - pass
      - no cell without a load at either level (1,348 in the partition and 105
        at the top on the layouts of P9 and T8)
+
+``check-antenna-gds`` was added after R6 and ran on the main build's
+layouts, which equal R6's: no marker in any of the 31 antenna rules at
+either level (12 minutes for the partition, 34 for the merged top).
 
 ``equivalence-frymburk_rtr`` was added after R6 and ran on the main build's
 layout of T14, which equals R6's: the routed top netlist is equal to the RTL

@@ -72,6 +72,7 @@ another run.
 | current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.4% | `make check-current-density` |
 | standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.0% and 28.2% (5.2, 36.0 and 127.6 mW, estimates) | `make check-power-workloads`, runs/power.rst |
 | DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P14, T14 |
+| antennas, a diffusion credited only on the layers that already join it to the gate | no marker | none at either level in the 31 antenna rules | `make check-antenna-gds` on the layouts of P14 and T14, runs/antenna.rst |
 | timing with the fill as grounded wires | at least 0 | partition +0.024 ns, top +0.167 ns (setup, flow's extraction) | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`, runs/fill.rst |
 | partition utilization | 52% | 52.9% with tie cells (sign-off) | P14 |
 | top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.3%; 21.3% (open) | `make top-utilization TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb` on T14 |
@@ -114,6 +115,13 @@ Closed:
   (runs/partition_signoff.rst, P14).
 * No cell that drives nothing at either level (`make check-dead-cells`,
   also on the partition's placement in CI).
+* Antennas in the final GDS of both levels, the top's with the partitions
+  merged in, by a copy of the kit's antenna deck that credits a diffusion
+  only on the layers where the wiring already joins it to the gate: no
+  marker (`make check-antenna-gds` on the layouts of P14 and T14, after R6).
+  The sign-off command reads the partitions as abstracts without antenna
+  figures, and the kit's own deck passes a gate whose driver joins its net
+  only on a higher metal; the check's bad case is such a gate.
 * The top's routed netlist proved equal to its RTL, with the partitions as
   boxes compared at their pins (`make equivalence-frymburk_rtr`, on T14's
   layout, after R6; its bad case is caught). The sign-off command's `rtl`
@@ -193,7 +201,8 @@ its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are in
 [tools/README.rst](tools/README.rst). OpenROAD and KLayout draw the
 pictures, merge and fill the GDS, OpenROAD checks the routed top's antennas
-ahead of its antenna stage and writes the hand-off constraints, and `make
+ahead of its antenna stage and writes the hand-off constraints, KLayout runs
+the antenna check of the final GDS, and `make
 model` needs the Debian package `rumur`.
 
 The test command, which CI runs, is
@@ -211,7 +220,7 @@ The test command, which CI runs, is
 | `make top-growth` | the top's cell growth by stage, kind and place |
 | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr` | each level's routed timing with its fill squares as grounded wires, against the same layout without them |
 | `make check-netlists` | the own netlist checks (doc/checks.rst) |
-| `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints, the current density, the dead-cell check and the top's equivalence on the routed layouts |
+| `make check-routed` | the netlist checks, flat timing, the power workloads, the hand-off constraints, the current density, the dead-cell check, the top's equivalence and the antennas in the final GDS on the routed layouts |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level, and every own check with its bad case |
 | `make release` | the same with the sign-off command's release bars |
 
