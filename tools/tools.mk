@@ -76,6 +76,13 @@ synth-$(TOP): $(BUILD)/$(TOP)/synth.v
 # Layout: every stage is a Tcl script of OpenROAD commands, run in its own session
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# Tcl scripts on a DEF that the layout tool cannot run: pictures, the antenna listing of the routed top and the
+# timing sessions of the hand-off constraints
+DEF_RUN = openroad -no_splash -exit
+
+# Python scripts on DEF and GDS: the GDS itself, fill and the fill's shape listing
+GDS_RUN = klayout -zz -r
+
 # Options of the layout tool's own tree builder: a bound on skew, without which it spends skew on timing, and a
 # slew aim. Its default gave the partition about 3,000 buffers in 12 levels, 0.18 ns gave 700 in 8 but 0.09 ns
 # more delay below the root clock gates, whose enables come from the north pins; 0.12 ns gave about 1,200 in 9.
