@@ -141,11 +141,11 @@ PARTITION_TM2_BAND = $(shell python3 -c 'print($(TOP_PDN_INSET) + 2 * $(TOP_PDN_
 
 # Stream the final layout with the kit's cells and the SRAM's own GDS, then add active and metal fill
 $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/gds.py flow/fill.py
-	cd $(PARTITION_DIR) && klayout -zz -r $(CURDIR)/flow/gds.py -rd design=final.def -rd gds=unfilled.gds \
+	cd $(PARTITION_DIR) && $(GDS_RUN) $(CURDIR)/flow/gds.py -rd design=final.def -rd gds=unfilled.gds \
 		-rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(PARTITION))" -rd cells="$(GDS_CELLS)" -rd layer_map=$(GDS_LAYER_MAP) \
 		> logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	tail -3 $(PARTITION_DIR)/logs/gds.log
-	klayout -zz -r flow/fill.py -rd input=$(PARTITION_DIR)/unfilled.gds -rd gds=$@ -rd blocks=$(SRAM_NAME) \
+	$(GDS_RUN) flow/fill.py -rd input=$(PARTITION_DIR)/unfilled.gds -rd gds=$@ -rd blocks=$(SRAM_NAME) \
 		-rd tm2_band=$(PARTITION_TM2_BAND) -rd threads=$(THREADS) \
 		> $(PARTITION_DIR)/logs/fill.log 2>&1 || { tail -20 $(PARTITION_DIR)/logs/fill.log; exit 1; }
 	tail -10 $(PARTITION_DIR)/logs/fill.log
@@ -154,7 +154,7 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.odb flow/gds.py flow/fill.py
 # squares of the GDS added as a grounded net
 .PHONY: fill-timing-$(PARTITION)
 fill-timing-$(PARTITION): $(PARTITION_DIR)/final.gds flow/fill_shapes.py flow/fill_timing.tcl flow/top_extract.tcl
-	klayout -zz -r flow/fill_shapes.py -rd gds=$(PARTITION_DIR)/final.gds -rd shapes=$(PARTITION_DIR)/fill_shapes.txt
+	$(GDS_RUN) flow/fill_shapes.py -rd gds=$(PARTITION_DIR)/final.gds -rd shapes=$(PARTITION_DIR)/fill_shapes.txt
 	LEVEL=$(PARTITION) LEVEL_DIR=$(PARTITION_DIR) IN_DB=$(PARTITION_DIR)/final.odb SDC=constraints/$(PARTITION).sdc \
 	MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" MACRO_LIBS= MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(PARTITION)) \
 	FILL_SHAPES=$(PARTITION_DIR)/fill_shapes.txt $(PARTITION_TREE) $(PNR) -log $(PARTITION_DIR)/logs/fill_timing.log \
@@ -209,16 +209,16 @@ check-floorplan-$(PARTITION): $(PARTITION_DIR)/7_stitch.odb flow/check_floorplan
 	MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" MACRO_LIBS="$(MACRO_LIBS_$(PARTITION))" MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(PARTITION)) \
 	$(PNR) -log $(PARTITION_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl
 
-# Pictures of the placed levels, drawn by OpenROAD from the DEF
+# Pictures of the placed levels, drawn from the DEF
 .PHONY: picture-$(PARTITION)
 picture-$(PARTITION): $(PARTITION_DIR)/7_stitch.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" PICTURE_DEF=$(PARTITION_DIR)/7_stitch.def \
-	PICTURE_PNG=$(PARTITION_DIR)/place.png PICTURE_RESOLUTION=3.0 openroad -no_splash -exit flow/picture.tcl
+	PICTURE_PNG=$(PARTITION_DIR)/place.png PICTURE_RESOLUTION=3.0 $(DEF_RUN) flow/picture.tcl
 
 .PHONY: picture-route-$(PARTITION)
 picture-route-$(PARTITION): $(PARTITION_DIR)/final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))" PICTURE_DEF=$(PARTITION_DIR)/final.def \
-	PICTURE_PNG=$(PARTITION_DIR)/route.png PICTURE_RESOLUTION=3.0 openroad -no_splash -exit flow/picture.tcl
+	PICTURE_PNG=$(PARTITION_DIR)/route.png PICTURE_RESOLUTION=3.0 $(DEF_RUN) flow/picture.tcl
 
 # Early sign-off of the stitched partition
 .PHONY: early-$(PARTITION)

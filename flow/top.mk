@@ -120,7 +120,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/fill.odb flow/top_eco.tcl flow/top_balance.tcl fl
 	$(call run_stage,$(TOP),$<,flow/top_eco.tcl,$(TOP_TREE))
 $(TOP_DIR)/antenna_nets.txt: $(TOP_DIR)/eco.odb flow/antenna_nets.tcl
 	IN_DEF=$(TOP_DIR)/eco.def OUT_NETS=$@ MACRO_LEFS="$(MACRO_LEFS_$(TOP))" \
-		openroad -no_splash -exit flow/antenna_nets.tcl > $(TOP_DIR)/logs/antenna_nets.log 2>&1 \
+		$(DEF_RUN) flow/antenna_nets.tcl > $(TOP_DIR)/logs/antenna_nets.log 2>&1 \
 		|| { tail -20 $(TOP_DIR)/logs/antenna_nets.log; exit 1; }
 	tail -1 $(TOP_DIR)/logs/antenna_nets.log
 $(TOP_DIR)/antenna.odb: $(TOP_DIR)/eco.odb $(TOP_DIR)/antenna_nets.txt flow/top_antenna.tcl flow/top_fences.tcl
@@ -151,12 +151,12 @@ top-final: $(TOP_DIR)/final.odb
 # fill the top's own area around the partitions
 TOP_PARTITION_GDS ?= $(PARTITION_DIR)/final.gds
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_PARTITION_GDS) flow/top_gds.py flow/fill.py
-	klayout -zz -r flow/top_gds.py -rd design=$(TOP_DIR)/final.def -rd gds=$(TOP_DIR)/unfilled.gds -rd partition=$(PARTITION) \
+	$(GDS_RUN) flow/top_gds.py -rd design=$(TOP_DIR)/final.def -rd gds=$(TOP_DIR)/unfilled.gds -rd partition=$(PARTITION) \
 		-rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(PARTITION_LEF))" -rd cells="$(GDS_CELLS)" \
 		-rd blocks=$(abspath $(TOP_PARTITION_GDS)) -rd layer_map=$(GDS_LAYER_MAP) \
 		> $(TOP_DIR)/logs/gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
 	tail -3 $(TOP_DIR)/logs/gds.log
-	klayout -zz -r flow/fill.py -rd input=$(TOP_DIR)/unfilled.gds -rd gds=$@ -rd blocks=$(PARTITION) -rd threads=$(THREADS) \
+	$(GDS_RUN) flow/fill.py -rd input=$(TOP_DIR)/unfilled.gds -rd gds=$@ -rd blocks=$(PARTITION) -rd threads=$(THREADS) \
 		> $(TOP_DIR)/logs/fill.log 2>&1 || { tail -20 $(TOP_DIR)/logs/fill.log; exit 1; }
 	tail -10 $(TOP_DIR)/logs/fill.log
 
@@ -174,22 +174,22 @@ top-utilization: $(TOP_UTILIZATION_DB) flow/top_utilization.tcl
 # Timing of the routed top with its own fill squares as grounded wires, against the same layout without them
 .PHONY: fill-timing-$(TOP)
 fill-timing-$(TOP): $(TOP_DIR)/final.gds flow/fill_shapes.py flow/fill_timing.tcl flow/top_extract.tcl
-	klayout -zz -r flow/fill_shapes.py -rd gds=$(TOP_DIR)/final.gds -rd shapes=$(TOP_DIR)/fill_shapes.txt
+	$(GDS_RUN) flow/fill_shapes.py -rd gds=$(TOP_DIR)/final.gds -rd shapes=$(TOP_DIR)/fill_shapes.txt
 	LEVEL=$(TOP) LEVEL_DIR=$(TOP_DIR) IN_DB=$(TOP_DIR)/final.odb SDC=$(TOP_STAGE_SDC) \
 	MACRO_LEFS="$(MACRO_LEFS_$(TOP))" MACRO_LIBS= MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER_$(TOP)) \
 	FILL_SHAPES=$(TOP_DIR)/fill_shapes.txt $(TOP_TREE) $(PNR) -log $(TOP_DIR)/logs/fill_timing.log \
 	flow/fill_timing.tcl
 
-# Pictures, drawn by OpenROAD from the DEF
+# Pictures, drawn from the DEF
 .PHONY: top-picture
 top-picture: $(TOP_DIR)/placed.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_DEF=$(TOP_DIR)/placed.def \
-	PICTURE_PNG=$(TOP_DIR)/top_place.png PICTURE_RESOLUTION=3.2 openroad -no_splash -exit flow/top_picture.tcl
+	PICTURE_PNG=$(TOP_DIR)/top_place.png PICTURE_RESOLUTION=3.2 $(DEF_RUN) flow/top_picture.tcl
 
 # Picture of the routed top, coarse enough to stay a small file
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS="$(MACRO_LEFS_$(TOP))" PICTURE_DEF=$(TOP_DIR)/final.def \
-	PICTURE_PNG=$@ PICTURE_RESOLUTION=4.5 openroad -no_splash -exit flow/top_picture.tcl
+	PICTURE_PNG=$@ PICTURE_RESOLUTION=4.5 $(DEF_RUN) flow/top_picture.tcl
 .PHONY: top-picture-route
 top-picture-route: $(TOP_DIR)/final.png
 
@@ -230,8 +230,8 @@ $(TOP_DIR)/views/$(TOP)_fast.lib: $(TOP_VIEW_INPUTS) $(TOP_PARTITION_FAST_LIB)
 views-$(TOP): $(TOP_DIR)/views/$(TOP)_slow.lib $(TOP_DIR)/views/$(TOP)_typ.lib $(TOP_DIR)/views/$(TOP)_fast.lib
 
 # Timing sessions on a level's final netlist and its extracted wires at both corners, for the hand-off constraints.
-# They run in OpenROAD rather than the layout tool, in which the helper that the constraints source measures the
-# tree by another path.
+# They run outside the layout tool (DEF_RUN), in which the helper that the constraints source measures the tree
+# by another path.
 TIMING_SESSION_SCRIPTS := flow/timing_session.tcl
 SESSION_VIEWS_$(PARTITION) = $(PARTITION_CORNERS) MACRO_LEFS="$(MACRO_LEFS_$(PARTITION))"
 SESSION_VIEWS_$(TOP) = $(TOP_CORNERS) MACRO_LEFS="$(MACRO_LEFS_$(TOP))"
@@ -244,7 +244,7 @@ define timing_session
 mkdir -p $(5); \
 echo "timing session: $(1) $(2) with $(3), log $(5)/session.log"; \
 LEVEL=$(1) SIGNOFF_MODE=$(2) SDC=$(3) NETLIST=$(BUILD)/$(1)/final.v SPEF=$(BUILD)/$(1)/final.spef SESSION_DIR=$(5) \
-	$(SESSION_VIEWS_$(1)) $(6) openroad -no_splash -threads $(THREADS) -exit $(4) > $(5)/session.log 2>&1 \
+	$(SESSION_VIEWS_$(1)) $(6) $(DEF_RUN) -threads $(THREADS) $(4) > $(5)/session.log 2>&1 \
 	|| { tail -20 $(5)/session.log; echo "timing session: $(1) $(2) failed"; exit 1; }; \
 unexpected=$$(grep -E '^\[(WARNING|ERROR)|^Error' $(5)/session.log | grep -v -E '$(TIMING_SESSION_EXPECTED)' || true); \
 if [ -n "$$unexpected" ]; then \

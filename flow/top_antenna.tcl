@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/top_fences.tcl
 
 # The layout tool's own antenna check does not count the Metal4 that joins a partition's input pin ahead of the
-# diodes, which the sign-off check does. Each pin that an OpenROAD check of the routed layout names gets a diode of
-# its own beside it, and its net is routed again.
+# diodes, which the sign-off check does. Each pin that the listing of antenna_nets.tcl names gets a diode of its
+# own beside it, and its net is routed again.
 set entries {}
 set file [open $::env(ANTENNA_NETS)]
 foreach line [split [read $file] "\n"] {
