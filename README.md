@@ -199,11 +199,10 @@ Open:
 The sign-off command `signoff` is a tool that the project needs, and only
 its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools, their versions and the step each runs are in
-[tools/README.rst](tools/README.rst). OpenROAD and KLayout draw the
-pictures, merge and fill the GDS, OpenROAD checks the routed top's antennas
-ahead of its antenna stage and writes the hand-off constraints, KLayout runs
-the antenna check of the final GDS, and `make
-model` needs the Debian package `rumur`.
+[tools/README.rst](tools/README.rst), with the two that draw the pictures,
+write and fill the GDS, list the routed top's antenna pins, write the
+hand-off constraints and check the final GDS for antennas. `make model`
+needs the Debian package `rumur`.
 
 The test command, which CI runs, is
 
