@@ -35,8 +35,8 @@ layout A of the floorplan record it added 5,512 buffers and took the logic
 band from 321,871 to 374,991 um2 of cells (62.8% against the limit of 54%) and
 the routing band's repeaters from 20,437 to 57,259 um2. Repair limited to the
 failing paths resized 43 cells (582 um2) on the same layout and ended at
-+0.154 ns. That limit is an option of the router, not of OpenROAD, so the
-route step takes its repair options from ``TOP_ROUTE_REPAIR_OPTIONS``, which
++0.154 ns. That limit is an option of the layout tool's own repair, not a
+stock command, so the route step takes its repair options from ``TOP_ROUTE_REPAIR_OPTIONS``, which
 the tools include is to set. Slew and load are not repaired again on the
 routes, because that repair buffered 35,491 nets near the partitions, which
 then no longer fitted the rows.

@@ -75,9 +75,9 @@ checks and failed three:
 
 The layout tool's antenna check does not count the Metal4 that joins a
 partition's input pin ahead of its diode, so its repairs never saw that net.
-An OpenROAD check of the routed DEF now names such pins after the ECO, and a
-stage gives each a diode beside the pin and routes its net again (one to four
-pins a layout). The simulation from an all-ones start failed at the first edge,
+A check of the routed DEF (``flow/antenna_nets.tcl``) now names such pins
+after the ECO, and a stage gives each a diode beside the pin and routes its
+net again (one to four pins a layout). The simulation from an all-ones start failed at the first edge,
 because the reset synchronizers start released and the SRAM wrapper's
 assertions read the state before any reset; they now wait until the wrapper
 has seen its reset. That RTL change made the partition's run stale, so the
