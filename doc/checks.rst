@@ -288,9 +288,10 @@ Results
 -------
 
 These results are from the release run R6, a clean checkout of commit
-``17aac01`` whose layouts equal those of runs P14 and T14. The partition
-netlist has 4,665 scan flops and the top 1,955. The checks ran with 8
-threads after the sign-off runs of the same make call.
+``17aac01`` whose layouts equal those of runs P14 and T14. The release run
+R7, a clean checkout of ``f4b356c`` with the same layouts, gave the same
+figures. The partition netlist has 4,665 scan flops and the top 1,955. The
+checks ran with 8 threads after the sign-off runs of the same make call.
 
 .. list-table::
    :header-rows: 1
@@ -354,9 +355,10 @@ threads after the sign-off runs of the same make call.
      - no cell without a load at either level (1,348 in the partition and 105
        at the top on the layouts of P9 and T8)
 
-``check-antenna-gds`` was added after R6 and ran on the main build's
-layouts, which equal R6's: no marker in any of the 31 antenna rules at
-either level (12 minutes for the partition, 34 for the merged top).
+``check-antenna-gds`` was added after R6. It ran on the main build's
+layouts, which equal R6's, and inside the release run R7, whose layouts are
+the same files: no marker in any of the 31 antenna rules at either level (12
+minutes for the partition, 34 for the merged top, side by side).
 
 ``equivalence-frymburk_rtr`` was added after R6 and ran on the main build's
 layout of T14, which equals R6's: the routed top netlist is equal to the RTL

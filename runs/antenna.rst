@@ -63,9 +63,12 @@ finds no marker in it, and the stricter copy reports Ant.b on Metal2 and on
 every layer above, which ``make check-antenna-gds-bad-case`` requires. It
 runs in CI with the other bad cases, in about ten seconds.
 
+The release run R7, a clean checkout of ``f4b356c`` whose layouts are the
+same files again, ran the make target inside ``make release`` with the same
+result (runs/runs.rst).
+
 Not checked
 -----------
 
-The check ran on the main build's layouts, not inside a release run. It
-reports markers above the limits only, and gives no figure for the margin
-below them.
+The check reports markers above the limits only, and gives no figure for
+the margin below them.

@@ -519,6 +519,16 @@ Top ``frymburk_rtr``
      - 0 (main and density rules)
      - 447,297
      - top_signoff
+   * - R7, make release in a clean checkout, with the antenna check
+     - f4b356c
+     - sign-off, FAIL at the top (goals only)
+     - +0.421 (sign-off)
+     - 0
+     - +0.102
+     - 0
+     - 0 (main and density rules)
+     - 447,297
+     - antenna
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -633,6 +643,18 @@ on the open die area, and every own check and bad case passed. The call
 took 115 minutes, against R5's 52: the machine had been replaced since R5,
 and the top's DRC with the main and density rules alone took 3,278 s of
 it.
+
+R7 is ``make release`` with 8 threads in a clean checkout of ``f4b356c``,
+whose make call also runs the new antenna check of the final GDS
+(``check-antenna-gds``, runs/antenna.rst). It built both levels to the same
+DEF and GDS files as P14, T14 and R6, bit for bit. The partition passed the
+release bars (29 checks), the top passed 29 checks and failed only
+``goals`` on the open die area, and every own check, the antenna check
+among them (no marker at either level), and every bad case passed, in 134
+minutes (the top's DRC 3,029 s, the partition's 915 s). The checkout had no
+copy of the locked limits beside it, so ``lock`` was not applicable at
+either level; in the main checkout, with the sources of ``02789db``,
+``signoff run --only lock`` passes at both levels.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

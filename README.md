@@ -14,13 +14,13 @@ register file and BIST control.
 ![Routed top (T14), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
-run P14 (and before it in P13, and under the release bars in R3 to R6). The
+run P14 (and before it in P13, and under the release bars in R3 to R7). The
 top `frymburk_rtr` is not signed off: its die is 10.02 mm2 against the
 specification's 9.0 mm2, a goal that stands open in `signoff/pending`. In
 the whole run T14, with the kit's main, extra and density rules on the
 filled GDS, the top passes every other check of the sign-off command
 (`SIGNOFF OPEN`). Under the release bars, which admit no open item, it fails
-on that goal alone (R4 to R6).
+on that goal alone (R4 to R7).
 
 **Releases**: both are taken without sign-off of the top. Five outlines were
 tried against the die-area goal, and none met it with timing closed
@@ -46,14 +46,18 @@ R3 to R5 are `make release` in clean checkouts of `547fea3`, `5601423` and
 `b1c9104`: each built both levels to the same DEF and GDS files as P13 and
 T13, bit for bit, in 52 to 62 minutes on 8 threads, and every own check and
 bad case passed. R6 took longer on a replaced machine, where the top's DRC
-alone took 55 minutes. The run table is [runs/runs.rst](runs/runs.rst).
+alone took 55 minutes. R7, `make release` in a clean checkout of `f4b356c`,
+whose call also runs the antenna check of the final GDS, built the same
+files as R6 again, passed the release bars at the partition and every own
+check and bad case, and failed only the die-area goal at the top, in 134
+minutes. The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 Figures come from the layouts of runs P14 and T14, which a clean checkout
-of `5c5974c` or later builds (run R6), and from the own checks on them,
-which gave the same figures on the main build and in R6, unless a row names
-another run.
+of `5c5974c` or later builds (runs R6 and R7), and from the own checks on
+them, which gave the same figures on the main build and in R6 and R7, unless
+a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -104,10 +108,10 @@ Closed:
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
 * SIGNOFF PASS of the partition (P14; before it P13, and under the release
-  bars in R3 to R6); the top passing every check of the sign-off command but
+  bars in R3 to R7); the top passing every check of the sign-off command but
   the open die-area goal, in a whole run with the kit's extra rules (T14);
   and every own script and bad case run on the final layouts in a clean
-  checkout (R3 to R6, doc/checks.rst).
+  checkout (R3 to R7, doc/checks.rst).
 * Timing with the fill's capacitance: with the fill squares as grounded
   wires the flow's extraction keeps +0.024 ns in the partition and +0.167 ns
   at the top (P14, T14, runs/fill.rst). On P13 three partition paths through
@@ -118,7 +122,8 @@ Closed:
 * Antennas in the final GDS of both levels, the top's with the partitions
   merged in, by a copy of the kit's antenna deck that credits a diffusion
   only on the layers where the wiring already joins it to the gate: no
-  marker (`make check-antenna-gds` on the layouts of P14 and T14, after R6).
+  marker (`make check-antenna-gds` on the layouts of P14 and T14, after R6,
+  and in R7).
   The sign-off command reads the partitions as abstracts without antenna
   figures, and the kit's own deck passes a gate whose driver joins its net
   only on a higher metal; the check's bad case is such a gate.
@@ -160,7 +165,7 @@ Open:
   because the rows beside the fence above the crossbar strips are blocked.
   Over its placeable rows it fills 49.3% (T14; 21.8% and 50.7% in T13).
 * Releases 1.0 (`v1.0`) and 1.1 (`v1.1`) are not signed off at the top:
-  R5 and R6 fail the release bars there on the open die-area goal alone.
+  R5 to R7 fail the release bars there on the open die-area goal alone.
 * The top's mutant draw leaves three survivors (T9, T12, R3, T13 and T14),
   analysed on the review page: none changes anything at the pins or
   registers. The fourth of T8's draw, a BIST write on entry, is now caught
