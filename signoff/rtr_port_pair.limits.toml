@@ -7,8 +7,10 @@ kit = "ihp-sg13g2"
 cells = 32000
 
 [limits]
-# Static drop: 2% at 1.25 times full load is 1.6% at the workload's power, of which the partition has 1.0%
-ir_drop_pct = 1.0
+# Static drop: 2% at 1.25 times full load is 1.6% at full load (all eight ports busy, random payload), the power of
+# the workload's window. Of that the partition has 0.6% and the top 1.0%: the first sign-off runs measured the top's
+# share at about two thirds of the sum (0.272% and 0.141% at one power), so the split was turned round, the sum kept.
+ir_drop_pct = 0.6
 
 [routing]
 # Signals on Metal1 to Metal5, supply grid on Metal5 and TopMetal1
