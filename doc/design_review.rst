@@ -69,7 +69,7 @@ netlist checks or of sign-off, and run records are cited by their titles.
      - high
      - The partition's analysis takes its sources at the north ends of its
        TopMetal1 straps, the top feeds the partitions only there, and the
-       1.6% is split 1.0% to the partition and 0.6% to the top.
+       1.6% is split 0.6% to the partition and 1.0% to the top.
      - sign-off IR drop at both levels
      - 0.154% in the partition (P8) and 0.286% in the top (T7)
    * - R5

@@ -311,7 +311,7 @@ die, so take them from the block's LEF. Inside the block TopMetal2 carries
 power only.
 
 The block's static IR budget is 2% at 1.25 times full-load power, of which
-1.0% belongs to the partitions and 0.6% to the top at the workload's power.
+0.6% belongs to the partitions and 1.0% to the top at the workload's power.
 The drops under `Layout figures`_ are measured from the taps, so the chip's
 grid must hold the taps at the nominal supply, and its own drop is counted
 separately. The sign-off IR analysis spreads the sign-off power figure of the

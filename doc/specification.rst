@@ -961,7 +961,7 @@ grid*).
 
 Static IR drop may be 2% at 1.25 times full-load power. Drop scales with
 current, which makes this 2% / 1.25 = 1.6% at the workload's power. It is
-split into 1.0% for the partition and 0.6% for the top. The two drops add,
+split into 0.6% for the partition and 1.0% for the top. The two drops add,
 because the partition's analysis starts at the north ends of its straps and
 the top's ends there. The partition's analysis therefore places its sources at
 those north ends and not along the whole pin, and its TopMetal1 is sized for

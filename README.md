@@ -72,7 +72,7 @@ a row names another run.
 | setup and hold, every mode and corner | at least 0 | partition +0.066 and +0.121 ns, top +0.421 and +0.102 ns | sign-off P14, T14 |
 | flat setup and hold across the hierarchy | at least 0 | func +0.376 ns (slow) and +0.115 ns (fast); shift passes | `make check-flat-timing` |
 | skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.187 ns of their mean (spread 0.278 ns) | `make check-flat-timing` |
-| static IR drop at the workload's power | partition 1.0%, top 0.6% | 0.141% and 0.272% | sign-off P14, T14 |
+| static IR drop at the workload's power | partition 0.6%, top 1.0% | 0.141% and 0.272% | sign-off P14, T14 |
 | current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.4% | `make check-current-density` |
 | standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.0% and 28.2% (5.2, 36.0 and 127.6 mW, estimates) | `make check-power-workloads`, runs/power.rst |
 | DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P14, T14 |
