@@ -223,12 +223,24 @@ dropped flit changes no packet state and returns no credit.
      - buffered and forwarded
      - none
 
-A head whose packet was cut short (its input VC still owns another output
-VC) frees that output VC when its descriptor reaches the front of the
-descriptor queue, whether or not that cycle's grants are committed. An output
-VC is therefore never held by a lost tail for longer than the next head on the
-same input VC takes to arrive. An input whose upstream stays down frees its
-output VCs as described in `Ready, alive and credits`_.
+A packet ends without its tail when its upstream's ``alive`` falls (see
+`Ready, alive and credits`_), when a head or single-flit packet arrives while
+it is open, or when an accepted memory BIST start has lowered ``rx<p>_ready``
+and the sender's stop time has run out (see `Memory BIST`_). Its flits that
+reached the router are forwarded, and the packet leaves without its tail; the
+next head on its output VC ends it downstream. Its output VC is freed by
+whichever comes first, whether or not that cycle's grants are committed:
+
+* the next buffered head of the same input VC reaches the front of its
+  descriptor queue, or
+* the input VC holds no flit and forwards no packet (none is open, or the
+  open one is being discarded). The output VC is then freed at the third edge
+  after the edge that granted the packet's last buffered flit, or at the
+  second edge after the one that ended the packet if its flits have all been
+  granted by then, and the freeing adds 1 to ORPHAN_COUNT.
+
+An output VC is therefore held by a packet that lost its tail only until that
+packet's flits that reached the router have been granted.
 
 Arbitration
 -----------
@@ -301,14 +313,11 @@ sender.
   reset.
 * While ``alive`` is low, the receiver holds ``ready`` low and empties its
   buffers by forwarding their flits as usual. When ``alive`` falls, the
-  receiver closes the open packet of each VC of that port, without a count.
-  The port has drained once its sampled ``alive`` is low and it is no longer
-  busy (PORT_STATUS[3] clear). In a drained cycle, each output VC that one of
-  the port's VCs still owns is freed at the next edge, whether or not that
-  cycle's grants are committed, so that packets from other inputs can take
-  it. Each such freeing adds 1 to ORPHAN_COUNT. The packet leaves the router without its tail, and the next
-  head on that output VC ends it downstream. An ``alive`` that falls while no
-  packet of the port is open frees nothing and counts nothing.
+  receiver ends the open packet of each VC of that port, without a count in
+  TYPE_ERROR, and frees its output VC once its flits have been granted (see
+  `Packets`_), so that packets from other inputs can take it. This holds for
+  an upstream reset of any length. An ``alive`` that falls while no packet of
+  the port is open frees nothing and counts nothing.
 
 In the router, the receive side forwards its buffered flits to their outputs
 while ``rx<p>_ready`` is low. The transmit side sends only while
@@ -449,9 +458,8 @@ Top registers
    * - 0x0028
      - ORPHAN_COUNT
      - counter
-     - output VCs freed because the upstream of their owning input died in
-       mid-packet: the input's ``alive`` was low and the port had drained
-       (see `Ready, alive and credits`_)
+     - output VCs freed because their packet ended without its tail and its
+       input VC then held no flit and forwarded no packet (see `Packets`_)
 
 FAULT_INJECT fields:
 
@@ -699,6 +707,10 @@ You start the test by writing 1 to BIST_CTRL while the router is idle
 (STATUS[5] set). Stop the traffic first, or the start is refused with SLVERR.
 An accepted start lowers every ``rx<p>_ready`` until the test has ended. The
 ports accept and forward the flits that arrive in the senders' stop time.
+Once that time has run out, the start ends every packet that is still open,
+and its output VC is freed once its flits have been granted (see `Packets`_).
+The rest of such a packet, sent after the test, is discarded as body or tail
+flits with no open packet (TYPE_ERROR).
 After 12 cycles, and once the router is idle again, a March C- test runs on
 all 16 macros at once through their BIST ports (writes on port A, reads on
 port B), which takes about 2,600 cycles of ``clk`` (about 20 us). STATUS[2]
