@@ -208,7 +208,8 @@ dropped flit changes no packet state and returns no credit.
    * - body or tail with no open packet
      - discarded, credit returned
      - TYPE_ERROR
-   * - head or single-flit packet while a packet is open
+   * - head or single-flit packet while a packet is open, including one
+       that is being discarded
      - the open packet is closed, the new head is handled as usual
      - TYPE_ERROR
    * - head or single-flit packet with ID >= ``DEST_ENTRIES``, an invalid
@@ -319,10 +320,11 @@ sender.
   an upstream reset of any length. An ``alive`` that falls while no packet of
   the port is open frees nothing and counts nothing.
 
-In the router, the receive side forwards its buffered flits to their outputs
-while ``rx<p>_ready`` is low. The transmit side sends only while
-``tx<p>_ready`` is high, and a credit pulse that would take a VC's count past
-128 is ignored and counted in CREDIT_EXCESS.
+In the router, ``rx<p>_ready`` is sampled low from the second edge after the
+first edge that samples ``rx<p>_alive`` low. The receive side forwards its
+buffered flits to their outputs while ``rx<p>_ready`` is low. The transmit
+side sends only while ``tx<p>_ready`` is high, and a credit pulse that would
+take a VC's count past 128 is ignored and counted in CREDIT_EXCESS.
 
 Resets
 ------
@@ -393,7 +395,8 @@ core, the outcome is given under `Order of meeting requests`_.
        ``DEST_ENTRIES``, a BIST start that is refused, or an access cut off
        by a core reset
 
-A read of an unmapped address returns 0.
+Every read that is answered with SLVERR returns 0. Bits that no field names,
+DEST[31] included, read 0.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -419,10 +422,14 @@ Top registers
    * - 0x0008
      - STATUS
      - RO, W1C
-     - [0] lockstep fault, sticky, write 1 to clear. [1] parity error,
-       sticky, write 1 to clear. [2] BIST running. [3] BIST done, cleared
-       by a start. [4] BIST failed (any bit of BIST_RESULT). [5] idle:
-       every buffer, descriptor queue and pipeline stage is empty.
+     - [0] lockstep fault, sticky, write 1 to clear. [1] parity error of
+       the allocator's one-copy state (the failures that PARITY_COUNT
+       counts), sticky, write 1 to clear. [2] BIST running. [3] BIST done,
+       cleared by a start. [4] BIST failed (any bit of BIST_RESULT). [5]
+       idle: every buffer, descriptor queue and pipeline stage is empty.
+       It stays set while the March C- test runs. A flit that arrives at
+       the receive pins during the test is dropped and clears it for a
+       cycle.
    * - 0x000C
      - ABORT_COUNT
      - counter
@@ -430,7 +437,10 @@ Top registers
    * - 0x0010
      - ILLEGAL_COUNT
      - counter
-     - cycles aborted by the legality check
+     - cycles aborted by the legality check, which judges allocator B's
+       grants in mode 2 and allocator A's in the other modes. In lockstep a
+       cycle whose grants differ and whose A grants are illegal counts here
+       and in ABORT_COUNT.
    * - 0x0014
      - PARITY_COUNT
      - counter
@@ -455,6 +465,7 @@ Top registers
      - RO
      - bit ``2p+w`` is set when the macro of port ``p`` holding the low
        (``w`` = 0) or high (``w`` = 1) word failed. Cleared by a start.
+       Reset 0.
    * - 0x0028
      - ORPHAN_COUNT
      - counter
@@ -476,7 +487,8 @@ FAULT_INJECT fields:
      - flip B: the same for allocator B
    * - [2]
      - stuck A: invert grant (input, output) of allocator A in every cycle
-       while set
+       while set. A flip bit and a stuck bit of the same allocator set
+       together invert the grant once.
    * - [3]
      - stuck B: the same for allocator B
    * - [4]
@@ -484,13 +496,18 @@ FAULT_INJECT fields:
        Clears itself.
    * - [5]
      - ownership parity: invert the stored parity of output VC (output, 0)
-       once. Clears itself.
+       once. Clears itself. The parity fails, and counts in PARITY_COUNT,
+       in every cycle until that output VC is next taken or freed.
    * - [6]
      - credit parity: invert the stored parity of the credit counter of
-       output VC (output, 0) once. Clears itself.
+       output VC (output, 0) once. Clears itself. The parity fails in every
+       cycle until the counter is reloaded, when ``tx<p>_ready`` of that
+       output rises.
    * - [7]
      - queue parity: invert the stored parity of the head entry of the
-       descriptor queue of input VC (input, 0) once. Clears itself.
+       descriptor queue of input VC (input, 0) once. Clears itself. The
+       parity fails in every cycle until that entry is popped. Nothing
+       fails if the queue is empty after that cycle.
    * - [10:8]
      - input
    * - [14:12]
@@ -557,7 +574,9 @@ Port ``p`` has a block of 1 KiB at 0x1000 + 0x400 * ``p``.
      - PORT_INJECT
      - WO
      - [0] invert the stored parity of VC 0's write pointer once. [1] the
-       same for its read pointer. Reads 0.
+       same for its read pointer. The parity fails, and counts in
+       POINTER_PARITY, in every cycle until a core reset or the end of a
+       memory test. Reads 0.
    * - 0x030
      - PORT_STATUS
      - RO
@@ -568,9 +587,9 @@ Port ``p`` has a block of 1 KiB at 0x1000 + 0x400 * ``p``.
      - DEST[e]
      - RW
      - [2:0] output port, [8] valid, [16] stored parity, even over [8] and
-       [2:0] (read only). A write with [31] set stores the inverted parity. Reset: every entry
-       invalid with good parity. Entries at or above ``DEST_ENTRIES`` give
-       SLVERR.
+       [2:0] (read only). A write with [31] set stores the inverted
+       parity. Reset: every field 0, which is an invalid entry with good
+       parity. Entries at or above ``DEST_ENTRIES`` give SLVERR.
 
 Order of meeting requests
 -------------------------
@@ -705,8 +724,10 @@ Memory BIST
 
 You start the test by writing 1 to BIST_CTRL while the router is idle
 (STATUS[5] set). Stop the traffic first, or the start is refused with SLVERR.
-An accepted start lowers every ``rx<p>_ready`` until the test has ended. The
-ports accept and forward the flits that arrive in the senders' stop time.
+An accepted start lowers every ``rx<p>_ready`` until the test has ended. Each
+``rx<p>_ready`` is sampled low from the fourth edge after the edge at which the
+start takes effect. The ports accept and forward the flits that arrive in the
+senders' stop time.
 Once that time has run out, the start ends every packet that is still open,
 and its output VC is freed once its flits have been granted (see `Packets`_).
 The rest of such a packet, sent after the test, is discarded as body or tail
