@@ -68,7 +68,7 @@
       "+test=errors +seed=6",
       "+test=lockstep +seed=7",
       "+test=resets +seed=8",
-      "+test=dead_upstream +seed=11",
+      "+test=dead_upstream,bist_open_packet,short_resets,discarded_head +seed=11,12,13,14",
       "+test=bist +seed=9",
       "+test=cg_override +seed=10",
       "+test=mixed +seed=3"

@@ -21,6 +21,10 @@ module frymburk_rtr_tb;
   localparam int STALE_INPUTS [2] = '{2, 4};
   localparam logic [15:0] ORPHAN_COUNT_ADDRESS = 16'h0028;
   localparam int LONG_PACKET_BODIES = 8300;
+  localparam int TEST_CYCLES = 60000;
+  localparam int HANG_CYCLES = 400;
+  localparam int BIST_CYCLES = 4000;
+  localparam int BEYOND_TABLE_ID = 60;
 
   // Clocks and resets
   real period_ns;
@@ -218,7 +222,9 @@ module frymburk_rtr_tb;
 
   // Bench state
   string test_name;
+  string test_names [$];
   int seed;
+  int seeds [$];
   bit verbose;
   tb_random random;
   rtr_router_model model;
@@ -275,7 +281,7 @@ module frymburk_rtr_tb;
     clk = 1'b0;
     axi_clk = 1'b0;
     edge_count = 0;
-    watchdog_edges = 60000;
+    watchdog_edges = TEST_CYCLES;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 7.518;
     end
@@ -2564,8 +2570,356 @@ module frymburk_rtr_tb;
     wait_drained(6000);
   endtask
 
-  // End of every run
-  task automatic finish_run();
+  // Packets that lose their tail around a BIST start, in short upstream resets and to discarded heads
+  task automatic set_route(input int port, input int entry, input int output_port);
+    logic [31:0] data;
+    data = 32'h100 | 32'(output_port);
+    reg_write(dest_address(port, entry), data);
+    model.table_write(port, entry, data);
+    refresh_routes();
+  endtask
+
+  task automatic wait_router_idle(input string where);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!status[5] && polls < 20);
+    if (!status[5]) begin
+      fail($sformatf("%s: STATUS reads %02h, the router is not idle", where, status[7:0]));
+    end
+  endtask
+
+  task automatic bist_start(output logic [1:0] response);
+    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+  endtask
+
+  // Poll STATUS until the test is done or the limit has passed
+  task automatic wait_bist_done(input int limit, output bit done, output logic [31:0] status);
+    int started;
+    started = edge_count;
+    done = 1'b0;
+    status = '0;
+    while (edge_count - started < limit) begin
+      wait_cycles(100);
+      reg_read(REG_STATUS, status);
+      if (status[3]) begin
+        done = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_bist_clean(input string name);
+    check_reg(REG_STATUS, 32'h08, 32'h1C, {name, ": STATUS after BIST"});
+    check_reg(REG_BIST_RESULT, 32'h0, 32'hFFFF, {name, ": BIST_RESULT"});
+    expect_bist_done = 1'b1;
+  endtask
+
+  function automatic send_flit_t stop_time_flit(input int port, input logic vc, input logic [1:0] flit_type,
+                                                input int id, input int target, input int wait_low);
+    send_flit_t flit;
+    flit = senders[port].make_flit(vc, flit_type, id, target);
+    flit.wait_low = wait_low;
+    return flit;
+  endfunction
+
+  // Only a core reset is sure to end a hang
+  task automatic recover_by_core_reset();
+    note("core reset to end the hang");
+    stop_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      senders[p].abandon();
+      receivers[p].hold = 1'b0;
+      receivers[p].pause_cycles = 0;
+    end
+    pulse_core_reset(RESET_CYCLES);
+    restart_after_core_reset(LINK_TIMEOUT);
+  endtask
+
+  // Input 3 opens a packet in the stop time of a BIST start, and input 4 follows on its output VC
+  task automatic bist_cut_in_stop_time();
+    string message;
+    logic [1:0] response;
+    logic [31:0] status;
+    bit done;
+    int start3;
+    int start4;
+    note("input 3 opens a packet on output 4 VC 0 in the stop time of a BIST start, input 4 follows on that VC");
+    set_route(3, 4, 4);
+    set_route(4, 4, 4);
+    wait_router_idle("before the start with a packet in the stop time");
+    start3 = delivered_from[3][0];
+    start4 = delivered_from[4][0];
+    senders[3].script.push_back(stop_time_flit(3, 1'b0, TYPE_HEAD, 4, 4, 1));
+    senders[3].script.push_back(stop_time_flit(3, 1'b0, TYPE_BODY, -1, 4, 1));
+    senders[4].script.push_back(stop_time_flit(4, 1'b0, TYPE_SINGLE, 4, 4, 4));
+    bist_start(response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("BIST start with the router idle answered %02b", response));
+    end
+    wait_bist_done(BIST_CYCLES, done, status);
+    if (!done) begin
+      message = $sformatf("bist_open_packet: BIST hung with a packet open across the stop time: STATUS reads %02h",
+                          status[7:0]);
+      message = {message, $sformatf(" %0d cycles after the start, input 3 delivered %0d of its 2 stop-time flits",
+                                    BIST_CYCLES, delivered_from[3][0] - start3)};
+      message = {message, $sformatf(" on output 4 VC 0 and input 4 %0d of its 1 for that VC, rx3_ready %b",
+                                    delivered_from[4][0] - start4, rx_ready[3])};
+      fail(message);
+      recover_by_core_reset();
+      return;
+    end
+    check_bist_clean("BIST with input 3's packet open");
+    wait_links_up(LINK_TIMEOUT);
+    if (delivered_from[3][0] - start3 != 2 || delivered_from[4][0] - start4 != 1) begin
+      fail($sformatf("inputs 3 and 4 delivered %0d of 2 and %0d of 1 stop-time flits on output 4 VC 0",
+                     delivered_from[3][0] - start3, delivered_from[4][0] - start4));
+    end
+
+    // Send the cut packet's tail after the test, then a whole packet
+    senders[3].script.push_back(senders[3].make_flit(1'b0, TYPE_TAIL, -1, 4));
+    senders[3].queue_packet_id(1'b0, 4, 4, 3);
+    settle(3);
+    check_port_counters("after the tail of the packet that the start ended", 3, 4);
+    check_orphan_count("after the packet that the start ended");
+  endtask
+
+  // Input 2's packet is cut by a short upstream reset while the port is busy, then a BIST start
+  task automatic bist_after_short_reset();
+    string message;
+    logic [1:0] response;
+    logic [31:0] status;
+    bit done;
+    int start2;
+    int held;
+    int start5;
+    note("input 2's packet on output 4 VC 0 is cut by a 3-cycle upstream reset, then a BIST start");
+    set_route(2, 4, 4);
+    set_route(5, 4, 4);
+    start2 = delivered_from[2][0];
+    senders[2].script.push_back(senders[2].make_flit(1'b0, TYPE_HEAD, 4, 4));
+    senders[2].script.push_back(senders[2].make_flit(1'b0, TYPE_BODY, -1, 4));
+    wait_delivered(2, 0, start2 + 2, HANG_CYCLES, done);
+    if (!done) begin
+      fail("bench: input 2's head and body did not leave on output 4 VC 0");
+    end
+    receivers[6].pause_cycles = 100;
+    wait_cycles(4);
+    held = delivered_from[2][1];
+    senders[2].queue_packet(1'b1, 6, 1);
+    wait_sent(2, 100);
+    wait_cycles(4);
+    senders[2].start_reset(3);
+    wait_cycles(30);
+    if (!senders[2].alive || delivered_from[2][1] != held) begin
+      fail("bench: input 2's upstream is not back, or its flit for output 6 left during the pause");
+    end
+    wait_links_up(HANG_CYCLES);
+    wait_router_idle("after the short upstream reset");
+    start5 = delivered_from[5][0];
+    senders[5].script.push_back(stop_time_flit(5, 1'b0, TYPE_SINGLE, 4, 4, 1));
+    bist_start(response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("BIST start after the short upstream reset answered %02b", response));
+    end
+    wait_bist_done(BIST_CYCLES, done, status);
+    if (!done) begin
+      message = "bist_open_packet: BIST hung after a 3-cycle upstream reset cut input 2's packet on output 4 VC 0:";
+      message = {message, $sformatf(" STATUS reads %02h %0d cycles after the start, input 5 delivered %0d of its 1",
+                                    status[7:0], BIST_CYCLES, delivered_from[5][0] - start5)};
+      message = {message, " stop-time flit for that VC"};
+      fail(message);
+      recover_by_core_reset();
+      return;
+    end
+    check_bist_clean("BIST after the short upstream reset");
+    wait_links_up(LINK_TIMEOUT);
+    if (delivered_from[5][0] - start5 != 1) begin
+      fail("input 5's stop-time flit did not leave on output 4 VC 0");
+    end
+    check_orphan_count("after the BIST that followed the short upstream reset");
+  endtask
+
+  // Input 3's packet arrives in the last two cycles of the stop time, its tail after the test
+  task automatic bist_late_in_stop_time();
+    string message;
+    logic [1:0] response;
+    logic [31:0] status;
+    bit done;
+    int start3;
+    note("input 3 sends a head and a body on output 4 VC 0 in the last two cycles of the stop time");
+    set_route(3, 4, 4);
+    wait_router_idle("before the start with a packet late in the stop time");
+    start3 = delivered_from[3][0];
+    senders[3].script.push_back(stop_time_flit(3, 1'b0, TYPE_HEAD, 4, 4, STOP_CYCLES - 2));
+    senders[3].script.push_back(stop_time_flit(3, 1'b0, TYPE_BODY, -1, 4, STOP_CYCLES - 1));
+    bist_start(response);
+    if (response !== RESP_OKAY) begin
+      fail($sformatf("BIST start with the router idle answered %02b", response));
+    end
+    wait_bist_done(BIST_CYCLES, done, status);
+    if (!done) begin
+      message = "bist_open_packet: BIST hung with a packet open from the last two cycles of the stop time:";
+      message = {message, $sformatf(" STATUS reads %02h %0d cycles after the start", status[7:0], BIST_CYCLES)};
+      fail(message);
+      recover_by_core_reset();
+      return;
+    end
+    check_bist_clean("BIST with a packet late in the stop time");
+    wait_links_up(LINK_TIMEOUT);
+    if (delivered_from[3][0] - start3 != 2) begin
+      fail($sformatf("input 3 delivered %0d of its 2 flits from the end of the stop time",
+                     delivered_from[3][0] - start3));
+    end
+    senders[3].script.push_back(senders[3].make_flit(1'b0, TYPE_TAIL, -1, 4));
+    senders[3].queue_packet_id(1'b0, 4, 4, 3);
+    settle(3);
+    check_port_counters("after the tail of the packet from the end of the stop time", 3, 3);
+  endtask
+
+  task automatic test_bist_open_packet();
+    receivers_full_speed();
+    bist_cut_in_stop_time();
+    bist_after_short_reset();
+    bist_late_in_stop_time();
+  endtask
+
+  // Inputs 3 and 2 each hold an output VC that the other input's flits wait for, then both upstreams reset
+  task automatic short_resets_case(input int cycles3, input int cycles2);
+    string message;
+    int start [4];
+    int waited;
+    bit done;
+    note($sformatf("inputs 3 and 2 hold output 1 VC 0 and output 5 VC 1, then reset for %0d and %0d cycles", cycles3,
+                   cycles2));
+    start[0] = delivered_from[3][0];
+    start[1] = delivered_from[2][1];
+    queue_without_tail(3, 1'b0, 1, 2);
+    queue_without_tail(2, 1'b1, 5, 2);
+    wait_delivered(3, 0, start[0] + 2, HANG_CYCLES, done);
+    wait_delivered(2, 1, start[1] + 2, HANG_CYCLES, done);
+    if (delivered_from[3][0] - start[0] != 2 || delivered_from[2][1] - start[1] != 2) begin
+      fail("bench: the heads and bodies of inputs 3 and 2 did not leave");
+    end
+    start[2] = delivered_from[3][1];
+    start[3] = delivered_from[2][0];
+    for (int i = 0; i < 3; i++) begin
+      senders[3].queue_packet(1'b1, 5, 1);
+      senders[2].queue_packet(1'b0, 1, 1);
+    end
+    wait_sent(3, 100);
+    wait_sent(2, 100);
+    wait_cycles(20);
+    if (delivered_from[3][1] != start[2] || delivered_from[2][0] != start[3]) begin
+      fail("a single-flit packet took an output VC that another input's open packet holds");
+    end
+
+    // Reset both upstreams and wait for the six packets and the links
+    senders[3].start_reset(cycles3);
+    senders[2].start_reset(cycles2);
+    waited = 0;
+    while (!(delivered_from[3][1] - start[2] == 3 && delivered_from[2][0] - start[3] == 3 && links_up())) begin
+      @(posedge clk);
+      waited++;
+      if (waited >= HANG_CYCLES) begin
+        message = $sformatf("short_resets: ports 3 and 2 deadlocked after upstream resets of %0d and %0d cycles:",
+                            cycles3, cycles2);
+        message = {message, " output 1 VC 0 and output 5 VC 1 stay owned by the packets that the resets cut,"};
+        message = {message, $sformatf(" %0d of 3 single-flit packets of input 3 and %0d of 3 of input 2 left",
+                                      delivered_from[3][1] - start[2], delivered_from[2][0] - start[3])};
+        message = {message, $sformatf(" within %0d cycles, rx3_ready %b, rx2_ready %b", HANG_CYCLES, rx_ready[3],
+                                      rx_ready[2])};
+        fail(message);
+        recover_by_core_reset();
+        return;
+      end
+    end
+    note($sformatf("the six packets left and the links are up %0d cycles after the resets", waited));
+    check_orphan_count($sformatf("after upstream resets of %0d and %0d cycles", cycles3, cycles2));
+  endtask
+
+  task automatic test_short_resets();
+    receivers_full_speed();
+    for (int length = 1; length <= 3; length++) begin
+      short_resets_case(length, length + 3);
+    end
+  endtask
+
+  // Entries 7 and 8 of port 4 are invalid and fail their parity
+  task automatic discarded_head_routes();
+    set_route(4, 6, 6);
+    set_route(1, 6, 6);
+    reg_write(dest_address(4, 7), 32'h006);
+    model.table_write(4, 7, 32'h006);
+    reg_write(dest_address(4, 8), 32'h8000_0106);
+    model.table_write(4, 8, 32'h8000_0106);
+    refresh_routes();
+  endtask
+
+  // Input 4 leaves a packet without its tail and then sends a flit that is discarded
+  task automatic discarded_head_case(input string what, input logic [1:0] flit_type, input int id,
+                                     input logic [63:0] flip);
+    string message;
+    int start4;
+    int start1;
+    bit done;
+    note($sformatf("input 4 leaves a packet on output 6 VC 0 without its tail, then sends %s", what));
+    start4 = delivered_from[4][0];
+    senders[4].script.push_back(senders[4].make_flit(1'b0, TYPE_HEAD, 6, 6));
+    for (int i = 0; i < 3; i++) begin
+      senders[4].script.push_back(senders[4].make_flit(1'b0, TYPE_BODY, -1, 6));
+    end
+    wait_delivered(4, 0, start4 + 4, HANG_CYCLES, done);
+    if (!done) begin
+      fail("bench: input 4's head and bodies did not leave on output 6 VC 0");
+    end
+    error_flit(4, 1'b0, flit_type, id, flip);
+    wait_sent(4, 100);
+    wait_cycles(40);
+    start1 = delivered_from[1][0];
+    senders[1].queue_packet_id(1'b0, 6, 6, 3);
+    wait_delivered(1, 0, start1 + 3, HANG_CYCLES, done);
+    if (!done) begin
+      message = $sformatf("discarded_head (%s): output 6 VC 0 stays owned by input 4's packet", what);
+      message = {message, $sformatf(" that the discarded flit ended, input 1's 3-flit packet delivered %0d of 3",
+                                    delivered_from[1][0] - start1)};
+      message = {message, $sformatf(" flits within %0d cycles", HANG_CYCLES)};
+      fail(message);
+      note("input 4 sends a head that is buffered");
+      senders[4].queue_packet_id(1'b0, 6, 6, 1);
+      wait_delivered(1, 0, start1 + 3, HANG_CYCLES, done);
+      if (!done) begin
+        fail("input 1's packet still waits for output 6 VC 0 after a buffered head of input 4");
+        recover_by_core_reset();
+        discarded_head_routes();
+        return;
+      end
+    end
+    if (flit_type == TYPE_HEAD) begin
+      error_flit(4, 1'b0, TYPE_TAIL, -1, 64'h0);
+    end
+    settle(4);
+  endtask
+
+  task automatic test_discarded_head();
+    receivers_full_speed();
+    if (BEYOND_TABLE_ID < DEST_ENTRIES) begin
+      fail($sformatf("bench: ID %0d lies inside the table of %0d entries", BEYOND_TABLE_ID, DEST_ENTRIES));
+    end
+    discarded_head_routes();
+    discarded_head_case("a single-flit packet with an ID beyond the table", TYPE_SINGLE, BEYOND_TABLE_ID, 64'h0);
+    discarded_head_case("a single-flit packet whose entry is invalid", TYPE_SINGLE, 7, 64'h0);
+    discarded_head_case("a single-flit packet whose entry fails its parity", TYPE_SINGLE, 8, 64'h0);
+    discarded_head_case("a single-flit packet with a single-bit syndrome", TYPE_SINGLE, 6, 64'h0000_0100_0000_0000);
+    discarded_head_case("a head with an ID beyond the table, its tail later", TYPE_HEAD, BEYOND_TABLE_ID, 64'h0);
+    check_port_counters("after the discarded flits", 4, 4);
+  endtask
+
+  // Checks at the end of each test
+  task automatic end_checks();
     logic [31:0] status_expected;
     note("draining");
     stop_traffic();
@@ -2596,6 +2950,10 @@ module frymburk_rtr_tb;
                    model.forwarded, model.delivered, model.dropped, model.discarded, model.ignored));
     note($sformatf("longest head latency %0d cycles, longest flit latency %0d cycles", model.head_latency_max,
                    model.flit_latency_max));
+  endtask
+
+  // End of every run
+  task automatic finish_run();
     take_sram_errors();
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -2624,13 +2982,56 @@ module frymburk_rtr_tb;
     end
   endtask
 
+  // Split a plusarg at its commas
+  function automatic void split_list(input string text, output string items [$]);
+    int first;
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        items.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "two_ports": test_two_ports();
+      "idle": test_idle();
+      "contention": test_contention();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "lockstep": test_lockstep();
+      "resets": test_resets();
+      "dead_upstream": test_dead_upstream();
+      "bist": test_bist();
+      "cg_override": test_cg_override();
+      "mixed": test_mixed();
+      "bist_open_packet": test_bist_open_packet();
+      "short_resets": test_short_resets();
+      "discarded_head": test_discarded_head();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : sequencer
+    string seed_text;
+    string seed_items [$];
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    split_list(test_name, test_names);
+
+    // Take one seed per test, counting on from the last one given
+    if (!$value$plusargs("seed=%s", seed_text)) begin
+      seed_text = "1";
     end
+    split_list(seed_text, seed_items);
+    foreach (test_names[k]) begin
+      seeds.push_back((k < seed_items.size()) ? seed_items[k].atoi() : seeds[k - 1] + 1);
+    end
+    seed = seeds[0];
     verbose = $test$plusargs("verbose");
     random = new(longint'(seed));
     model = new();
@@ -2685,7 +3086,7 @@ module frymburk_rtr_tb;
 
     // Reset both domains
     wait_cycles(4);
-    $display("test %s, seed %0d, clk period %0.3f ns, DEST_ENTRIES %0d", test_name, seed, period_ns, DEST_ENTRIES);
+    $display("test %s, seed %s, clk period %0.3f ns, DEST_ENTRIES %0d", test_name, seed_text, period_ns, DEST_ENTRIES);
     check_code();
     bench_running = 1'b1;
     wait_cycles(RESET_CYCLES - 4);
@@ -2699,22 +3100,21 @@ module frymburk_rtr_tb;
     note("links up");
     startup_checks();
     configure_tables();
-    note($sformatf("running %s", test_name));
-    case (test_name)
-      "workload": test_workload();
-      "two_ports": test_two_ports();
-      "idle": test_idle();
-      "contention": test_contention();
-      "backpressure": test_backpressure();
-      "errors": test_errors();
-      "lockstep": test_lockstep();
-      "resets": test_resets();
-      "dead_upstream": test_dead_upstream();
-      "bist": test_bist();
-      "cg_override": test_cg_override();
-      "mixed": test_mixed();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run each test, with its end checks and a core reset before the next
+    foreach (test_names[k]) begin
+      if (k > 0) begin
+        end_checks();
+        note("core reset before the next test");
+        pulse_core_reset(RESET_CYCLES);
+        restart_after_core_reset(LINK_TIMEOUT);
+        random.reseed(longint'(seeds[k]));
+      end
+      watchdog_edges = edge_count + TEST_CYCLES;
+      note($sformatf("running %s, seed %0d", test_names[k], seeds[k]));
+      run_test(test_names[k]);
+    end
+    end_checks();
     finish_run();
   end
 

@@ -53,6 +53,10 @@ package rtr_tb_pkg;
     longint unsigned state;
 
     function new(input longint unsigned seed);
+      reseed(seed);
+    endfunction
+
+    function void reseed(input longint unsigned seed);
       state = seed ^ 64'h9E37_79B9_7F4A_7C15;
       if (state == 0) begin
         state = 64'h1;
