@@ -2212,9 +2212,9 @@ module frymburk_rtr_tb;
       all_done &= done;
     end
     if (!all_done) begin
-      fail($sformatf({"output 5 VC 0 stays taken after input 0 drained: inputs 2, 6 and 7 delivered %0d, %0d ",
-                      "and %0d of 4, 1 and 6 flits"}, delivered_from[2][0] - late_start[0],
-                     delivered_from[6][0] - late_start[1], delivered_from[7][0] - late_start[2]));
+      fail($sformatf("output 5 VC 0 stays taken after input 0 drained: inputs 2, 6 and 7 delivered %0d, %0d %s",
+                     delivered_from[2][0] - late_start[0], delivered_from[6][0] - late_start[1],
+                     $sformatf("and %0d of 4, 1 and 6 flits", delivered_from[7][0] - late_start[2])));
     end
     check_orphan_count("input 0 drained");
     senders[1].generate_enable = 1'b0;
@@ -2269,9 +2269,9 @@ module frymburk_rtr_tb;
     wait_delivered(6, 1, late_start[1] + 5, 300, done);
     all_done &= done;
     if (!all_done) begin
-      fail($sformatf({"output 2 VC 0 or output 4 VC 1 stays taken after input 3 drained: inputs 1 and 6 ",
-                      "delivered %0d of 3 and %0d of 5 flits"}, delivered_from[1][0] - late_start[0],
-                     delivered_from[6][1] - late_start[1]));
+      fail($sformatf("output 2 VC 0 or output 4 VC 1 stays taken after input 3 drained: inputs 1 and 6 %s",
+                     $sformatf("delivered %0d of 3 and %0d of 5 flits", delivered_from[1][0] - late_start[0],
+                               delivered_from[6][1] - late_start[1])));
     end
     if (model.orphan_least() - orphans != 2) begin
       fail($sformatf("bench: the model freed %0d output VCs of input 3, the case needs 2",
