@@ -31,8 +31,16 @@ package rtr_ref_model;
   localparam int PORT_COUNTERS = 11;
   localparam int COUNTER_MAX = 'hFFFF;
 
-  // Cycles around a rise of alive in which a drain may or may not free output VCs
-  localparam int ORPHAN_WINDOW = 8;
+  // Freeing of an output VC whose packet lost its tail. The grant lies 4 edges
+  // before the receiver samples the flit (SA to XB), and a buffered head of the
+  // same input VC sampled from 6 edges before to 1 edge after the freeing edge
+  // may or may not have reached the router in time to stop it.
+  localparam int GRANT_TO_SAMPLE = 4;
+  localparam int FREE_AFTER_GRANT = 3;
+  localparam int FREE_AFTER_END = 2;
+  localparam int HEAD_RACE_BEFORE = 6;
+  localparam int HEAD_RACE_AFTER = 1;
+  localparam int NO_EDGE = 32'h7FFF_FFFF;
 
   // Count the syndrome classes
   localparam int SYNDROME_CLEAN = 0;
@@ -61,6 +69,14 @@ package rtr_ref_model;
     PACKET_OPEN,
     PACKET_DISCARDING
   } packet_state_e;
+
+  // A packet that ended without its tail and still holds its output VC
+  typedef struct {
+    int packet;
+    int end_edge;
+    int next_head_edge;
+    bit ended_by_head;
+  } orphan_t;
 
   // Check matrix rows, built on first use
   logic [55:0] check_mask [8];
@@ -187,16 +203,13 @@ package rtr_ref_model;
     logic [7:0] open_outputs [PORTS][VCS];
     int packet_count [PORTS][VCS];
 
-    // Output VC held by each input VC, and packets whose output VC was freed before their tail
+    // Output VC held by the open packet of each input VC, packets that ended
+    // without their tail, and those whose output VC was freed before their tail
     bit holder_valid [PORTS][VCS];
     int holder_packet [PORTS][VCS];
+    orphan_t orphans [PORTS][VCS][$];
     bit released [longint];
-
-    // Upstream alive of each input, and output VCs freed after it died
-    bit upstream_alive [PORTS];
-    int alive_rise_edge [PORTS];
-    int orphan_edge [PORTS];
-    int orphan_last [PORTS];
+    int last_sample [longint];
     int orphan_count;
     int orphan_uncertain;
 
@@ -241,8 +254,6 @@ package rtr_ref_model;
         for (int v = 0; v < VCS; v++) begin
           packet_count[p][v] = 0;
         end
-        upstream_alive[p] = 1'b0;
-        alive_rise_edge[p] = -ORPHAN_WINDOW - 1;
       end
       forwarded = 0;
       delivered = 0;
@@ -283,13 +294,12 @@ package rtr_ref_model;
           resolved_output[p][v] = -1;
           holder_valid[p][v] = 1'b0;
           holder_packet[p][v] = 0;
+          orphans[p][v].delete();
         end
         for (int c = 0; c < PORT_COUNTERS; c++) begin
           count[p][c] = 0;
         end
         pointer_parity_injected[p] = 1'b0;
-        orphan_edge[p] = -ORPHAN_WINDOW - 1;
-        orphan_last[p] = 0;
       end
       orphan_count = 0;
       orphan_uncertain = 0;
@@ -340,6 +350,7 @@ package rtr_ref_model;
       int id;
       bit route_bad;
       bit parity_bad;
+      bit was_open;
       logic [7:0] outputs;
       expected_flit_t flit;
       note = "";
@@ -401,7 +412,8 @@ package rtr_ref_model;
         return OUTCOME_FORWARD;
       end
 
-      // Close an open packet
+      // Close an open packet, which ends without its tail
+      was_open = state[port][vc] == PACKET_OPEN;
       if (state[port][vc] != PACKET_CLOSED) begin
         count[port][CNT_TYPE_ERROR]++;
         state[port][vc] = PACKET_CLOSED;
@@ -433,6 +445,9 @@ package rtr_ref_model;
       if (syndrome_kind != SYNDROME_CLEAN) begin
         route_bad = 1'b1;
       end
+      if (was_open) begin
+        end_packet(port, vc, rx_edge, !route_bad);
+      end
       if (route_bad) begin
         count[port][CNT_ROUTE_DISCARD]++;
         state[port][vc] = is_tail(flit_type) ? PACKET_CLOSED : PACKET_DISCARDING;
@@ -451,9 +466,11 @@ package rtr_ref_model;
       expected[port][vc].push_back(flit);
       forwarded++;
 
-      // Free the output VC that a packet cut short still holds (case S2)
-      if (holder_valid[port][vc]) begin
-        released[packet_key(port, vc, holder_packet[port][vc])] = 1'b1;
+      // Note the first buffered head behind each packet that lost its tail (case S2)
+      foreach (orphans[port][vc][i]) begin
+        if (orphans[port][vc][i].next_head_edge == NO_EDGE) begin
+          orphans[port][vc][i].next_head_edge = rx_edge;
+        end
       end
       holder_valid[port][vc] = !is_tail(flit_type);
       holder_packet[port][vc] = packet_count[port][vc];
@@ -477,64 +494,63 @@ package rtr_ref_model;
       return 1'b1;
     endfunction
 
-    // Close open packets when alive falls. Their output VCs stay held until the port drains.
-    function void alive_fell(input int port);
+    // End the open packet of an input VC without its tail. Its output VC stays
+    // held until its flits have left.
+    function void end_packet(input int port, input int vc, input int now, input bit by_head);
+      orphan_t orphan;
+      if (holder_valid[port][vc]) begin
+        orphan.packet = holder_packet[port][vc];
+        orphan.end_edge = now;
+        orphan.next_head_edge = by_head ? now : NO_EDGE;
+        orphan.ended_by_head = by_head;
+        orphans[port][vc].push_back(orphan);
+        holder_valid[port][vc] = 1'b0;
+      end
+      state[port][vc] = PACKET_CLOSED;
+    endfunction
+
+    // End every packet of a port at a fall of its alive, or when the stop time after a BIST start runs out
+    function void end_open_packets(input int port, input int now);
       for (int v = 0; v < VCS; v++) begin
-        state[port][v] = PACKET_CLOSED;
+        end_packet(port, v, now, 1'b0);
       end
     endfunction
 
-    // Take the upstream alive driven for edge now. A drain seen at the pins
-    // within ORPHAN_WINDOW cycles of a rise may have come before or after the
-    // rise inside the router, so its freeing is only counted as possible.
-    function void upstream_alive_at(input int port, input bit alive, input int now);
-      if (alive && !upstream_alive[port]) begin
-        alive_rise_edge[port] = now;
-        if (now - orphan_edge[port] <= ORPHAN_WINDOW) begin
-          orphan_count -= orphan_last[port];
-          orphan_uncertain += orphan_last[port];
-          orphan_last[port] = 0;
-        end
-      end
-      upstream_alive[port] = alive;
-    endfunction
-
-    function bit port_empty(input int port);
-      for (int v = 0; v < VCS; v++) begin
-        if (expected[port][v].size() > 0 || occupancy[port][v] > 0) begin
-          return 1'b0;
-        end
-      end
-      return 1'b1;
-    endfunction
-
-    // Free the output VCs of an input whose upstream is down, once every flit
-    // and credit of the port has passed the pins. Returns the number freed.
+    // Free the output VCs of packets that lost their tail once their flits have
+    // left. The next buffered head frees it without a count, an input VC left
+    // with no flit and no forwarded packet frees it with a count, and a head
+    // near the freeing edge allows either. Returns the number freed at edge now.
     function int orphan_tick(input int port, input int now);
       int freed;
+      int free_edge;
+      int head_edge;
+      orphan_t orphan;
       freed = 0;
-      if (!port_empty(port)) begin
-        return 0;
-      end
-      if (upstream_alive[port] && now - alive_rise_edge[port] > ORPHAN_WINDOW) begin
-        return 0;
-      end
       for (int v = 0; v < VCS; v++) begin
-        if (holder_valid[port][v]) begin
-          released[packet_key(port, v, holder_packet[port][v])] = 1'b1;
-          holder_valid[port][v] = 1'b0;
+        for (int i = 0; i < orphans[port][v].size(); i++) begin
+          orphan = orphans[port][v][i];
+          if (expected[port][v].size() > 0 && expected[port][v][0].packet <= orphan.packet) begin
+            continue;
+          end
+          free_edge = last_sample[packet_key(port, v, orphan.packet)] - GRANT_TO_SAMPLE + FREE_AFTER_GRANT;
+          if (orphan.end_edge + FREE_AFTER_END > free_edge) begin
+            free_edge = orphan.end_edge + FREE_AFTER_END;
+          end
+          head_edge = orphan.next_head_edge;
+          if (!orphan.ended_by_head && head_edge >= free_edge - HEAD_RACE_BEFORE) begin
+            if (head_edge <= free_edge + HEAD_RACE_AFTER) begin
+              orphan_uncertain++;
+            end else if (now > free_edge + HEAD_RACE_AFTER) begin
+              orphan_count++;
+            end else begin
+              continue;
+            end
+          end
+          released[packet_key(port, v, orphan.packet)] = 1'b1;
+          orphans[port][v].delete(i);
+          i--;
           freed++;
         end
-      end
-      if (freed == 0) begin
-        return 0;
-      end
-      if (upstream_alive[port]) begin
-        orphan_uncertain += freed;
-      end else begin
-        orphan_count += freed;
-        orphan_edge[port] = now;
-        orphan_last[port] = freed;
       end
       return freed;
     endfunction
@@ -602,6 +618,7 @@ package rtr_ref_model;
         flit = expected[source][vc][0];
       end
       void'(expected[source][vc].pop_front());
+      last_sample[packet_key(source, vc, flit.packet)] = tx_edge;
       delivered++;
       if (message != "") begin
         return 1'b0;

@@ -240,6 +240,7 @@ module frymburk_rtr_tb;
   bit tx_alive_before [PORTS];
   bit tx_ready_low_seen [PORTS];
   int rx_ready_falls [PORTS];
+  bit bist_stop_pending [PORTS];
   int window_start;
   int window_end;
   int window_flits [PORTS];
@@ -323,6 +324,7 @@ module frymburk_rtr_tb;
       note($sformatf("core reset reaches the logic at edge %0d, %0d flits in flight are lost", now, lost));
       for (int p = 0; p < PORTS; p++) begin
         tx_ready_low_seen[p] = 1'b0;
+        bist_stop_pending[p] = 1'b0;
       end
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -330,11 +332,11 @@ module frymburk_rtr_tb;
       transmit_side(p, now, in_reset);
     end
 
-    // Free the output VCs of drained inputs whose upstream is down
+    // Free the output VCs of packets that lost their tail once their flits have left
     for (int p = 0; p < PORTS; p++) begin
       freed = model.orphan_tick(p, now);
       if (freed > 0) begin
-        note($sformatf("input %0d drained with rx%0d_alive low at edge %0d, freeing %0d output VCs", p, p, now, freed));
+        note($sformatf("input %0d frees %0d output VCs of packets that lost their tail by edge %0d", p, freed, now));
       end
     end
 
@@ -409,6 +411,12 @@ module frymburk_rtr_tb;
     end
     rx_ready_before[p] = ready_pin === 1'b1;
 
+    // End the open packets once the stop time after an accepted BIST start has run out
+    if (bist_stop_pending[p] && rx_low_cycles[p] > STOP_CYCLES && !in_reset) begin
+      model.end_open_packets(p, now);
+      bist_stop_pending[p] = 1'b0;
+    end
+
     // Send the flit for this edge
     valid = senders[p].drive(now, code, flit_type, vc);
     rx_valid[p] = valid;
@@ -419,9 +427,8 @@ module frymburk_rtr_tb;
     end
     rx_alive[p] = senders[p].alive;
     if (rx_alive_before[p] && !senders[p].alive && !in_reset) begin
-      model.alive_fell(p);
+      model.end_open_packets(p, now);
     end
-    model.upstream_alive_at(p, senders[p].alive, now);
     rx_alive_before[p] = senders[p].alive;
     if (valid) begin
       outcome = model.ingress(p, code, flit_type, vc, now, rx_low_cycles[p], in_reset, remark);
@@ -905,14 +912,14 @@ module frymburk_rtr_tb;
       return;
     end
 
-    // Accept either outcome of a drain that met a rise of alive
+    // Accept either outcome of a freeing that met a buffered head of the same input VC
     reg_read(ORPHAN_COUNT_ADDRESS, value);
     if (value < 32'(least) || value > 32'(most)) begin
       fail($sformatf("%s: ORPHAN_COUNT (%04h) reads %0d, expected %0d to %0d", where, ORPHAN_COUNT_ADDRESS, value,
                      least, most));
     end else begin
-      note($sformatf("%s: ORPHAN_COUNT reads %0d (%0d to %0d, a drain met a rise of alive)", where, value, least,
-                     most));
+      note($sformatf("%s: ORPHAN_COUNT reads %0d (%0d to %0d, a freeing met a head of its input VC)", where, value,
+                     least, most));
     end
   endtask
 
@@ -2150,6 +2157,7 @@ module frymburk_rtr_tb;
     int orphans;
     int received;
     int resumed;
+    int waited;
     bit done;
     bit all_done;
     logic [1:0] response;
@@ -2349,17 +2357,26 @@ module frymburk_rtr_tb;
     flit = senders[4].make_flit(1'b0, TYPE_SINGLE, senders[4].pick_id(5), 5);
     flit.wait_low = 1;
     senders[4].script.push_back(flit);
-    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    orphans = model.orphan_least();
+    bist_start(response);
     if (response !== RESP_OKAY) begin
       fail($sformatf("BIST start with input 1's packet open answered %02b", response));
     end
-    wait_cycles(40);
-    if (rx_ready[1] !== 1'b0 || !senders[4].idle()) begin
-      fail("bench: rx1_ready is not held low by the BIST start, or input 4 did not send in the stop window");
+
+    // Let alive fall within the stop time, so that the fall and not the start ends the packet
+    waited = 0;
+    while (rx_ready[1] !== 1'b0 && waited < 40) begin
+      @(posedge clk);
+      waited++;
     end
-    orphans = model.orphan_least();
+    if (rx_ready[1] !== 1'b0) begin
+      fail("bench: rx1_ready is not held low by the BIST start");
+    end
     kill_upstream(1);
-    wait_cycles(20);
+    wait_cycles(40);
+    if (!senders[4].idle()) begin
+      fail("bench: input 4 did not send in the stop window");
+    end
     revive_upstream(1);
     run_bist_to_done("BIST with input 1 dead in mid-packet");
     expect_bist_done = 1'b1;
@@ -2425,7 +2442,7 @@ module frymburk_rtr_tb;
     for (int p = 0; p < PORTS; p++) begin
       falls[p] = rx_ready_falls[p];
     end
-    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    bist_start(response);
     if (response !== RESP_SLVERR) begin
       fail($sformatf("BIST start during traffic answered %02b, expected SLVERR", response));
     end
@@ -2461,7 +2478,7 @@ module frymburk_rtr_tb;
     flit.wait_low = STOP_CYCLES;
     flit.force_ready = 1'b1;
     senders[7].script.push_back(flit);
-    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    bist_start(response);
     if (response !== RESP_OKAY) begin
       fail($sformatf("BIST start while idle answered %02b", response));
     end
@@ -2497,7 +2514,7 @@ module frymburk_rtr_tb;
       note("second BIST, without stuck bits: the memory model has no fault hook");
       bist_result = 16'h0;
     end
-    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    bist_start(response);
     if (response !== RESP_OKAY) begin
       fail($sformatf("second BIST start answered %02b", response));
     end
@@ -2515,7 +2532,7 @@ module frymburk_rtr_tb;
         senders[p].script.push_back(flit);
       end
     end
-    reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    bist_start(response);
     if (response !== RESP_OKAY) begin
       fail($sformatf("third BIST start answered %02b", response));
     end
@@ -2592,8 +2609,14 @@ module frymburk_rtr_tb;
     end
   endtask
 
+  // Arm the end of open packets at the close of the stop time
   task automatic bist_start(output logic [1:0] response);
     reg_write_response(REG_BIST_CTRL, 32'h1, response);
+    if (response === RESP_OKAY) begin
+      for (int p = 0; p < PORTS; p++) begin
+        bist_stop_pending[p] = 1'b1;
+      end
+    end
   endtask
 
   // Poll STATUS until the test is done or the limit has passed
@@ -2778,6 +2801,7 @@ module frymburk_rtr_tb;
     senders[3].queue_packet_id(1'b0, 4, 4, 3);
     settle(3);
     check_port_counters("after the tail of the packet from the end of the stop time", 3, 3);
+    check_orphan_count("after the packet from the end of the stop time");
   endtask
 
   task automatic test_bist_open_packet();
@@ -2916,6 +2940,7 @@ module frymburk_rtr_tb;
     discarded_head_case("a single-flit packet with a single-bit syndrome", TYPE_SINGLE, 6, 64'h0000_0100_0000_0000);
     discarded_head_case("a head with an ID beyond the table, its tail later", TYPE_HEAD, BEYOND_TABLE_ID, 64'h0);
     check_port_counters("after the discarded flits", 4, 4);
+    check_orphan_count("after the discarded flits");
   endtask
 
   // Checks at the end of each test
@@ -3051,6 +3076,7 @@ module frymburk_rtr_tb;
       tx_alive_before[p] = 1'b0;
       tx_ready_low_seen[p] = 1'b0;
       rx_ready_falls[p] = 0;
+      bist_stop_pending[p] = 1'b0;
       window_flits[p] = 0;
       delivered_port[p] = 0;
       delivered_from[p][0] = 0;
