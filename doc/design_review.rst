@@ -253,12 +253,11 @@ netlist checks or of sign-off, and run records are cited by their titles.
        because only a new head on that input VC frees it, and packets from
        every other input to that output VC wait.
      - medium
-     - The top samples each ``rx<p>_alive``. In a cycle in which input
-       ``p``'s sampled alive is low, ``busy<p>`` is low, no descriptor of
-       ``p`` arrives and both of its descriptor queues are empty, every
-       output VC that an input VC of ``p`` still owns is freed at the next
-       edge and counted in ORPHAN_COUNT. Every flit of the open packet that
-       reached the router leaves first.
+     - Each partition flags every input VC that holds no flit and forwards
+       no packet (``desc<l>_drained``), and the top frees every output VC
+       that such an input VC still owns at the next edge and counts it in
+       ORPHAN_COUNT. A falling ``alive`` ends the open packet, and every
+       flit of it that reached the router leaves first.
      - ``dead_upstream``
      - passes on the RTL. The RTL before the fix kept output 5 VC 0 taken
        after input 0 drained, and the bench reports it.

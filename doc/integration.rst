@@ -216,10 +216,11 @@ As a receiver, the link-layer block drives ``tx<p>_ready`` and
 after it lowers ``tx<p>_ready``, and it must hold ``tx<p>_ready`` low for at
 least 8 cycles each time it lowers it, also after a short reset of its own.
 
-A link-layer block that stops in mid-packet and stays in reset holds
-``rx<p>_alive`` low. The router forwards every flit that it took from that
-port, then frees the output VC of the open packet and counts it in
+A link-layer block that resets in mid-packet, for any length of time, drops
+``rx<p>_alive``. The router forwards every flit of the open packet that it
+took from that port, then frees the packet's output VC and counts it in
 ORPHAN_COUNT, so that traffic from the other inputs to that output VC goes on.
+The same happens when a head arrives while a packet is open and is discarded.
 The receiver downstream sees the packet end without its tail, and later
 another packet's head on that VC.
 
@@ -288,7 +289,10 @@ at once. Registers and bits are those of the :doc:`interface` page.
    a test was running.
 #. Every ``rx<p>_ready`` falls. The link-layer blocks stop within their
    8-cycle stop time, and the flits that they send in that time are
-   forwarded.
+   forwarded. A packet still open when the stop time has run out ends there
+   without its tail (ORPHAN_COUNT counts its output VC), so a link-layer
+   block should stop between packets. The rest of a packet that it stopped
+   in, sent after the test, is discarded as type errors.
 #. Read STATUS until bit 3 (done) is set. Bit 2 is set while the test runs,
    which takes about 2,600 cycles of ``clk`` (about 20 us).
 #. Read BIST_RESULT (0x0024). Bit ``2p+w`` is set when the macro of port
@@ -336,9 +340,6 @@ Known limits
   logic fills 21.3% (run T14) of the die less the partitions, channels and routing band
   against the requirements' 54%, because the rows beside the loop fence above
   the crossbar strips are blocked (run record *Top outline against 9.0 mm2*).
-* An output VC whose owner's upstream died waits to be freed until that port
-  is no longer busy. Because ``busy<p>`` also covers the port's transmit side,
-  an output that sends without a gap keeps the orphaned VC owned for as long.
 * A ``tx<p>_credit`` pulse that arrives at a count of 128 in the cycle in
   which a grant spends a credit of that output VC is taken as a credit, not
   counted in CREDIT_EXCESS, so a bogus pulse then overstates the count by one.

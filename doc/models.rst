@@ -198,10 +198,13 @@ The models needed these choices, which the RTL and the bench must follow.
   forwarded or discarded as a type error. Both are allowed.
 * After a core reset the upstream may go on with the packet that it was
   sending, and the rest of that packet is discarded as type errors.
-* An output VC held by a packet cut short waits for the next head on the
-  same input VC, so traffic from other inputs to that VC depends on that
-  input. The deadlock rule accepts this only because the upstream can still
-  send.
+* An output VC held by a packet cut short is freed by the next head on the
+  same input VC, or once that input VC holds no flit and forwards no packet,
+  whichever comes first, so traffic from other inputs to that VC never waits
+  for that input's upstream. A BIST start ends every packet still open when
+  the senders' stop time has run out. The models hold only the first way of
+  freeing and no BIST ending of packets; the bench checks the rest (runs
+  ``short_resets``, ``discarded_head`` and ``bist_open_packet``).
 
 What the models leave out
 -------------------------

@@ -366,23 +366,22 @@ cycle commits or aborts. This ends a packet that lost its tail to an upstream
 reset or to an upset of its type bits, which the code does not cover (case
 S2).
 
-An output VC whose owner's upstream dies in mid-packet and stays down gets no
-new head on that input VC, so the top frees it another way (case M3). The top
-samples each ``rx<p>_alive`` in a register of its own, at the same edge as the
-port's input register. Input port ``p`` is *drained* in a cycle in which that
-sampled ``alive`` is low, ``busy<p>`` from its partition is low, no
-descriptor of ``p`` arrives, and both of its descriptor queues at the top are
-empty. In a drained cycle, every output VC that an input VC of ``p`` still
-owns is freed at the next edge, whether the cycle commits or aborts, and each
-such freeing adds 1 to ORPHAN_COUNT. The condition waits for the port to be
-empty because the port forwards the flits that it already holds while
-``alive`` is low (see the interface page, *Ready, alive and credits*): every
-flit of the open packet that reached the router leaves on its output VC
-before that VC is freed, and the downstream router sees the packet end
-without a tail, followed later by another packet's head on that VC, which it
-handles as in case S2. An ``alive`` that falls while no packet of ``p`` is
-open frees nothing and counts nothing. The bench's ``dead_upstream`` run
-shows the outcome.
+A packet can also end without its tail and without a later head: its upstream
+resets, a memory BIST start stops its sender, or the head that ends it is
+discarded. Each partition therefore drives ``desc<l>_drained[v]``, registered
+on the free-running clock, which is high while input VC ``v`` holds no flit in
+its buffer and forwards no packet (none is open, or the open one is being
+discarded). Every output VC that such an input VC still owns is freed at the
+next edge, whether the cycle commits or aborts, and each such freeing adds 1
+to ORPHAN_COUNT (case M3). A buffer slot is read only after its grant, so the
+output VC is freed only once every flit of the packet that reached the router
+has been granted, at the third edge after the last grant. A new head of that
+input VC clears the signal one edge after it is buffered, still at least one
+edge before the head can take an output VC, so the signal never frees the VC
+of a live packet. The downstream router sees the packet end without a tail,
+followed later by another packet's head on that VC, which it handles as in
+case S2. The bench's ``dead_upstream``, ``short_resets``, ``discarded_head``
+and ``bist_open_packet`` runs show the outcome.
 
 Protection of one-copy state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -518,6 +517,12 @@ drives the read-pointer select and SRAM port B within the cycle.
      - 1
      - north
      - the port holds a flit, owes a credit or has a descriptor pending
+   * - ``desc<l>_drained[1:0]``
+     - out
+     - 2
+     - north
+     - input VC ``v`` holds no flit and forwards no packet. The top frees
+       the output VC that the VC still owns.
    * - ``wake<l>``
      - out
      - 1
@@ -554,7 +559,7 @@ drives the read-pointer select and SRAM port B within the cycle.
      - test running, and one fail flag per macro (bit 2l + w, w = 1 for the
        high word), cleared by ``bist_start``
 
-Each partition has 2 x 144 = 288 pins on its south edge and 401 on its north
+Each partition has 2 x 144 = 288 pins on its south edge and 405 on its north
 edge. The pair does not know its own index, because the top decodes the
 pair from the AXI address and pulses only that pair's ``rb_req``. The
 CREDIT_EXCESS counters of the ports live at the top, which holds the credit
@@ -779,8 +784,8 @@ when the port's own state at the top is active, for example a queued
 descriptor, a request aimed at the output or a select in flight. Every term of
 the enable comes from a register. ``busy<l>`` and ``wake<l>`` come from
 registers at the partition's north pins and cross the boundary early in the
-cycle. The pin registers, ``busy<l>``, ``wake<l>`` and the top's own samples
-of ``rx<p>_alive`` stay outside the root gates.
+cycle. The pin registers, ``busy<l>``, ``wake<l>`` and ``desc<l>_drained`` stay
+outside the root gates.
 
 Two more root gates at the top clock the register file from ``clk`` and the
 AXI4-Lite slave from ``axi_clk``. The register file's gate opens for an access
@@ -1221,6 +1226,6 @@ masked with the grant register, and the RTL's form has not been model-checked.
 
 An output VC held by a packet whose upstream died in mid-packet stayed owned
 until that input VC sent a head again, and traffic from other inputs to that
-VC waited until then (case M3). The top now frees such a VC once the port
-has drained while its ``alive`` is low, and counts it in ORPHAN_COUNT (see
+VC waited until then (case M3). The top now frees such a VC once its input VC
+holds no flit and forwards no packet, and counts it in ORPHAN_COUNT (see
 `Allocation loop`_). The protocol models were not extended to this rule.

@@ -189,6 +189,7 @@ module frymburk_rtr
   logic [PORTS-1:0]                 desc_head;
   logic [PORTS-1:0]                 desc_tail;
   logic [PORTS-1:0]                 desc_parity;
+  logic [PORTS-1:0][VCS-1:0]        desc_drained;
   logic [PORTS-1:0][VCS-1:0]        dq_credit;
   logic [PORTS-1:0]                 grant_valid;
   logic [PORTS-1:0]                 grant_vc;
@@ -264,6 +265,7 @@ module frymburk_rtr
     .desc0_head      (desc_head[0]),
     .desc0_tail      (desc_tail[0]),
     .desc0_parity    (desc_parity[0]),
+    .desc0_drained   (desc_drained[0]),
     .dq0_credit      (dq_credit[0]),
     .grant0_valid    (grant_valid[0]),
     .grant0_vc       (grant_vc[0]),
@@ -286,6 +288,7 @@ module frymburk_rtr
     .desc1_head      (desc_head[1]),
     .desc1_tail      (desc_tail[1]),
     .desc1_parity    (desc_parity[1]),
+    .desc1_drained   (desc_drained[1]),
     .dq1_credit      (dq_credit[1]),
     .grant1_valid    (grant_valid[1]),
     .grant1_vc       (grant_vc[1]),
@@ -358,6 +361,7 @@ module frymburk_rtr
     .desc0_head      (desc_head[2]),
     .desc0_tail      (desc_tail[2]),
     .desc0_parity    (desc_parity[2]),
+    .desc0_drained   (desc_drained[2]),
     .dq0_credit      (dq_credit[2]),
     .grant0_valid    (grant_valid[2]),
     .grant0_vc       (grant_vc[2]),
@@ -380,6 +384,7 @@ module frymburk_rtr
     .desc1_head      (desc_head[3]),
     .desc1_tail      (desc_tail[3]),
     .desc1_parity    (desc_parity[3]),
+    .desc1_drained   (desc_drained[3]),
     .dq1_credit      (dq_credit[3]),
     .grant1_valid    (grant_valid[3]),
     .grant1_vc       (grant_vc[3]),
@@ -452,6 +457,7 @@ module frymburk_rtr
     .desc0_head      (desc_head[4]),
     .desc0_tail      (desc_tail[4]),
     .desc0_parity    (desc_parity[4]),
+    .desc0_drained   (desc_drained[4]),
     .dq0_credit      (dq_credit[4]),
     .grant0_valid    (grant_valid[4]),
     .grant0_vc       (grant_vc[4]),
@@ -474,6 +480,7 @@ module frymburk_rtr
     .desc1_head      (desc_head[5]),
     .desc1_tail      (desc_tail[5]),
     .desc1_parity    (desc_parity[5]),
+    .desc1_drained   (desc_drained[5]),
     .dq1_credit      (dq_credit[5]),
     .grant1_valid    (grant_valid[5]),
     .grant1_vc       (grant_vc[5]),
@@ -546,6 +553,7 @@ module frymburk_rtr
     .desc0_head      (desc_head[6]),
     .desc0_tail      (desc_tail[6]),
     .desc0_parity    (desc_parity[6]),
+    .desc0_drained   (desc_drained[6]),
     .dq0_credit      (dq_credit[6]),
     .grant0_valid    (grant_valid[6]),
     .grant0_vc       (grant_vc[6]),
@@ -568,6 +576,7 @@ module frymburk_rtr
     .desc1_head      (desc_head[7]),
     .desc1_tail      (desc_tail[7]),
     .desc1_parity    (desc_parity[7]),
+    .desc1_drained   (desc_drained[7]),
     .dq1_credit      (dq_credit[7]),
     .grant1_valid    (grant_valid[7]),
     .grant1_vc       (grant_vc[7]),
@@ -677,9 +686,6 @@ module frymburk_rtr
   logic [PORTS-1:0][VCS-1:0]       credit_excess;
   logic [PORTS-1:0][VCS-1:0]       orphan_freed;
   logic                            alloc_idle;
-  logic [PORTS-1:0]                rx_alive;
-
-  assign rx_alive = {rx7_alive, rx6_alive, rx5_alive, rx4_alive, rx3_alive, rx2_alive, rx1_alive, rx0_alive};
 
   rtr_alloc_ctrl u_alloc_ctrl (
     .clk              (clk),
@@ -692,7 +698,7 @@ module frymburk_rtr
     .desc_tail        (desc_tail),
     .desc_parity      (desc_parity),
     .dq_credit        (dq_credit),
-    .rx_alive         (rx_alive),
+    .desc_drained     (desc_drained),
     .dcredit          (dcredit),
     .dcredit_reload   (dcredit_reload),
     .dcredit_stop     (dcredit_stop),

@@ -16,8 +16,8 @@ module rtr_alloc_ctrl
   input  logic [PORTS-1:0]                    desc_parity,
   output logic [PORTS-1:0][VCS-1:0]           dq_credit,
 
-  // Receive alive at the pins
-  input  logic [PORTS-1:0]                    rx_alive,
+  // Input VCs that hold no flit and forward no packet
+  input  logic [PORTS-1:0][VCS-1:0]           desc_drained,
 
   // Downstream credits
   input  logic [PORTS-1:0][VCS-1:0]           dcredit,
@@ -148,28 +148,14 @@ module rtr_alloc_ctrl
     end
   end
 
-  // Sample alive at the same edge as the partition's input register
-  logic [PORTS-1:0] alive;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      alive <= '0;
-    end else begin
-      alive <= rx_alive;
-    end
-  end
-
-  // Free every output VC whose owner's port has drained while its upstream is down
-  logic [PORTS-1:0]          drained;
+  // Free every output VC whose owning input VC has drained: its packet ended without its tail and every flit of
+  // it that reached the router has been granted
   logic [PORTS-1:0][VCS-1:0] orphan_free;
 
   always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      drained[p] = ~alive[p] & ~busy[p] & ~desc_valid[p] & (queue_valid[p] == '0);
-    end
     for (int o = 0; o < PORTS; o++) begin
       for (int v = 0; v < VCS; v++) begin
-        orphan_free[o][v] = owned[o][v] & drained[owner[o][v]];
+        orphan_free[o][v] = owned[o][v] & desc_drained[owner[o][v]][v];
       end
     end
   end

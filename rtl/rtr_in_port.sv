@@ -29,6 +29,7 @@ module rtr_in_port
   output logic desc_head,
   output logic desc_tail,
   output logic desc_parity,
+  output logic [VCS-1:0] vc_drained,
   input  logic [VCS-1:0] dq_credit,
 
   // Grant from the top
@@ -207,6 +208,11 @@ module rtr_in_port
   logic alive_fell;
 
   assign alive_fell = alive_previous && !alive;
+
+  // A packet still open when alive falls, or when a BIST start's stop window has run out, ends without its tail
+  logic packet_end;
+
+  assign packet_end = alive_fell || (bist_hold && !in_window);
   assign read_now = grant_valid && !empty[grant_vc];
 
   for (genvar v = 0; v < VCS; v++) begin : gen_vc
@@ -285,7 +291,7 @@ module rtr_in_port
         packet_open[v] <= 1'b0;
         packet_discard[v] <= 1'b0;
         packet_port[v] <= 3'd0;
-      end else if (alive_fell) begin
+      end else if (packet_end) begin
         packet_open[v] <= 1'b0;
         packet_discard[v] <= 1'b0;
       end else if (arrival[v]) begin
@@ -297,6 +303,17 @@ module rtr_in_port
           packet_discard[v] <= !route_good;
           packet_port[v] <= lookup_port;
         end
+      end
+    end
+
+    // Drained: no flit in the buffer and no packet being forwarded, so an output VC that this input VC still owns
+    // belongs to a packet that ended without its tail and has been granted in full. On the free-running clock, so
+    // that it follows the last read and the packet's end even while the slice's gate closes.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vc_drained[v] <= 1'b0;
+      end else begin
+        vc_drained[v] <= empty[v] && !(packet_open[v] && !packet_discard[v]);
       end
     end
 
