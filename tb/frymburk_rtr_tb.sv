@@ -33,6 +33,7 @@ module frymburk_rtr_tb;
   logic rst_n;
   logic axi_rst_n;
   int edge_count;
+  int axi_edge_count;
   int watchdog_edges;
 
   // Link pins
@@ -234,6 +235,8 @@ module frymburk_rtr_tb;
   int error_count;
   int core_reset_from;
   int core_reset_to;
+  int axi_reset_from;
+  int axi_reset_to;
   int rx_low_cycles [PORTS];
   bit rx_ready_before [PORTS];
   bit rx_alive_before [PORTS];
@@ -282,6 +285,7 @@ module frymburk_rtr_tb;
     clk = 1'b0;
     axi_clk = 1'b0;
     edge_count = 0;
+    axi_edge_count = 0;
     watchdog_edges = TEST_CYCLES;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 7.518;
@@ -291,6 +295,9 @@ module frymburk_rtr_tb;
       clk = 1'b1;
       axi_clk = !axi_clk;
       edge_count++;
+      if (axi_clk) begin
+        axi_edge_count++;
+      end
       if (edge_count > watchdog_edges) begin
         $display("ERROR [edge %0d] watchdog: the run did not finish within %0d cycles", edge_count, watchdog_edges);
         $display("BENCH FAIL");
@@ -305,6 +312,16 @@ module frymburk_rtr_tb;
     return at_edge >= core_reset_from && at_edge <= core_reset_to;
   endfunction
 
+  // The output registers take the reset through their data path, so the pins show it one edge after the logic,
+  // both when it enters reset and when it leaves
+  function automatic bit core_outputs_reset(input int at_edge);
+    return at_edge > core_reset_from && (core_reset_to == NEVER || at_edge <= core_reset_to + 1);
+  endfunction
+
+  function automatic bit axi_outputs_reset(input int at_axi_edge);
+    return at_axi_edge > axi_reset_from && (axi_reset_to == NEVER || at_axi_edge <= axi_reset_to + 1);
+  endfunction
+
   // Run the link models half a cycle before each clk edge
   always @(negedge clk) begin
     if (bench_running) begin
@@ -315,21 +332,38 @@ module frymburk_rtr_tb;
   function automatic void link_tick();
     int now;
     bit in_reset;
+    bit outputs_reset;
     int lost;
     int freed;
+    int last_flits;
+    int last_credits;
     now = edge_count + 1;
     in_reset = core_in_reset(now);
+    outputs_reset = core_outputs_reset(now);
+    for (int p = 0; p < PORTS; p++) begin
+      receive_side(p, now, in_reset, outputs_reset);
+      transmit_side(p, now, in_reset, outputs_reset);
+    end
+
+    // Reset the model only after the edge at which the logic enters reset. What the pins show at that edge was
+    // driven before the reset, so its flits and credit pulses are checked against the flits still held.
     if (now == core_reset_from) begin
+      last_flits = 0;
+      last_credits = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        last_flits += (tx_valid[p] === 1'b1);
+        last_credits += (rx_credit[p][0] === 1'b1) + (rx_credit[p][1] === 1'b1);
+      end
       lost = model.core_reset();
       note($sformatf("core reset reaches the logic at edge %0d, %0d flits in flight are lost", now, lost));
+      if (last_flits > 0 || last_credits > 0) begin
+        note($sformatf("%0d flits and %0d credit pulses at edge %0d were sent before the reset", last_flits,
+                       last_credits, now));
+      end
       for (int p = 0; p < PORTS; p++) begin
         tx_ready_low_seen[p] = 1'b0;
         bist_stop_pending[p] = 1'b0;
       end
-    end
-    for (int p = 0; p < PORTS; p++) begin
-      receive_side(p, now, in_reset);
-      transmit_side(p, now, in_reset);
     end
 
     // Free the output VCs of packets that lost their tail once their flits have left
@@ -343,6 +377,15 @@ module frymburk_rtr_tb;
     // Check no AXI response comes unasked
     if (!axi_outstanding && axi_rst_n === 1'b1 && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)) begin
       fail("AXI response with no access outstanding");
+    end
+
+    // Check the AXI4-Lite outputs hold their reset values
+    if (axi_clk === 1'b0 && axi_outputs_reset(axi_edge_count + 1)) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+          s_axi_rvalid !== 1'b0) begin
+        fail($sformatf("AXI4-Lite ready or valid not low at axi_clk edge %0d with the slave's outputs in reset",
+                       axi_edge_count + 1));
+      end
     end
 
     // Check the register port stays closed in core reset, once the AXI4-Lite reset of the power-up has
@@ -371,7 +414,7 @@ module frymburk_rtr_tb;
     end
   endfunction
 
-  function automatic void receive_side(input int p, input int now, input bit in_reset);
+  function automatic void receive_side(input int p, input int now, input bit in_reset, input bit outputs_reset);
     logic ready_pin;
     logic [1:0] credit_pin;
     bit valid;
@@ -385,8 +428,8 @@ module frymburk_rtr_tb;
     if ($isunknown(ready_pin) || $isunknown(credit_pin)) begin
       fail($sformatf("rx%0d_ready or rx%0d_credit unknown at edge %0d", p, p, now));
     end
-    if (in_reset && (ready_pin !== 1'b0 || credit_pin !== 2'b00)) begin
-      fail($sformatf("rx%0d_ready or rx%0d_credit high at edge %0d with the core in reset", p, p, now));
+    if (outputs_reset && (ready_pin !== 1'b0 || credit_pin !== 2'b00)) begin
+      fail($sformatf("rx%0d_ready or rx%0d_credit high at edge %0d with the core's outputs in reset", p, p, now));
     end
 
     // Count credits and track ready
@@ -442,7 +485,7 @@ module frymburk_rtr_tb;
     senders[p].observe(now, ready_pin === 1'b1, {credit_pin[1] === 1'b1, credit_pin[0] === 1'b1});
   endfunction
 
-  function automatic void transmit_side(input int p, input int now, input bit in_reset);
+  function automatic void transmit_side(input int p, input int now, input bit in_reset, input bit outputs_reset);
     logic valid_pin;
     logic [63:0] code_pin;
     logic [1:0] type_pin;
@@ -462,8 +505,8 @@ module frymburk_rtr_tb;
     if (valid_pin === 1'b1 && ($isunknown(code_pin) || $isunknown(type_pin) || $isunknown(vc_pin))) begin
       fail($sformatf("tx%0d carries an unknown flit at edge %0d", p, now));
     end
-    if (in_reset && (valid_pin !== 1'b0 || alive_pin !== 1'b0)) begin
-      fail($sformatf("tx%0d_valid or tx%0d_alive high at edge %0d with the core in reset", p, p, now));
+    if (outputs_reset && (valid_pin !== 1'b0 || alive_pin !== 1'b0)) begin
+      fail($sformatf("tx%0d_valid or tx%0d_alive high at edge %0d with the core's outputs in reset", p, p, now));
     end
 
     // Drive the receiver outputs
@@ -1808,11 +1851,14 @@ module frymburk_rtr_tb;
     s_axi_wvalid = 1'b0;
     s_axi_arvalid = 1'b0;
     axi_rst_n = 1'b0;
+    axi_reset_from = axi_edge_count + 4;
+    axi_reset_to = NEVER;
     access = do_write ? "write" : "read";
     note($sformatf("axi_rst_n asserted after the %s of %04h was accepted", access, address));
     repeat (hold) axi_wait_edge();
     axi_outstanding = 1'b0;
     axi_rst_n = 1'b1;
+    axi_reset_to = axi_edge_count + 3;
     note("axi_rst_n released");
   endtask
 
@@ -3107,6 +3153,8 @@ module frymburk_rtr_tb;
     expect_bist_done = 1'b0;
     core_reset_from = 0;
     core_reset_to = NEVER;
+    axi_reset_from = 4;
+    axi_reset_to = NEVER;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
 
@@ -3120,6 +3168,7 @@ module frymburk_rtr_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     core_reset_to = edge_count + 3;
+    axi_reset_to = axi_edge_count + 3;
     sram_checks_armed = 1'b1;
     note("resets released");
     wait_links_up(LINK_TIMEOUT);
