@@ -333,8 +333,11 @@ Resets
 the register file. ``axi_rst_n`` resets only the AXI4-Lite slave. Each is
 asserted and released through a synchronizer of three stages, so the logic
 behind it enters and leaves reset 3 cycles of its own clock after the pin
-changes, and only just after a clock edge. Both clocks must run while either
-reset is asserted, for at least 4 cycles of ``axi_clk``.
+changes, and only just after a clock edge. The registers that drive the link
+outputs and the AXI4-Lite outputs take the reset through their data path, so
+those outputs take their reset values at the next edge, 4 cycles after the
+pin, and leave them with the rest of the logic. Both clocks must run while
+either reset is asserted, for at least 4 cycles of ``axi_clk``.
 
 .. list-table::
    :header-rows: 1

@@ -56,7 +56,8 @@ module rtr_axil_slave (
 
   assign core_free = core_rst_n & ~access_busy & ~access_ack;
 
-  always_ff @(posedge gated_axi_clk or negedge axi_rst_n) begin
+  // Take the reset through the data path, so that an AXI reset reaches the bus outputs only at a clock edge
+  always_ff @(posedge gated_axi_clk) begin
     if (!axi_rst_n) begin
       state <= STATE_IDLE;
       s_axi_awready <= 1'b0;
@@ -138,7 +139,7 @@ module rtr_axil_slave (
     end
   end
 
-  // Open the gate during an access and while a request waits at the idle slave
-  assign clock_enable = cg_force | (state != STATE_IDLE) | s_axi_awvalid | s_axi_arvalid;
+  // Open the gate during an access, while a request waits at the idle slave and during reset
+  assign clock_enable = cg_force | ~axi_rst_n | (state != STATE_IDLE) | s_axi_awvalid | s_axi_arvalid;
 
 endmodule

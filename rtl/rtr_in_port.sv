@@ -364,15 +364,23 @@ module rtr_in_port
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        rx_credit[v] <= 1'b0;
         owed_credit[v] <= '0;
         discard_pending[v] <= 1'b0;
       end else begin
         discard_pending[v] <= discard_credit[v];
-        rx_credit[v] <= read_advance[v] || discard_pending[v] || (owed_credit[v] != '0);
         if (read_advance[v] || discard_pending[v] || (owed_credit[v] != '0)) begin
           owed_credit[v] <= owed_next;
         end
+      end
+    end
+
+    // Clear the credit pin through its data path on the free-running clock, so that a core reset reaches the
+    // pin only at a clock edge
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rx_credit[v] <= 1'b0;
+      end else begin
+        rx_credit[v] <= read_advance[v] || discard_pending[v] || (owed_credit[v] != '0);
       end
     end
   end
@@ -456,13 +464,20 @@ module rtr_in_port
   // fall has landed before the sender reloads its credits
   assign ready_next = alive && !bist_hold && !bist_busy && (rx_ready || (port_empty && (stop_count == 4'(STOP_CYCLES))));
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Clear the ready pin through its data path, as the credit pins
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_ready <= 1'b0;
+    end else begin
+      rx_ready <= ready_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stop_count <= 4'(STOP_CYCLES);
       alive_previous <= 1'b0;
     end else begin
-      rx_ready <= ready_next;
       alive_previous <= alive;
       if (rx_ready) begin
         stop_count <= 4'd0;

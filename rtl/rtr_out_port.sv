@@ -38,8 +38,9 @@ module rtr_out_port
   output logic active
 );
 
-  // Output register at the pins
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Output register at the pins, cleared through its data path so that a core reset reaches the pins only at a
+  // clock edge
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
       tx_type <= 2'd0;
@@ -66,10 +67,16 @@ module rtr_out_port
     if (!rst_n) begin
       ready_sample <= 1'b0;
       credit_sample <= '0;
-      tx_alive <= 1'b0;
     end else begin
       ready_sample <= tx_ready;
       credit_sample <= tx_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_alive <= 1'b0;
+    end else begin
       tx_alive <= tx_alive || !tx_ready;
     end
   end
