@@ -240,8 +240,10 @@ whichever comes first, whether or not that cycle's grants are committed:
   second edge after the one that ended the packet if its flits have all been
   granted by then, and the freeing adds 1 to ORPHAN_COUNT.
 
-An output VC is therefore held by a packet that lost its tail only until that
-packet's flits that reached the router have been granted.
+An output VC is therefore held by a packet that has ended without its tail
+only until that packet's flits that reached the router have been granted. A
+tail whose type an upset turned into a body leaves its packet open, which the
+next head on that input VC ends.
 
 Arbitration
 -----------
