@@ -584,4 +584,15 @@ if {$model eq "flat"} {
     say "port registers and their arrival: $skew_file"
 }
 
+# Check that no reset reaches a block output through a set or clear, because the link and AXI4-Lite output registers
+# take the reset through their data path. The scan outputs are left out, since the tester reads them only in shift
+# mode with the resets held off.
+if {$model eq "flat" && $mode eq "func"} {
+    source [file join [file dirname [info script]] reset_outputs.tcl]
+    foreach entry [reset_outputs {scan_out*}] {
+        lassign $entry name slack
+        fail "reset: $name is reached through a set or clear, slack [ns $slack] ns"
+    }
+}
+
 finish
