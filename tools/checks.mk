@@ -275,3 +275,19 @@ check-antenna-gds-bad-case:
 	$(call caught,check-antenna-gds-bad-case,$(ANTENNA_DIR)/bad-case/run.log,\
 		--require '^antenna antenna_late_diode: Ant.b_Metal2: 1 markers. largest ratio 19[0-9][0-9]\.[0-9]$$' \
 		--require '^antenna antenna_late_diode: FAIL. 6 markers in 6 rules$$')
+
+# Outputs that a reset reaches through a set or clear: the flat timing check looks at the routed router in func
+# mode, and its bad case is a netlist with one output register cleared by its reset pin
+.PHONY: check-reset-outputs-bad-case
+check-bad-cases: check-reset-outputs-bad-case
+
+check-reset-outputs-bad-case:
+	@mkdir -p $(CHECK_DIR)/reset-outputs-bad-case
+	@status=0; \
+	RESET_CASE_LIB=$(LIB_slow) RESET_CASE_NETLIST=tests/cases/reset_output.v RESET_CASE_TOP=reset_output_case \
+		RESET_CASE_SDC=tests/cases/reset_output.sdc laypnr -threads 1 -no_splash -exit checks/reset_outputs_case.tcl \
+		> $(CHECK_DIR)/reset-outputs-bad-case/session.log 2>&1 || status=1; \
+	grep '^reset outputs\|^RESET OUTPUTS' $(CHECK_DIR)/reset-outputs-bad-case/session.log; \
+	$(call caught,check-reset-outputs-bad-case,$(CHECK_DIR)/reset-outputs-bad-case/session.log,\
+		--require '^reset outputs: q_cleared reached through a set or clear' --require '^RESET OUTPUTS FAIL$$' \
+		--forbid '^reset outputs: q_data ')
