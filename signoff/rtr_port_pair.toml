@@ -86,8 +86,8 @@ output_ns = [0.0, 5.263]
 
 [[allow]]
 what = "unread_input"
-names = ["rb_wdata"]
-reason = "the pair's registers take write-data bits 0 to 2, 8 and 31 only; the bus carries the whole register word"
+names = ["rb_wdata[3]", "rb_wdata[4]", "rb_wdata[5]", "rb_wdata[6]", "rb_wdata[7]", "rb_wdata[9]", "rb_wdata[10]", "rb_wdata[11]", "rb_wdata[12]", "rb_wdata[13]", "rb_wdata[14]", "rb_wdata[15]", "rb_wdata[16]", "rb_wdata[17]", "rb_wdata[18]", "rb_wdata[19]", "rb_wdata[20]", "rb_wdata[21]", "rb_wdata[22]", "rb_wdata[23]", "rb_wdata[24]", "rb_wdata[25]", "rb_wdata[26]", "rb_wdata[27]", "rb_wdata[28]", "rb_wdata[29]", "rb_wdata[30]"]
+reason = "the pair's registers read only bits 0 to 2, 8 and 31 of the write data, and the bus carries the whole register word"
 
 # The GDS carries the fill that the GDS step adds, so the kit's density rules apply
 [decks]
