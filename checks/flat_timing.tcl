@@ -195,23 +195,93 @@ if {[llength $partial]} {
     fail "[llength $partial] drivers have parasitics in part only, first [lrange $partial 0 4]"
 }
 
-# Check for unconstrained endpoints and other gaps in the constraints
+# Paths that reach or leave an object, unconstrained ones included, as end, start and slack
+proc search {option object} {
+    set found {}
+    foreach end [find_timing_paths $option $object -path_delay max -unconstrained -group_path_count 100000 \
+        -endpoint_path_count 100] {
+        lappend found [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+            [get_property $end slack]]
+    }
+    return $found
+}
+
+proc bounded {slack} {
+    expr {[string is double -strict $slack] && abs($slack) < 1e20}
+}
+
+# An input without input delay is asynchronous when it has paths and every one of them has a bound
+proc asynchronous_input {name} {
+    set paths [search -from [get_ports $name]]
+    if {![llength $paths]} { return 0 }
+    foreach path $paths {
+        if {![bounded [lindex $path 2]]} { return 0 }
+    }
+    return 1
+}
+
+# An unconstrained endpoint passes when only bounded paths from asynchronous inputs reach it, or when it is an
+# input that reaches nothing but itself (an unread port)
+proc explained_endpoint {name} {
+    if {[llength [get_ports -quiet $name]]} {
+        foreach path [search -from [get_ports $name]] {
+            if {[lindex $path 0] ne $name} { return 0 }
+        }
+        return "unread input"
+    }
+    set paths [search -to [get_pins $name]]
+    if {![llength $paths]} { return 0 }
+    foreach path $paths {
+        lassign $path end start slack
+        if {$start ni $::asynchronous || ![bounded $slack]} { return 0 }
+    }
+    return "reached only from asynchronous inputs, within their bound"
+}
+
+# Check for unconstrained endpoints and other gaps in the constraints. Asynchronous inputs and what only they
+# reach are named rather than failed, because their bound is a maximum delay with no hold check.
 with_output_to_variable text { check_setup -verbose }
-set findings 0
-set items 0
+set groups {}
 foreach line [report_lines $text] {
     if {[regexp {^Warning: (.*)$} $line -> finding]} {
-        incr findings
-        fail "check_setup: $finding"
-    } elseif {[regexp {^\s+\S} $line]} {
-        if {[incr items] <= 10} {
-            say "  $line"
-        }
+        lappend groups [list $finding {}]
+    } elseif {[regexp {^\s+(\S+)\s*$} $line -> item] && [llength $groups]} {
+        lset groups end 1 [concat [lindex $groups end 1] [list $item]]
     } else {
         fail "check_setup: unparsed line '$line'"
     }
 }
-if {!$findings && !$items} {
+set asynchronous {}
+foreach group $groups {
+    lassign $group finding items
+    if {[string match "*input ports missing set_input_delay*" $finding]} {
+        foreach item $items {
+            if {[asynchronous_input $item]} {
+                lappend asynchronous $item
+            }
+        }
+    }
+}
+foreach group $groups {
+    lassign $group finding items
+    set left {}
+    foreach item $items {
+        if {$item in $asynchronous} {
+            say "check_setup: $item has no input delay, and every path from it has a bound (asynchronous input)"
+        } elseif {[string match "*unconstrained endpoints*" $finding] && [set why [explained_endpoint $item]] ne "0"} {
+            say "check_setup: $item is unconstrained, $why"
+        } else {
+            lappend left $item
+        }
+    }
+    if {[llength $left] || ![llength $items]} {
+        fail "check_setup: $finding"
+        foreach item [lrange $left 0 9] {
+            say "  $item"
+        }
+    }
+}
+if {![llength $groups]} {
     say "check_setup: no unconstrained endpoint, unclocked register or loop"
 }
 
