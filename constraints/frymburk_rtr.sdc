@@ -79,11 +79,19 @@ set_input_delay {*}$axi -min 0.0 $axi_inputs
 set_output_delay {*}$axi -max $axi_budget $axi_outputs
 set_output_delay {*}$axi -min 0.0 $axi_outputs
 
-# Resets, each timed to its own clock after the pin
-set_input_delay {*}$core -max $other_budget [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$axi -max $other_budget [get_ports axi_rst_n]
-set_input_delay {*}$axi -min 0.0 [get_ports axi_rst_n]
+# Resets
+if {$mode eq "func"} {
+    # Take both reset pins as asynchronous, because they may change at any time and each drives only the first stage
+    # of its synchronizer. Bound the pin's buffer and wire to that stage instead, with no hold check.
+    set_max_delay -ignore_clock_latency 1.5 -from [get_ports {rst_n axi_rst_n}]
+    set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+} else {
+    # Time both pins to their own clock while shifting, where they act on the logic directly through the bypass
+    set_input_delay {*}$core -max $other_budget [get_ports rst_n]
+    set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$axi -max $other_budget [get_ports axi_rst_n]
+    set_input_delay {*}$axi -min 0.0 [get_ports axi_rst_n]
+}
 
 # Scan, with the last chain on axi_clk
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]

@@ -144,11 +144,12 @@ chip's clock so that the registers of the link-layer blocks and of the
 AXI4-Lite master are clocked together with the block's own.
 
 ``rst_n`` and ``axi_rst_n`` are active low and may change at any time, because
-the block synchronizes both assertion and release internally. Both clocks must
-run while either reset is asserted, for at least 4 cycles of ``axi_clk``. Keep
-the link-layer blocks and the AXI4-Lite master in reset until then, because
-the block's outputs are not defined before its first reset has been held that
-long with both clocks running.
+the block synchronizes both assertion and release internally. The ``func``
+constraints therefore take both pins as asynchronous (see `Port budgets`_).
+Both clocks must run while either reset is asserted, for at least 4 cycles of
+``axi_clk``. Keep the link-layer blocks and the AXI4-Lite master in reset
+until then, because the block's outputs are not defined before its first reset
+has been held that long with both clocks running.
 
 Port budgets
 ------------
@@ -157,7 +158,8 @@ The constraints give each interface a share of its clock period outside the
 block. An input may arrive at its pin up to that share after the clock edge
 at the block's registers, taken at the mean arrival of the clock there. An
 output leaves the same share of the period to the outside. The minimum delay
-is 0 ns in every row, so an input must not change before that clock edge.
+is 0 ns in every row with a clock, so such an input must not change before
+that clock edge.
 The constraints take every input as driven by an ``sg13g2_buf_2`` and every
 output as loaded with 20 fF.
 
@@ -178,12 +180,12 @@ output as loaded with 20 fF.
      - 7.0 ns of 15.036 ns
      - 8.0 ns of 40 ns
    * - ``rst_n``
-     - ``clk``
-     - 3.0 ns
+     - none in ``func``, ``clk`` in ``shift``
+     - asynchronous, at most 1.5 ns from the pin to the synchronizer
      - 8.0 ns
    * - ``axi_rst_n``
-     - ``axi_clk``
-     - 3.0 ns
+     - none in ``func``, ``axi_clk`` in ``shift``
+     - asynchronous, at most 1.5 ns from the pin to the synchronizer
      - 8.0 ns
    * - ``scan_en``, ``scan_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - ``clk``
@@ -193,6 +195,12 @@ output as loaded with 20 fF.
      - ``axi_clk``
      - 3.0 ns
      - 8.0 ns
+
+In ``func`` mode the reset pins have no input delay and no hold check. Their
+only bound is a maximum delay of 1.5 ns, without clock latency, from each pin
+to the first stage of its synchronizer, so you can drive them from any clock
+or none. In ``shift`` mode they act on the logic directly through the
+synchronizers' bypass and are timed to their clocks like the other ports.
 
 Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast corners, with 5% on-chip variation.

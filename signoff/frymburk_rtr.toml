@@ -32,6 +32,15 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "the registers are whole 32-bit words: protection and strobes are ignored and address bits 1 and 0 are not decoded (Interface, Register port)"
 
+# Both reset pins may change at any time. The stages of each synchronizer have no clear, so assertion and release
+# both pass through them; scan mode bypasses them and is not a mode of the crossing check.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+stages = 3
+reason = "asynchronous reset pins, each into a three-stage synchronizer of its own clock (Specification, Resets)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
