@@ -80,6 +80,7 @@ TOP_ECO_REPAIR ?=
 export TOP_ECO_REPAIR
 export TOP_ROUTED_SLEW_MARGIN := 10
 export TOP_ROUTED_CAP_MARGIN := 10
+export TOP_ECO_SIZE_MARGIN := 0.05
 
 TOP_STAGE_SDC := constraints/$(TOP).sdc
 

@@ -47,11 +47,20 @@ if {$::env(TOP_ECO_REPAIR) eq ""} {
 }
 {*}$::env(TOP_ECO_REPAIR)
 
+# Time the repaired layout on wires extracted and scaled as sign-off reads them, and size up the cells of the paths
+# that still miss. The routed repair reads the wires at the rules' nominal capacitance, where the slow corner has
+# 1.12 times as much, and it sizes cells down on paths that it reads as met: one NOR gate taken down to the smallest
+# size on a 443 um net of the loop missed by 0.202 ns at the final stage.
+source $::env(FLOW_DIR)/top_extract.tcl
+report_corner_slacks "top eco: repaired"
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_ECO_SIZE_MARGIN) -sequence size -skip_size_down
+report_corner_slacks "top eco: sized"
+
 # Remove the buffers that the repair left without loads. Repair slew and capacitance once more with margins, because
 # the repair reads the wires at the rules' nominal capacitance and sign-off a little more, which put a buffer 4 fF
 # over its limit. Then route what changed.
 source $::env(FLOW_DIR)/dead_cells.tcl
-global_route -start_incremental
 lassign [remove_dead_cells $block] removed touched
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
