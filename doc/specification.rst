@@ -726,7 +726,23 @@ the pin changes, just after a clock edge. The core synchronizer's output feeds
 the top's logic and, through a buffer tree, the ``rst_n`` pins of all four
 pairs. The flops behind it may use their asynchronous clear, because the clear
 now changes only just after a clock edge, and its recovery and removal are
-timed like any other path.
+timed like any other path. The registers that drive the link outputs
+(``rx<p>_ready``, ``rx<p>_credit``, ``tx<p>_valid``, ``tx<p>_type``,
+``tx<p>_vc``, ``tx<p>_alive``) and the AXI4-Lite outputs have no clear. They
+take the reset through their data path at the next edge, so a reset reaches
+those pins only through a clock edge and a path that the setup and hold checks
+time. The timer leaves a clear's arc out of its search, and a path from the
+synchronizer through the reset tree and a clear to a link pin would miss the
+link budget by up to 4.1 ns at the slow corner (flat timing on the layouts of
+the RTL before this change). ``rx<p>_ready`` and ``rx<p>_credit`` run on the
+free-running clock, so that a closed slice gate cannot keep them from the
+reset, and the AXI4-Lite slave's gate opens while its reset is asserted.
+
+At the top's pins both resets are asynchronous, with no input delay and a
+bound of 1.5 ns from the pin to its synchronizer's first stage, and the
+sign-off crossing check examines both synchronizers. At a pair's pins
+``rst_n`` is a synchronous input with the grant's 40% share (see `Interface
+budgets`_), because the top's synchronizer drives it.
 
 Assertion is synchronized as well as release because of what keeps running
 during a reset of one domain. An asynchronous clear would change signals that
