@@ -202,6 +202,11 @@ to the first stage of its synchronizer, so you can drive them from any clock
 or none. In ``shift`` mode they act on the logic directly through the
 synchronizers' bypass and are timed to their clocks like the other ports.
 
+The link and AXI4-Lite outputs change only just after a clock edge, also when
+a reset takes effect, because their registers take the reset through their
+data path. They reach their reset values one edge after the rest of the logic,
+4 cycles after the reset pin falls, within the budgets above.
+
 Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast corners, with 5% on-chip variation.
 
