@@ -155,6 +155,11 @@ lines. ``make check-bad-cases`` runs all of them.
        ``A_BIST_EN`` rises
      - one error at edge 20 naming port A and the change to 1, the bench
        fails
+   * - ``check-reset-outputs-bad-case``
+     - a netlist with one output register cleared by its reset pin and one
+       cleared through its data path (``reset_output.v``)
+     - ``q_cleared`` reached through a set or clear, ``q_data`` not,
+       ``RESET OUTPUTS FAIL``
 
 Checks of the routed router
 ---------------------------
@@ -176,7 +181,13 @@ them after the netlist checks, and ``make signoff`` runs it.
        one session each. The partition's nominal parasitics get the
        capacitance scale of the top's corners (1.12 slow, 0.88 fast).
        Setup, hold, recovery and removal must not be negative, no endpoint
-       may be unconstrained, and every loaded net must carry parasitics. A
+       may be unconstrained, other than one that only an asynchronous input
+       with a maximum-delay bound reaches (the reset pins), and every loaded
+       net must carry parasitics. In ``func`` mode the flat session also turns
+       the timer's set and clear arcs on for one search and fails on any
+       output port but the scan outputs that a path through a register's set
+       or clear reaches (``checks/reset_outputs.tcl``), since the link and
+       AXI4-Lite outputs take the reset through their data path. A
        second session of each mode and corner times the top on the
        partition's views and compares the slack at every partition pin. The
        registers one stage from the link and AXI4-Lite ports must each lie
