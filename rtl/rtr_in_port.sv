@@ -516,6 +516,6 @@ module rtr_in_port
 
   // Activity for the clock gates
   assign holding = in_valid || !(&empty) || (owed_credit != '0) || (|discard_pending) || (|rx_credit) || rd_valid || xin_valid || desc_valid || (queue_credit != {VCS{3'(QUEUE_DEPTH)}});
-  assign active = holding || (alive != alive_previous) || (ready_next != rx_ready) || (!rx_ready && (stop_count != 4'(STOP_CYCLES))) || (|pointer_error) || any_event;
+  assign active = holding || (alive != alive_previous) || (ready_next != rx_ready) || (!rx_ready && (stop_count != 4'(STOP_CYCLES))) || (packet_end && (packet_open != '0)) || (|pointer_error) || any_event;
 
 endmodule
