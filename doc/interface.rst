@@ -711,15 +711,14 @@ Allocation:
    * - an abort and a head at the front of an input VC that still owns an
        output VC
      - the old ownership is freed anyway
-   * - an abort and the freeing of an output VC of a drained port
-       (ORPHAN_COUNT)
+   * - an abort and the freeing of an output VC whose input VC holds no
+       flit and forwards no packet (ORPHAN_COUNT)
      - the output VC is freed and counted anyway
-   * - the freeing of an output VC of a drained port and a new head of that
-       port
-     - cannot meet: a port that holds a flit or has a descriptor queued is
-       not drained
-   * - the freeing of an output VC of a drained port and a grant of that
-       output VC to another input
+   * - that freeing and a new head of the same input VC
+     - the output VC is freed once: counted, if the head was buffered at the
+       edge before the freeing or later, and otherwise without a count when
+       the head reaches the front of its queue
+   * - that freeing and a grant of that output VC to another input
      - cannot meet: the output VC is owned until the edge that frees it, and
        a head requests only a free output VC. Another input can take it in a
        later cycle.
