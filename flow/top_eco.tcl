@@ -47,14 +47,15 @@ if {$::env(TOP_ECO_REPAIR) eq ""} {
 }
 {*}$::env(TOP_ECO_REPAIR)
 
-# Time the repaired layout on wires extracted and scaled as sign-off reads them, and size up the cells of the paths
+# Time the repaired layout on wires extracted and scaled as sign-off reads them, and size up and buffer the paths
 # that still miss. The routed repair reads the wires at the rules' nominal capacitance, where the slow corner has
 # 1.12 times as much, and it sizes cells down on paths that it reads as met: one NOR gate taken down to the smallest
-# size on a 443 um net of the loop missed by 0.202 ns at the final stage.
+# size on a 443 um net of the loop missed by 0.202 ns at the final stage. Sizing alone left a crossbar path with
+# 2 mm of wire behind two small buffers 0.103 ns short. The incremental route below wires the new buffers.
 source $::env(FLOW_DIR)/top_extract.tcl
 report_corner_slacks "top eco: repaired"
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(TOP_ECO_SIZE_MARGIN) -sequence size -skip_size_down
+repair_timing -setup -setup_margin $::env(TOP_ECO_SIZE_MARGIN) -sequence {size buffer} -skip_size_down
 report_corner_slacks "top eco: sized"
 
 # Remove the buffers that the repair left without loads. Repair slew and capacitance once more with margins, because
