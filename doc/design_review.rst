@@ -212,12 +212,26 @@ netlist checks or of sign-off, and run records are cited by their titles.
      - medium
      - Both resets are asserted and released through three-stage
        synchronizers, so the logic behind each reset changes only just after
-       its own clock edge, and those paths are timed.
-     - ``resets``, timing at the slow corner (recovery, removal and paths
-       between the domains)
-     - ``resets`` passes on the RTL. Recovery at the top is +3.8 ns at
-       placement, with the resets built as buffer trees (*Top timing at
-       global route*). Removal has no result yet.
+       its own clock edge. The registers that drive the link and AXI4-Lite
+       outputs take the reset through their data path, so a reset reaches
+       those pins only through a clock edge and a timed path. The reset pins
+       are asynchronous inputs, bounded to their synchronizers and named in
+       the crossing check.
+     - ``resets``, sign-off timing (recovery and removal, and the data paths
+       into the output registers), the sign-off crossing check, and the flat
+       check's search through set and clear arcs to the outputs
+     - ``resets`` passes on the RTL, including the outputs' reset values one
+       edge after the logic. The crossing check passes with both
+       synchronizers, and recovery and removal are met at both levels
+       (sign-off P15, T15). With the timer's set and clear arcs on, no output
+       but the scan outputs is reached through a clear (``make
+       check-flat-timing``). Before the output registers changed, that search
+       found 105 outputs, the link outputs 3.2 to 4.1 ns late against their
+       budget at the slow corner and the AXI4-Lite outputs 4.2 ns early (run
+       record *Repairs of lost tails and reset outputs*). Paths through a
+       clear to the block's own registers, clock gates and SRAMs stay
+       untimed: each is held in reset itself, or holds data that the reset
+       discards, such as the buffers.
    * - M1
      - A downstream resets for a few cycles while a head is on the wire to
        it, and raises ready with its buffers empty before the head lands.

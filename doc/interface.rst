@@ -316,8 +316,9 @@ sender.
   reset.
 * While ``alive`` is low, the receiver holds ``ready`` low and empties its
   buffers by forwarding their flits as usual. When ``alive`` falls, the
-  receiver ends the open packet of each VC of that port, without a count in
-  TYPE_ERROR, and frees its output VC once its flits have been granted (see
+  receiver ends the open packet of each VC of that port at the edge after
+  the first edge that samples ``alive`` low, without a count in TYPE_ERROR,
+  and frees its output VC once its flits have been granted (see
   `Packets`_), so that packets from other inputs can take it. This holds for
   an upstream reset of any length. An ``alive`` that falls while no packet of
   the port is open frees nothing and counts nothing.
