@@ -44,6 +44,14 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 # Constraints of the functional mode
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_HELPER)] $::env(SYNTH_SDC)
 
+# Time the asynchronous reset pins at their clock's edge here alone. Synthesis gates no register enable behind a clear
+# that is not timed, and the pins reach every clear through the synchronizers' scan bypass, which the functional mode
+# holds off.
+foreach {port clock} $::env(SYNTH_RESET_CLOCKS) {
+    unset_path_exceptions -from [get_ports $port]
+    set_input_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
+}
+
 # Aim setup short of the period, because synthesis spends all spare time on area and the layout's wires need it back
 set setup_margin $::env(SYNTH_SETUP_MARGIN)
 if {$setup_margin > 0} {

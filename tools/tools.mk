@@ -43,6 +43,7 @@ $(BUILD)/$(PARTITION)/synth.v: export SYNTH_BLACKBOX :=
 $(BUILD)/$(PARTITION)/synth.v: export SYNTH_KEEP :=
 $(BUILD)/$(PARTITION)/synth.v: export SYNTH_SDC := constraints/$(PARTITION).sdc
 $(BUILD)/$(PARTITION)/synth.v: export SYNTH_SETUP_MARGIN := 0
+$(BUILD)/$(PARTITION)/synth.v: export SYNTH_RESET_CLOCKS :=
 
 # The top keeps the partition as a black box, with its timing view once the partition has been placed
 $(BUILD)/$(TOP)/synth.v: export SYNTH_TOP := $(TOP)
@@ -53,6 +54,7 @@ $(BUILD)/$(TOP)/synth.v: export SYNTH_BLACKBOX := $(PARTITION)
 $(BUILD)/$(TOP)/synth.v: export SYNTH_KEEP := rtr_sw_alloc
 $(BUILD)/$(TOP)/synth.v: export SYNTH_SDC := constraints/$(TOP).sdc
 $(BUILD)/$(TOP)/synth.v: export SYNTH_SETUP_MARGIN := 2.0
+$(BUILD)/$(TOP)/synth.v: export SYNTH_RESET_CLOCKS := rst_n clk axi_rst_n axi_clk
 
 $(BUILD)/%/synth.v: export SYNTH_OUT = $(@D)
 $(BUILD)/%/synth.v: export SYNTH_THREADS := $(THREADS)
