@@ -76,6 +76,18 @@ detailed_route -output_drc $reports/top_eco_drc.rpt -bottom_routing_layer $::env
 puts "top eco: $removed cells removed that drove nothing, [llength $touched] nets routed again"
 check_antennas
 
+# Repair slew and capacitance once more on the wires as routed, read as the final stage reads them, because the last
+# repair placed its buffers and sizes on estimated wires: one buf_1 that it placed drove 304.7 fF in sign-off against
+# its limit of 300 fF. Then route what changed.
+source $::env(FLOW_DIR)/top_extract.tcl
+global_route -start_incremental
+repair_design -slew_margin $::env(TOP_ROUTED_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTED_CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/top_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+check_antennas
+
 # Fail on a signal net that has pins to join and no wire
 set open {}
 foreach net [$block getNets] {
