@@ -26,6 +26,14 @@ module frymburk_rtr_tb;
   localparam int BIST_CYCLES = 4000;
   localparam int BEYOND_TABLE_ID = 60;
 
+  // Edges from the first edge that samples rx<p>_alive low to the transmit sample of another input's head that
+  // waits for the output VC of the cut packet, once every flit of that packet has left. The packet ends 1 edge
+  // later and its output VC is freed 2 edges after that (Interface, Ready, alive and credits, and Packets). The
+  // request register loaded at the freeing edge already sees the VC free, because the next requests are computed
+  // against the output VCs after that cycle's outcome (Specification, Allocation loop), so the grant comes 1 edge
+  // later, and a grant at SA is sampled 4 edges on, at the receiver's edge 8 (Specification, Pipeline).
+  localparam int ALIVE_FALL_TO_HEAD = 8;
+
   // Clocks and resets
   real period_ns;
   bit clk;
@@ -240,6 +248,11 @@ module frymburk_rtr_tb;
   int rx_low_cycles [PORTS];
   bit rx_ready_before [PORTS];
   bit rx_alive_before [PORTS];
+  int alive_fall_edge [PORTS];
+  int watch_output;
+  int watch_source;
+  logic watch_vc;
+  int watch_edge;
   bit tx_alive_before [PORTS];
   bit tx_ready_low_seen [PORTS];
   int rx_ready_falls [PORTS];
@@ -469,8 +482,13 @@ module frymburk_rtr_tb;
       rx_vc[p] = vc;
     end
     rx_alive[p] = senders[p].alive;
+    if (rx_alive_before[p] && !senders[p].alive) begin
+      alive_fall_edge[p] = now;
+    end
+
+    // End the open packets at the edge after the first one that samples alive low
     if (rx_alive_before[p] && !senders[p].alive && !in_reset) begin
-      model.end_open_packets(p, now);
+      model.end_open_packets(p, now + 1);
     end
     rx_alive_before[p] = senders[p].alive;
     if (valid) begin
@@ -541,6 +559,9 @@ module frymburk_rtr_tb;
           note($sformatf("tx%0d %016h type %02b vc %0d after %0d cycles", p, code_pin, type_pin, vc_pin,
                          model.last_latency));
         end
+      end
+      if (p == watch_output && vc_pin == watch_vc && tag_source(code_pin) == watch_source && watch_edge == NEVER) begin
+        watch_edge = now;
       end
       delivered_port[p]++;
       if (now >= window_start && now < window_end) begin
@@ -2911,11 +2932,84 @@ module frymburk_rtr_tb;
     check_orphan_count($sformatf("after upstream resets of %0d and %0d cycles", cycles3, cycles2));
   endtask
 
+  // Input holder's packet owns output VC (target, vc) with every flit gone, a single flit of input waiter waits for
+  // it, and then the holder's upstream resets. The waiting flit must be sampled at the transmit pins exactly
+  // ALIVE_FALL_TO_HEAD edges after the first edge that samples the holder's alive low.
+  task automatic freeing_edge_case(input int holder, input int waiter, input int target, input logic vc,
+                                   input int cycles);
+    string message;
+    int start;
+    int waited;
+    int expected_edge;
+    bit done;
+    note($sformatf("input %0d leaves output %0d VC %0d owned and input %0d waits for it, then rx%0d_alive falls",
+                   holder, target, vc, waiter, holder));
+
+    // Open the holder's packet and let its flits leave
+    start = delivered_from[holder][vc];
+    queue_without_tail(holder, vc, target, 2);
+    wait_delivered(holder, vc, start + 2, HANG_CYCLES, done);
+    if (!done) begin
+      fail($sformatf("bench: the head and body of input %0d did not leave on output %0d VC %0d", holder, target, vc));
+    end
+
+    // Queue the waiting flit behind the owned output VC
+    start = delivered_from[waiter][vc];
+    senders[waiter].queue_packet(vc, target, 1);
+    wait_sent(waiter, 100);
+    wait_cycles(20);
+    if (delivered_from[waiter][vc] != start) begin
+      fail("a single-flit packet took an output VC that another input's open packet holds");
+    end
+    if (!receivers[target].link_up() || receivers[target].router_credits[vc] == 0 || !model.packet_open(holder, vc) ||
+        model.pending_flits() != 1) begin
+      fail($sformatf("bench: output %0d VC %0d is not free of other traffic and credit stalls before the reset", target,
+                     vc));
+    end
+
+    // Reset the holder's upstream and time the waiting flit
+    watch_output = target;
+    watch_source = waiter;
+    watch_vc = vc;
+    watch_edge = NEVER;
+    alive_fall_edge[holder] = NEVER;
+    senders[holder].start_reset(cycles);
+    waited = 0;
+    while (watch_edge == NEVER) begin
+      @(posedge clk);
+      waited++;
+      if (waited >= HANG_CYCLES) begin
+        fail($sformatf("input %0d's flit for output %0d VC %0d did not leave within %0d cycles after rx%0d_alive fell",
+                       waiter, target, vc, HANG_CYCLES, holder));
+        watch_output = -1;
+        recover_by_core_reset();
+        return;
+      end
+    end
+    watch_output = -1;
+    expected_edge = alive_fall_edge[holder] + ALIVE_FALL_TO_HEAD;
+    if (watch_edge != expected_edge) begin
+      message = $sformatf("freeing edge: input %0d's flit for output %0d VC %0d sampled at tx%0d at edge %0d,", waiter,
+                          target, vc, target, watch_edge);
+      message = {message, $sformatf(" expected at edge %0d (%0d edges after edge %0d,", expected_edge,
+                                    ALIVE_FALL_TO_HEAD, alive_fall_edge[holder])};
+      message = {message, $sformatf(" the first to sample rx%0d_alive low)", holder)};
+      fail(message);
+    end else begin
+      note($sformatf("input %0d's flit sampled at tx%0d at edge %0d, %0d edges after rx%0d_alive fell", waiter, target,
+                     watch_edge, ALIVE_FALL_TO_HEAD, holder));
+    end
+    wait_links_up(LINK_TIMEOUT);
+    check_orphan_count($sformatf("after the upstream reset of input %0d", holder));
+  endtask
+
   task automatic test_short_resets();
     receivers_full_speed();
     for (int length = 1; length <= 3; length++) begin
       short_resets_case(length, length + 3);
     end
+    freeing_edge_case(3, 2, 1, 1'b0, 1);
+    freeing_edge_case(2, 3, 5, 1'b1, 5);
   endtask
 
   // Entries 7 and 8 of port 4 are invalid and fail their parity
@@ -3119,6 +3213,7 @@ module frymburk_rtr_tb;
       rx_low_cycles[p] = 0;
       rx_ready_before[p] = 1'b0;
       rx_alive_before[p] = 1'b0;
+      alive_fall_edge[p] = NEVER;
       tx_alive_before[p] = 1'b0;
       tx_ready_low_seen[p] = 1'b0;
       rx_ready_falls[p] = 0;
@@ -3145,6 +3240,10 @@ module frymburk_rtr_tb;
     bench_running = 1'b0;
     axi_outstanding = 1'b0;
     error_count = 0;
+    watch_output = -1;
+    watch_source = -1;
+    watch_vc = 1'b0;
+    watch_edge = NEVER;
     window_start = NEVER;
     window_end = NEVER;
     expected_abort = 0;
