@@ -41,6 +41,9 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
+# Limit slew as the partition does, because the library's own limit of 2.5 ns let repair leave the crossbar's select
+# wires on inverters of the smallest size, with slews of 1.2 ns that the fill's capacitance then slowed by 0.7 ns
+set_max_transition 0.75 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
