@@ -76,11 +76,64 @@ detailed_route -output_drc $reports/top_eco_drc.rpt -bottom_routing_layer $::env
 puts "top eco: $removed cells removed that drove nothing, [llength $touched] nets routed again"
 check_antennas
 
+# Put a repeater halfway to each load of a test-pin tree that lies beyond the reach of its driver, because repair
+# leaves nets held constant alone: a leaf of the scan_mode tree reached a clock gate 1.24 mm away with 0.885 ns of
+# slew against the limit of 0.75 ns
+proc split_far_loads {pattern master_name reach} {
+    set master [[ord::get_db] findMaster $master_name]
+    set limit [expr {$reach * [$::block getDefUnits]}]
+    set added 0
+    foreach net [$::block getNets] {
+        if {![string match $pattern [$net getName]]} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} continue
+        set box [$driver getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # The trees are kept from repair, so lift the hold on the net and the load while they change and set it again
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach term [$net getITerms] {
+            if {$term eq $driver} continue
+            set box [$term getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} continue
+            set load [$term getInst]
+            set load_kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            set name [$net getName]_far_$added
+            set buffer [odb::dbInst_create $::block $master $name]
+            set far_net [odb::dbNet_create $::block ${name}_output]
+            $term disconnect
+            $term connect $far_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $far_net
+            $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+            $buffer setPlacementStatus PLACED
+            $buffer setDoNotTouch $kept
+            $far_net setDoNotTouch $kept
+            $load setDoNotTouch $load_kept
+            incr added
+        }
+        $net setDoNotTouch $kept
+    }
+    return $added
+}
+
 # Repair slew and capacitance once more on the wires as routed, read as the final stage reads them, because the last
 # repair placed its buffers and sizes on estimated wires: one buf_1 that it placed drove 304.7 fF in sign-off against
 # its limit of 300 fF. Then route what changed.
 source $::env(FLOW_DIR)/top_extract.tcl
 global_route -start_incremental
+set repeaters [split_far_loads scan_*_tree_*output $::env(TOP_SCAN_BUFFER) 400]
+puts "top eco: $repeaters repeaters halfway to far loads of the test-pin trees"
 repair_design -slew_margin $::env(TOP_ROUTED_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTED_CAP_MARGIN)
 detailed_placement
 global_route -end_incremental
