@@ -6,6 +6,8 @@ EQ_DIR = $(BUILD)/$(PARTITION)/eqcheck
 
 # The checker refuses inputs in its working folder and paths through links, so every input lies one folder
 # below the real path of EQ_DIR. The reference and the netlist lose their scan outputs, which the RTL ties low.
+# Both designs start from the core reset (rst_n low for two edges), so the registers are paired from a state the RTL
+# can reach; with no reset named, the checker found no relation between the registers and gave no answer on the bad case.
 # The bad case turns the first two-input NAND of the netlist into a NOR (tests/cases/eq_gate_swap.sed), which the
 # check must find.
 EQ_BAD_DIR = $(BUILD)/$(PARTITION)/eqcheck-bad-case
@@ -21,6 +23,7 @@ define eq_partition
 	sed -e 's|@TOP@|$(PARTITION)|g' -e 's|@SLOW_LIB@|lib/$(notdir $(SLOW_LIB))|' \
 		-e 's|@SRAM_LIB@|lib/$(notdir $(SRAM_SLOW_LIB))|' -e 's|@WALL@|$(EQCHECK_WALL)|' \
 		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck_job.yaml > $(1)/job.yaml
+	printf 'reset: {rst_n: 0}\nreset_cycles: 2\n' >> $(1)/job.yaml
 endef
 
 .PHONY: equivalence-$(PARTITION) equivalence-$(PARTITION)-bad-case
