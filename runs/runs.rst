@@ -163,6 +163,26 @@ Partition ``rtr_port_pair``
      - 0
      - 922,100
      - partition_signoff
+   * - P15, lost tails freed, output registers cleared through their data path
+     - 33a509f
+     - sign-off, PASS
+     - +0.086 (sign-off)
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 917,716
+     - repairs
+   * - P16, P15's layout again, bench that times the freeing edge
+     - 9d5bf77
+     - sign-off, PASS
+     - +0.086 (sign-off)
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 917,716
+     - repairs
    * - P10, partition of the mirrored outline (attempt 4), not kept
      - fa00d12
      - sign-off, PASS
@@ -509,6 +529,26 @@ Top ``frymburk_rtr``
      - 0
      - 447,297
      - top_signoff
+   * - T15, the top on P15's views, lost tails freed, reset outputs, extra rules
+     - 45edecd
+     - sign-off, OPEN (goals only)
+     - +0.357 (sign-off)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 508,226
+     - repairs
+   * - T16, T15's layout again on P16
+     - 9d5bf77
+     - sign-off, OPEN (goals only)
+     - +0.357 (sign-off)
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 508,226
+     - repairs
    * - R6, make release in a clean checkout
      - 17aac01
      - sign-off, FAIL at the top (goals only)
@@ -655,6 +695,25 @@ minutes (the top's DRC 3,029 s, the partition's 915 s). The checkout had no
 copy of the locked limits beside it, so ``lock`` was not applicable at
 either level; in the main checkout, with the sources of ``02789db``,
 ``signoff run --only lock`` passes at both levels.
+
+P15 and T15 follow the repairs of packets that lose their tail and of the
+reset outputs (run record *Repairs of lost tails and reset outputs*). Both
+levels were rebuilt from synthesis. The partition passed its whole run with
+``--record`` (P15, 29 checks). The top took four more layouts. A whole run
+was stopped on a top whose synthesis had lost every clock gate to the new
+constraints of the reset pins (``make check-gating-frymburk_rtr`` failed at
+88.08%); one with the gates back failed only its electrical check, one
+buffer 4.7 fF over its capacitance limit, and that top, mended, passed every
+check but the goal, but missed setup by 0.468 ns with the fill timed as
+grounded wires. With the top's slew limited to 0.75 ns a run failed on the
+slew of the test-pin trees, and with repeaters on those trees the top passed
+every check but the open die-area goal, with the kit's main, extra and
+density rules, and renewed the record (T15). No release run was made of
+these layouts. P16 and T16 ran both levels' whole sign-off again on a new
+build of ``9d5bf77``, whose DEF and GDS files equal P15's and T15's, with
+the same verdicts and figures; the partition's mutant draw, on the bench
+that now times the freeing edge exactly, left two survivors where P15 left
+three.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both
