@@ -236,12 +236,16 @@ them after the netlist checks, and ``make signoff`` runs it.
        proof passes; an answer of not equal, no answer or a time-out fails.
        The partition's stitched netlist has the same proof in CI
        (``equivalence-rtr_port_pair``), and so has its bad case
-       (``equivalence-rtr_port_pair-bad-case``).
+       (``equivalence-rtr_port_pair-bad-case``). The partition's proof starts
+       both designs from the core reset, ``rst_n`` low for two edges: with no
+       reset named, the tool gave no answer (exit 2) on the bad case of the
+       netlist of P15, whose swapped gate lies in an input port's pointer
+       comparison.
 
 These checks fail on a missing input, an unparsed report line and any tool
 warning that is not listed with its reason in their make include. Their bad
 cases run with ``make check-routed-bad-cases``, and what each showed on the
-layouts of P14 and T14 in the release run R6 is given below:
+layouts of P15 and T15 in the main build is given below:
 
 .. list-table::
    :header-rows: 1
@@ -253,24 +257,24 @@ layouts of P14 and T14 in the release run R6 is given below:
    * - ``check-flat-timing-bad-case``
      - the partition's parasitics with ``xin0_code[33]`` at 100 times its
        capacitance (``flat_heavy_net.sed``)
-     - flat setup -2.909 ns from partition to partition while the
+     - flat setup -3.144 ns from partition to partition while the
        view-based session passes, ``FLAT FAIL``
    * - ``check-flat-skew-bad-case``
      - the flat run with the port-register window narrowed to 0.05 ns
-     - 356 ``clk`` port registers more than 0.05 ns from their mean, worst
-       0.187 ns, ``FLAT FAIL``
+     - 660 ``clk`` port registers more than 0.05 ns from their mean, worst
+       0.136 ns, ``FLAT FAIL``
    * - ``check-power-workloads-bad-case``
      - the enables of the ports' root clock gates tied high in the top and
        the partition (``power_gates_open.sed``)
-     - idle at 39.4 mW, 30.9% of full load, ``POWER FAIL``
+     - idle at 39.9 mW, 30.5% of full load, ``POWER FAIL``
    * - ``check-handoff-sdc-bad-case``
      - the partition's ``func`` hand-off constraints with the setup budget of
        ``grant0_valid`` moved to 4.0 ns (``sdc_port_delay.sed``)
-     - 33 figures apart, largest 0.993 ns, while the worst slacks agree,
+     - one figure apart by 0.993 ns, while the worst slacks agree,
        ``FAIL``
    * - ``check-current-density-bad-case``
      - every current of both IR runs twenty times its value
-     - 9 TopMetal2 tap elements of the top over the limit, 83 TopVia1 vias of
+     - 9 TopMetal2 tap elements of the top over the limit, 64 TopVia1 vias of
        the partition, ``FAIL``
    * - ``handoff-pin-order-bad-case``
      - the flow's link-pin order with its first two pins swapped
@@ -287,22 +291,22 @@ layouts of P14 and T14 in the release run R6 is given below:
    * - ``equivalence-frymburk_rtr-bad-case``
      - the top's routed netlist with its first two-input NAND turned into a
        NOR (``eq_gate_swap.sed``)
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the layout of T14 in the
-       main build (not part of R6)
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the layout of T15
    * - ``equivalence-rtr_port_pair-bad-case`` (in CI)
      - the partition's stitched netlist with its first two-input NAND turned
        into a NOR (``eq_gate_swap.sed``)
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the main build of P14
-       (not part of R6)
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the stitched netlist of
+       P15, which CI builds
 
 Results
 -------
 
-These results are from the release run R6, a clean checkout of commit
-``17aac01`` whose layouts equal those of runs P14 and T14. The release run
-R7, a clean checkout of ``f4b356c`` with the same layouts, gave the same
-figures. The partition netlist has 4,665 scan flops and the top 1,955. The
-checks ran with 8 threads after the sign-off runs of the same make call.
+These results are from ``make check-routed`` and the bad cases on a build
+of commit ``9d5bf77``, whose layouts equal those of runs P15 and T15 bit
+for bit (final DEF files ``998f068d...`` and ``045b3ce2...``), with 4
+threads; ``check-current-density`` ran
+on the IR currents of the whole sign-off runs P16 and T16 of those layouts.
+The partition netlist has 4,669 scan flops and the top 1,947.
 
 .. list-table::
    :header-rows: 1
@@ -313,23 +317,23 @@ checks ran with 8 threads after the sign-off runs of the same make call.
      - figures
    * - ``check-scan-rtr_port_pair``
      - pass
-     - chains of 2,332 and 2,333
+     - chains of 2,334 and 2,335
    * - ``check-scan-frymburk_rtr``
      - pass
-     - eight partition chains of 2,332 and 2,333, chain 8 of 1,860, chain 9
+     - eight partition chains of 2,334 and 2,335, chain 8 of 1,852, chain 9
        of 95
    * - ``check-xprop``, RTL and netlist
      - pass
      - 83 control output bits known for 400 cycles in both
    * - ``check-gating-rtr_port_pair``
      - pass
-     - 4,643 of 4,665 flops gated, 99.53%
+     - 4,637 of 4,669 flops gated, 99.31%
    * - ``check-gating-frymburk_rtr``
      - pass
-     - 1,919 of 1,955 flops gated, 98.16%
+     - 1,919 of 1,947 flops gated, 98.56%
    * - ``check-gating-chip``
      - pass
-     - 20,491 of 20,615 flops gated, 99.40%
+     - 20,467 of 20,623 flops gated, 99.24%
    * - ``check-bist-netlist-rtr_port_pair``, ``check-bist-netlist-frymburk_rtr``
      - pass
      - both BIST runs done, BIST_RESULT 0 three times
@@ -338,19 +342,20 @@ checks ran with 8 threads after the sign-off runs of the same make call.
      - no fault in any macro in the three workloads, none accessed at idle
    * - ``check-flat-timing``
      - pass
-     - ``func`` slow: setup +0.376, hold +0.360, recovery +0.917 ns; ``func``
-       fast: hold +0.115 ns; ``shift`` slow and fast pass. Port registers:
-       1,168 on ``clk`` (the eight ``alive`` registers of the top among
-       them) spread over 0.278 ns, worst 0.187 ns from their mean (slow), and
-       0.069 ns (fast); 90 on ``axi_clk`` over 0.017 ns (slow). Partition
-       pins: the view is at most 0.078 ns more optimistic than the flat run
-       at the slow corner (``u_pair3/desc0_tail``) and 0.053 ns at the fast
-       (``u_pair2/dcredit0[0]``)
+     - ``func`` slow: setup +0.370, hold +0.285, recovery +0.656, removal
+       +1.251 ns; ``func`` fast: hold +0.106 ns; ``shift`` slow and fast
+       pass. No output but the scan outputs is reached through a set or
+       clear (617 checked). Port registers: 1,160 on ``clk`` spread over
+       0.261 ns, worst 0.136 ns from their mean (slow), and 0.052 ns (fast);
+       90 on ``axi_clk`` over 0.012 ns (slow). Partition pins: the view is at
+       most 0.129 ns more optimistic than the flat run at the slow corner
+       (hold at ``u_pair1/rx0_code[2]``; setup 0.123 ns at
+       ``u_pair3/tx1_code[22]``) and 0.034 ns at the fast (setup at
+       ``u_pair1/xin1_code[53]``)
    * - ``check-power-workloads``
      - pass
-     - standard cells 127.6 mW at full load, 36.0 mW with two ports (28.2%),
-       5.2 mW at idle (4.0%); SRAMs 129.1, 32.3 and 0.003 mW
-       (runs/power.rst)
+     - standard cells 130.7 mW at full load, 37.8 mW with two ports (28.9%),
+       5.9 mW at idle (4.5%); SRAMs 129.1, 32.3 and 0.003 mW
    * - ``check-handoff-sdc``
      - pass
      - both levels in both modes: every endpoint's and port's slack equal
@@ -358,27 +363,23 @@ checks ran with 8 threads after the sign-off runs of the same make call.
        0 ns)
    * - ``check-current-density``
      - pass
-     - on the sign-off IR currents of R6: the worst element is a partition
-       TopVia1 array at 16.4% of its limit, the partition's TopMetal1 at
-       1.2%, the top's TopMetal2 at 8.4% (a tap stub) and its TopVia2 at 1.4%
+     - on the IR currents of the whole runs P16 and T16, on the layouts of
+       P15 and T15: the worst element is a partition TopVia1 array at 16.0%
+       of its limit, the partition's TopMetal1 at 1.2%, the top's TopMetal2
+       at 8.6% (a tap stub) and its TopVia2 at 1.4%
    * - ``check-dead-cells``
      - pass
      - no cell without a load at either level (1,348 in the partition and 105
        at the top on the layouts of P9 and T8)
 
-``check-antenna-gds`` was added after R6. It ran on the main build's
-layouts, which equal R6's, and inside the release run R7, whose layouts are
-the same files: no marker in any of the 31 antenna rules at either level (12
-minutes for the partition, 34 for the merged top, side by side).
+``check-antenna-gds`` found no marker in any of the 31 antenna rules at
+either level of P15 and T15. ``equivalence-frymburk_rtr`` proved the routed
+top netlist of T15 equal to the RTL (``Verdict: EQUIVALENT (exit 0)``, the
+92,418 filler cells dropped and the 3,045 cells that only load their nets,
+antenna diodes among them, let off).
 
-``equivalence-frymburk_rtr`` was added after R6 and ran on the main build's
-layout of T14, which equals R6's: the routed top netlist is equal to the RTL
-(``Verdict: EQUIVALENT (exit 0)``, 57 s, the 97,394 filler cells dropped and
-the 3,255 antenna diodes, which only load their nets, let off).
-
-At the top 36 flops are ungated: 16 in the allocators' VC pointers, the 8
-``alive`` registers, 5 in ``u_bist_ctrl``, the six synchronizer stages and one
-parity flag.
+At the top 28 flops are ungated: 16 in the allocators' VC pointers, 5 in
+``u_bist_ctrl``, the six synchronizer stages and one parity flag.
 
 The power figures rest on the SRAM's typical Liberty and on a simulation
 without delays, so glitches are left out, and they are estimates. Flat timing

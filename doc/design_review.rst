@@ -405,13 +405,13 @@ copy of the RTL with the mutation applied. Two are seen at the registers and
 now caught by extended bench runs. Bit 13 of a port counter's next value
 stuck at 0 wraps the counter at 0x2000, which ``errors`` now reaches with
 one packet of 8,300 multi-bit bodies (the mutant reads 109 where 8,301 is
-due). The previous value of ``alive`` read inverted leaves the slice clock of
-input 1 off when its upstream dies while a BIST start holds its ready low, so
-the open packet is never closed and the next head counts as a type error;
-``dead_upstream`` now makes that case (the mutant reads TYPE_ERROR 1 where 0
-is due). Four change nothing at the pins or registers: ``count_drop_full``
-inverted in the event term of a slice clock gate and ``ready_sample`` stuck at
-0 in another only hold the gates open more often (power only), ``rb_rdata``
+due). The previous value of ``alive`` read inverted ends a packet one edge
+late after its upstream's ``alive`` falls, so the output VC is freed one edge
+late; ``short_resets`` times that freeing to the exact edge (the mutant's
+waiting flit leaves one edge after the one due). Four change nothing at the
+pins or registers: ``count_drop_full`` inverted in the event term of a slice
+clock gate and ``ready_sample`` stuck at 0 in another only hold the gates
+open more often (power only), ``rb_rdata``
 without reset differs only until the first reply, which the register file
 takes only with ``rb_ack``, and ``state == RUN`` stuck at 1 in the BIST write
 enable writes word 0 once on entry, the same word that the first March
@@ -423,7 +423,10 @@ run on a copy of the RTL with this mutation then fails, with the write on
 entry flagged in all 16 macros. With the two runs extended the draw caught
 28 of 30 and 18 of 20 mutants (formerly 16 of 20 of the control draw), and
 with the model's check the draw of the whole run P12 catches 28 of 30 and 19
-of 20: the survivors left are the two gate enables and ``rb_rdata``.
+of 20: the survivors left are the two gate enables and ``rb_rdata``. The
+draw of the whole run P16 (P15's layout, on the bench that times the
+freeing edge exactly) leaves the two gate enables alone (29 of 30 and 19 of
+20).
 
 Status
 ------

@@ -835,19 +835,21 @@ flops of the synthesized netlists whose clock comes from a gate:
      - flops behind a gate
      - share
    * - partition
-     - 4,643 of 4,665
-     - 99.53%
+     - 4,637 of 4,669
+     - 99.31%
    * - top's own logic
-     - 1,919 of 1,955
-     - 98.16%
+     - 1,919 of 1,947
+     - 98.56%
    * - whole router
-     - 20,491 of 20,615
-     - 99.40%
+     - 20,467 of 20,623
+     - 99.24%
 
-Both the router and the top's own logic meet the target. The top's 36
-ungated flops are the allocators' VC pointers, the samples of
-``rx<p>_alive``, BIST control, the six synchronizer stages and one parity
-flag.
+Both the router and the top's own logic meet the target (``make
+check-netlists`` on the layouts of P15 and T15). The top's 28 ungated flops
+are the allocators' VC pointers, BIST control, the six synchronizer stages
+and one parity flag. A partition's 32 are mostly the pin registers, which
+run on the free-running clock: ``rx<l>_ready``, ``rx<l>_credit``,
+``desc<l>_drained`` and the link output registers among them.
 
 Standard-cell power at idle must be at most 15% of full-load power, and with
 two ports busy at most 40%. Full load is all eight ports busy with random
@@ -987,12 +989,12 @@ because the partition's analysis starts at the north ends of its straps and
 the top's ends there. The partition's analysis therefore places its sources at
 those north ends and not along the whole pin, and its TopMetal1 is sized for
 the run from north to south (case R4). The strap widths follow from the first
-power figures and are not derived here. The sign-off runs measure 0.141% in
-the partition (P14) and 0.272% in the top (T14) at the workload's power of
-104.0 mW, which averages the whole bench run. The full-load window alone
-draws 256.7 mW (typical corner, ``make check-power-workloads`` on T14), and
+power figures and are not derived here. The sign-off runs measure 0.143% in
+the partition (P15) and 0.274% in the top (T15) at the workload's power of
+106.1 mW, which averages the whole bench run. The full-load window alone
+draws 259.8 mW (typical corner, ``make check-power-workloads`` on T15), and
 scaled by current to 1.25 times that figure the two drops add to about
-1.27%, within the 2%, with the top's share at about 0.84%. That is an
+1.28%, within the 2%, with the top's share at about 0.84%. That is an
 estimate that assumes the same spread of current over the die; no IR
 analysis was run at that power. ``make check-current-density`` holds the
 feeds, taps and straps to the kit's current limits.
@@ -1179,11 +1181,14 @@ outline against 9.0 mm2*).
 The channels between partitions are 12.00 um, within the specification's
 25 um, and hard blockages keep logic out of them. The placeable area is the
 logic band's rows less the blocked wings, 825,527 um2, and the 48,635 um2 of
-the pin strip's rows. On the routed layout of run T14 the top's own cells fill
-49.3% of the placeable rows against the specification's 54% (``make
-top-utilization`` on the final database; 50.7% in T13, 49.2% in T8). Over
-the whole die less the partitions, channels and routing band, which is how
-the requirements measure the 54%, they fill 21.3%, because the wings are
+the pin strip's rows. The top's own cells fill 45.6% of the placeable rows
+after placement and 56.1% on the routed layout of run T15, above the
+specification's 54% (``make top-utilization`` on the placed and the final
+database; 49.3% routed in T14, 50.7% in T13): the layout with the slew limit
+of 0.75 ns holds 46,829 um2 more cells than the one before it, and the
+routed repair buffers paths towards 0.7 ns of setup margin. Over the whole
+die less the partitions, channels and routing band, which is how the
+requirements measure the 54%, they fill 24.2%, because the wings are
 blocked.
 
 A compact fence is needed because the loop's high-fanout nets must span it
