@@ -11,16 +11,21 @@ and replayed. The block is four hardened port-pair partitions
 (`frymburk_rtr`) that holds both allocators, the crossbar, the AXI4-Lite
 register file and BIST control.
 
-![Routed top (T14), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
+![Routed top (T15), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
-run P14 (and before it in P13, and under the release bars in R3 to R7). The
-top `frymburk_rtr` is not signed off: its die is 10.02 mm2 against the
-specification's 9.0 mm2, a goal that stands open in `signoff/pending`. In
-the whole run T14, with the kit's main, extra and density rules on the
-filled GDS, the top passes every other check of the sign-off command
-(`SIGNOFF OPEN`). Under the release bars, which admit no open item, it fails
-on that goal alone (R4 to R7).
+runs P15 and P16, on the RTL that frees the output VCs of packets that lose
+their tail and clears the output registers through their data path (before
+it in P14, and under the release bars in R3 to R7). The top `frymburk_rtr`
+is not signed off: its die is 10.02 mm2 against the specification's 9.0
+mm2, a goal that stands open in `signoff/pending`. In the whole runs T15 and
+T16, with the kit's main, extra and density rules on the filled GDS, the
+top passes every other check of the sign-off command (`SIGNOFF OPEN`). P16
+and T16 ran again on a build of `9d5bf77` that gave the layouts of P15 and
+T15 bit for bit. Under the release bars, which admit no open item, the top
+failed on that goal alone in R4 to R7; no release run was made of these
+layouts. The repairs and their runs are in
+[runs/repairs.rst](runs/repairs.rst).
 
 **Releases**: both are taken without sign-off of the top. Five outlines were
 tried against the die-area goal, and none met it with timing closed
@@ -28,7 +33,8 @@ tried against the die-area goal, and none met it with timing closed
 well-founded attempts have missed listed with its best figure and cause, and
 let the hand-off and the release go on from the best routed database.
 
-* **1.1** is the tag `v1.1`, the current release: the layouts of P14 and
+* **1.1** is the tag `v1.1`, the last release, made before the repairs of
+  P15 and T15: the layouts of P14 and
   T14, whose partition ECO shortens the hold pads on paths short of setup.
   R6, `make release` in a clean checkout of `17aac01`, built both levels
   to the same DEF and GDS files as P14 and T14, bit for bit, passed the
@@ -54,36 +60,37 @@ minutes. The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the layouts of runs P14 and T14, which a clean checkout
-of `5c5974c` or later builds (runs R6 and R7), and from the own checks on
-them, which gave the same figures on the main build and in R6 and R7, unless
-a row names another run.
+Figures come from the layouts of runs P15 and T15 (partition final DEF
+`998f068d...`, top final DEF `045b3ce2...`), which a build of `9d5bf77`
+gave again bit for bit, from the whole sign-off runs P16 and T16 on those
+layouts, and from the own checks on that build (`make check-routed` and the
+bad cases), unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T14 |
-| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T14 |
-| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T14, CI |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T14, CI |
-| partition size | about 16,000 cells | 16,008 (52 table entries) | partition synthesis, runs/dest_entries.rst |
-| top's own logic after synthesis | about 16,000, at most 32,000 | 19,501 | sign-off T14 |
-| partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P14 |
-| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T14, runs/top_outline.rst |
-| setup and hold, every mode and corner | at least 0 | partition +0.066 and +0.121 ns, top +0.421 and +0.102 ns | sign-off P14, T14 |
-| flat setup and hold across the hierarchy | at least 0 | func +0.376 ns (slow) and +0.115 ns (fast); shift passes | `make check-flat-timing` |
-| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,168 on `clk` within 0.187 ns of their mean (spread 0.278 ns) | `make check-flat-timing` |
-| static IR drop at the workload's power | partition 0.6%, top 1.0% | 0.141% and 0.272% | sign-off P14, T14 |
-| current density in the supply grids | the kit's DC limits | worst element at 16.4% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.4% | `make check-current-density` |
-| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.0% and 28.2% (5.2, 36.0 and 127.6 mW, estimates) | `make check-power-workloads`, runs/power.rst |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P14, T14 |
-| antennas, a diffusion credited only on the layers that already join it to the gate | no marker | none at either level in the 31 antenna rules | `make check-antenna-gds` on the layouts of P14 and T14, runs/antenna.rst |
-| timing with the fill as grounded wires | at least 0 | partition +0.024 ns, top +0.167 ns (setup, flow's extraction) | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`, runs/fill.rst |
-| partition utilization | 52% | 52.9% with tie cells (sign-off) | P14 |
-| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | 49.3%; 21.3% (open) | `make top-utilization TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb` on T14 |
-| flops behind clock gates | at least 95% | 98.16% of the top's own, 99.40% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
+| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T15 |
+| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T15 |
+| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T15, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T15, CI |
+| partition size | about 16,000 cells | 16,023 (52 table entries) | sign-off P15, runs/dest_entries.rst |
+| top's own logic after synthesis | about 16,000, at most 32,000 | 19,612 | sign-off T15 |
+| partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P15 |
+| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T15, runs/top_outline.rst |
+| setup and hold, every mode and corner | at least 0 | partition +0.086 and +0.127 ns, top +0.357 and +0.049 ns | sign-off P15, T15 |
+| flat setup and hold across the hierarchy | at least 0 | func +0.370 ns (slow) and +0.106 ns (fast); shift passes | `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,160 on `clk` within 0.136 ns of their mean (spread 0.261 ns) | `make check-flat-timing` |
+| static IR drop at the workload's power | partition 0.6%, top 1.0% | 0.143% and 0.274% | sign-off P15, T15 |
+| current density in the supply grids | the kit's DC limits | worst element at 16.0% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
+| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.5% and 28.9% (5.9, 37.8 and 130.7 mW, estimates) | `make check-power-workloads` |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P15, T15 |
+| antennas, a diffusion credited only on the layers that already join it to the gate | no marker | none at either level in the 31 antenna rules | `make check-antenna-gds`, runs/antenna.rst |
+| timing with the fill as grounded wires | at least 0 | partition +0.031 ns, top +0.314 ns (setup, flow's extraction) | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`, runs/fill.rst |
+| partition utilization | 52% | 52.7% with tie cells (sign-off) | P15 |
+| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | placed 45.6%; routed 56.1%, above the limit (listed miss); 24.2% (open) | `make top-utilization` on the placed and, with `TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb`, the routed layout of T15 |
+| flops behind clock gates | at least 95% | 98.56% of the top's own, 99.24% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
-| scan chains | ten, one clock domain each | 2 x 2,332 and 2,333 per partition; 1,860 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at both levels | sign-off P14, T14 (equiv, rtl), CI (`equivalence-rtr_port_pair`), `make equivalence-frymburk_rtr` on T14 |
+| scan chains | ten, one clock domain each | 2,334 and 2,335 per partition; 1,852 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P15, T15 (equiv, rtl), CI (`equivalence-rtr_port_pair`), `make equivalence-frymburk_rtr` on T15 |
 | cells that drive nothing | none (every cell serves the function) | none at either level | `make check-dead-cells` |
 
 ## Status
@@ -95,26 +102,43 @@ Closed:
   fixed and covered by bench runs. The interface page gives the outcome
   wherever two requests can meet on one address or resource.
 * RTL of both levels at full size, and a self-checking testbench written from
-  the interface page with a reference model. All twelve runs pass on the RTL
-  and, in both levels' sign-off, on the synthesized and final netlists.
-* Case M3 of the review table: an output VC whose owner's upstream dies in
-  mid-packet is freed once that port has drained while its `alive` is low,
-  and counted in ORPHAN_COUNT (bench run `dead_upstream`).
+  the interface page with a reference model. All twelve entries of its run
+  list pass on the RTL and, in both levels' sign-off, on the synthesized and
+  final netlists (P15, T15).
+* Packets that lose their tail: the output VC of a packet that ends without
+  its tail, by a falling `alive` of any length, a head that arrives while it
+  is open, or a BIST start once the senders' stop time has run out, is freed
+  once that input VC holds no flit and forwards no packet, and counted in
+  ORPHAN_COUNT, also while its port's transmit side is busy. Bench runs
+  hold a BIST start with a packet open, two short upstream resets and a
+  discarded head to that rule (`bist_open_packet`, `short_resets`,
+  `discarded_head`; runs/repairs.rst gives what they found before the
+  repair).
+* Reset outputs: the registers that drive the link and AXI4-Lite outputs take
+  the reset through their data path, so a reset reaches those pins only at a
+  clock edge, on timed paths; the flat check fails on any output reached
+  through a set or clear. The top's reset pins are asynchronous, bounded to
+  their synchronizers and examined by the sign-off crossing check.
 * The register file and the AXI4-Lite slave run behind clock gates of their
-  own: 98.16% of the top's own flops are gated.
+  own: 98.56% of the top's own flops are gated.
 * Both levels from RTL to GDS with active and metal fill: scan, clock trees,
   routing, antenna repair, the routed ECO, and an antenna stage that also
   lifts any logic out of the routing band. The hand-off views (`make
   handoff`) are GDS, LEF, Liberty at three corners, netlist, SPEF, an SDC for
   each mode that stands alone, and the link-pin order, for each level.
-* SIGNOFF PASS of the partition (P14; before it P13, and under the release
-  bars in R3 to R7); the top passing every check of the sign-off command but
-  the open die-area goal, in a whole run with the kit's extra rules (T14);
-  and every own script and bad case run on the final layouts in a clean
-  checkout (R3 to R7, doc/checks.rst).
+* SIGNOFF PASS of the partition (P15 and P16; before it P14 and P13, and
+  under the release bars in R3 to R7 on earlier layouts); the top passing
+  every check of the sign-off command but the open die-area goal, in whole
+  runs with the kit's extra rules (T15 and T16); and every own script and
+  bad case run on the layouts of P15 and T15 in the main build
+  (doc/checks.rst), as on earlier layouts in clean checkouts (R3 to R7).
+  CI passed in a clean clone of `9d5bf77` with an empty home folder.
 * Timing with the fill's capacitance: with the fill squares as grounded
-  wires the flow's extraction keeps +0.024 ns in the partition and +0.167 ns
-  at the top (P14, T14, runs/fill.rst). On P13 three partition paths through
+  wires the flow's extraction keeps +0.031 ns in the partition and +0.314 ns
+  at the top (P15, T15; runs/fill.rst and runs/repairs.rst). The top met
+  this only once its constraints limited slew to 0.75 ns, as the
+  partition's do: with the library's 2.5 ns it missed by 0.468 ns on a
+  layout before T15. On P13 three partition paths through
   a hold pad had missed by up to 5 ps; the routed ECO now shortens such pads
   (runs/partition_signoff.rst, P14).
 * No cell that drives nothing at either level (`make check-dead-cells`,
@@ -122,20 +146,18 @@ Closed:
 * Antennas in the final GDS of both levels, the top's with the partitions
   merged in, by a copy of the kit's antenna deck that credits a diffusion
   only on the layers where the wiring already joins it to the gate: no
-  marker (`make check-antenna-gds` on the layouts of P14 and T14, after R6,
-  and in R7).
+  marker (`make check-antenna-gds` on the layouts of P15 and T15).
   The sign-off command reads the partitions as abstracts without antenna
   figures, and the kit's own deck passes a gate whose driver joins its net
   only on a higher metal; the check's bad case is such a gate.
 * The top's routed netlist proved equal to its RTL, with the partitions as
-  boxes compared at their pins (`make equivalence-frymburk_rtr`, on T14's
-  layout, after R6; its bad case is caught). The sign-off command's `rtl`
-  check of the top passes too, but notes that 3 of its 7,842 compare
-  points, `u_csr.counter_value[177]` to `[179]` (bits 1 to 3 of the
-  ORPHAN_COUNT counter), rest on 20,000 random cycles rather than a proof
-  (T14, R6); the own check's proof, which compares the top's outputs and
-  the partitions' pins with the registers unpaired, rests on no random
-  cycles.
+  boxes compared at their pins (`make equivalence-frymburk_rtr`, on T15's
+  layout; its bad case is caught). The sign-off command's `rtl` check of the
+  top passes too, but notes that 3 of its 7,818 compare points,
+  `u_csr.counter_value[177]` to `[179]` (bits 1 to 3 of the ORPHAN_COUNT
+  counter), rest on 20,000 random cycles rather than a proof (T15); the own
+  check's proof, which compares the top's outputs and the partitions' pins
+  with the registers unpaired, rests on no random cycles.
 
 Open:
 
@@ -160,44 +182,59 @@ Open:
   and estimates that holding them in macros would bring the die to about
   8.1 mm2 with the kept top; that is a change of the architecture, which was
   not made.
-* `top-utilization-whole`: the top's own logic fills 21.3% of the die less
+* `top-utilization-whole`: the top's own logic fills 24.2% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
-  Over its placeable rows it fills 49.3% (T14; 21.8% and 50.7% in T13).
+* The top's own cells fill 56.1% of their placeable rows on the routed
+  layout of T15, above the 54% (`make top-utilization
+  TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb` fails); at placement
+  they fill 45.6%, and in T14 they filled 49.3% when routed. The layout
+  with the slew limit of 0.75 ns holds 46,829 um2 more of the top's cells
+  than the one before it. Of T15's growth over synthesis, the routed ECO
+  adds 44,157 um2, mostly in the third round of the routed repair, which
+  aims at 0.7 ns of setup margin and inserted 3,179 buffers to take the
+  flow's setup from +0.155 to +0.245 ns (`make top-growth`, the ECO's log).
+  No layout was tried with a smaller aim.
 * Releases 1.0 (`v1.0`) and 1.1 (`v1.1`) are not signed off at the top:
   R5 to R7 fail the release bars there on the open die-area goal alone.
-* The top's mutant draw leaves three survivors (T9, T12, R3, T13 and T14),
-  analysed on the review page: none changes anything at the pins or
-  registers. The fourth of T8's draw, a BIST write on entry, is now caught
-  by the bench's SRAM model. The partition's draw leaves two of 30 and one
-  of 20 control mutants (93% and 95%, P12 to P14 and R3, over the limits),
-  after the `errors` and `dead_upstream` runs were extended to catch two
-  more and the SRAM model a third; all six of its former survivors are
-  analysed there, and the three left change nothing at the pins or
-  registers.
+  They hold the RTL before the repairs of P15 and T15, and no release run
+  was made of P15 and T15.
+* The top's mutant draw leaves three survivors (T9 to T15), analysed on the
+  review page: none changes anything at the pins or registers. The fourth
+  of T8's draw, a BIST write on entry, is now caught by the bench's SRAM
+  model. The partition's draw in P15 left three: two gate enables that only
+  hold gates open (power only) and the previous `alive` read inverted,
+  which ends a packet one edge late. `short_resets` now times that freeing
+  to the exact edge, and the whole run P16, on P15's layout and that bench,
+  catches it and leaves the two gate enables (29 of 30 and 19 of 20 control
+  mutants, 96.7% and 95%).
 * The bench's SRAM model checks the datasheet's rule of no access one cycle
   around a change of `BIST_EN` (`make check-sram-bist-enable`) with the
   reading that the BIST collar meets, an access at the change edge or the
   edge before it. A stricter reading that also bars the next edge fails the
   collar, whose first March write follows its one quiet cycle.
-* An orphaned output VC waits to be freed while its port's transmit side
-  stays busy, and a credit pulse at a count of 128 that meets a spend is
-  taken as a credit rather than counted as excess (doc/integration.rst,
-  Known limits).
+* A credit pulse at a count of 128 that meets a spend is taken as a credit
+  rather than counted as excess (doc/integration.rst, Known limits).
+* The bench checks that a BIST start ends the packets still open after the
+  senders' stop time, that the test then runs and that their output VCs are
+  freed, but not the edge at which they are ended; only the freeing after a
+  falling `alive` is timed to the edge. The protocol models hold only the
+  freeing by a later head, and none of the new ways of freeing.
 * The power figures are estimates: typical corner, typical SRAM Liberty and a
   simulation without delays. Flat timing uses the flow's extraction and has
   no typical corner. The IR drop is measured at the sign-off power figure
-  (104.0 mW in T14), which is below that of the full-load window (256.7 mW).
+  (106.1 mW in T15), which is below that of the full-load window (259.8 mW).
   Scaled by current to 1.25 times the window's figure, the two levels' drops
-  add to about 1.27% against the requirements' 2%, an estimate that was not
+  add to about 1.28% against the requirements' 2%, an estimate that was not
   run as an IR analysis (doc/specification.rst, *Power grid*).
 * Sign-off timing does not include the fill, because the sign-off command
   extracts the DEF; the fill is timed only in the flow's extraction, as
   grounded wires (`make fill-timing-rtr_port_pair`, `make
   fill-timing-frymburk_rtr`), and flat timing with the fill was not run.
-  The partition's worst sign-off path still runs through a hold pad
-  (`xout0_code[56]` to `u_out_port0.tx_code[56]`, +0.066 ns): the pads of
-  port 0 cannot be shortened within the hold margin of 0.1 ns.
+  The partition's worst sign-off path in P15 is the register-port request
+  `rb_req` to the common clock gate (+0.086 ns); the next ones run through
+  hold pads (`xout1_code[56]` to `u_out_port1.tx_code[56]`, +0.105 ns),
+  which cannot be shortened within the hold margin of 0.1 ns.
 
 ## Using the repository
 
@@ -216,7 +253,7 @@ The test command, which CI runs, is
 | target | what it does |
 |---|---|
 | `make bench` | the testbench on the RTL, through the sign-off command |
-| `make ci` | function, coverage and mutants at the top, the partition's bench, the partition through stitched placement with its floorplan, scan and equivalence checks, both levels' constraints before routing, and the own checks with their bad cases (about 12 minutes on 15 cores) |
+| `make ci` | function, coverage and mutants at the top, the partition's bench, the partition through stitched placement with its floorplan, scan and equivalence checks, both levels' constraints before routing, and the own checks with their bad cases (about 17 minutes on four threads a job) |
 | `make model` | the two protocol models, outside CI |
 | `make gds-rtr_port_pair views-rtr_port_pair` | the partition from synthesis to filled GDS and its views (about four minutes) |
 | `make top-gds` | the top from synthesis to filled GDS on the partition's views (about twelve minutes); run it after the partition's targets, in a make call of its own, because the top's synthesis reads the partition's timing view when it exists |
