@@ -95,8 +95,9 @@ include tools/eqcheck.mk
 # has no such option and then rebuffers the whole top (5,512 buffers on one run)
 export TOP_ROUTE_REPAIR_OPTIONS := -few_cells
 
-# The top's last repair on extracted routes: setup aimed 0.7 ns past zero, because the repair extracts every net at
-# the rules' nominal capacitance while the stages and sign-off time the slow corner with 12% more, which cost the
-# crossbar's longest nets up to 0.56 ns; hold at the flow's margin, with the layout tool's own gain search. It is set
-# with = because both variables come later in the flow's include.
-export TOP_ECO_REPAIR = repair_routed_timing -setup_margin 0.7 -hold_margin $(HOLD_SLACK_MARGIN) -all_gains -extract_args {-ext_model_file $(EXTRACTION_RULES) -exact}
+# The top's last repair on extracted routes: setup aimed 0.2 ns past zero on wires at the rules' nominal capacitance,
+# hold at the flow's margin, with the layout tool's own gain search. What the slow corner's 12% more capacitance and
+# the fill cost is left to the ECO's repair on scaled wires (TOP_ECO_SIZE_MARGIN in flow/top.mk): aimed 0.7 ns past
+# zero here, the repair inserted 3,829 buffers in two rounds for the whole top and took the top's own cells to 56.1%
+# of their rows. It is set with = because both variables come later in the flow's include.
+export TOP_ECO_REPAIR = repair_routed_timing -setup_margin 0.2 -hold_margin $(HOLD_SLACK_MARGIN) -all_gains -extract_args {-ext_model_file $(EXTRACTION_RULES) -exact}
