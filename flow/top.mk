@@ -80,7 +80,9 @@ TOP_ECO_REPAIR ?=
 export TOP_ECO_REPAIR
 export TOP_ROUTED_SLEW_MARGIN := 10
 export TOP_ROUTED_CAP_MARGIN := 10
-export TOP_ECO_SIZE_MARGIN := 0.05
+# Setup margin of the ECO's sizing and buffering on wires scaled as sign-off reads them: the fill, timed as grounded
+# wires, cost up to 0.19 ns on the crossbar's nets into the partitions' xout pins (-0.141 ns filled at 0.05)
+export TOP_ECO_SIZE_MARGIN := 0.25
 
 TOP_STAGE_SDC := constraints/$(TOP).sdc
 
