@@ -4,7 +4,8 @@ Repairs of lost tails and reset outputs
 Three hangs had one cause, and the registers behind the link and AXI4-Lite
 outputs took their reset through an asynchronous clear that no timing check
 covered. Both were repaired in the RTL and the constraints together, and both
-levels were laid out again once with every change (P15, T15).
+levels were laid out again with every change (P15, T15), and the top once
+more with its routed repair aimed lower (T17).
 
 Packets that lose their tail
 ----------------------------
@@ -69,7 +70,7 @@ wire, where clear to pin alone takes up to 2.0 ns. The registers that drive
 the link and AXI4-Lite outputs therefore take the reset through their data
 path, one edge after the rest of the logic, and the flat check now fails on
 any output but the scan outputs that a path through a set or clear reaches.
-On the layouts of P15 and T15 it finds none of 617. The arcs stay off in the
+On the layouts of P15, T15 and T17 it finds none of 617. The arcs stay off in the
 constraints, because the paths through a clear to the block's own
 registers, clock gates and SRAMs would then fail at the partition's pins;
 each of those is held in reset itself or holds data that the reset
@@ -129,7 +130,17 @@ Layout
    * - P15, T15
      - repeaters on the test-pin trees (``45edecd``)
      - partition +0.131, +0.128; top +0.370, +0.106
-     - with the fill as grounded wires, partition +0.031 and top +0.314
+     - with the fill as grounded wires, partition +0.031 and top +0.314; the
+       top's own cells at 56.1% of their rows
+   * - trial 3
+     - routed repair aimed at 0.2 ns instead of 0.7 ns
+     - top +0.048, +0.106
+     - 51.6% of the rows; with the fill -0.141 ns on the crossbar's nets into
+       ``xout`` pins
+   * - T17
+     - and the scaled-wire sizing at 0.25 ns (``5aa079e``, ``8c9e097``)
+     - top +0.229, +0.105
+     - 51.7% of the rows; with the fill +0.033 ns
 
 With the fill's squares timed as grounded wires (``make
 fill-timing-frymburk_rtr``), the top of ``c669d90`` missed by 0.468 ns where
@@ -167,32 +178,56 @@ these layouts (doc/checks.rst).
    * - figure
      - P14, T14
      - P15, T15
+     - P16, T17
    * - partition setup, hold (ns)
      - +0.066, +0.121
+     - +0.086, +0.127
      - +0.086, +0.127
    * - top setup, hold (ns)
      - +0.421, +0.102
      - +0.357, +0.049
+     - +0.231, +0.052
    * - top cell area (um2)
      - 447,297
      - 508,226
+     - 466,050
    * - top's own cells over its placeable rows (limit 54%)
      - 49.3%
      - 56.1%
+     - 51.7%
    * - flat setup, hold (ns, func)
      - +0.376, +0.115
-     - +0.166, +0.120
+     - +0.370, +0.106
+     - +0.229, +0.105
+   * - top setup with the fill as grounded wires (ns, flow)
+     - +0.167
+     - +0.314
+     - +0.033
    * - static IR drop, partition and top
      - 0.141%, 0.272%
      - 0.143%, 0.274%
+     - 0.143%, 0.271%
    * - flops behind gates, top and whole router
      - 98.16%, 99.40%
      - 98.56%, 99.24%
+     - 98.56%, 99.24%
 
-The top holds 60,929 um2 more cells, most of them the buffers that the slew
-limit of 0.75 ns brought, so its own cells now fill 56.1% of their placeable
-rows against the 54% of the requirements, a miss that is listed. Its hold
-margin fell from +0.102 to +0.049 ns.
+T15 held 60,929 um2 more cells than T14, and its own cells filled 56.1% of
+their placeable rows against the 54% of the requirements. Of its growth
+over synthesis, the routed ECO added 44,157 um2 (``make top-growth``), most
+of it in two rounds of the routed repair that inserted 3,179 and 650
+buffers to take the flow's setup from +0.155 to +0.372 ns, towards its aim
+of 0.7 ns on nominal wires. That aim had been set before the ECO repaired
+on wires scaled as sign-off reads them. Aimed at 0.2 ns, the routed repair
+inserts 16 buffers in three rounds (trial 3), but the scaled-wire repair at
+0.05 ns then left the top at +0.048 ns, and the fill, timed as grounded
+wires, cost it up to 0.19 ns on the crossbar's nets into the partitions'
+``xout`` pins. With the scaled-wire repair aimed at 0.25 ns it sizes 270
+cells up and inserts 2 buffers, and T17 fills 51.7% of the rows with
++0.033 ns in hand under the fill. T17, the whole run with ``--record`` on
+P16's partition, passed 29 checks and left only the die-area goal open,
+with setup +0.231 ns, hold +0.052 ns, 104.6 mW and a DRC of 1,620 s. Its
+hold margin stays below T14's +0.102 ns.
 
 CI on the sources of ``45edecd`` failed after 810 s at
 ``equivalence-rtr_port_pair-bad-case``: on P15's stitched netlist the
@@ -217,8 +252,8 @@ P16 and T16 are whole runs, without ``--record``, on a build of ``9d5bf77``
 that gave P15's and T15's DEF and GDS files again bit for bit. The
 partition's draw, now on the bench that times the freeing edge, catches the
 ``alive`` mutant and leaves only the two gate enables; every other figure
-equals P15's and T15's. Their IR currents are those that ``make
-check-current-density`` read. From the two reports::
+equals P15's and T15's. P16's IR currents, with T17's, are those that
+``make check-current-density`` read. From the two reports::
 
    PASS  mutants      2 of 2 items passed, 264 s
            note: survivor 26 (all): rtl/rtr_in_port.sv:515: u_in_port1.count_drop_full inverted ...
@@ -232,3 +267,13 @@ check-current-density`` read. From the two reports::
    figures: ... synth_cells=19612 ... cell_area_um2=5.0823e+05 ... power_mw=106.11
      period_ns=7.518 setup_slack_ns=0.35707 hold_slack_ns=0.048931 ...
    SIGNOFF OPEN frymburk_rtr (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+From T17's report::
+
+   PASS  crossings    3 of 3 items passed, 36 s
+   PASS  drc          3 of 3 items passed, 1620 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=19612 ... cell_area_um2=4.6605e+05 ... power_mw=104.56
+     period_ns=7.518 setup_slack_ns=0.23136 hold_slack_ns=0.05227 ...
+   SIGNOFF OPEN frymburk_rtr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record

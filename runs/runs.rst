@@ -549,6 +549,16 @@ Top ``frymburk_rtr``
      - 0
      - 508,226
      - repairs
+   * - T17, routed repair aimed at 0.2 ns, scaled-wire sizing at 0.25 ns, record renewed
+     - 8c9e097
+     - sign-off, OPEN (goals only)
+     - +0.231 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 466,050
+     - repairs
    * - R6, make release in a clean checkout
      - 17aac01
      - sign-off, FAIL at the top (goals only)
@@ -713,7 +723,11 @@ these layouts. P16 and T16 ran both levels' whole sign-off again on a new
 build of ``9d5bf77``, whose DEF and GDS files equal P15's and T15's, with
 the same verdicts and figures; the partition's mutant draw, on the bench
 that now times the freeing edge exactly, left two survivors where P15 left
-three.
+three. T15's routed repair, aimed at 0.7 ns of setup margin, had
+taken the top's own cells to 56.1% of their placeable rows. T17 aims it at
+0.2 ns and leaves the slow corner's wires and the fill to the ECO's sizing
+on scaled wires, at 0.25 ns: 51.7% of the rows, and SIGNOFF OPEN on the
+goal alone, with ``--record``.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both
