@@ -245,7 +245,7 @@ them after the netlist checks, and ``make signoff`` runs it.
 These checks fail on a missing input, an unparsed report line and any tool
 warning that is not listed with its reason in their make include. Their bad
 cases run with ``make check-routed-bad-cases``, and what each showed on the
-layouts of P15 and T15 in the main build is given below:
+layouts of P15 and T17 in the main build is given below:
 
 .. list-table::
    :header-rows: 1
@@ -257,16 +257,16 @@ layouts of P15 and T15 in the main build is given below:
    * - ``check-flat-timing-bad-case``
      - the partition's parasitics with ``xin0_code[33]`` at 100 times its
        capacitance (``flat_heavy_net.sed``)
-     - flat setup -3.144 ns from partition to partition while the
+     - flat setup -3.282 ns from partition to partition while the
        view-based session passes, ``FLAT FAIL``
    * - ``check-flat-skew-bad-case``
      - the flat run with the port-register window narrowed to 0.05 ns
-     - 660 ``clk`` port registers more than 0.05 ns from their mean, worst
-       0.136 ns, ``FLAT FAIL``
+     - 653 ``clk`` port registers more than 0.05 ns from their mean, worst
+       0.138 ns, ``FLAT FAIL``
    * - ``check-power-workloads-bad-case``
      - the enables of the ports' root clock gates tied high in the top and
        the partition (``power_gates_open.sed``)
-     - idle at 39.9 mW, 30.5% of full load, ``POWER FAIL``
+     - idle at 39.9 mW, 31.2% of full load, ``POWER FAIL``
    * - ``check-handoff-sdc-bad-case``
      - the partition's ``func`` hand-off constraints with the setup budget of
        ``grant0_valid`` moved to 4.0 ns (``sdc_port_delay.sed``)
@@ -291,7 +291,7 @@ layouts of P15 and T15 in the main build is given below:
    * - ``equivalence-frymburk_rtr-bad-case``
      - the top's routed netlist with its first two-input NAND turned into a
        NOR (``eq_gate_swap.sed``)
-     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the layout of T15
+     - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the layout of T17
    * - ``equivalence-rtr_port_pair-bad-case`` (in CI)
      - the partition's stitched netlist with its first two-input NAND turned
        into a NOR (``eq_gate_swap.sed``)
@@ -302,10 +302,10 @@ Results
 -------
 
 These results are from ``make check-routed`` and the bad cases on a build
-of commit ``9d5bf77``, whose layouts equal those of runs P15 and T15 bit
-for bit (final DEF files ``998f068d...`` and ``045b3ce2...``), with 4
-threads; ``check-current-density`` ran
-on the IR currents of the whole sign-off runs P16 and T16 of those layouts.
+of commit ``8c9e097``, whose layouts are those of runs P15 (and P16) and
+T17 bit for bit (final DEF files ``998f068d...`` and ``c9e85603...``),
+with 4 threads; ``check-current-density`` ran on the IR currents of the
+whole sign-off runs P16 and T17.
 The partition netlist has 4,669 scan flops and the top 1,947.
 
 .. list-table::
@@ -342,20 +342,20 @@ The partition netlist has 4,669 scan flops and the top 1,947.
      - no fault in any macro in the three workloads, none accessed at idle
    * - ``check-flat-timing``
      - pass
-     - ``func`` slow: setup +0.370, hold +0.285, recovery +0.656, removal
-       +1.251 ns; ``func`` fast: hold +0.106 ns; ``shift`` slow and fast
+     - ``func`` slow: setup +0.229, hold +0.300, recovery +0.587, removal
+       +1.237 ns; ``func`` fast: hold +0.105 ns; ``shift`` slow and fast
        pass. No output but the scan outputs is reached through a set or
        clear (617 checked). Port registers: 1,160 on ``clk`` spread over
-       0.261 ns, worst 0.136 ns from their mean (slow), and 0.052 ns (fast);
-       90 on ``axi_clk`` over 0.012 ns (slow). Partition pins: the view is at
-       most 0.129 ns more optimistic than the flat run at the slow corner
-       (hold at ``u_pair1/rx0_code[2]``; setup 0.123 ns at
-       ``u_pair3/tx1_code[22]``) and 0.034 ns at the fast (setup at
-       ``u_pair1/xin1_code[53]``)
+       0.266 ns, worst 0.138 ns from their mean (slow), and 0.052 ns (fast);
+       90 on ``axi_clk`` over 0.008 ns (slow). Partition pins: the view is at
+       most 0.111 ns more optimistic than the flat run at the slow corner
+       (hold at ``u_pair1/rx0_code[2]``; setup 0.103 ns at
+       ``u_pair1/scan_out[1]``) and 0.040 ns at the fast (setup at
+       ``u_pair1/xin1_code[63]``)
    * - ``check-power-workloads``
      - pass
-     - standard cells 130.7 mW at full load, 37.8 mW with two ports (28.9%),
-       5.9 mW at idle (4.5%); SRAMs 129.1, 32.3 and 0.003 mW
+     - standard cells 127.9 mW at full load, 37.0 mW with two ports (28.9%),
+       5.9 mW at idle (4.6%); SRAMs 129.1, 32.3 and 0.003 mW
    * - ``check-handoff-sdc``
      - pass
      - both levels in both modes: every endpoint's and port's slack equal
@@ -363,19 +363,18 @@ The partition netlist has 4,669 scan flops and the top 1,947.
        0 ns)
    * - ``check-current-density``
      - pass
-     - on the IR currents of the whole runs P16 and T16, on the layouts of
-       P15 and T15: the worst element is a partition TopVia1 array at 16.0%
+     - on the IR currents of the whole runs P16 and T17: the worst element is a partition TopVia1 array at 16.0%
        of its limit, the partition's TopMetal1 at 1.2%, the top's TopMetal2
-       at 8.6% (a tap stub) and its TopVia2 at 1.4%
+       at 8.4% (a tap stub) and its TopVia2 at 1.4%
    * - ``check-dead-cells``
      - pass
      - no cell without a load at either level (1,348 in the partition and 105
        at the top on the layouts of P9 and T8)
 
 ``check-antenna-gds`` found no marker in any of the 31 antenna rules at
-either level of P15 and T15. ``equivalence-frymburk_rtr`` proved the routed
-top netlist of T15 equal to the RTL (``Verdict: EQUIVALENT (exit 0)``, the
-92,418 filler cells dropped and the 3,045 cells that only load their nets,
+either level of P15 and T17. ``equivalence-frymburk_rtr`` proved the routed
+top netlist of T17 equal to the RTL (``Verdict: EQUIVALENT (exit 0)``, the
+96,296 filler cells dropped and the 3,044 cells that only load their nets,
 antenna diodes among them, let off).
 
 At the top 28 flops are ungated: 16 in the allocators' VC pointers, 5 in

@@ -223,12 +223,10 @@ netlist checks or of sign-off, and run records are cited by their titles.
      - ``resets`` passes on the RTL, including the outputs' reset values one
        edge after the logic. The crossing check passes with both
        synchronizers, and recovery and removal are met at both levels
-       (sign-off P15, T15). With the timer's set and clear arcs on, no output
+       (sign-off P15, T17). With the timer's set and clear arcs on, no output
        but the scan outputs is reached through a clear (``make
-       check-flat-timing``). Before the output registers changed, that search
-       found 105 outputs, the link outputs 3.2 to 4.1 ns late against their
-       budget at the slow corner and the AXI4-Lite outputs 4.2 ns early (run
-       record *Repairs of lost tails and reset outputs*). Paths through a
+       check-flat-timing``; run record *Repairs of lost tails and reset
+       outputs*). Paths through a
        clear to the block's own registers, clock gates and SRAMs stay
        untimed: each is held in reset itself, or holds data that the reset
        discards, such as the buffers.

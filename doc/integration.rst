@@ -350,10 +350,9 @@ Known limits
 ------------
 
 * The die is 10.02 mm2 against the specification's 9.0 mm2, and the top's own
-  logic fills 24.2% (run T15) of the die less the partitions, channels and routing band
+  logic fills 22.3% (run T17) of the die less the partitions, channels and routing band
   against the requirements' 54%, because the rows beside the loop fence above
   the crossbar strips are blocked (run record *Top outline against 9.0 mm2*).
-  Over its placeable rows it fills 56.1%, also above 54%.
 * A ``tx<p>_credit`` pulse that arrives at a count of 128 in the cycle in
   which a grant spends a credit of that output VC is taken as a credit, not
   counted in CREDIT_EXCESS, so a bogus pulse then overstates the count by one.
@@ -367,8 +366,8 @@ Known limits
 Layout figures
 --------------
 
-These figures come from the routed top of run T15 (the layout that a clean
-checkout of commit ``45edecd`` or later builds) and, where a row says so,
+These figures come from the routed top of run T17 (the layout that a clean
+checkout of commit ``8c9e097`` or later builds) and, where a row says so,
 from its partition run P15. They change whenever the layouts are rebuilt.
 
 .. list-table::
@@ -376,7 +375,7 @@ from its partition run P15. They change whenever the layouts are rebuilt.
    :widths: 30 48 22
 
    * - figure
-     - value (run T15)
+     - value (run T17)
      - source
    * - die
      - 4,308.96 x 2,324.70 um
@@ -389,70 +388,70 @@ from its partition run P15. They change whenever the layouts are rebuilt.
      - x = 1,912.80 to 2,469.12 um, ``clk`` at 2,154.72 um
      - LEF
    * - mean ``clk`` arrival at the top's registers
-     - 3.41 ns slow, 2.14 ns typical, 1.40 ns fast
+     - 3.40 ns slow, 2.13 ns typical, 1.40 ns fast
      - sign-off
    * - mean ``axi_clk`` arrival at the top's registers
-     - 3.36 ns slow, 2.07 ns typical, 1.37 ns fast
+     - 3.35 ns slow, 2.07 ns typical, 1.37 ns fast
      - sign-off
    * - ``clk`` port registers of both levels
-     - within 0.136 ns of their mean (slow corner)
+     - within 0.138 ns of their mean (slow corner)
      - ``make check-flat-timing``
    * - scan chains
      - 2,334 and 2,335 flops in each pair, 1,852 in chain 8, 95 in chain 9.
        No chain inverts its data. The longest shifts in 93.4 us at 40 ns.
      - ``make check-scan-frymburk_rtr``
    * - current per rail
-     - 88.4 mA at 106.1 mW, the sign-off power figure (typical corner)
+     - 87.1 mA at 104.6 mW, the sign-off power figure (typical corner)
      - sign-off IR analysis
    * - static IR drop at that power
-     - top 0.274% (3.29 mV) from the taps, each partition 0.143% (P15) from
+     - top 0.271% (3.25 mV) from the taps, each partition 0.143% (P15) from
        the north ends of its straps
      - sign-off
 
-The tap currents are those of the sign-off IR analysis at 106.1 mW, each the
+The tap currents are those of the sign-off IR analysis at 104.6 mW, each the
 current of the busiest element of the tap's TopMetal2 stub (``make
 check-current-density``, which holds every element to the kit's limit; the
-busiest is at 8.6% of it).
+busiest is at 8.4% of it).
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - tap
-     - x (um, run T15)
-     - current (mA, run T15)
+     - x (um, run T17)
+     - current (mA, run T17)
    * - ``VDD``
      - 215.45
-     - 13.4
+     - 13.2
    * - ``VSS``
      - 646.34
-     - 18.5
+     - 18.3
    * - ``VDD``
      - 1,086.84
-     - 17.0
+     - 16.8
    * - ``VSS``
      - 1,508.14
-     - 18.2
+     - 17.9
    * - ``VDD``
      - 1,929.91
-     - 20.1
+     - 19.7
    * - ``VSS``
      - 2,369.93
-     - 20.6
+     - 20.2
    * - ``VDD``
      - 2,800.82
-     - 19.6
+     - 19.2
    * - ``VSS``
      - 3,231.72
-     - 16.8
+     - 16.5
    * - ``VDD``
      - 3,674.14
-     - 18.4
+     - 18.2
    * - ``VSS``
      - 4,093.51
-     - 12.0
+     - 11.8
 
-The power of the three workloads on the final netlists of T15 and P15, as
+The power of the three workloads on the final netlists of T17 and P15, as
 described under `Power`_ (run record *Power of the routed router in three
 workloads*):
 
@@ -460,23 +459,23 @@ workloads*):
    :header-rows: 1
    :widths: 22 18 18 18 24
 
-   * - workload (run T15)
+   * - workload (run T17)
      - standard cells
      - SRAMs
      - total
      - standard cells against full load
    * - full load
-     - 130.7 mW
+     - 127.9 mW
      - 129.1 mW
-     - 259.8 mW
+     - 257.0 mW
      - 100%
    * - two ports busy
-     - 37.8 mW
+     - 37.0 mW
      - 32.3 mW
-     - 70.1 mW
+     - 69.3 mW
      - 28.9%
    * - idle
      - 5.9 mW
      - 0.003 mW
      - 5.9 mW
-     - 4.5%
+     - 4.6%

@@ -845,7 +845,7 @@ flops of the synthesized netlists whose clock comes from a gate:
      - 99.24%
 
 Both the router and the top's own logic meet the target (``make
-check-netlists`` on the layouts of P15 and T15). The top's 28 ungated flops
+check-netlists`` on the layouts of P15 and T17). The top's 28 ungated flops
 are the allocators' VC pointers, BIST control, the six synchronizer stages
 and one parity flag. A partition's 32 are mostly the pin registers, which
 run on the free-running clock: ``rx<l>_ready``, ``rx<l>_credit``,
@@ -990,11 +990,11 @@ the top's ends there. The partition's analysis therefore places its sources at
 those north ends and not along the whole pin, and its TopMetal1 is sized for
 the run from north to south (case R4). The strap widths follow from the first
 power figures and are not derived here. The sign-off runs measure 0.143% in
-the partition (P15) and 0.274% in the top (T15) at the workload's power of
-106.1 mW, which averages the whole bench run. The full-load window alone
-draws 259.8 mW (typical corner, ``make check-power-workloads`` on T15), and
+the partition (P15) and 0.271% in the top (T17) at the workload's power of
+104.6 mW, which averages the whole bench run. The full-load window alone
+draws 257.0 mW (typical corner, ``make check-power-workloads`` on T17), and
 scaled by current to 1.25 times that figure the two drops add to about
-1.28%, within the 2%, with the top's share at about 0.84%. That is an
+1.27%, within the 2%, with the top's share at about 0.83%. That is an
 estimate that assumes the same spread of current over the die; no IR
 analysis was run at that power. ``make check-current-density`` holds the
 feeds, taps and straps to the kit's current limits.
@@ -1182,14 +1182,11 @@ The channels between partitions are 12.00 um, within the specification's
 25 um, and hard blockages keep logic out of them. The placeable area is the
 logic band's rows less the blocked wings, 825,527 um2, and the 48,635 um2 of
 the pin strip's rows. The top's own cells fill 45.6% of the placeable rows
-after placement and 56.1% on the routed layout of run T15, above the
+after placement and 51.7% on the routed layout of run T17, within the
 specification's 54% (``make top-utilization`` on the placed and the final
-database; 49.3% routed in T14, 50.7% in T13): the layout with the slew limit
-of 0.75 ns holds 46,829 um2 more cells than the one before it, and the
-routed repair buffers paths towards 0.7 ns of setup margin. Over the whole
-die less the partitions, channels and routing band, which is how the
-requirements measure the 54%, they fill 24.2%, because the wings are
-blocked.
+database). Over the whole die less the partitions, channels and routing
+band, which is how the requirements measure the 54%, they fill 22.3%,
+because the wings are blocked.
 
 A compact fence is needed because the loop's high-fanout nets must span it
 within one cycle. Without a fence, the first placement spread the loop along a
