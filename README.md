@@ -11,19 +11,19 @@ and replayed. The block is four hardened port-pair partitions
 (`frymburk_rtr`) that holds both allocators, the crossbar, the AXI4-Lite
 register file and BIST control.
 
-![Routed top (T15), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
+![Routed top (T17), 4.31 x 2.32 mm: four partitions along the south edge, the routing band above them and the allocation loop at the centre of the logic band](runs/frymburk_rtr_route.png)
 
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
 runs P15 and P16, on the RTL that frees the output VCs of packets that lose
 their tail and clears the output registers through their data path (before
-it in P14, and under the release bars in R3 to R7). The top `frymburk_rtr`
-is not signed off: its die is 10.02 mm2 against the specification's 9.0
-mm2, a goal that stands open in `signoff/pending`. In the whole runs T15 and
-T16, with the kit's main, extra and density rules on the filled GDS, the
-top passes every other check of the sign-off command (`SIGNOFF OPEN`). P16
-and T16 ran again on a build of `9d5bf77` that gave the layouts of P15 and
-T15 bit for bit. Under the release bars, which admit no open item, the top
-failed on that goal alone in R4 to R7; no release run was made of these
+it in P14, and under the release bars in R3 to R7); P16 ran again on a
+build that gave P15's layout bit for bit. The top `frymburk_rtr` is not
+signed off: its die is 10.02 mm2 against the specification's 9.0 mm2, a
+goal that stands open in `signoff/pending`. In the whole run T17, with the
+kit's main, extra and density rules on the filled GDS, the top passes every
+other check of the sign-off command (`SIGNOFF OPEN`), as T15 and T16 did on
+the layout before it. Under the release bars, which admit no open item, the
+top failed on that goal alone in R4 to R7; no release run was made of these
 layouts. The repairs and their runs are in
 [runs/repairs.rst](runs/repairs.rst).
 
@@ -34,7 +34,7 @@ well-founded attempts have missed listed with its best figure and cause, and
 let the hand-off and the release go on from the best routed database.
 
 * **1.1** is the tag `v1.1`, the last release, made before the repairs of
-  P15 and T15: the layouts of P14 and
+  P15 and T17: the layouts of P14 and
   T14, whose partition ECO shortens the hold pads on paths short of setup.
   R6, `make release` in a clean checkout of `17aac01`, built both levels
   to the same DEF and GDS files as P14 and T14, bit for bit, passed the
@@ -60,37 +60,37 @@ minutes. The run table is [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the layouts of runs P15 and T15 (partition final DEF
-`998f068d...`, top final DEF `045b3ce2...`), which a build of `9d5bf77`
-gave again bit for bit, from the whole sign-off runs P16 and T16 on those
-layouts, and from the own checks on that build (`make check-routed` and the
-bad cases), unless a row names another run.
+Figures come from the layouts of runs P15 and T17 (partition final DEF
+`998f068d...`, top final DEF `c9e85603...`), which a build of `8c9e097`
+gave, from the whole sign-off runs P16 and T17 on them, and from the own
+checks on that build (`make check-routed` and the bad cases), unless a row
+names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T15 |
-| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T15 |
-| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T15, CI |
-| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T15, CI |
+| throughput, permutation of all eight ports | at least 999 per mille | 1000 | bench `workload`, sign-off T17 |
+| head-flit latency without contention | at most 8 cycles | 7 | bench `workload`, sign-off T17 |
+| RTL line and branch coverage | at least 90% | 99.1% and 97.6% | sign-off T17, CI |
+| mutants caught at the top, all modules and control | 85% and 70% | 90% and 100% | sign-off T17, CI |
 | partition size | about 16,000 cells | 16,023 (52 table entries) | sign-off P15, runs/dest_entries.rst |
-| top's own logic after synthesis | about 16,000, at most 32,000 | 19,612 | sign-off T15 |
+| top's own logic after synthesis | about 16,000, at most 32,000 | 19,612 | sign-off T17 |
 | partition die | at most 1,850,000 um2 | 1,800,465 um2 (1,063.20 x 1,693.44 um) | sign-off P15 |
-| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T15, runs/top_outline.rst |
-| setup and hold, every mode and corner | at least 0 | partition +0.086 and +0.127 ns, top +0.357 and +0.049 ns | sign-off P15, T15 |
-| flat setup and hold across the hierarchy | at least 0 | func +0.370 ns (slow) and +0.106 ns (fast); shift passes | `make check-flat-timing` |
-| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,160 on `clk` within 0.136 ns of their mean (spread 0.261 ns) | `make check-flat-timing` |
-| static IR drop at the workload's power | partition 0.6%, top 1.0% | 0.143% and 0.274% | sign-off P15, T15 |
-| current density in the supply grids | the kit's DC limits | worst element at 16.0% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.6% | `make check-current-density` |
-| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.5% and 28.9% (5.9, 37.8 and 130.7 mW, estimates) | `make check-power-workloads` |
-| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P15, T15 |
+| top die | at most 9,000,000 um2, about 2 to 1 | 10,017,039 um2 (4,308.96 x 2,324.70 um, 1.85 to 1), open | sign-off T17, runs/top_outline.rst |
+| setup and hold, every mode and corner | at least 0 | partition +0.086 and +0.127 ns, top +0.231 and +0.052 ns | sign-off P16, T17 |
+| flat setup and hold across the hierarchy | at least 0 | func +0.229 ns (slow) and +0.105 ns (fast); shift passes | `make check-flat-timing` |
+| skew at the port registers | within 0.5 ns of the mean (func) | flat over both levels, 1,160 on `clk` within 0.138 ns of their mean (spread 0.266 ns) | `make check-flat-timing` |
+| static IR drop at the workload's power | partition 0.6%, top 1.0% | 0.143% and 0.271% | sign-off P16, T17 |
+| current density in the supply grids | the kit's DC limits | worst element at 16.0% of its limit (a partition TopVia1 array); the top's tap stubs at up to 8.4% | `make check-current-density` |
+| standard-cell power, idle and two ports busy | at most 15% and 40% of full load | 4.6% and 28.9% (5.9, 37.0 and 127.9 mW, estimates) | `make check-power-workloads` |
+| DRC and LVS | clean, no waiver | clean at both levels with fill and the kit's main, extra and density rules | sign-off P16, T17 |
 | antennas, a diffusion credited only on the layers that already join it to the gate | no marker | none at either level in the 31 antenna rules | `make check-antenna-gds`, runs/antenna.rst |
-| timing with the fill as grounded wires | at least 0 | partition +0.031 ns, top +0.314 ns (setup, flow's extraction) | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`, runs/fill.rst |
+| timing with the fill as grounded wires | at least 0 | partition +0.031 ns, top +0.033 ns (setup, flow's extraction) | `make fill-timing-rtr_port_pair`, `make fill-timing-frymburk_rtr`, runs/fill.rst |
 | partition utilization | 52% | 52.7% with tie cells (sign-off) | P15 |
-| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | placed 45.6%; routed 56.1%, above the limit (listed miss); 24.2% (open) | `make top-utilization` on the placed and, with `TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb`, the routed layout of T15 |
+| top's own logic, 54% | over its placeable rows; over the die less partitions, channels and routing band | placed 45.6%, routed 51.7%; 22.3% (open) | `make top-utilization` on the placed and, with `TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb`, the routed layout of T17 |
 | flops behind clock gates | at least 95% | 98.56% of the top's own, 99.24% of the whole router | `make check-gating-frymburk_rtr`, `check-gating-chip` |
 | SRAM enables only on access cycles | in the three workloads | no fault in any of the 16 macros | `make check-sram-enables` |
 | scan chains | ten, one clock domain each | 2,334 and 2,335 per partition; 1,852 (`clk`) and 95 (`axi_clk`) at the top; all shift on the final netlists | `make check-scan-frymburk_rtr` |
-| netlists equal to the RTL | proved | proved at both levels | sign-off P15, T15 (equiv, rtl), CI (`equivalence-rtr_port_pair`), `make equivalence-frymburk_rtr` on T15 |
+| netlists equal to the RTL | proved | proved at both levels | sign-off P16, T17 (equiv, rtl), CI (`equivalence-rtr_port_pair`), `make equivalence-frymburk_rtr` on T17 |
 | cells that drive nothing | none (every cell serves the function) | none at either level | `make check-dead-cells` |
 
 ## Status
@@ -104,7 +104,7 @@ Closed:
 * RTL of both levels at full size, and a self-checking testbench written from
   the interface page with a reference model. All twelve entries of its run
   list pass on the RTL and, in both levels' sign-off, on the synthesized and
-  final netlists (P15, T15).
+  final netlists (P16, T17).
 * Packets that lose their tail: the output VC of a packet that ends without
   its tail, by a falling `alive` of any length, a head that arrives while it
   is open, or a BIST start once the senders' stop time has run out, is freed
@@ -128,17 +128,19 @@ Closed:
   each mode that stands alone, and the link-pin order, for each level.
 * SIGNOFF PASS of the partition (P15 and P16; before it P14 and P13, and
   under the release bars in R3 to R7 on earlier layouts); the top passing
-  every check of the sign-off command but the open die-area goal, in whole
-  runs with the kit's extra rules (T15 and T16); and every own script and
-  bad case run on the layouts of P15 and T15 in the main build
+  every check of the sign-off command but the open die-area goal, in a
+  whole run with the kit's extra rules (T17); and every own script and bad
+  case run on the layouts of P15 and T17 in the main build
   (doc/checks.rst), as on earlier layouts in clean checkouts (R3 to R7).
-  CI passed in a clean clone of `9d5bf77` with an empty home folder.
+  CI passed in clean clones of `9d5bf77` and `f538bc6` with an empty home
+  folder.
 * Timing with the fill's capacitance: with the fill squares as grounded
-  wires the flow's extraction keeps +0.031 ns in the partition and +0.314 ns
-  at the top (P15, T15; runs/fill.rst and runs/repairs.rst). The top met
-  this only once its constraints limited slew to 0.75 ns, as the
-  partition's do: with the library's 2.5 ns it missed by 0.468 ns on a
-  layout before T15. On P13 three partition paths through
+  wires the flow's extraction keeps +0.031 ns in the partition and +0.033 ns
+  at the top (P15, T17; runs/fill.rst and runs/repairs.rst). The top's
+  constraints limit slew to 0.75 ns, as the partition's do, and its ECO
+  sizes cells on wires scaled as sign-off reads them until 0.25 ns is in
+  hand, because the fill costs up to 0.19 ns on the crossbar's nets into
+  the partitions. On P13 three partition paths through
   a hold pad had missed by up to 5 ps; the routed ECO now shortens such pads
   (runs/partition_signoff.rst, P14).
 * No cell that drives nothing at either level (`make check-dead-cells`,
@@ -146,16 +148,16 @@ Closed:
 * Antennas in the final GDS of both levels, the top's with the partitions
   merged in, by a copy of the kit's antenna deck that credits a diffusion
   only on the layers where the wiring already joins it to the gate: no
-  marker (`make check-antenna-gds` on the layouts of P15 and T15).
+  marker (`make check-antenna-gds` on the layouts of P15 and T17).
   The sign-off command reads the partitions as abstracts without antenna
   figures, and the kit's own deck passes a gate whose driver joins its net
   only on a higher metal; the check's bad case is such a gate.
 * The top's routed netlist proved equal to its RTL, with the partitions as
-  boxes compared at their pins (`make equivalence-frymburk_rtr`, on T15's
+  boxes compared at their pins (`make equivalence-frymburk_rtr`, on T17's
   layout; its bad case is caught). The sign-off command's `rtl` check of the
   top passes too, but notes that 3 of its 7,818 compare points,
   `u_csr.counter_value[177]` to `[179]` (bits 1 to 3 of the ORPHAN_COUNT
-  counter), rest on 20,000 random cycles rather than a proof (T15); the own
+  counter), rest on 20,000 random cycles rather than a proof (T17); the own
   check's proof, which compares the top's outputs and the partitions' pins
   with the registers unpaired, rests on no random cycles.
 
@@ -182,24 +184,16 @@ Open:
   and estimates that holding them in macros would bring the die to about
   8.1 mm2 with the kept top; that is a change of the architecture, which was
   not made.
-* `top-utilization-whole`: the top's own logic fills 24.2% of the die less
+* `top-utilization-whole`: the top's own logic fills 22.3% of the die less
   the partitions, channels and routing band against the requirements' 54%,
   because the rows beside the fence above the crossbar strips are blocked.
-* The top's own cells fill 56.1% of their placeable rows on the routed
-  layout of T15, above the 54% (`make top-utilization
-  TOP_UTILIZATION_DB=build/frymburk_rtr/final.odb` fails); at placement
-  they fill 45.6%, and in T14 they filled 49.3% when routed. The layout
-  with the slew limit of 0.75 ns holds 46,829 um2 more of the top's cells
-  than the one before it. Of T15's growth over synthesis, the routed ECO
-  adds 44,157 um2, mostly in the third round of the routed repair, which
-  aims at 0.7 ns of setup margin and inserted 3,179 buffers to take the
-  flow's setup from +0.155 to +0.245 ns (`make top-growth`, the ECO's log).
-  No layout was tried with a smaller aim.
+  Over its placeable rows it fills 51.7% when routed (T17; 56.1% in T15,
+  whose routed repair aimed at 0.7 ns of setup margin).
 * Releases 1.0 (`v1.0`) and 1.1 (`v1.1`) are not signed off at the top:
   R5 to R7 fail the release bars there on the open die-area goal alone.
-  They hold the RTL before the repairs of P15 and T15, and no release run
-  was made of P15 and T15.
-* The top's mutant draw leaves three survivors (T9 to T15), analysed on the
+  They hold the RTL before the repairs of P15 and T17, and no release run
+  was made of P15 and T17.
+* The top's mutant draw leaves three survivors (T9 to T17), analysed on the
   review page: none changes anything at the pins or registers. The fourth
   of T8's draw, a BIST write on entry, is now caught by the bench's SRAM
   model. The partition's draw in P15 left three: two gate enables that only
@@ -223,9 +217,9 @@ Open:
 * The power figures are estimates: typical corner, typical SRAM Liberty and a
   simulation without delays. Flat timing uses the flow's extraction and has
   no typical corner. The IR drop is measured at the sign-off power figure
-  (106.1 mW in T15), which is below that of the full-load window (259.8 mW).
+  (104.6 mW in T17), which is below that of the full-load window (257.0 mW).
   Scaled by current to 1.25 times the window's figure, the two levels' drops
-  add to about 1.28% against the requirements' 2%, an estimate that was not
+  add to about 1.27% against the requirements' 2%, an estimate that was not
   run as an IR analysis (doc/specification.rst, *Power grid*).
 * Sign-off timing does not include the fill, because the sign-off command
   extracts the DEF; the fill is timed only in the flow's extraction, as
