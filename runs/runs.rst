@@ -579,6 +579,16 @@ Top ``frymburk_rtr``
      - 0 (main and density rules)
      - 447,297
      - antenna
+   * - R8, make release in a clean checkout of the repaired design
+     - 7285216
+     - sign-off, FAIL at the top (goals only)
+     - +0.231 (sign-off)
+     - 0
+     - +0.052
+     - 0
+     - 0 (main and density rules)
+     - 466,050
+     - repairs
 
 T4 used partition views written from the P4 layout, and its routed ECO
 closed setup with the top's own cells at 31,980, against 27,269 in T5. T5 is what
@@ -719,7 +729,7 @@ grounded wires. With the top's slew limited to 0.75 ns a run failed on the
 slew of the test-pin trees, and with repeaters on those trees the top passed
 every check but the open die-area goal, with the kit's main, extra and
 density rules, and renewed the record (T15). No release run was made of
-these layouts. P16 and T16 ran both levels' whole sign-off again on a new
+that layout. P16 and T16 ran both levels' whole sign-off again on a new
 build of ``9d5bf77``, whose DEF and GDS files equal P15's and T15's, with
 the same verdicts and figures; the partition's mutant draw, on the bench
 that now times the freeing edge exactly, left two survivors where P15 left
@@ -728,6 +738,15 @@ taken the top's own cells to 56.1% of their placeable rows. T17 aims it at
 0.2 ns and leaves the slow corner's wires and the fill to the ECO's sizing
 on scaled wires, at 0.25 ns: 51.7% of the rows, and SIGNOFF OPEN on the
 goal alone, with ``--record``.
+
+R8 is ``make release`` with 8 threads in a clean checkout of ``7285216``.
+It built both levels to the same DEF and GDS files as P15 and T17, bit for
+bit. The partition passed the release bars (29 checks), and the top passed
+29 checks, ``record`` among them, and failed only ``goals`` on the open die
+area; the top's DRC with the main and density rules took 1,951 s. The
+checkout had no copy of the locked limits beside it, so ``lock`` was not
+applicable at either level. Every own check and every bad case passed, the
+top's equivalence and antenna checks among them, in 83 minutes.
 
 A clean checkout of commit f1a355f, whose sources rebuild the layouts of P8 and
 T7, ran ``make signoff`` in 34 minutes on 8 threads: SIGNOFF PASS at both

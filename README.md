@@ -16,15 +16,18 @@ register file and BIST control.
 **Sign-off**: the partition `rtr_port_pair` gives SIGNOFF PASS in its whole
 runs P15 and P16, on the RTL that frees the output VCs of packets that lose
 their tail and clears the output registers through their data path (before
-it in P14, and under the release bars in R3 to R7); P16 ran again on a
+it in P14, and under the release bars in R3 to R8); P16 ran again on a
 build that gave P15's layout bit for bit. The top `frymburk_rtr` is not
 signed off: its die is 10.02 mm2 against the specification's 9.0 mm2, a
 goal that stands open in `signoff/pending`. In the whole run T17, with the
 kit's main, extra and density rules on the filled GDS, the top passes every
 other check of the sign-off command (`SIGNOFF OPEN`), as T15 and T16 did on
 the layout before it. Under the release bars, which admit no open item, the
-top failed on that goal alone in R4 to R7; no release run was made of these
-layouts. The repairs and their runs are in
+top failed on that goal alone in R4 to R8; R8, `make release` in a clean
+checkout of `7285216`, built the layouts of P15 and T17 bit for bit, passed
+the release bars at the partition and every own check and bad case, and
+failed only the die-area goal at the top, in 83 minutes on 8 threads. The
+repairs and their runs are in
 [runs/repairs.rst](runs/repairs.rst).
 
 **Releases**: both are taken without sign-off of the top. Five outlines were
@@ -191,8 +194,8 @@ Open:
   whose routed repair aimed at 0.7 ns of setup margin).
 * Releases 1.0 (`v1.0`) and 1.1 (`v1.1`) are not signed off at the top:
   R5 to R7 fail the release bars there on the open die-area goal alone.
-  They hold the RTL before the repairs of P15 and T17, and no release run
-  was made of P15 and T17.
+  They hold the RTL before the repairs of P15 and T17; R8, on the repaired
+  design, fails the same bars on the same goal and was not tagged.
 * The top's mutant draw leaves three survivors (T9 to T17), analysed on the
   review page: none changes anything at the pins or registers. The fourth
   of T8's draw, a BIST write on entry, is now caught by the bench's SRAM
