@@ -293,8 +293,9 @@ layouts of P15 and T17 in the main build is given below:
        NOR (``eq_gate_swap.sed``)
      - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the layout of T17
    * - ``equivalence-rtr_port_pair-bad-case`` (in CI)
-     - the partition's stitched netlist with its first two-input NAND turned
-       into a NOR (``eq_gate_swap.sed``)
+     - the partition's stitched netlist with its first two-input NAND that
+       reads two bits of the read-back address register turned into a NOR
+       (``eq_gate_swap_reads.py``)
      - ``Verdict: NOT-EQUIVALENT (exit 1)``, on the stitched netlist of
        P15, which CI builds
 
