@@ -135,8 +135,12 @@ Closed:
   whole run with the kit's extra rules (T17); and every own script and bad
   case run on the layouts of P15 and T17 in the main build
   (doc/checks.rst), as on earlier layouts in clean checkouts (R3 to R7).
-  CI passed in clean clones of `9d5bf77` and `f538bc6` with an empty home
-  folder.
+  CI passed in a clean clone of `54e2538` with an empty home folder (6.5
+  minutes). A CI run of `212b899` on another machine had failed at the
+  partition's equivalence bad case, which gave no answer (exit 2): its
+  fault, in a queue's pointer compare, shows only with 16 or more flits
+  queued and took the search 540 s on the build machine; the bad case now turns a NAND that
+  reads the read-back address register, found in 26 s (doc/checks.rst).
 * Timing with the fill's capacitance: with the fill squares as grounded
   wires the flow's extraction keeps +0.031 ns in the partition and +0.033 ns
   at the top (P15, T17; runs/fill.rst and runs/repairs.rst). The top's
